@@ -1,0 +1,214 @@
+Kutno-UWD design review
+=======================
+
+Before design work the plan was reviewed independently of its writing, by
+working concrete cases through it step by step. Findings R1 to R13 come from
+that review. A second reading of the revised plan found S1 to S6. Each finding
+was checked against the plan, and the plan was changed as stated, except for
+R13. The bench runs named below are runs of the top-level testbench, and the
+sign-off checks are those of the first full sign-off run. A status of planned
+means that the covering run has not been run yet, and the column is updated as
+the runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - An energy normalizer of sum(abs(I) + abs(Q)) scores a clean UW whose
+       products all lie at 45 degrees at 0.5 instead of 1. With a threshold of
+       0.6 the burst is found at zero offset and missed at 45 degrees a symbol
+       (625 kHz at N = 8).
+     - High
+     - Compare 8*M > T_c*P with P the sum of I^2 + Q^2 over the 32 taps. An
+       aligned UW scores 1 at any offset.
+     - Bench run ``offsets``, one burst at 0, 15 and 45 degrees a symbol and at
+       the largest offset allowed, all found at one threshold
+     - planned
+   * - R2
+     - On a quiet carrier all products round to 0, so 0 >= T*0 passes on every
+       sample of an open window. A lone nonzero tap scores 1 and passes any
+       threshold.
+     - High
+     - Strict compare, a per-carrier power floor, a per-carrier product scale
+       shift, symmetric saturation to -31..+31.
+     - Bench run ``quiet``, idle carriers and a lone nonzero sample in open
+       windows raise no flag
+     - planned
+   * - R3
+     - The peak's right neighbour arrives N or 2N cycles after the first
+       crossing. At N = 12 a serial schedule takes 157 to 174 cycles against
+       the 160 allowed.
+     - Medium
+     - Start the 34-word UW read and the coarse vectoring at the flag, stream
+       the de-rotation behind them, and budget the schedule as a function of
+       N. The plan works it at N = 6, 8 and 12 (97, 97 and 105 cycles).
+     - Bench run ``schedule``, figure ``estimate_cycles`` at most 160 over
+       bursts whose first crossing is early and late
+     - planned
+   * - R4
+     - A one-cycle ``clk`` event between two ``axi_clk`` edges is never
+       captured by a register on ``axi_clk``, and an AXI write pulse lasts two
+       ``clk`` cycles and acts twice.
+     - Medium
+     - Counters and status stay in the ``clk`` domain and are read as stable
+       registers. AXI one-shots toggle a level that the ``clk`` domain
+       edge-detects.
+     - Bench run ``events``, events on both ``clk`` phases counted exactly,
+       and a clear and an injection that act once
+     - planned
+   * - R5
+     - Swapping banks at every strobe makes plans alternate between
+       superframes, and a plan written across a strobe goes live half old and
+       half new.
+     - Medium
+     - Swap only after a commit bit, which the swap clears, with a status bit
+       and a swap interrupt. Plan writes while a commit is pending answer
+       SLVERR.
+     - Bench run ``commit``, two strobes after one commit and a plan write
+       while the commit is pending
+     - planned
+   * - R6
+     - A write is accepted and ``axi_rst_n`` asserts before BVALID. The
+       response is lost and the master, not reset, waits forever.
+     - High
+     - ``axi_rst_n`` is the AXI interface reset, asserted together with the
+       master's. During it all ready and valid outputs are low and transfers
+       in flight are dropped. The integration notes state the rule.
+     - Bench run ``axi_reset``, an AXI reset in mid-transfer and an access in
+       the first cycle after release
+     - planned
+   * - R7
+     - Bank 1 is active and bank 0 half written. A core reset selects bank 0
+       with a mixed plan while detection stays enabled, and software cannot see
+       it.
+     - Medium
+     - The active bank and the commit bit are kept through a core reset, and
+       STATUS shows the active bank.
+     - Bench run ``reset_first``, a core reset in mid-superframe and
+       mid-traffic, the next windows checked, and an access in the first cycle
+       after release
+     - planned
+   * - R8
+     - A window read finds a single error in word 17, the strobe swaps the
+       banks, software writes a new word 17, and the corrected old word is
+       written back over it.
+     - Medium
+     - Each pending write-back carries bank and address and is voided by an
+       AXI write to that word and by a swap.
+     - Bench run ``ecc``, an injected single error whose write-back meets a
+       swap and an AXI write to the same word
+     - planned
+   * - R9
+     - An uncorrectable word is counted on every scrub pass, about 150,000
+       times a second. A scrub read and a window read of the same word count
+       one upset twice.
+     - Medium
+     - Count a double error once per word until software rewrites it. Do not
+       count a word whose write-back is pending.
+     - Bench run ``ecc``, an injected double error over several passes
+       (count 1) and a single error met by both readers (count 1)
+     - planned
+   * - R10
+     - The SRAM address and mask pins carry a 0.04 ns transition limit. A
+       ``buf_16`` at ss gives about 46 ps into the bare pin, so the 88 driven
+       pins fail at every slow-corner run.
+     - High
+     - The flow reads run-time views made by a committed script, with that pin
+       limit removed from the Liberty and antenna gate area added to the LEF.
+       Sign-off lists the pins with that reason, and SRAM figures are marked as
+       estimates.
+     - Sign-off checks ``electrical`` and ``antenna``
+     - planned
+   * - R11
+     - The port-1 tie pins lie on the top and right macro edges. met1 to met4
+       are obstructed over the macro and met5 is chip power, so a macro flush
+       with a core edge leaves them unreachable.
+     - Medium
+     - Each macro keeps at least 20 um to any core edge that its tie pins
+       face.
+     - Sign-off check ``routing`` (no opens) and the floorplan check in CI,
+       which checks the margins
+     - planned
+   * - R12
+     - With 170 symbols a carrier, the span at N = 9 is 38 us, not 51 us, and
+       history writes come every 6 to 8 cycles, not every N.
+     - Low
+     - State the need in symbols (about 130 of 170 with the 2N-entry
+       detection queue) and list a choice of N above 8 as a departure from the
+       256-symbol statement.
+     - Bench run ``history``, a UW read back after the longest queue wait at
+       the chosen N
+     - planned
+   * - R13
+     - The chip's met5 drop adds to the block's drop at the feed points.
+     - Medium
+     - None. The block is one level and the 3% is its limit by the
+       specification, and the chip grid has a separate budget. The drop is
+       measured from realistic feed points, the crossings of the chip's met5
+       straps with the block's met4 straps at the pitch in the integration
+       notes.
+     - Sign-off check ``ir`` with those feed points as sources
+     - planned
+   * - S1
+     - An asynchronous core reset asserts while a plan write is on the macro
+       pins. The wrapper's flops clear mid-cycle and the macro stores a word
+       with a changed address or data.
+     - High
+     - Assert and release the reset synchronously, and block all SRAM writes
+       one cycle before the reset takes effect.
+     - Bench run ``reset_first``, a core reset during plan writes and
+       write-backs, after which each word reads back old or new
+     - planned
+   * - S2
+     - A scrub read of word 17 is in flight when software writes word 17. The
+       read returns the old word with a single error, and its corrected
+       write-back overwrites the new word.
+     - Medium
+     - Tag each read in flight with bank and address. A write to the word, or
+       a swap, makes the read stale, so it neither counts nor writes back.
+     - Bench run ``ecc``, an AXI write to a word whose scrub read is in flight
+     - planned
+   * - S3
+     - After power-up the plan banks hold random data. The scrub and the
+       traversal count false errors and open windows from words never
+       written.
+     - Medium
+     - Loaded bits, set by the commit of a bank, allow scrub and traversal.
+       Software writes all 256 words before the first commit.
+     - Bench run ``commit``, no counts and no windows before the first commit,
+       and the gate-level runs, which start from random memory contents
+     - planned
+   * - S4
+     - An AXI reset alone returns the patterns to their defaults while
+       detections are queued, and they are estimated with zero patterns.
+     - Medium
+     - Each detection outstanding during an AXI reset gets status 1
+       (aborted), with no estimate, and still produces its descriptor.
+     - Bench run ``axi_reset``, an AXI reset with detections queued
+     - planned
+   * - S5
+     - A second detection on a carrier whose queue entry is occupied has no
+       defined result, so flags and descriptors can stop matching.
+     - High
+     - Two detections outstanding per carrier, a 65-sample hold-off after a
+       flag, and DET_OVERRUN for a refused crossing. Each flag produces one
+       descriptor, in flag order per carrier.
+     - Bench run ``overrun``, bursts on one carrier faster than the estimator
+       serves them
+     - planned
+   * - S6
+     - After re-alignment the correlator output becomes valid after 62N+1
+       samples, but the products of the first 2N samples use samples from
+       before the alignment, so 2N outputs are wrong.
+     - Medium
+     - Hold the output invalid until 64N+1 samples have been accepted.
+     - Bench run ``sequence``, a sequence error followed by a UW placed at the
+       first position that can be found
+     - planned
