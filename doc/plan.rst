@@ -1139,6 +1139,36 @@ specification itself and stays listed with that choice of N.
 Size
 ----
 
-The plan is about 38,000 standard cells and 0.45 mm2 of cell area at N = 8,
-besides the macros. The table of measured cells and area for each N is
-completed after the first synthesis.
+The first synthesis of the full RTL (ORFS with the settings of ``flow/config.mk``,
+commit d22e831, NUM_CARRIERS set per row) gave the following counts. Cells are
+standard cells only, and the area excludes the seven macros (1.710 mm2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 22
+
+   * - N
+     - Cells
+     - Flip-flops
+     - Cell area (mm2)
+   * - 6
+     - 59,324
+     - 14,550
+     - 0.559
+   * - 8
+     - 64,302
+     - 17,099
+     - 0.630
+   * - 12
+     - 74,430
+     - 22,262
+     - 0.774
+
+N is set to 6, the count nearest the planned 38,000 cells. Most of the logic
+does not scale with N (the estimator with its CORDIC and detection table, the
+plan gate with its error bitmaps, the correlator trees), so no legal N comes
+near the plan, and the planned size is corrected to the measured 59,000 cells
+and 0.56 mm2. With it the core at 44% is (0.559 + 1.710) / 0.44 = 5.16 mm2,
+about 2870 um by 1800 um at 1.6:1. At N = 6 each carrier runs at 6.67 Msym/s,
+the history keeps 256 symbols a carrier, and two of the chip's eight lanes
+receive no carrier.

@@ -12,6 +12,7 @@ import gen_cases
 import uwd_model as model
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+CARRIERS = 6
 
 
 def angle_error(measured, expected):
@@ -138,11 +139,11 @@ def test_correlator_matches_direct_sum():
 
 
 def clean_case(freq_deg, phase_deg, tau, parity):
-    case = gen_cases.Case("clean", 8, 6, "one clean burst")
+    case = gen_cases.Case("clean", CARRIERS, 6, "one clean burst")
     case.strobe()
     case.stream_symbols(400)
     case.freeze()
-    for _ in range(8):
+    for _ in range(CARRIERS):
         case.add_carrier(80.0, 30.0)
     burst = case.add_burst(3, 200 * case.symbol_lines, parity=parity, freq_deg=freq_deg,
                            phase_deg=phase_deg, tau=tau)
@@ -155,7 +156,7 @@ def test_clean_burst_detected_and_estimated():
     for freq_deg, phase_deg, tau, parity in ((37.5, 100.0, 0.3, 1), (-58.0, -20.0, 0.8, 0)):
         case, burst = clean_case(freq_deg, phase_deg, tau, parity)
         end_line = case.line_of(3, burst.end_sample)
-        assert case.result.detections in ([(3, end_line)], [(3, end_line - 8)]), case.result.detections
+        assert case.result.detections in ([(3, end_line)], [(3, end_line - CARRIERS)]), case.result.detections
 
         estimate = case.result.estimates[0]
         fields = model.unpack_descriptor(estimate.descriptor)
@@ -170,12 +171,12 @@ def test_clean_burst_detected_and_estimated():
 
 
 def test_hold_off_and_sequence_numbers():
-    case = gen_cases.Case("repeat", 8, 7, "UW pairs that overlap")
+    case = gen_cases.Case("repeat", CARRIERS, 7, "UW pairs that overlap")
     case.ctrl = 3
     case.strobe()
     case.stream_symbols(1300)
     case.freeze()
-    for _ in range(8):
+    for _ in range(CARRIERS):
         case.add_carrier(70.0, 30.0, threshold=40)
     for number in range(12):
         end = 100 + 90 * number
@@ -200,18 +201,44 @@ def test_hold_off_and_sequence_numbers():
     assert len(flags) >= 12, len(flags)
 
 
+def test_stalled_lanes_hold_the_estimator():
+    case = gen_cases.case_overrun(CARRIERS, 11)
+    case.render()
+    case.run(model.DEFAULT_SERVICE_CYCLES)
+    flags = case.result.flags
+    stop_line, resume_line = case.lanes
+    held = flags[model.QUEUE_CAPACITY]
+    assert case.result.counters["queue_full_count"] == 1
+    assert held.push_cycle == resume_line and held.end_cycle < resume_line
+    assert all(flag.push_cycle == flag.end_cycle for flag in flags[:model.QUEUE_CAPACITY])
+    assert all(flag.start_cycle >= resume_line for flag in flags[model.QUEUE_CAPACITY + 1:]
+               if flag.flag_cycle < resume_line)
+
+    # Release never, and nothing after the hold comes out
+    prepared = model.prepare(case.config, case.stim, CARRIERS)
+    never, _, queue_full = model.run_flags(prepared, 100, (stop_line, None))
+    assert queue_full == 1
+    assert all(flag.push_cycle > len(case.stim[0]) for flag in never[model.QUEUE_CAPACITY:])
+
+
 def test_generated_cases_reproduce():
-    if not CASES.is_dir():
-        return
-    for folder in sorted(path for path in CASES.iterdir() if (path / "stim.hex").exists()):
+    assert CASES.is_dir(), CASES
+    folders = sorted(path for path in CASES.iterdir() if (path / "stim.hex").exists())
+    assert folders, CASES
+    for folder in folders:
         info = dict(line.split(" = ", 1) for line in (folder / "info.txt").read_text().splitlines()
                     if " = " in line)
         carriers = int(info["carriers"])
-        config, stim = model.read_case(folder, carriers)
-        result = model.simulate(config, stim, carriers, int(info["service_cycles"]))
+        assert carriers == CARRIERS, (folder.name, carriers)
+        config, stim, lanes = model.read_case(folder, carriers)
+        result = model.simulate(config, stim, carriers, int(info["service_cycles"]), lanes=lanes)
         detections = [carrier << 20 | line for carrier, line in result.detections]
+        checks = [model.pack_register_check(*entry) for entry in model.expected_registers(result)]
         assert detections == model.read_hex(folder / "det.hex"), folder.name
         assert result.descriptors == model.read_hex(folder / "desc.hex"), folder.name
+        assert checks == model.read_hex(folder / "regs.hex"), folder.name
+        low, high = (int(value) for value in info["service_cycles_range"].split())
+        assert low <= gen_cases.SERVICE_BOUND[0] and high >= gen_cases.SERVICE_BOUND[1], (folder.name, low, high)
 
 
 def main():

@@ -13,6 +13,7 @@ WINDOW_SLOTS = 2
 FLAG_DELAY = 12
 REFILL_SYMBOLS = 64
 DEFAULT_SERVICE_CYCLES = 140
+QUEUE_CAPACITY = 128
 
 ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)
 
@@ -22,8 +23,18 @@ HSIAO_COLUMNS = tuple(
 )
 
 ADDR_CTRL = 0x008
+ADDR_STATUS = 0x00C
 ADDR_COMMAND = 0x010
+ADDR_IRQ_STATUS = 0x014
 ADDR_INJECT_MASK = 0x01C
+ADDR_SEC_COUNT = 0x020
+ADDR_DED_COUNT = 0x024
+ADDR_DED_FIRST = 0x028
+ADDR_SEQ_ERR_COUNT = 0x02C
+ADDR_DET_COUNT = 0x030
+ADDR_DET_OVERRUN = 0x034
+ADDR_QUEUE_FULL_COUNT = 0x038
+ADDR_QUEUE_LEVEL = 0x03C
 CARRIER_BASE = 0x100
 PLAN_BASE = 0x400
 QUEUE_BASE = 0x800
@@ -153,6 +164,7 @@ class Registers:
         self.commit = False
         self.loaded = [False, False]
         self.inject_armed = False
+        self.swaps = 0
 
     def write(self, address, data):
         address &= 0xFFC
@@ -182,6 +194,7 @@ class Registers:
         if self.commit:
             self.active_bank ^= 1
             self.commit = False
+            self.swaps += 1
 
     @property
     def det_enable(self):
@@ -525,20 +538,25 @@ class Flag:
     flag_cycle: int
     start_cycle: int = 0
     end_cycle: int = 0
+    push_cycle: int = 0
     status: int = 0
 
 
 def raise_flags(candidates, intake, settings, registers, superframes, carriers,
-                service_cycles=DEFAULT_SERVICE_CYCLES):
-    """Apply the flag conditions in stream order and time the estimator queue."""
+                service_cycles=DEFAULT_SERVICE_CYCLES, lanes=None):
+    """Apply the flag conditions in stream order and time the estimator and the output queue."""
     flags = []
     overruns = 0
+    queue_full = 0
     hold_until = [-1] * carriers
     outstanding = [[] for _ in range(carriers)]
     sequence = [0] * carriers
     served_until = 0
     depth = history_depth(carriers)
     last_line = len(intake.line_sym_free) - 1
+    stop_line, resume_line = lanes if lanes else (None, None)
+    resume_cycle = 1 << 40 if resume_line is None else resume_line
+    stalled_pushes = 0
 
     # Number each carrier's aligned samples across re-alignments
     carrier_count = np.zeros(len(intake.carrier), dtype=np.int64)
@@ -573,7 +591,18 @@ def raise_flags(candidates, intake, settings, registers, superframes, carriers,
         flag = Flag(len(flags), sample, carrier, line, sequence[carrier] & 7, decision_cycle)
         flag.start_cycle = max(flag.flag_cycle, served_until)
         flag.end_cycle = flag.start_cycle + service_cycles
-        served_until = flag.end_cycle
+
+        # Hold the finished descriptor in the estimator while the stalled queue is full
+        # Outside the stall the lanes are taken to empty the queue at once, and after it the
+        # held descriptor goes in at the resume line.
+        flag.push_cycle = flag.end_cycle
+        if stop_line is not None and stop_line <= flag.end_cycle < resume_cycle:
+            if stalled_pushes >= QUEUE_CAPACITY:
+                flag.push_cycle = resume_cycle
+                queue_full += 1
+            else:
+                stalled_pushes += 1
+        served_until = flag.push_cycle
 
         # Mark a UW that the history may have lost
         start_line = min(flag.start_cycle, last_line)
@@ -581,11 +610,11 @@ def raise_flags(candidates, intake, settings, registers, superframes, carriers,
         flag.status = 2 if age > depth - 40 else 0
 
         flags.append(flag)
-        outstanding[carrier].append(flag.end_cycle)
+        outstanding[carrier].append(flag.push_cycle)
         sequence[carrier] += 1
         hold_until[carrier] = count + HOLD_OFF_SAMPLES
 
-    return flags, overruns
+    return flags, overruns, queue_full
 
 
 # Estimator
@@ -727,6 +756,7 @@ class Result:
     superframes: list
     registers: Registers
     counters: dict = field(default_factory=dict)
+    lanes: tuple = None
 
     @property
     def detections(self):
@@ -777,10 +807,10 @@ def plan_counters(registers, carriers):
     return sec, len(ded), ded_first
 
 
-def run_flags(prepared, service_cycles):
+def run_flags(prepared, service_cycles, lanes=None):
     intake, correlation, candidates, settings, registers, superframes, carriers = prepared
     return raise_flags(candidates, intake, settings, registers, superframes, carriers,
-                       service_cycles)
+                       service_cycles, lanes)
 
 
 def prepare(config, stim, carriers, refill_symbols=REFILL_SYMBOLS):
@@ -794,11 +824,11 @@ def prepare(config, stim, carriers, refill_symbols=REFILL_SYMBOLS):
 
 
 def simulate(config, stim, carriers, service_cycles=DEFAULT_SERVICE_CYCLES,
-             refill_symbols=REFILL_SYMBOLS):
+             refill_symbols=REFILL_SYMBOLS, lanes=None):
     """Run config writes and stim columns (strobe, valid, tag, i, q) through the block."""
     prepared = prepare(config, stim, carriers, refill_symbols)
     intake, correlation, candidates, settings, registers, superframes, _ = prepared
-    flags, overruns = run_flags(prepared, service_cycles)
+    flags, overruns, queue_full = run_flags(prepared, service_cycles, lanes)
     estimates = [estimate(flag, intake, correlation, settings[flag.carrier], carriers)
                  for flag in flags]
     sec, ded, ded_first = plan_counters(registers, carriers)
@@ -809,22 +839,63 @@ def simulate(config, stim, carriers, service_cycles=DEFAULT_SERVICE_CYCLES,
         "sec_count": sec,
         "ded_count": ded,
         "ded_first": ded_first,
-        "queue_full_count": 0,
+        "queue_full_count": min(queue_full, 0xFFFF),
     }
     return Result(carriers, intake, correlation, candidates, flags, estimates, overruns,
-                  superframes, registers, counters)
+                  superframes, registers, counters, lanes)
+
+
+def expected_registers(result):
+    """Return (address, value, mask) of the registers read back at the end of a case."""
+    counters = result.counters
+    registers = result.registers
+    ded_first = counters["ded_first"]
+    if ded_first is not None:
+        ded_first_entry = (ADDR_DED_FIRST, ded_first, 0x3FF)
+    elif counters["ded_count"]:
+        ded_first_entry = (ADDR_DED_FIRST, 1 << 9, 1 << 9)
+    else:
+        ded_first_entry = (ADDR_DED_FIRST, 0, 0x3FF)
+    status = (registers.active_bank
+              | int(registers.commit) << 1
+              | int(counters["seq_err_count"] > 0) << 2
+              | int(registers.loaded[0]) << 3
+              | int(registers.loaded[1]) << 4
+              | int(registers.inject_armed) << 6)
+    irq_status = (int(registers.swaps > 0)
+                  | int(counters["sec_count"] > 0) << 1
+                  | int(counters["ded_count"] > 0) << 2
+                  | int(counters["seq_err_count"] > 0) << 3
+                  | int(counters["det_overrun"] > 0) << 4
+                  | int(counters["queue_full_count"] > 0) << 5)
+    return [
+        (ADDR_DET_COUNT, counters["det_count"], 0xFFFF),
+        (ADDR_DET_OVERRUN, counters["det_overrun"], 0xFFFF),
+        (ADDR_SEQ_ERR_COUNT, counters["seq_err_count"], 0xFFFF),
+        (ADDR_SEC_COUNT, counters["sec_count"], 0xFFFF),
+        (ADDR_DED_COUNT, counters["ded_count"], 0xFFFF),
+        ded_first_entry,
+        (ADDR_QUEUE_FULL_COUNT, counters["queue_full_count"], 0xFFFF),
+        (ADDR_QUEUE_LEVEL, 0, 0xFF),
+        (ADDR_STATUS, status, 0x7F),
+        (ADDR_IRQ_STATUS, irq_status, 0x3F),
+    ]
+
+
+def pack_register_check(address, value, mask):
+    return (address & 0xFFF) << 64 | (value & 0xFFFFFFFF) << 32 | (mask & 0xFFFFFFFF)
 
 
 # Case files
 
-def read_hex(path):
+def read_hex(path, sentinel=True):
     words = []
     with open(path) as handle:
         for text in handle:
             text = text.split("//")[0].strip()
             if not text:
                 continue
-            if set(text.lower()) == {"f"}:
+            if sentinel and set(text.lower()) == {"f"}:
                 break
             words.append(int(text, 16))
     return words
@@ -838,7 +909,28 @@ def write_hex(path, words, digits, header):
         handle.write("\n".join(lines) + "\n")
 
 
+NEVER_LINE = 0xFFFFFF
+
+
+def lanes_words(lanes):
+    stop_line, resume_line = lanes if lanes else (None, None)
+    return [NEVER_LINE if line is None else line for line in (stop_line, resume_line)]
+
+
+def read_lanes(path):
+    # Read past all-F words, because FFFFFF also means never here
+    words = read_hex(path, sentinel=False)
+    if len(words) != 3 or words[2] != NEVER_LINE:
+        raise ModelError(f"{path}: expected two lines and the end line")
+    words = words[:2]
+    stop_line, resume_line = (None if word == NEVER_LINE else word for word in words)
+    if stop_line is None:
+        return None
+    return stop_line, resume_line
+
+
 def read_case(directory, carriers):
     config = read_hex(f"{directory}/config.hex")
     stim = split_stim(read_hex(f"{directory}/stim.hex"))
-    return config, stim
+    lanes = read_lanes(f"{directory}/lanes.hex")
+    return config, stim, lanes

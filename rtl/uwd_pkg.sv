@@ -3,7 +3,7 @@
 package uwd_pkg;
 
     // Carrier contexts, 6 to 12
-    localparam int NUM_CARRIERS = 8;
+    localparam int NUM_CARRIERS = 6;
     localparam int CARRIER_BITS = 4;
     localparam int CARRIER_INDEX_BITS = $clog2(NUM_CARRIERS);
 
