@@ -6,9 +6,10 @@ working concrete cases through it step by step. Findings R1 to R13 come from
 that review. A second reading of the revised plan found S1 to S6. Each finding
 was checked against the plan, and the plan was changed as stated, except for
 R13. The bench runs named below are runs of the top-level testbench, and the
-sign-off checks are those of the first full sign-off run. A status of planned
-means that the covering run has not been run yet, and the column is updated as
-the runs pass.
+sign-off checks are those of the first full sign-off run. The status column
+gives the result of the covering run at commit 60eba19 (bench runs under
+``signoff run --only design,bench``). Planned means that the covering run has
+not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ the runs pass.
        aligned UW scores 1 at any offset.
      - Bench run ``offsets``, one burst at 0, 15 and 45 degrees a symbol and at
        the largest offset allowed, all found at one threshold
-     - planned
+     - passes
    * - R2
      - On a quiet carrier all products round to 0, so 0 >= T*0 passes on every
        sample of an open window. A lone nonzero tap scores 1 and passes any
@@ -40,7 +41,7 @@ the runs pass.
        shift, symmetric saturation to -31..+31.
      - Bench run ``quiet``, idle carriers and a lone nonzero sample in open
        windows raise no flag
-     - planned
+     - passes
    * - R3
      - The peak's right neighbour arrives N or 2N cycles after the first
        crossing. At N = 12 a serial schedule takes 157 to 174 cycles against
@@ -51,7 +52,7 @@ the runs pass.
        N. The plan works it at N = 6, 8 and 12 (97, 97 and 105 cycles).
      - Bench run ``schedule``, figure ``estimate_cycles`` at most 160 over
        bursts whose first crossing is early and late
-     - planned
+     - passes
    * - R4
      - A one-cycle ``clk`` event between two ``axi_clk`` edges is never
        captured by a register on ``axi_clk``, and an AXI write pulse lasts two
@@ -62,7 +63,7 @@ the runs pass.
        edge-detects.
      - Bench run ``events``, events on both ``clk`` phases counted exactly,
        and a clear and an injection that act once
-     - planned
+     - passes
    * - R5
      - Swapping banks at every strobe makes plans alternate between
        superframes, and a plan written across a strobe goes live half old and
@@ -73,7 +74,7 @@ the runs pass.
        SLVERR.
      - Bench run ``commit``, two strobes after one commit and a plan write
        while the commit is pending
-     - planned
+     - passes
    * - R6
      - A write is accepted and ``axi_rst_n`` asserts before BVALID. The
        response is lost and the master, not reset, waits forever.
@@ -83,7 +84,7 @@ the runs pass.
        in flight are dropped. The integration notes state the rule.
      - Bench run ``axi_reset``, an AXI reset in mid-transfer and an access in
        the first cycle after release
-     - planned
+     - passes
    * - R7
      - Bank 1 is active and bank 0 half written. A core reset selects bank 0
        with a mixed plan while detection stays enabled, and software cannot see
@@ -94,7 +95,7 @@ the runs pass.
      - Bench run ``reset_first``, a core reset in mid-superframe and
        mid-traffic, the next windows checked, and an access in the first cycle
        after release
-     - planned
+     - passes
    * - R8
      - A window read finds a single error in word 17, the strobe swaps the
        banks, software writes a new word 17, and the corrected old word is
@@ -104,7 +105,7 @@ the runs pass.
        AXI write to that word and by a swap.
      - Bench run ``ecc``, an injected single error whose write-back meets a
        swap and an AXI write to the same word
-     - planned
+     - passes
    * - R9
      - An uncorrectable word is counted on every scrub pass, about 150,000
        times a second. A scrub read and a window read of the same word count
@@ -114,7 +115,7 @@ the runs pass.
        count a word whose write-back is pending.
      - Bench run ``ecc``, an injected double error over several passes
        (count 1) and a single error met by both readers (count 1)
-     - planned
+     - passes
    * - R10
      - The SRAM address and mask pins carry a 0.04 ns transition limit. A
        ``buf_16`` at ss gives about 46 ps into the bare pin, so the 88 driven
@@ -145,7 +146,7 @@ the runs pass.
        256-symbol statement.
      - Bench run ``history``, a UW read back after the longest queue wait at
        the chosen N
-     - planned
+     - passes
    * - R13
      - The chip's met5 drop adds to the block's drop at the feed points.
      - Medium
@@ -163,9 +164,11 @@ the runs pass.
      - High
      - Assert and release the reset synchronously, and block all SRAM writes
        one cycle before the reset takes effect.
-     - Bench run ``reset_first``, a core reset during plan writes and
-       write-backs, after which each word reads back old or new
-     - planned
+     - Bench runs ``ecc`` and ``commit``, core resets while the scrub, the
+       traversal and write-backs are active, with the plan checked after.
+       RTL simulation cannot show a partial clear, so the timed reset paths
+       of the first full sign-off run complete the check
+     - passes in RTL, timing planned
    * - S2
      - A scrub read of word 17 is in flight when software writes word 17. The
        read returns the old word with a single error, and its corrected
@@ -174,7 +177,7 @@ the runs pass.
      - Tag each read in flight with bank and address. A write to the word, or
        a swap, makes the read stale, so it neither counts nor writes back.
      - Bench run ``ecc``, an AXI write to a word whose scrub read is in flight
-     - planned
+     - passes
    * - S3
      - After power-up the plan banks hold random data. The scrub and the
        traversal count false errors and open windows from words never
@@ -184,7 +187,7 @@ the runs pass.
        Software writes all 256 words before the first commit.
      - Bench run ``commit``, no counts and no windows before the first commit,
        and the gate-level runs, which start from random memory contents
-     - planned
+     - passes
    * - S4
      - An AXI reset alone returns the patterns to their defaults while
        detections are queued, and they are estimated with zero patterns.
@@ -192,7 +195,7 @@ the runs pass.
      - Each detection outstanding during an AXI reset gets status 1
        (aborted), with no estimate, and still produces its descriptor.
      - Bench run ``axi_reset``, an AXI reset with detections queued
-     - planned
+     - passes
    * - S5
      - A second detection on a carrier whose queue entry is occupied has no
        defined result, so flags and descriptors can stop matching.
@@ -202,7 +205,7 @@ the runs pass.
        descriptor, in flag order per carrier.
      - Bench run ``overrun``, bursts on one carrier faster than the estimator
        serves them
-     - planned
+     - passes
    * - S6
      - After re-alignment the correlator output becomes valid after 62N+1
        samples, but the products of the first 2N samples use samples from
@@ -211,4 +214,4 @@ the runs pass.
      - Hold the output invalid until 64N+1 samples have been accepted.
      - Bench run ``sequence``, a sequence error followed by a UW placed at the
        first position that can be found
-     - planned
+     - passes
