@@ -122,12 +122,13 @@ pin.
 Power feed
 ----------
 
-The VPWR and VGND pins of the block are its met4 vertical straps. The chip
-feeds them from horizontal met5 straps laid over the whole block:
+The VPWR and VGND pins of the block are its met4 vertical straps, and the met4
+supply stripes of the seven SRAMs. The chip feeds them from horizontal met5
+straps laid over the whole block:
 
-* VPWR and VGND straps alternate 50 um apart, so each net has a strap every
-  100 um. The first VPWR strap lies 50 um and the first VGND strap 100 um
-  above the block's lower edge.
+* VPWR and VGND straps alternate 90 um apart, so each net has a strap every
+  180 um. The first VPWR strap lies 90 um and the first VGND strap 180 um
+  above the core's lower edge.
 * Every strap is at least 1.6 um wide.
 * A met4 to met5 via array sits at each crossing of a met5 strap with a met4
   strap of the same net.
