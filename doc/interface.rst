@@ -877,8 +877,8 @@ Resets
 ------
 
 Each domain has a reset of its own, and either can be asserted alone. A reset
-takes effect just after the second rising edge of its clock after its pin
-falls, and releases just after the second rising edge after its pin rises.
+takes effect just after the third rising edge of its clock after its pin
+falls, and releases just after the third rising edge after its pin rises.
 Until it takes effect the domain works normally, so a transfer completed at or
 before that edge is complete. From then until release no port of the domain
 accepts or offers a transfer. ``smp_ready`` and ``desc_valid`` are low during a
@@ -916,7 +916,7 @@ The clocks must run for at least three cycles of each reset pulse.
      - The core keeps running. Each detection outstanding in any cycle of the
        reset gets status 1, so each flag still gets one descriptor.
    * - After release
-     - ``smp_ready`` rises at the third ``clk`` edge after ``rst_n`` rises.
+     - ``smp_ready`` rises at the fourth ``clk`` edge after ``rst_n`` rises.
        The intake waits for tag 0 and the refill. The traversal waits for the
        first strobe. The first flag has sequence number 0.
      - The slave accepts transfers again. Software must reprogram the

@@ -865,12 +865,14 @@ cannot act as a command.
 Resets
 ~~~~~~
 
-Each domain has a ``uwd_reset_sync``, a two-flop synchronizer whose flops have
-no asynchronous reset. The reset is therefore asserted and released
-synchronously to its clock, and both transitions are timed. The synchronized
-reset (``rst_core_n``, ``rst_axi_n``) is the asynchronous clear of the domain's
-flops. The core also gets ``rst_core_early_n``, the AND of both synchronizer
-stages, which falls one cycle earlier. All SRAM write enables are gated by it,
+Each domain has a ``uwd_reset_sync``, a two-flop synchronizer followed by one
+more flop, none of which has an asynchronous reset. The reset is therefore
+asserted and released synchronously to its clock, three edges after the pin,
+and both transitions are timed. The output of the third flop is the
+synchronized reset (``rst_core_n``, ``rst_axi_n``), the asynchronous clear of
+the domain's flops. The core also gets ``rst_core_early_n``, the AND of the
+synchronizer's last stage and the third flop, which falls one cycle earlier.
+The first stage drives nothing but the second, as a synchronizer must. All SRAM write enables are gated by it,
 so no write reaches a macro in the cycle in which the core reset takes effect,
 and a write that was under way is either complete or not started. In test mode
 both synchronizers are bypassed by the reset pins.

@@ -43,6 +43,8 @@ module uwd_output_queue (
     logic               queue_full;
     logic               push_accept;
     logic               pop;
+    logic [7:0]         push_count;
+    logic [7:0]         pop_count;
 
     logic               write_low_pending;
     logic               write_high_pending;
@@ -95,15 +97,26 @@ module uwd_output_queue (
     assign push_accept = desc_push_valid && desc_push_ready;
     assign pop = desc_valid && desc_ready;
 
+    // Count pushes and pops apart
+    // desc_ready arrives late from the lanes, so a pop only enables its own counter and the
+    // level is formed from the two registers.
     always_ff @(posedge clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            queue_level <= 8'd0;
-        end else if (push_accept && !pop) begin
-            queue_level <= queue_level + 8'd1;
-        end else if (pop && !push_accept) begin
-            queue_level <= queue_level - 8'd1;
+            push_count <= 8'd0;
+        end else if (push_accept) begin
+            push_count <= push_count + 8'd1;
         end
     end
+
+    always_ff @(posedge clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            pop_count <= 8'd0;
+        end else if (pop) begin
+            pop_count <= pop_count + 8'd1;
+        end
+    end
+
+    assign queue_level = push_count - pop_count;
 
     // Hold the pushed descriptor for its two word writes
     always_ff @(posedge clk or negedge rst_core_n) begin

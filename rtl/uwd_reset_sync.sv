@@ -10,15 +10,23 @@ module uwd_reset_sync (
 
     logic stage1;
     logic stage2;
+    logic reset_q;
 
-    // Both assertion and release follow a clock edge, so the stages take no asynchronous clear.
+    // Synchronize both edges
+    // Assertion and release both follow a clock edge, so the stages take no asynchronous clear.
     always_ff @(posedge clk) begin
         stage1 <= rst_in_n;
         stage2 <= stage1;
     end
 
+    // Delay the reset one cycle behind the early warning
+    // The synchronizer's last stage feeds both, so its first stage drives nothing but the second.
+    always_ff @(posedge clk) begin
+        reset_q <= stage2;
+    end
+
     // Bypass in test mode
-    assign rst_sync_n = test_mode ? rst_in_n : stage2;
-    assign rst_early_n = test_mode ? rst_in_n : (stage1 & stage2);
+    assign rst_sync_n = test_mode ? rst_in_n : reset_q;
+    assign rst_early_n = test_mode ? rst_in_n : (stage2 & reset_q);
 
 endmodule
