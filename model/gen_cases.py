@@ -673,7 +673,8 @@ def case_schedule(carriers, seed):
     case = Case("schedule", carriers, seed,
                 "Single bursts spaced 40 symbols apart so that the estimator is idle at each flag. "
                 "Half have a first crossing one sample before the peak, half cross first at the "
-                "peak, and the peak falls on either sample phase.")
+                "peak, and the peak falls on either sample phase. A last burst on carrier 0 has the "
+                "first half of its UW silent.")
     count = 48
     spacing = 40
     case.strobe()
@@ -689,6 +690,20 @@ def case_schedule(carriers, seed):
         symbol = 100 + number * spacing
         case.add_burst(number % carriers, symbol * case.symbol_lines, parity=phase, tau=tau,
                        data=80, label=f"{kind} crossing, peak phase {phase}")
+
+    # Silence the first half of one more UW
+    # Its preamble and first 17 UW symbols are exact zeros at both sample phases, so the first-half
+    # sum is the zero vector and its angle must come out as 0. Only 15 steps then correlate
+    # (ratio about 15/32), so carrier 0 takes a lower threshold. The data symbols come from their own
+    # generator to leave the other bursts unchanged.
+    silent_symbols = 17
+    case.setups[0].threshold = 96
+    silent = case.add_burst(0, (100 + count * spacing - 10) * case.symbol_lines, parity=1,
+                            freq_deg=25.0, phase_deg=40.0, tau=0.0, data=40,
+                            data_symbols=np.random.default_rng(seed).integers(0, 4, 40),
+                            label="first half of the UW silent")
+    for sample in range(silent.start, silent.start + 2 * (silent.preamble + silent_symbols)):
+        case.impulse(0, sample, 0, 0)
 
     def check(case):
         problems = []
@@ -708,6 +723,16 @@ def case_schedule(carriers, seed):
                 problems.append(f"only {count} bursts with {kind} crossing on phase {phase}")
         case.notes.append("crossing kinds: " + ", ".join(
             f"{kind} on phase {phase}: {seen.get((kind, phase), 0)}" for kind, phase in categories))
+
+        # Confirm that the first-half sum of the silent burst is zero
+        number = next(n for n, burst in enumerate(case.bursts) if burst is silent)
+        if number not in case.matches:
+            return problems
+        estimate, _ = case.matches[number]
+        intake = case.result.intake
+        sources = [estimate.peak - 2 * carriers * (model.UW_SYMBOLS - 1 - k) for k in range(16)]
+        if estimate.flag.status != 0 or np.any(intake.i[sources]) or np.any(intake.q[sources]):
+            problems.append(f"burst {number}: the UW read back has no all-zero first half")
         return problems
 
     case.checks.append(check)

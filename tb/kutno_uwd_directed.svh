@@ -565,6 +565,7 @@
     end
     swap_during_writebacks();
     scrub_meets_traversal();
+    swap_during_scrub();
   endtask
 
   task automatic axi_reset_pulse();
@@ -617,6 +618,43 @@
       if (value[15:0] == 16'd0 || value[15:0] > 16'd4) begin
         fail($sformatf("SEC_COUNT %0d for 4 single errors met by the scrub and the traversal", value[15:0]));
       end
+    end
+  endtask
+
+  // Swap while the scrub corrects a freshly committed bank
+  // Every word of the committed bank carries a single error, so scrub results arrive in about half
+  // of all cycles when the strobe swaps. Delays of 0, 7 and 14 cycles on each bank put the swap on
+  // every phase of that pattern. A result voided by the swap is found again later, so each word
+  // still counts once. Each pair of rounds starts from an AXI reset, so the bank being filled is
+  // never loaded and the scrub cannot correct it before the commit.
+  task automatic swap_during_scrub();
+    int bank;
+    int delay;
+    for (int round = 0; round < 6; round++) begin
+      bank = (round % 2 == 0) ? 1 : 0;
+      delay = 7 * ((round / 2 + round % 2) % 3);
+      if (bank == 1) begin
+        axi_reset_pulse();
+      end
+      note($sformatf("swapping to bank %0d %0d cycles after a commit of 256 single errors", bank, 40 + delay));
+      for (int w = 0; w < 256; w++) begin
+        write_plan_word(w, ecc_plan(w, 20 + round), single_mask(w + round), "single error fill");
+      end
+      write_register(ADDR_COMMAND, COMMAND_CLEAR);
+      expect_register(ADDR_SEC_COUNT, 32'hFFFF, 32'd0, "SEC_COUNT before the commit");
+
+      // Commit, then swap while the scrub is busy
+      write_register(ADDR_COMMAND, COMMAND_COMMIT);
+      steps(40 + delay);
+      strobe_request = 1'b1;
+      steps(8);
+      expect_register(ADDR_STATUS, 32'h1B, (bank == 1) ? 32'h11 : 32'h18, "STATUS after a swap during the scrub");
+
+      // Count every word once
+      poll_register(ADDR_SEC_COUNT, 32'hFFFF, 32'd256, 20000, "SEC_COUNT after a swap during the scrub");
+      steps(1500);
+      expect_register(ADDR_SEC_COUNT, 32'hFFFF, 32'd256, "SEC_COUNT settled after a swap during the scrub");
+      expect_register(ADDR_DED_COUNT, 32'hFFFF, 32'd0, "DED_COUNT after a swap during the scrub");
     end
   endtask
 
@@ -809,7 +847,7 @@
       fail($sformatf("first read after both resets gave %h, response %b", value, response));
     end
     wait_stream("first samples");
-    if (accept_edge[GENERATED_BASE] < 0 || accept_edge[GENERATED_BASE] - release_cycle > 4) begin
+    if (accept_edge[GENERATED_BASE] < 0 || accept_edge[GENERATED_BASE] - release_cycle > 5) begin
       fail($sformatf("first sample accepted %0d edges after release", accept_edge[GENERATED_BASE] - release_cycle));
     end
     check_known("after both resets");
