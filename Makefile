@@ -18,7 +18,7 @@ NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
 SDC := constraints/kutno_uwd_flow.sdc constraints/kutno_uwd_func.sdc
 ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs)
 
-.PHONY: all views synth floorplan place report image checks ci-flow early clean FORCE
+.PHONY: all views synth floorplan place report image checks ci-flow early clean test model-test function FORCE
 all: place report
 
 # Content stamps
@@ -95,3 +95,14 @@ early: $(STAGES)/3_4_place.odb
 
 clean:
 	rm -rf $(BUILD)/orfs $(STAGES) $(STAMPS) $(LOGS) $(BUILD)/views
+
+# Tests
+# The model's own tests, the bench and its mutants, and the flow through placement run side by side.
+test:
+	$(MAKE) -j 3 model-test function ci-flow
+
+model-test:
+	python3 model/test_model.py
+
+function:
+	signoff run signoff/kutno_uwd.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function

@@ -436,7 +436,7 @@ CONFIG (0x004)
      - D
      - History depth in symbols per carrier
 
-CONFIG reads 0x01000008 at N = 8 and 0x00AA000C at N = 12. Other bits read 0.
+CONFIG reads 0x01000006 at N = 6, the built value, 0x01000008 at N = 8 and 0x00AA000C at N = 12. Other bits read 0.
 
 CTRL (0x008)
 ~~~~~~~~~~~~

@@ -1007,7 +1007,8 @@ The correlator (delay line, sign and swap, both adder trees, the threshold
 stage) stays in the macro-free west strip, west of ``u_hist2`` and below the
 north row, about 688 um x 1315 um. Nothing stands between it and the band
 toward the estimator. The delay line alone is (62N+1) * 12 flops, which at
-20.0 um2 a flop is 5964 flops or 0.12 mm2 at N = 8 and 0.18 mm2 at N = 12, so
+20.0 um2 a flop is 4476 flops or 0.09 mm2 at N = 6 (0.12 mm2 at N = 8 and
+0.18 mm2 at N = 12), so
 the region is filled to well under half. The placement density keeps the delay
 line together, and a placement region is added only if the first placement
 shows it spread. The plan
