@@ -54,6 +54,8 @@ been made.
   inside met4.
 * The port-1 tie cells of the corner macros are legalized several hundred
   microns from their pins (run P1).
+* `make test` took 36 minutes on a clean clone (global placement alone takes
+  27), against the 20 minutes that CI aims at.
 * Not run yet: clock trees, routing, GDS, the full sign-off in both modes,
   coverage, gate-level simulation, the four-state Icarus run, scan shift
   simulation, IR drop, DRC and LVS. The RTL is not frozen.
