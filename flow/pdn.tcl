@@ -23,11 +23,143 @@ add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.28 -offset 13.57
 add_pdn_connect -grid core -layers {met1 met4}
 pdngen
 
-# Export the SRAM supply stripes as block pins
-# The kit SRAMs close their rings with obstructions on met1 to met4, so only a met5 via can reach them.
-# Their met4 stripes become pins beside the core straps, and the chip's met5 straps join the two.
-set met4 [[ord::get_db_tech] findLayer met4]
+# Join each SRAM ring to the core straps
+# The run-time LEF opens both ring columns at the corners of the port-0 edge. A met4 stub runs from
+# each column end into the halo, and a met3 bar there takes it to the nearest core strap of its net.
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set met3 [$tech findLayer met3]
+set met4 [$tech findLayer met4]
+set via3 [$tech findVia M3M4_PR]
+set bar_half_width [expr {round(0.8 * $dbu)}]
+set via_pitch [expr {round(0.4 * $dbu)}]
+set core_straps [dict create]
+foreach net_name {VPWR VGND} {
+    set boxes {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $met4} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    dict set core_straps $net_name $boxes
+}
+
+# Place a 4 by 4 via3 array at a bar crossing
+proc add_via3_array {swire x y} {
+    global via3 via_pitch
+    foreach column {-3 -1 1 3} {
+        foreach row {-3 -1 1 3} {
+            set via_x [expr {$x + $column * $via_pitch / 2}]
+            set via_y [expr {$y + $row * $via_pitch / 2}]
+            odb::dbSBox_create $swire $via3 $via_x $via_y STRIPE
+        }
+    }
+}
+
+# Bars lie 3 um (ground) and 6.5 um (power) outside the port-0 edge, inside the 10 um halo
 array set macro [find_srams $block]
+set joins [dict create]
+foreach label [lsort [array names macro]] {
+    set inst $macro($label)
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    foreach {pin net_name bar_offset} {vssd1 VGND 3.0 vccd1 VPWR 6.5} {
+        set net [$block findNet $net_name]
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach mpin [[$master findMTerm $pin] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "met4"} {
+                    continue
+                }
+
+                # Map the column end and the bar to the die
+                set x1 [expr {[$box xMin] + [$shape xMin]}]
+                set x2 [expr {[$box xMin] + [$shape xMax]}]
+                set column_x [expr {($x1 + $x2) / 2}]
+                set inner [expr {[$shape yMin] + $dbu}]
+                set bar [expr {-round($bar_offset * $dbu)}]
+                set outer [expr {$bar - $bar_half_width}]
+                switch $orient {
+                    R0 {
+                        set stub_y1 [expr {[$box yMin] + $outer}]
+                        set stub_y2 [expr {[$box yMin] + $inner}]
+                        set bar_y [expr {[$box yMin] + $bar}]
+                    }
+                    MX {
+                        set stub_y1 [expr {[$box yMax] - $inner}]
+                        set stub_y2 [expr {[$box yMax] - $outer}]
+                        set bar_y [expr {[$box yMax] - $bar}]
+                    }
+                    default {
+                        error "[$inst getName]: orientation $orient not handled"
+                    }
+                }
+
+                # Find the nearest core strap of the net across the bar
+                set best {}
+                foreach strap [dict get $core_straps $net_name] {
+                    lassign $strap sx1 sy1 sx2 sy2
+                    if {$sy1 > $bar_y - $bar_half_width || $sy2 < $bar_y + $bar_half_width} {
+                        continue
+                    }
+                    set strap_x [expr {($sx1 + $sx2) / 2}]
+                    set distance [expr {abs($strap_x - $column_x)}]
+                    if {$best eq {} || $distance < [lindex $best 0]} {
+                        set best [list $distance $strap_x]
+                    }
+                }
+                if {$best eq {} || [lindex $best 0] > 80 * $dbu} {
+                    error "[$inst getName]/$pin: no $net_name strap within 80 um of its ring column"
+                }
+                set strap_x [lindex $best 1]
+
+                # Merge the stub with a strap of its net that runs too close beside it
+                # A strap of the other net in the stub's way leaves this corner to the other one.
+                set spacing [expr {round(0.3 * $dbu)}]
+                set blocked 0
+                foreach other {VPWR VGND} {
+                    foreach strap [dict get $core_straps $other] {
+                        lassign $strap sx1 sy1 sx2 sy2
+                        if {$sx1 >= $x2 + $spacing || $sx2 <= $x1 - $spacing || $sy1 >= $stub_y2 + $spacing || $sy2 <= $stub_y1 - $spacing} {
+                            continue
+                        }
+                        if {$other ne $net_name} {
+                            set blocked 1
+                            continue
+                        }
+                        set x1 [expr {min($x1, $sx1)}]
+                        set x2 [expr {max($x2, $sx2)}]
+                    }
+                }
+                if {$blocked} {
+                    puts [format "%-2s %s: %s strap in the way of the column at %.2f" $label $pin \
+                        [expr {$net_name eq "VPWR" ? "VGND" : "VPWR"}] [expr {$column_x / double($dbu)}]]
+                    continue
+                }
+
+                # Draw the stub, the bar and their vias
+                odb::dbSBox_create $swire $met4 $x1 $stub_y1 $x2 $stub_y2 STRIPE
+                set bar_x1 [expr {min($column_x, $strap_x) - $bar_half_width}]
+                set bar_x2 [expr {max($column_x, $strap_x) + $bar_half_width}]
+                odb::dbSBox_create $swire $met3 $bar_x1 [expr {$bar_y - $bar_half_width}] $bar_x2 [expr {$bar_y + $bar_half_width}] STRIPE
+                add_via3_array $swire $column_x $bar_y
+                add_via3_array $swire $strap_x $bar_y
+                puts [format "%-2s %s: %s column at %.2f joined to the strap at %.2f" $label $pin $net_name \
+                    [expr {$column_x / double($dbu)}] [expr {$strap_x / double($dbu)}]]
+                dict incr joins "[$inst getName]/$pin"
+            }
+        }
+        if {![dict exists $joins "[$inst getName]/$pin"]} {
+            error "[$inst getName]/$pin: no ring column could be joined"
+        }
+    }
+}
+
+# Export the SRAM supply stripes as block pins
+# The chip's met5 straps can then feed the rings directly as well.
 foreach label [array names macro] {
     set inst $macro($label)
     set master [$inst getMaster]
