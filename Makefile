@@ -18,7 +18,7 @@ NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
 SDC := constraints/kutno_uwd_flow.sdc constraints/kutno_uwd_func.sdc
 ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs)
 
-.PHONY: all views synth floorplan place report image checks ci-flow early clean test model-test function FORCE
+.PHONY: all views synth floorplan place cts route gds report image checks ci-flow early clean test model-test function measure gate-checks full-signoff signoff handoff FORCE
 all: place report
 
 # Content stamps
@@ -63,8 +63,43 @@ $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(STAGES)/3_1_global_place.odb))
 $(eval $(call stage,3_3_resize,resize,$(STAGES)/3_2_scan_stitch.odb))
 $(eval $(call stage,3_4_place,detail_place,$(STAGES)/3_3_resize.odb))
 
+$(eval $(call stage,4_1_cts,cts,$(STAGES)/3_4_place.odb))
+$(eval $(call stage,4_2_repair,cts_repair,$(STAGES)/4_1_cts.odb))
+$(eval $(call stage,5_1_grt,global_route,$(STAGES)/4_2_repair.odb))
+$(eval $(call stage,5_2_route,detail_route,$(STAGES)/5_1_grt.odb))
+$(eval $(call stage,6_final,finish,$(STAGES)/5_2_route.odb))
+
 floorplan: $(STAGES)/2_6_pdn.odb
 place: $(STAGES)/3_4_place.odb
+cts: $(STAGES)/4_2_repair.odb
+route: $(STAGES)/6_final.odb
+
+# GDS
+# KLayout reads the DEF with the kit's cell and SRAM layouts; the LEF paths in the generated
+# technology file are absolute, so the DEF's folder does not matter.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_GDS := $(foreach m,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+GDS := $(STAGES)/kutno_uwd.gds
+$(STAMPS)/gds.sum: $(STAGES)/6_final.odb $(VIEWS)
+$(GDS): $(STAMPS)/gds.sum
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/sky130hd.lyt \
+	    --output $(STAGES)/klayout.lyt \
+	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(VIEWS)) \
+	    --reference-dir $(abspath $(STAGES)) \
+	    --map-files $(wildcard $(PLATFORM_DIR)/*map)
+	klayout -zz \
+	    -rd design_name=kutno_uwd \
+	    -rd in_def=$(STAGES)/kutno_uwd.def \
+	    -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_GDS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$(STAGES)/kutno_uwd_stream.gds \
+	    -rd tech_file=$(STAGES)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	grep -q "All LEF cells have matching" $(LOGS)/gds.log
+	mv $(STAGES)/kutno_uwd_stream.gds $@
+gds: $(GDS)
 
 # Timing at placement
 $(STAMPS)/report.sum: flow/report_timing.tcl flow/setup.tcl $(SDC) $(STAGES)/3_4_place.odb
@@ -95,6 +130,45 @@ early: $(STAGES)/3_4_place.odb
 
 clean:
 	rm -rf $(BUILD)/orfs $(STAGES) $(STAMPS) $(LOGS) $(BUILD)/views
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own.
+HANDOFF := $(BUILD)/handoff
+$(STAMPS)/handoff.sum: flow/handoff.tcl $(STAGES)/6_final.odb constraints/kutno_uwd_func.sdc constraints/kutno_uwd_shift.sdc
+$(HANDOFF)/kutno_uwd_slow.lib: $(STAMPS)/handoff.sum $(GDS)
+	@mkdir -p $(LOGS) $(HANDOFF)
+	for corner in slow fast; do \
+	    CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(GDS) $(HANDOFF)/kutno_uwd.gds
+handoff: $(HANDOFF)/kutno_uwd_slow.lib
+
+# Own measurements on the final database
+# Utilization, clock insertion and skew over every sink (SRAM clock pins included) and the hold
+# buffers' share of the cell area; the clock report and the hold share fail on the specification's limits.
+measure: $(STAGES)/6_final.odb
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization.log 2>&1 || { tail -20 $(LOGS)/utilization.log; exit 1; }
+	tail -1 $(LOGS)/utilization.log
+	CHECK_DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 || { tail -20 $(LOGS)/hold_buffers.log; exit 1; }
+	tail -1 $(LOGS)/hold_buffers.log
+	CHECK_DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -30 $(LOGS)/clock_report.log; exit 1; }
+	tail -1 $(LOGS)/clock_report.log
+
+# Gate-level checks on the final netlist
+# A pattern is shifted through every scan chain, and a four-state run checks that no control output is
+# unknown after reset.
+gate-checks: $(STAGES)/6_final.odb
+	python3 scripts/scan_shift.py --design $(STAGES)/6_final.odb --chains $(STAGES)/scan_chains.txt --work $(BUILD)/gate/scan_shift
+	python3 scripts/x_check.py --design $(STAGES)/6_final.odb --work $(BUILD)/gate/x_check
+
+# Full sign-off
+# Every own script runs even when another fails, and the target fails if any of them did.
+full-signoff: $(GDS)
+	signoff run signoff/kutno_uwd.toml -j 8 --record
+
+signoff: $(GDS)
+	$(MAKE) -k handoff measure gate-checks full-signoff
 
 # Tests
 # The model's own tests, the bench and its mutants, and the flow through placement run side by side.

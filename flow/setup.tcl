@@ -22,9 +22,11 @@ foreach master $sram_masters {
 }
 
 # Open and save stage databases
+# Once the tree is built, the SDC moves the port budgets to the mean clock arrival
 proc open_stage {name {sdc constraints/kutno_uwd_flow.sdc}} {
     global stage_dir platform_dir
     read_db $stage_dir/$name.odb
+    set ::clock_tree_built [expr {[string index $name 0] >= 4}]
     read_sdc $sdc
     set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_* */sky130_fd_sc_hd__lpflow_*}]
     source $platform_dir/setRC.tcl

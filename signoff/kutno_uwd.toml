@@ -6,7 +6,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/orfs/results/sky130hd/kutno_uwd/base/1_2_yosys.v"
-odb = "build/kutno_uwd/3_4_place.odb"
+odb = "build/kutno_uwd/6_final.odb"
 gds = "build/kutno_uwd/kutno_uwd.gds"
 
 # Modes
