@@ -586,8 +586,9 @@ def case_quiet(carriers, seed):
                 "Idle carriers inside open windows: all-zero carriers, lone nonzero samples, lone "
                 "nonzero products (two samples one symbol apart), dither that rounds to zero or "
                 "to single steps, a low threshold held off by the power floor, and a disabled "
-                "carrier with a real burst. None of these may raise a flag. The one flag expected "
-                "is a control burst on carrier 0 at the end.")
+                "carrier with a real burst. None of these may raise a flag. Two flags are "
+                "expected at the end: a control burst on carrier 0, and a noise-free burst on the "
+                "all-zero carrier whose timing fraction saturates.")
     length = 1500
     case.strobe()
     case.stream_symbols(length)
@@ -640,12 +641,31 @@ def case_quiet(carriers, seed):
                    label="disabled carrier")
     control_end = starts[-1] + 60 + 40
     case.add_burst(0, control_end * case.symbol_lines, label="control burst")
+
+    # Saturate the timing fraction
+    # With no noise, no frequency offset and no timing delay, both samples of the last UW symbol
+    # give the same metric, so the first crossing is the peak and its later neighbour equals it.
+    # Then |e - a| equals 2b - a - e and the fraction must saturate at +31. The data symbols come
+    # from their own generator to leave the other carriers unchanged.
+    zero = roles.index("zero")
+    saturated = case.add_burst(zero, (control_end + 40) * case.symbol_lines, freq_deg=0.0,
+                               phase_deg=30.0, tau=0.0, data=40,
+                               data_symbols=np.random.default_rng(seed).integers(0, 4, 40),
+                               label="saturated timing fraction")
     case.notes.append("carrier roles: " + ", ".join(f"{c} {role}" for c, role in enumerate(roles)))
 
     def check(case):
         problems = []
-        if len(case.result.flags) != 1:
-            problems.append(f"expected exactly the control flag, got {len(case.result.flags)}")
+        if len(case.result.flags) != 2:
+            problems.append(f"expected the control and saturation flags, got {len(case.result.flags)}")
+
+        # Confirm the saturated fraction
+        number = next(n for n, burst in enumerate(case.bursts) if burst is saturated)
+        if number in case.matches:
+            estimate, _ = case.matches[number]
+            if estimate.peak != estimate.first or estimate.frac != 31:
+                problems.append(f"burst {number}: fraction {estimate.frac}, expected a saturated 31 at "
+                                f"the first crossing")
 
         # Show that each guard is what stops its carrier
         result = case.result

@@ -248,7 +248,114 @@
     expect_register(ADDR_QUEUE_FULL_COUNT, 32'hFFFF, 32'h0, "QUEUE_FULL_COUNT after clear_counters");
     expect_register(ADDR_DED_COUNT, 32'hFFFF, 32'h0, "DED_COUNT after clear_counters");
     expect_register(ADDR_DED_FIRST, 32'h3FF, 32'h0, "DED_FIRST after clear_counters");
+    byte_strobes();
+    slow_responses();
     fill_output_queue();
+  endtask
+
+  task automatic write_bytes(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             input logic [1:0] expected);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response !== expected) begin
+      fail($sformatf("write %h to %h with strobe %b answered %b, expected %b", data, address, strobe, response, expected));
+    end
+  endtask
+
+  // Register writes with partial byte strobes
+  task automatic byte_strobes();
+    logic [11:0] base;
+    logic [25:0] data;
+    int stop;
+    note("writing registers with partial byte strobes");
+    base = ADDR_CARRIER + 12'(16 * (carriers - 1));
+
+    // Merge bytes of the full-width registers
+    write_register(base, 32'h1111_1111);
+    write_bytes(base, 32'hA5A5_A5A5, 4'b0101, OKAY);
+    expect_register(base, 32'hFFFF_FFFF, 32'h11A5_11A5, "PATTERN_LO after strobe 0101");
+    write_register(base + 12'd4, 32'h2222_2222);
+    write_bytes(base + 12'd4, 32'h5A5A_5A5A, 4'b1010, OKAY);
+    expect_register(base + 12'd4, 32'hFFFF_FFFF, 32'h5A22_5A22, "PATTERN_HI after strobe 1010");
+    write_register(ADDR_INJECT_MASK, 32'h3333_3333);
+    write_bytes(ADDR_INJECT_MASK, 32'hC3C3_C3C3, 4'b1001, OKAY);
+    write_bytes(ADDR_INJECT_MASK, 32'h0000_0000, 4'b0010, OKAY);
+    expect_register(ADDR_INJECT_MASK, 32'hFFFF_FFFF, 32'hC333_00C3, "INJECT_MASK after strobes 1001 and 0010");
+
+    // Write the carrier fields byte by byte
+    write_register(base + 12'd8, 32'h0001_2344);
+    write_bytes(base + 12'd8, 32'hFFFE_1D99, 4'b0001, OKAY);
+    expect_register(base + 12'd8, 32'h0001_3FFF, 32'h0001_2399, "CARRIER_CFG after strobe 0001");
+    write_bytes(base + 12'd8, 32'hFFFE_1D00, 4'b0010, OKAY);
+    expect_register(base + 12'd8, 32'h0001_3FFF, 32'h0001_1D99, "CARRIER_CFG after strobe 0010");
+    write_bytes(base + 12'd8, 32'hFFFE_0000, 4'b0100, OKAY);
+    expect_register(base + 12'd8, 32'h0001_3FFF, 32'h0000_1D99, "CARRIER_CFG after strobe 0100");
+    write_bytes(base + 12'd8, 32'hFFFF_FFFF, 4'b1000, OKAY);
+    expect_register(base + 12'd8, 32'h0001_3FFF, 32'h0000_1D99, "CARRIER_CFG after strobe 1000");
+    write_register(base + 12'd12, 32'h0000_1234);
+    write_bytes(base + 12'd12, 32'h0000_ABCD, 4'b0001, OKAY);
+    write_bytes(base + 12'd12, 32'hFFFF_EF00, 4'b0010, OKAY);
+    write_bytes(base + 12'd12, 32'hFFFF_FFFF, 4'b1100, OKAY);
+    expect_register(base + 12'd12, 32'hFFFF, 32'h0000_EFCD, "POWER_FLOOR after strobes 0001, 0010 and 1100");
+    for (int k = 0; k < 4; k++) begin
+      write_register(base + 12'(4 * k), 32'h0);
+    end
+    write_register(ADDR_INJECT_MASK, 32'h0);
+
+    // Ignore the one-byte registers without byte 0
+    write_bytes(ADDR_CTRL, 32'h0000_0003, 4'b1110, OKAY);
+    expect_register(ADDR_CTRL, 32'h3, 32'h0, "CTRL after strobe 1110");
+    write_bytes(ADDR_CTRL, 32'hFFFF_FF02, 4'b0001, OKAY);
+    expect_register(ADDR_CTRL, 32'h3, 32'h2, "CTRL after strobe 0001");
+    write_register(ADDR_CTRL, 32'h0);
+    write_bytes(ADDR_IRQ_ENABLE, 32'h0, 4'b1110, OKAY);
+    expect_register(ADDR_IRQ_ENABLE, 32'h3F, 32'h3F, "IRQ_ENABLE after strobe 1110");
+
+    // Raise a sequence error for the command and clear bits
+    build_tag_stream(GENERATED_BASE, 3, stop);
+    start_stream(GENERATED_BASE, stop, 1'b1);
+    wait_stream("tag stream");
+    steps(8);
+    expect_register(ADDR_STATUS, 32'h4, 32'h4, "STATUS before the strobed commands");
+    write_bytes(ADDR_COMMAND, COMMAND_CLEAR_SEQ, 4'b1110, OKAY);
+    write_bytes(ADDR_IRQ_STATUS, 32'h8, 4'b1110, OKAY);
+    expect_register(ADDR_STATUS, 32'h4, 32'h4, "STATUS after clear_seq_error with strobe 1110");
+    expect_register(ADDR_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS after a clear with strobe 1110");
+    write_bytes(ADDR_COMMAND, COMMAND_CLEAR_SEQ, 4'b0001, OKAY);
+    write_bytes(ADDR_IRQ_STATUS, 32'h8, 4'b0001, OKAY);
+    expect_register(ADDR_STATUS, 32'h4, 32'h0, "STATUS after clear_seq_error with strobe 0001");
+    expect_register(ADDR_IRQ_STATUS, 32'h8, 32'h0, "IRQ_STATUS after a clear with strobe 0001");
+
+    // Refuse a partial plan write
+    data = plan_word(1'b1, 2, 321, 9);
+    plan_write(9, {6'h00, data}, OKAY, "plan word before a partial write");
+    write_bytes(ADDR_PLAN + 12'd36, {6'h00, ~data}, 4'b0111, SLVERR);
+    expect_plan(9, hsiao_encode(data), "plan word after a partial write");
+  endtask
+
+  // Responses held with BREADY and RREADY low
+  task automatic slow_responses();
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [25:0] data;
+    for (int delay = 2; delay <= 5; delay += 3) begin
+      note($sformatf("holding BREADY and RREADY low for %0d axi_clk cycles", delay));
+      ready_delay = delay;
+      write_register(ADDR_IRQ_ENABLE, 32'(delay));
+      expect_register(ADDR_IRQ_ENABLE, 32'h3F, 32'(delay), "IRQ_ENABLE with slow responses");
+      data = plan_word(1'b1, 1, 40 + delay, 7);
+      plan_write(12, {6'h00, data}, OKAY, "plan write with a slow response");
+      expect_plan(12, hsiao_encode(data), "plan read with a slow response");
+      write_bytes(ADDR_PLAN + 12'd48, 32'h0, 4'b0011, SLVERR);
+      axi_read(ADDR_QUEUE, value, response);
+      if (response !== OKAY) begin
+        fail($sformatf("queue read with a slow response answered %b", response));
+      end
+      write_register(ADDR_ID, 32'h0);
+      expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID with a slow response");
+    end
+    ready_delay = 0;
+    write_register(ADDR_IRQ_ENABLE, 32'h3F);
   endtask
 
   // Fill the queue with stalled lanes
@@ -924,4 +1031,192 @@
     wait_stream("samples through the AXI reset");
     steps(8);
     check_known("at the end");
+    window_access_in_core_reset();
+    plan_read_in_axi_reset();
+    test_mode_bypass();
+  endtask
+
+  // Assert the core reset at each point of a window access
+  // Only an OKAY answer promises an effect, so a write answered SLVERR may leave either word.
+  task automatic window_access_in_core_reset();
+    logic [31:0] queue_word;
+    logic [31:0] value;
+    logic [31:0] current;
+    logic [1:0] response;
+    logic [25:0] fresh;
+    int refused [3];
+    int answered [3];
+    string kinds [3];
+    kinds = '{"plan write", "plan read", "queue read"};
+
+    // Queue one descriptor of the case
+    // A queue read answered early would return 0, so the word read back must not be 0.
+    note("queueing one descriptor for the window accesses");
+    core_reset_assert();
+    steps(10);
+    core_reset_release();
+    wait_ready(8, "after the core reset");
+    intake_restart();
+    clear_monitors();
+    monitors_on = 1'b1;
+    apply_config();
+    expect_flags(0);
+    start_stream(0, stim_count, 1'b1);
+    while (stream_on && desc_taken < 1) begin
+      step();
+    end
+    stream_on = 1'b0;
+    axi_read(ADDR_QUEUE, queue_word, response);
+    if (response !== OKAY || queue_word !== desc_expected[0][31:0] || queue_word == 32'h0) begin
+      fail($sformatf("queue word 0 reads %h, response %b, expected %h", queue_word, response, desc_expected[0][31:0]));
+    end
+
+    // Sweep the reset over each access
+    note("asserting the core reset during plan and queue window accesses");
+    fresh = plan_word(1'b1, 1, 100, 8);
+    plan_write(20, {6'h00, fresh}, OKAY, "plan word before the core resets");
+    current = hsiao_encode(fresh);
+    for (int kind = 0; kind < 3; kind++) begin
+      refused[kind] = 0;
+      answered[kind] = 0;
+      for (int delay = 0; delay < 10; delay++) begin
+        fresh = plan_word(1'b1, kind, 200 * kind + delay, 8 + delay);
+        value = 32'h0;
+        response = 2'bxx;
+        fork
+          begin
+            case (kind)
+              0: axi_write(ADDR_PLAN + 12'd80, {6'h00, fresh}, 4'hF, response);
+              1: axi_read(ADDR_PLAN + 12'd80, value, response);
+              default: axi_read(ADDR_QUEUE, value, response);
+            endcase
+          end
+          begin
+            to_drive_point();
+            steps(delay);
+            core_reset_assert();
+          end
+        join
+        steps(8);
+        core_reset_release();
+        wait_ready(8, "after a core reset during a window access");
+        monitors_on = 1'b1;
+
+        // Check the answer against the word
+        if (response === SLVERR) begin
+          refused[kind]++;
+        end else if (response === OKAY) begin
+          answered[kind]++;
+        end else begin
+          fail($sformatf("%s with the core reset %0d cycles in answered %b", kinds[kind], delay, response));
+        end
+        if (kind == 0) begin
+          plan_read(20, value, OKAY, "plan word after a core reset");
+          if (value !== hsiao_encode(fresh) && (response === OKAY || value !== current)) begin
+            fail($sformatf("plan write answered %b with the core reset %0d cycles in, word reads %h", response, delay,
+                           value));
+          end
+          current = value;
+        end else if (response === OKAY && value !== ((kind == 1) ? current : queue_word)) begin
+          fail($sformatf("%s answered OKAY with %h with the core reset %0d cycles in, expected %h", kinds[kind], value,
+                         delay, (kind == 1) ? current : queue_word));
+        end
+      end
+      note($sformatf("%s: %0d answered, %0d refused", kinds[kind], answered[kind], refused[kind]));
+      if (answered[kind] == 0 || refused[kind] == 0) begin
+        fail($sformatf("%s: the core reset sweep did not cross the access", kinds[kind]));
+      end
+    end
+  endtask
+
+  // Drop a plan read with an AXI reset, then read again
+  // The first AXI reset returns the active bank to 0, so every later one keeps the window on bank 1.
+  task automatic plan_read_in_axi_reset();
+    logic [31:0] value;
+    logic [31:0] other;
+    logic [1:0] response;
+    logic [25:0] first;
+    logic [25:0] second;
+    note("dropping plan reads with an AXI reset");
+    axi_reset_pulse();
+    first = plan_word(1'b1, 3, 1234, 5);
+    second = plan_word(1'b1, 4, 2345, 6);
+    plan_write(21, {6'h00, first}, OKAY, "plan word before the AXI resets");
+    plan_write(22, {6'h00, second}, OKAY, "plan word before the AXI resets");
+    for (int delay = 0; delay < 8; delay++) begin
+      fork
+        axi_read(ADDR_PLAN + 12'd84, value, response);
+        begin
+          to_drive_point();
+          steps(delay);
+          axi_reset_pulse();
+        end
+      join
+      axi_read(ADDR_PLAN + 12'd88, other, response);
+      if (response !== OKAY || other !== hsiao_encode(second)) begin
+        fail($sformatf("plan read after an AXI reset %0d cycles into another gave %h, response %b", delay, other,
+                       response));
+      end
+      expect_plan(21, hsiao_encode(first), "plan read after an AXI reset");
+    end
+  endtask
+
+  // Bypass the reset synchronizers in test mode
+  // Each reset is asserted a quarter cycle after a falling edge and checked before the next rising
+  // edge, so only the bypass can have acted.
+  task automatic test_mode_bypass();
+    int stop;
+    int seen_cycle;
+    logic [1:0] response;
+    logic [31:0] value;
+    note("asserting both resets in test mode");
+    write_register(ADDR_IRQ_ENABLE, 32'h8);
+    build_aligned_stream(GENERATED_BASE, carriers, stop);
+    stim[stop] = sample_line(5, 32'h0);
+    stim[stop + 1] = STIM_END;
+    start_stream(GENERATED_BASE, stop + 1, 1'b1);
+    wait_stream("samples with a bad tag");
+    wait_for_irq(200, "sequence error interrupt", seen_cycle);
+
+    // Assert each reset between clock edges
+    test_mode = 1'b1;
+    steps(2);
+    monitors_on = 1'b0;
+    axi_rst_n = 1'b0;
+    #(period_ns / 4.0);
+    if (irq !== 1'b0 || smp_ready !== 1'b1) begin
+      fail($sformatf("irq %b and smp_ready %b a quarter cycle into an AXI reset in test mode", irq, smp_ready));
+    end
+    rst_n = 1'b0;
+    #(period_ns / 4.0);
+    if (smp_ready !== 1'b0) begin
+      fail("smp_ready high a quarter cycle into a core reset in test mode");
+    end
+    core_quiet = 1'b1;
+    axi_quiet = 1'b1;
+    steps(4);
+
+    // Release in test mode, then leave it
+    to_drive_point();
+    core_quiet = 1'b0;
+    axi_quiet = 1'b0;
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    step();
+    if (smp_ready !== 1'b1) begin
+      fail("smp_ready low one edge after the release in test mode");
+    end
+    steps(4);
+    test_mode = 1'b0;
+    steps(2);
+    if (smp_ready !== 1'b1) begin
+      fail("smp_ready fell when test mode ended");
+    end
+    axi_read(ADDR_ID, value, response);
+    if (response !== OKAY || value !== ID_VALUE) begin
+      fail($sformatf("read after test mode gave %h, response %b", value, response));
+    end
+    expect_register(ADDR_IRQ_ENABLE, 32'h3F, 32'h0, "IRQ_ENABLE after the AXI reset in test mode");
+    expect_register(ADDR_SEQ_ERR_COUNT, 32'hFFFF, 32'h0, "SEQ_ERR_COUNT after the core reset in test mode");
+    check_known("after test mode");
   endtask

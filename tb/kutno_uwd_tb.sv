@@ -246,6 +246,7 @@ module kutno_uwd_tb;
   bit write_accepted = 1'b0;
   bit read_accepted = 1'b0;
   int write_response_cycle = 0;
+  int ready_delay = 0;
 
   // Reporting
   task automatic finish_run();
@@ -611,6 +612,8 @@ module kutno_uwd_tb;
     bit data_taken;
     bit answered;
     int waited;
+    int held;
+    logic [1:0] held_response;
     response = 2'bxx;
     to_drive_point();
     s_axil_awaddr = address;
@@ -618,17 +621,29 @@ module kutno_uwd_tb;
     s_axil_wdata = data;
     s_axil_wstrb = strobe;
     s_axil_wvalid = 1'b1;
-    s_axil_bready = 1'b1;
+    s_axil_bready = (ready_delay == 0);
     write_busy = 1'b1;
     write_accepted = 1'b0;
     address_done = 1'b0;
     data_done = 1'b0;
     waited = 0;
+    held = 0;
+    held_response = 2'bxx;
     forever begin
       to_sample_point();
       address_taken = s_axil_awvalid && s_axil_awready === 1'b1;
       data_taken = s_axil_wvalid && s_axil_wready === 1'b1;
-      answered = s_axil_bvalid === 1'b1;
+      answered = s_axil_bvalid === 1'b1 && s_axil_bready;
+
+      // Hold the response with BREADY low
+      if (!s_axil_bready && held > 0 && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== held_response)) begin
+        fail($sformatf("write response to %h changed from %b to valid %b response %b while BREADY was low", address,
+                       held_response, s_axil_bvalid, s_axil_bresp));
+      end
+      if (!s_axil_bready && s_axil_bvalid === 1'b1) begin
+        held_response = s_axil_bresp;
+        held++;
+      end
       if (answered) begin
         response = s_axil_bresp;
         if (!(address_done && data_done)) begin
@@ -649,6 +664,9 @@ module kutno_uwd_tb;
         data_done = 1'b1;
       end
       write_accepted = address_done && data_done;
+      if (held >= ready_delay) begin
+        s_axil_bready = 1'b1;
+      end
       if (answered) begin
         s_axil_bready = 1'b0;
         write_busy = 1'b0;
@@ -669,20 +687,34 @@ module kutno_uwd_tb;
     bit address_taken;
     bit answered;
     int waited;
+    int held;
+    logic [33:0] held_answer;
     data = 32'h0;
     response = 2'bxx;
     to_drive_point();
     s_axil_araddr = address;
     s_axil_arvalid = 1'b1;
-    s_axil_rready = 1'b1;
+    s_axil_rready = (ready_delay == 0);
     read_busy = 1'b1;
     read_accepted = 1'b0;
     address_done = 1'b0;
     waited = 0;
+    held = 0;
+    held_answer = 34'hx;
     forever begin
       to_sample_point();
       address_taken = s_axil_arvalid && s_axil_arready === 1'b1;
-      answered = s_axil_rvalid === 1'b1;
+      answered = s_axil_rvalid === 1'b1 && s_axil_rready;
+
+      // Hold the data with RREADY low
+      if (!s_axil_rready && held > 0 && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== held_answer)) begin
+        fail($sformatf("read of %h changed from %h to valid %b answer %h while RREADY was low", address, held_answer,
+                       s_axil_rvalid, {s_axil_rresp, s_axil_rdata}));
+      end
+      if (!s_axil_rready && s_axil_rvalid === 1'b1) begin
+        held_answer = {s_axil_rresp, s_axil_rdata};
+        held++;
+      end
       if (answered) begin
         data = s_axil_rdata;
         response = s_axil_rresp;
@@ -699,6 +731,9 @@ module kutno_uwd_tb;
         s_axil_arvalid = 1'b0;
         address_done = 1'b1;
         read_accepted = 1'b1;
+      end
+      if (held >= ready_delay) begin
+        s_axil_rready = 1'b1;
       end
       if (answered) begin
         s_axil_rready = 1'b0;
