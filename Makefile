@@ -18,7 +18,7 @@ NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
 SDC := constraints/kutno_uwd_flow.sdc constraints/kutno_uwd_func.sdc
 ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs)
 
-.PHONY: all views synth floorplan place cts route gds report image checks ci-flow early clean test model-test function measure gate-checks full-signoff signoff handoff FORCE
+.PHONY: all views synth floorplan place cts route gds report image checks ci-flow early clean test model-test function measure gate-checks full-signoff signoff handoff routed-image FORCE
 all: place report
 
 # Content stamps
@@ -114,6 +114,11 @@ $(STAGES)/reports/placed.png: $(STAMPS)/image.sum
 	openroad -python -exit scripts/layout_image.py 2>&1 | tee $(LOGS)/image.log | grep -v "^\[\|^OpenROAD\|^Features\|^This\|^Components"
 image: $(STAGES)/reports/placed.png
 
+$(STAMPS)/routed_image.sum: $(STAGES)/6_final.odb scripts/layout_image.py
+$(STAGES)/reports/routed.png: $(STAMPS)/routed_image.sum
+	IMAGE_DB=$(STAGES)/6_final.odb IMAGE_PNG=$@ openroad -python -exit scripts/layout_image.py 2>&1 | tee $(LOGS)/routed_image.log | grep -v "^\[\|^OpenROAD\|^Features\|^This\|^Components"
+routed-image: $(STAGES)/reports/routed.png
+
 # Floorplan, scan and constraint checks
 checks: $(STAGES)/3_4_place.odb
 	for sdc in constraints/kutno_uwd_flow.sdc constraints/kutno_uwd_func.sdc constraints/kutno_uwd_shift.sdc; do \
@@ -179,4 +184,4 @@ model-test:
 	python3 model/test_model.py
 
 function:
-	signoff run signoff/kutno_uwd.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
+	signoff run signoff/kutno_uwd.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function

@@ -1,4 +1,4 @@
-"""Placed layout picture"""
+"""Layout picture"""
 
 import os
 import re
@@ -24,6 +24,7 @@ UNITS = [
     ("u_plan", (170, 110, 40)), ("u_outq", (170, 110, 40)),
 ]
 OTHER = (190, 190, 190)
+CLOCK = (0, 0, 0)
 
 
 def write_png(path, pixels):
@@ -75,6 +76,8 @@ for inst in block.getInsts():
         continue
     name = inst.getName()
     unit, colour = next(((p, c) for p, c in UNITS if name.startswith(p)), ("other", OTHER))
+    if master.getName().startswith("sky130_fd_sc_hd__clkbuf"):
+        unit, colour = "clock tree", CLOCK
     counts[unit] = counts.get(unit, 0) + 1
     pixels[box_pixels(inst.getBBox())] = colour
 
@@ -88,7 +91,7 @@ for bterm in block.getBTerms():
 
 image.parent.mkdir(parents=True, exist_ok=True)
 write_png(image, pixels)
-for unit, colour in UNITS + [("other", OTHER)]:
+for unit, colour in UNITS + [("other", OTHER), ("clock tree", CLOCK)]:
     if unit in counts:
         print(f"  {unit:16s} rgb{colour} {counts[unit]} cells")
 print(f"image: {image} ({width} x {height} px, {scale} um a pixel)")
