@@ -7,9 +7,10 @@ that review. A second reading of the revised plan found S1 to S6. Each finding
 was checked against the plan, and the plan was changed as stated, except for
 R13. The bench runs named below are runs of the top-level testbench, and the
 sign-off checks are those of the first full sign-off run. The status column
-gives the result of the covering run at commit 60eba19 (bench runs under
-``signoff run --only design,bench``). Planned means that the covering run has
-not been made yet.
+gives the result of the covering run: bench runs at commit 60eba19 (under
+``signoff run --only design,bench``), and sign-off checks in the whole
+sign-off run of run R1 (commit d7273b4), whose misses are listed in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +127,7 @@ not been made yet.
        Sign-off lists the pins with that reason, and SRAM figures are marked as
        estimates.
      - Sign-off checks ``electrical`` and ``antenna``
-     - planned
+     - fails: the SRAM address and mask pins pass as listed macro pins, but ``electrical`` has 46 slew and 11 capacitance misses (3 of them SRAM data outputs at tt) and ``antenna`` 5 nets, two into ``u_hist2`` data pins
    * - R11
      - The port-1 tie pins lie on the top and right macro edges. met1 to met4
        are obstructed over the macro and met5 is chip power, so a macro flush
@@ -136,7 +137,7 @@ not been made yet.
        face.
      - Sign-off check ``routing`` (no opens) and the floorplan check in CI,
        which checks the margins
-     - planned
+     - passes: no opens on the tie-off nets in ``routing``, and the CI floorplan check holds the margins
    * - R12
      - With 170 symbols a carrier, the span at N = 9 is 38 us, not 51 us, and
        history writes come every 6 to 8 cycles, not every N.
@@ -156,7 +157,7 @@ not been made yet.
        straps with the block's met4 straps at the pitch in the integration
        notes.
      - Sign-off check ``ir`` with those feed points as sources
-     - planned
+     - not measured: ``ir`` did not run because ``grid`` reads part of the rails as cut off
    * - S1
      - An asynchronous core reset asserts while a plan write is on the macro
        pins. The wrapper's flops clear mid-cycle and the macro stores a word
@@ -168,7 +169,7 @@ not been made yet.
        traversal and write-backs are active, with the plan checked after.
        RTL simulation cannot show a partial clear, so the timed reset paths
        of the first full sign-off run complete the check
-     - passes in RTL, timing planned
+     - passes: the reset paths are timed by ``slack`` (recovery and removal, both modes, three corners) and bounded by ``constrained``
    * - S2
      - A scrub read of word 17 is in flight when software writes word 17. The
        read returns the old word with a single error, and its corrected

@@ -32,8 +32,11 @@ Clocks
 
 The block times all paths between the two clocks as ordinary synchronous paths
 and has no synchronizer between them, so the phase relation must hold in
-the chip. Each clock tree inside the block has at most 3.5 ns of insertion
-delay and 0.6 ns of skew. The Liberty model gives the insertion delay of both
+the chip. Each clock tree inside the block is meant to have at most 3.5 ns of
+insertion delay and 0.6 ns of skew. The routed design meets both on axi_clk
+and the skew on clk, but clk's insertion delay is about 4.1 ns at
+ss_100C_1v60 (see the README for the run and figures), and axi_clk arrives
+about 1 ns before clk. The Liberty model gives the insertion delay of both
 clocks, and the chip tree must balance it with the channelizer and the lanes.
 The AXI master must run on the same ``axi_clk``.
 

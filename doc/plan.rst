@@ -1068,13 +1068,28 @@ behind ``uwd_clock_gate``. A gate adds its delay to all sinks below it and the
 other branches are padded to match, so a second level would take its delay out
 of the 3.5 ns on the whole tree. Clock nets are held to 0.6 ns transition.
 
+The trees are built by OpenROAD's tree builder with three changes. The SRAM
+clock pins leave the net during the build and then hang on the nearest leaf
+buffer of the register tree, so the SRAMs are clocked with the registers and
+not on a tree of their own that the builder pads with delay buffers. The
+register tree's single feed buffer is removed, and the three clock gates are
+upsized to ``sdlclkp_4`` because each drives the root of its own subtree. A
+``clkbuf_16`` then drives each tree from next to its pin. axi_clk meets both
+limits. clk meets the skew limit and misses the insertion limit by about
+0.6 ns (runs C1 to C5 in ``runs/``): at ss every ``clkbuf_16`` stage costs
+0.40 to 0.65 ns, and the tree needs nine stages to reach 13,786 registers in
+the band.
+
 Power
 -----
 
 The block grid uses met1 rails and met4 vertical straps, which are the power
 pins of the block, with met3 horizontal straps only where the drop needs them.
 met5 is the chip's. The SRAM rings (met3 and met4) connect to the grid at the
-macro edges. The static drop must stay within the specification's 3% per rail
+two corners of each macro's port-0 edge. There the kit's layout has only the
+ring columns, so the run-time LEF opens its met4 seal, a met4 stub runs from
+each column end into the halo, and a met3 bar with via3 arrays takes it to the
+nearest core strap of its net. The static drop must stay within the specification's 3% per rail
 (VPWR and VGND) at 5 mW per SRAM macro and the activity of the sustained
 workload. The block is one level, so the whole 3% belongs to it, and it is
 measured from the points where the met5 straps of the chip cross the met4
@@ -1175,3 +1190,13 @@ and 0.56 mm2. With it the core at 44% is (0.559 + 1.710) / 0.44 = 5.16 mm2,
 about 2870 um by 1800 um at 1.6:1. At N = 6 each carrier runs at 6.67 Msym/s,
 the history keeps 256 symbols a carrier, and two of the chip's eight lanes
 receive no carrier.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0b992dd, the last change to ``rtl/``. The first
+full pass to GDS and the whole sign-off run were made on it. The bench passes
+on the RTL and on both netlists, and no finding so far has been traced to the
+RTL; the open points of the RTL-to-netlist comparison are listed in the
+README. From here on, every change to ``rtl/`` must give in its commit
+message the report, review finding or failing test that requires it.

@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is the
-functional mode at ss_100C_1v60 with placement parasitics and ideal clocks
-(``flow/report_timing.tcl``). Area is the standard-cell area after detailed
-placement, macros excluded. Hold, global-route overflow and DRC need a clock
-tree and routing, which no run has reached yet, so those columns say so.
+Each row is one run of the flow on the full design. Up to detailed
+placement, timing is the functional mode at ss_100C_1v60 with placement
+parasitics and ideal clocks (``flow/report_timing.tcl``), and area is the
+standard-cell area, macros excluded. From the clock tree on, the figures are
+the flow's own at the stage named, with both corners loaded and the SDC read
+again for the tree; the sign-off figures of the routed design are in
+``signoff.csv`` and the README.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +73,36 @@ tree and routing, which no run has reached yet, so those columns say so.
      - not run
      - not run
      - 0.727
+   * - P6
+     - N = 6, SRAM rings joined inside met4, commit 07b08b1
+     - detailed placement
+     - +0.529
+     - 0.000
+     - +3.313
+     - not run
+     - not run
+     - not run
+     - 0.727
+   * - C1 to C5
+     - placed design of P6, five clock-tree structures
+     - clock tree
+     - see the record
+     - see the record
+     - see the record
+     - not repaired
+     - not run
+     - not run
+     - not recorded
+   * - R1
+     - P6 with tree C5, stages of commit 2ed1ca4
+     - GDS and the whole sign-off run (commit d7273b4)
+     - +0.335 (sign-off, ss, both clocks)
+     - 0.000
+     - within the clk figure
+     - +0.018 (ff)
+     - 0
+     - 0 by the kit deck; 2 router markers
+     - 0.729
 
 Records
 -------
@@ -80,3 +112,13 @@ Records
 * ``p3_desc_ready.rst``: the late ``desc_ready`` input against the output
   queue's level counter, over runs P3 to P5.
 * ``p5_place_timing.txt``: the head of the timing report of run P5.
+* ``c1_clock_tree.rst``: five clock-tree structures against the insertion and
+  skew limits.
+* ``r1_route.rst``: global and detailed routing of run R1, the strap ends at
+  the SRAM pin edges, and the ECO attempt that stopped.
+* ``r1_own_checks.txt``: the own checks on the final database of run R1.
+* ``s1_rtl_check.rst``: the sign-off rtl check against the netlist, with and
+  without state-machine recoding.
+* ``signoff.csv``: the figures of the whole sign-off run of R1, written by
+  ``signoff run --record``.
+* ``routed.png``: the routed design of run R1.
