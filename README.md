@@ -67,10 +67,12 @@ Every failing sign-off item is in `signoff/pending`. By class:
   synthesis merged (`runs/s1_rtl_check.rst`). The bench passes on both
   netlists. The flow keeps its synthesis settings until the next full pass.
 * Power grid: `check_power_grid` reads the rails south-west of `u_hist2` as
-  cut off on the routed database, though the special wiring is the same as on
-  the clock-tree database, where it reads whole. The fault appears inside the
-  global-route stage after global routing; its cause is not found. The IR
-  drop could not be measured because of it.
+  cut off on every database saved from the global-route stage on, though the
+  special wiring is the same as on the clock-tree database, where it reads
+  whole. A rerun of that stage read the grid whole after every step up to the
+  save, so the difference appears only when the saved database is read again.
+  The cause is not found, and it is not shown to be the tool's. The IR drop
+  could not be measured because of it.
 * Routing: two met4 shorts with VPWR. One is a core strap that ends at the
   output queue's port-0 edge within 0.3 um of a pin; the straps must end a few
   microns short of the macro edges. An ECO stage that shortened them on the
