@@ -87,9 +87,9 @@ Every failing sign-off item is in `signoff/pending`. By class:
 * The standard-cell count is 59,027 against the planned 38,000. No legal N
   (6 to 12) comes near it with the synthesis settings that meet timing, so N
   is 6 and the plan's size is corrected to the measured one.
-* `make test` took 36 minutes on a clean clone before coverage was added, with
-  global placement alone at 27 minutes, against the 20 minutes that CI aims
-  at.
+* `.ci/run` took 38 minutes on a clean clone of commit 828ecb3 with an empty
+  HOME, coverage included, with global placement alone at about 30 minutes,
+  against the 20 minutes that CI aims at.
 * Mutant survivors 2, 13, 90, 91 and 108 are argued equivalent or
   unobservable in `runs/mutants.rst`; the tool proved none of them.
 * The port-1 tie cells of the corner macros are legalized several hundred
