@@ -111,3 +111,9 @@ max = 12
 [[goal]]
 figure = "bench_estimate_cycles"
 max = 160
+
+# Outline at RTL freeze: 44% starting utilization of the synthesized cells and the seven
+# macros, about 1.6:1, with a 10 um ring between core and die
+[[goal]]
+figure = "die_area_um2"
+max = 5260000
