@@ -31,8 +31,11 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 # a pipeline stage by about a third for some 10% more area.
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# State machines keep their RTL encoding, so registers compare one to one with the RTL
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
+# Map register arrays word by word as written, so that every flip-flop keeps its RTL name
+export SYNTH_CANONICALIZE_TCL = $(KUTNO_ROOT)/flow/synth_names.tcl
 # Register arrays up to 6144 bits are meant as flops; the SRAMs are macros
 export SYNTH_MEMORY_MAX_BITS = 8192
 
