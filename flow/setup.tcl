@@ -28,7 +28,7 @@ proc open_stage {name {sdc constraints/kutno_uwd_flow.sdc}} {
     read_db $stage_dir/$name.odb
     set ::clock_tree_built [expr {[string index $name 0] >= 4}]
     read_sdc $sdc
-    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_* */sky130_fd_sc_hd__lpflow_*}]
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
     source $platform_dir/setRC.tcl
 }
 

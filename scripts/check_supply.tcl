@@ -14,10 +14,16 @@ set core [$block getCoreArea]
 set failures 0
 
 # Check every supply pin
+# A pin drawn only above met4 has no grid of the block to land on. The probe buffers (met5 supply
+# pins) are such cells, and check_power_grid then starts its walk on the floating pin and reports
+# the whole grid as cut off.
 puts "checking supply pins in $database"
+set top_level [[$tech findLayer met4] getRoutingLevel]
+set reachable [dict create]
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
+        set mterm [$iterm getMTerm]
+        set type [$mterm getSigType]
         if {$type ni {POWER GROUND}} {
             continue
         }
@@ -25,7 +31,36 @@ foreach inst [$block getInsts] {
         set expected [expr {$type eq "POWER" ? "VPWR" : "VGND"}]
         if {$net eq "NULL" || [$net getName] ne $expected} {
             if {$failures < 20} {
-                puts "FAIL [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+                puts "FAIL [$inst getName]/[$mterm getName] is not on $expected"
+            }
+            incr failures
+        }
+
+        # Find a pin shape on the grid's layers
+        set key "[[$inst getMaster] getName]/[$mterm getName]"
+        if {![dict exists $reachable $key]} {
+            set low 0
+            set drawn 0
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[$shape isVia]} {
+                        continue
+                    }
+                    set layer [$shape getTechLayer]
+                    if {[$layer getType] ne "ROUTING"} {
+                        continue
+                    }
+                    set drawn 1
+                    if {[$layer getRoutingLevel] <= $top_level} {
+                        set low 1
+                    }
+                }
+            }
+            dict set reachable $key [expr {$low || !$drawn}]
+        }
+        if {![dict get $reachable $key]} {
+            if {$failures < 20} {
+                puts "FAIL [$inst getName]/[$mterm getName] ($key) is drawn only above met4"
             }
             incr failures
         }
