@@ -16,9 +16,10 @@ read_verilog $netlist
 link_design kutno_uwd
 read_sdc constraints/kutno_uwd_flow.sdc
 
-# Size the core
-# Utilization counts the synthesized cells and the macros, as initialize_floorplan does; height over width is 1/1.6.
-initialize_floorplan -utilization 44 -aspect_ratio 0.625 -core_space 10 -site unithd
+# Set the outline
+# The outline was frozen with the RTL: 44% utilization of the synthesized cells and macros at 1.6:1,
+# with a 10 um ring. It is given as dimensions so that a new synthesis cannot move it.
+initialize_floorplan -die_area {0 0 2891.93 1814.955} -core_area {10.12 10.88 2881.9 1803.36} -site unithd
 source $platform_dir/make_tracks.tcl
 
 # Report the outline
