@@ -34,12 +34,14 @@ set via3 [$tech findVia M3M4_PR]
 set bar_half_width [expr {round(0.8 * $dbu)}]
 set via_pitch [expr {round(0.4 * $dbu)}]
 set core_straps [dict create]
+set strap_boxes {}
 foreach net_name {VPWR VGND} {
     set boxes {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] && [$box getTechLayer] eq $met4} {
                 lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend strap_boxes [list $net_name $swire $box]
             }
         }
     }
@@ -61,6 +63,7 @@ proc add_via3_array {swire x y} {
 # Bars lie 3 um (ground) and 6.5 um (power) outside the port-0 edge, inside the 10 um halo
 array set macro [find_srams $block]
 set joins [dict create]
+set bars {}
 foreach label [lsort [array names macro]] {
     set inst $macro($label)
     set master [$inst getMaster]
@@ -147,6 +150,7 @@ foreach label [lsort [array names macro]] {
                 odb::dbSBox_create $swire $met3 $bar_x1 [expr {$bar_y - $bar_half_width}] $bar_x2 [expr {$bar_y + $bar_half_width}] STRIPE
                 add_via3_array $swire $column_x $bar_y
                 add_via3_array $swire $strap_x $bar_y
+                lappend bars [list $net_name $inst $strap_x $bar_y]
                 puts [format "%-2s %s: %s column at %.2f joined to the strap at %.2f" $label $pin $net_name \
                     [expr {$column_x / double($dbu)}] [expr {$strap_x / double($dbu)}]]
                 dict incr joins "[$inst getName]/$pin"
@@ -157,6 +161,71 @@ foreach label [lsort [array names macro]] {
         }
     }
 }
+
+# End the core straps short of the SRAMs
+# pdngen runs each strap up to the macro's edge, where its end blocks the router's access to the
+# pins beside it. A strap that carries a ring's bar now ends at the bar's far edge, and every other
+# strap ends 8 um short of the macro, which leaves the pin faces free. No rail lies that close to a
+# macro, so no via is lost.
+set clearance [expr {round(8.0 * $dbu)}]
+set trimmed 0
+foreach entry $strap_boxes {
+    lassign $entry net_name swire box
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    set new_y1 $y1
+    set new_y2 $y2
+    foreach label [array names macro] {
+        set macro_box [$macro($label) getBBox]
+        if {$x2 <= [$macro_box xMin] || $x1 >= [$macro_box xMax]} {
+            continue
+        }
+        foreach {end edge side} [list $y2 [$macro_box yMin] below $y1 [$macro_box yMax] above] {
+            if {abs($end - $edge) > $dbu} {
+                continue
+            }
+
+            # Keep the strap under its bar, if it carries one at this edge
+            set limit [expr {$side eq "below" ? $edge - $clearance : $edge + $clearance}]
+            foreach bar $bars {
+                lassign $bar bar_net bar_inst bar_x bar_y
+                if {$bar_net ne $net_name || $bar_inst ne $macro($label) || $bar_x < $x1 || $bar_x > $x2} {
+                    continue
+                }
+                if {abs($bar_y - $edge) > 10 * $dbu} {
+                    continue
+                }
+                set limit [expr {$side eq "below" ? $bar_y + $bar_half_width : $bar_y - $bar_half_width}]
+            }
+            if {$side eq "below"} {
+                set new_y2 $limit
+            } else {
+                set new_y1 $limit
+            }
+        }
+    }
+    if {$new_y1 == $y1 && $new_y2 == $y2} {
+        continue
+    }
+
+    # Check that no via of the net lies in the part cut off
+    foreach other [$swire getWires] {
+        if {![$other isVia]} {
+            continue
+        }
+        set via_x [expr {([$other xMin] + [$other xMax]) / 2}]
+        set via_y [expr {([$other yMin] + [$other yMax]) / 2}]
+        if {$via_x > $x1 && $via_x < $x2 && (($via_y > $new_y2 && $via_y < $y2) || ($via_y < $new_y1 && $via_y > $y1))} {
+            error [format "%s strap at x %.2f: a via at y %.2f would be cut off" $net_name [expr {$x1 / double($dbu)}] [expr {$via_y / double($dbu)}]]
+        }
+    }
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $met4 $x1 $new_y1 $x2 $new_y2 STRIPE
+    incr trimmed
+}
+puts "$trimmed core straps ended short of the SRAMs"
 
 # Export the SRAM supply stripes as block pins
 # The chip's met5 straps can then feed the rings directly as well.
