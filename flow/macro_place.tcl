@@ -56,8 +56,9 @@ place_row {P0 P1 H0 H1} R0
 place_row {H2 H3 Q} MX
 
 # Block placement around the macros
-# A 10 um halo keeps cells off the pin faces; where an edge lies near the core edge the
-# blockage runs out to it, so the tie-off margin stays free for routing.
+# A 10 um halo keeps cells off the pin faces; where a side lies near the core edge the blockage
+# runs out to it. The tie-off margins above and below keep three rows, held by soft blockages, so
+# that the port-1 tie cells can sit right at their pins while the placer leaves the margin free.
 set halo 10.0
 foreach label [array names macro] {
     set box [$macro($label) getBBox]
@@ -66,10 +67,16 @@ foreach label [array names macro] {
     set x2 [expr {[$box xMax] + $halo * $dbu}]
     set y2 [expr {[$box yMax] + $halo * $dbu}]
     if {[$box xMin] - [$core xMin] < 2 * $tie_margin * $dbu} { set x1 [$core xMin] }
-    if {[$box yMin] - [$core yMin] < 2 * $tie_margin * $dbu} { set y1 [$core yMin] }
     if {[$core xMax] - [$box xMax] < 2 * $tie_margin * $dbu} { set x2 [$core xMax] }
-    if {[$core yMax] - [$box yMax] < 2 * $tie_margin * $dbu} { set y2 [$core yMax] }
     odb::dbBlockage_create $block [expr {round($x1)}] [expr {round($y1)}] [expr {round($x2)}] [expr {round($y2)}]
+    if {[$box yMin] - [$core yMin] < 2 * $tie_margin * $dbu} {
+        set margin [odb::dbBlockage_create $block [expr {round($x1)}] [$core yMin] [expr {round($x2)}] [expr {round($y1)}]]
+        $margin setSoft
+    }
+    if {[$core yMax] - [$box yMax] < 2 * $tie_margin * $dbu} {
+        set margin [odb::dbBlockage_create $block [expr {round($x1)}] [expr {round($y2)}] [expr {round($x2)}] [$core yMax]]
+        $margin setSoft
+    }
 }
 
 # Keep the channels between neighbours for routing

@@ -4,15 +4,77 @@ source flow/setup.tcl
 open_stage 3_2_scan_stitch
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Give every tie load its own cell
-repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
-repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
-
 # Buffer the ports
 # buffer_ports takes the smallest buffer, which would be a delay cell of about 1 ns at ss, so the
 # delay cells stay out of use until hold repair.
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
 buffer_ports -inputs -outputs
+
+# Buffer the SRAM read data at the macro
+# The macros' outputs are weak and their typical view caps the load at about 28 fF, which a net of
+# a few hundred microns exceeds. A buffer just outside the halo drives the rest of each long net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$inst getBBox]
+    set center_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set loads [llength [$net getITerms]]
+        set net_box [$net getTermBBox]
+        if {[$net_box dx] + [$net_box dy] < 100 * $dbu} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set offset [expr {$pin_y > $center_y ? 12 : -12}]
+        set x [expr {$pin_x / double($dbu)}]
+        set y [expr {$pin_y / double($dbu) + $offset}]
+        set name [$net getName]
+        insert_buffer -net [get_nets $name] -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+            -buffer_name sram_out_buffer -net_name sram_out
+        incr buffered
+    }
+}
+puts "$buffered SRAM outputs buffered"
+
+# Protect the SRAM inputs with diodes
+# The run-time views give each input pin a gate area, and a long net into a pin ends on met4
+# across the halo, where antenna repair after routing can only add diodes far from the pin.
+# A diode beside each pin of a long net goes in now, so one route takes it in.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$inst getBBox]
+    set center_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set net_box [$net getTermBBox]
+        if {[$net_box dx] + [$net_box dy] < 100 * $dbu} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set offset [expr {$pin_y > $center_y ? 12 : -12}]
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+        $diode setLocation $pin_x [expr {$pin_y + $offset * $dbu}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        incr diodes
+    }
+}
+puts "$diodes SRAM inputs given a diode"
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -129,26 +129,51 @@ for row in (NORTH, SOUTH):
 corner = min(macros, key=lambda label: (core.xMax() - boxes[label].xMax()) + (boxes[label].yMin() - core.yMin()))
 check(corner == "Q", f"south-east corner holds {corner}")
 
-# Keep-outs: no logic cell in a halo or a tie-off margin
-keep_outs = []
+# Keep-outs: no logic cell in a halo, and in a tie-off margin only the macro's own tie cells
+# and the buffers of the ports beside it
+def drives_macro(inst, macro):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if any(load.getInst().getName() == macro.getName() for load in net.getITerms()):
+            return True
+    return False
+
+
+def port_buffer(inst):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and iterm.getSigType() not in ("POWER", "GROUND") and len(net.getBTerms()) > 0:
+            return True
+    return False
+
+
+halos = []
+margins = []
 for label, box in boxes.items():
     halo = int(HALO * dbu)
     x1, y1, x2, y2 = box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo
-    if label in NORTH:
-        y2 = core.yMax()
-    else:
-        y1 = core.yMin()
     if core.xMax() - box.xMax() < 2 * TIE_MARGIN * dbu:
         x2 = core.xMax()
-    keep_outs.append((label, x1, y1, x2, y2))
+    halos.append((label, x1, y1, x2, y2))
+    if label in NORTH:
+        margins.append((label, x1, y2, x2, core.yMax()))
+    else:
+        margins.append((label, x1, core.yMin(), x2, y1))
 intruders = {}
 for inst in block.getInsts():
     if inst.getMaster().isBlock() or physical_only(inst):
         continue
     ibox = inst.getBBox()
-    for label, x1, y1, x2, y2 in keep_outs:
+    for label, x1, y1, x2, y2 in halos:
         if ibox.xMin() < x2 and ibox.xMax() > x1 and ibox.yMin() < y2 and ibox.yMax() > y1:
             intruders.setdefault(label, []).append(inst.getName())
+    for label, x1, y1, x2, y2 in margins:
+        if ibox.xMin() < x2 and ibox.xMax() > x1 and ibox.yMin() < y2 and ibox.yMax() > y1:
+            tie = inst.getMaster().getName() == "sky130_fd_sc_hd__conb_1" and drives_macro(inst, macros[label])
+            if not tie and not port_buffer(inst):
+                intruders.setdefault(label, []).append(inst.getName())
 for label in sorted(boxes):
     cells = intruders.get(label, [])
     check(not cells, f"{label} keep-out clear" + (f" ({len(cells)} cells, e.g. {cells[0]})" if cells else ""))
