@@ -4,111 +4,321 @@ source flow/setup.tcl
 open_stage 3_4_place
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
-
-# Take the SRAM clock pins off the clock net
-# The tree builder would give the SRAMs a tree of their own and balance it to the register tree with
-# chains of delay buffers, which put them 1 ns after the registers. They join the register tree's
-# leaves after the build instead.
-set detached {}
-foreach inst [$block getInsts] {
-    if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock_pin [$inst findITerm clk0]
-    lappend detached [list $clock_pin [[$clock_pin getNet] getName]]
-    $clock_pin disconnect
-}
-
-# Upsize the clock gates
-# Synthesis maps each gate to sdlclkp_1, which then drives the root of its subtree.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
-        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-    }
-}
-
-# Build both trees
-# The three clock gates are sinks of the upper tree, and each gets its own tree below it.
+set db [ord::get_db]
 repair_clock_inverters
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable \
-    -repair_clock_nets
 
-# Hang each SRAM on the nearest leaf buffer of its clock's register tree
-foreach entry $detached {
-    lassign $entry clock_pin clock_name
-    set inst [$clock_pin getInst]
-    set box [$inst getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
-    set nearest ""
-    set best_distance 0
-    foreach buffer [$block getInsts] {
-        if {![string match "clkbuf_leaf_*_${clock_name}_regs" [$buffer getName]]} {
+# Tree shape
+# Slew sets every load. A clkbuf_16 leaf stays under 150 ps at tt with 20 registers and their wire
+# (about 100 fF), and each level above drives about 0.3 pF in 0.6 to 0.7 ns at ss. The levels above
+# the leaves use buf_16, which is 0.05 to 0.09 ns faster than clkbuf_16 there. A copy of a clock
+# gate takes the place of a tap and drives four leaf buffers, since an sdlclkp_4 meets the tt slew
+# limit with only six registers. Spans are in database units.
+set leaf_size 20
+set leaf_span 200000
+set tap_fanout 12
+set gate_fanout 4
+set branch_fanout 6
+set center_count {clk 4 axi_clk 1}
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_16]
+set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+
+# Split items into parts of equal weight by halving the longer side
+# An item is {x y weight payload}, in database units.
+proc partition {items parts} {
+    if {$parts <= 1 || [llength $items] <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set total [tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]]
+    set low_parts [expr {$parts / 2}]
+    set target [expr {double($total) * $low_parts / $parts}]
+    set sum 0
+    set split 0
+    foreach item $sorted {
+        if {$sum + [lindex $item 2] / 2.0 > $target && $split > 0} {
+            break
+        }
+        incr sum [lindex $item 2]
+        incr split
+    }
+    if {$split >= [llength $sorted]} {
+        set split [expr {[llength $sorted] - 1}]
+    }
+    return [concat \
+        [partition [lrange $sorted 0 [expr {$split - 1}]] $low_parts] \
+        [partition [lrange $sorted $split end] [expr {$parts - $low_parts}]]]
+}
+
+# Halve every group wider than a span, so that outlying sinks get leaves of their own
+proc split_wide {groups span} {
+    set result {}
+    foreach group $groups {
+        set xs [lmap item $group {lindex $item 0}]
+        set ys [lmap item $group {lindex $item 1}]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$extent > $span && [llength $group] > 1} {
+            lappend result {*}[split_wide [partition $group 2] $span]
+        } else {
+            lappend result $group
+        }
+    }
+    return $result
+}
+
+proc weight {items} {
+    return [tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]]
+}
+
+proc centroid {items} {
+    set count [llength $items]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]
+    return [list $x $y]
+}
+
+# Place a cell, or move an existing one, and drive a new net from it
+# Cells placed inside a macro are left for the legalizer to move out.
+proc place_driver {inst master name location output} {
+    global block
+    if {$inst eq ""} {
+        set inst [odb::dbInst_create $block $master $name]
+    }
+    lassign $location x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm $output] connect $net
+    return $inst
+}
+
+# Drive each group's payload pins from a buffer at its centroid
+# Returns the buffers' input pins as the next level's items.
+proc drive_groups {groups level prefix master} {
+    set next {}
+    set index 0
+    foreach group $groups {
+        set name ${prefix}_$index
+        set location [centroid $group]
+        set buffer [place_driver "" $master $name $location X]
+        set net [[$buffer findITerm X] getNet]
+        foreach item $group {
+            set pin [lindex $item 3]
+            $pin disconnect
+            $pin connect $net
+        }
+        lappend next [list {*}$location 1 [$buffer findITerm A]]
+        lappend ::tree_levels($level) $buffer
+        incr index
+    }
+    return $next
+}
+
+proc pin_item {pin weight} {
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+        lassign [[$pin getInst] getLocation] x y
+    }
+    return [list $x $y $weight $pin]
+}
+
+proc sink_items {net skip} {
+    set items {}
+    foreach pin [$net getITerms] {
+        if {[[$pin getMTerm] getIoType] ne "INPUT"} {
             continue
         }
-        lassign [$buffer getLocation] buffer_x buffer_y
-        set distance [expr {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best_distance} {
-            set nearest $buffer
-            set best_distance $distance
+        if {$pin in $skip} {
+            continue
         }
+        set weight [expr {[[$pin getInst] isBlock] ? 8 : 1}]
+        lappend items [pin_item $pin $weight]
     }
-    if {$nearest eq ""} {
-        error "no leaf buffer of $clock_name for [$inst getName]"
-    }
-    $clock_pin connect [[$nearest findITerm X] getNet]
-    puts [format "%s/clk0 on %s, %.0f um away" [$inst getName] [$nearest getName] [expr {$best_distance / 1000.0}]]
+    return $items
 }
 
-# Drop the register tree's feed buffer
-# With the SRAMs gone from the upper tree it drives only the register tree's root, so it adds a
-# stage of about 0.4 ns at ss and nothing else.
-foreach clock_name {clk axi_clk} {
-    set feed [$block findInst clkbuf_regs_0_${clock_name}]
-    if {$feed eq "NULL"} {
-        continue
-    }
-    set input_net [[$feed findITerm A] getNet]
-    set output_net [[$feed findITerm X] getNet]
-    set loads {}
-    foreach load [$output_net getITerms] {
-        if {[$load getInst] ne $feed} {
-            lappend loads $load
+# Find the clocks' ports and the clock gates on them
+# A gate is an sdlclkp cell on a clock port net.
+set clocks {}
+foreach clock [all_clocks] {
+    set port [lindex [$clock sources] 0]
+    lappend clocks [get_name $clock] [[$block findBTerm [get_full_name $port]] getNet]
+}
+create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+
+foreach {clock_name port_net} $clocks {
+    set gates {}
+    set gate_pins {}
+    foreach pin [$port_net getITerms] {
+        set inst [$pin getInst]
+        if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+            continue
         }
+        lappend gates $inst
+        lappend gate_pins $pin
     }
-    odb::dbInst_destroy $feed
-    foreach load $loads {
-        $load connect $input_net
+    puts "$clock_name: [llength [$port_net getITerms]] pins, [llength $gates] clock gates"
+
+    # Cluster the free sinks into leaves
+    set free [sink_items $port_net $gate_pins]
+    set groups [split_wide [partition $free [expr {([weight $free] + $leaf_size - 1) / $leaf_size}]] $leaf_span]
+    set leaves [drive_groups $groups leaf ${clock_name}_leaf $leaf_master]
+    puts "$clock_name: [llength $free] free sinks on [llength $leaves] leaf buffers"
+
+    # Cluster each gate's sinks into leaves, with a copy of the gate for every four leaves
+    # The gate's own cell serves the first group and is moved there. Each copy shares its enable
+    # nets, which are left for the repair stage to buffer.
+    set taps {}
+    foreach gate $gates {
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set gated [sink_items $gated_net {}]
+        set gate_name [$gate getName]
+        set groups [split_wide [partition $gated [expr {([weight $gated] + $leaf_size - 1) / $leaf_size}]] $leaf_span]
+        set gated_leaves [drive_groups $groups leaf ${gate_name}_leaf $leaf_master]
+        set groups [partition $gated_leaves [expr {([llength $gated_leaves] + $gate_fanout - 1) / $gate_fanout}]]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm GCLK] disconnect
+        odb::dbNet_destroy $gated_net
+        $gate swapMaster $gate_master
+        set index 0
+        foreach group $groups {
+            set clone [expr {$index == 0 ? $gate : ""}]
+            set clone [place_driver $clone $gate_master ${gate_name}_$index [centroid $group] GCLK]
+            foreach enable {GATE SCE} {
+                [$clone findITerm $enable] connect [[$gate findITerm $enable] getNet]
+            }
+            set net [[$clone findITerm GCLK] getNet]
+            foreach item $group {
+                [lindex $item 3] disconnect
+                [lindex $item 3] connect $net
+            }
+            lappend taps [list {*}[centroid $group] 1 [$clone findITerm CLK]]
+            lappend tree_levels(tap) $clone
+            incr index
+        }
+        puts "$clock_name: $gate_name serves [llength $gated] sinks through [llength $groups] copies and [llength $gated_leaves] leaf buffers"
     }
-    odb::dbNet_destroy $output_net
-    puts "removed clkbuf_regs_0_${clock_name}, [llength $loads] loads moved to [$input_net getName]"
+
+    # Group the leaves under taps, the taps under branches
+    set taps [concat $taps [drive_groups [partition $leaves [expr {([llength $leaves] + $tap_fanout - 1) / $tap_fanout}]] tap ${clock_name}_tap $buffer_master]]
+    set branches [drive_groups [partition $taps [expr {([llength $taps] + $branch_fanout - 1) / $branch_fanout}]] branch ${clock_name}_branch $buffer_master]
+    puts "$clock_name: [llength $taps] taps and gate copies, [llength $branches] branches"
+
+    # Drive the branches from the middle of the band
+    # The center buffers stand side by side at the centroid of all branches, so that the trunk
+    # ends at one point and each center buffer feeds one side.
+    set middle [centroid $branches]
+    set groups [partition $branches [dict get $center_count $clock_name]]
+    set centers {}
+    set index 0
+    foreach group $groups {
+        lassign $middle x y
+        set location [list [expr {$x + ($index - ([llength $groups] - 1) / 2.0) * 12000}] $y]
+        set center [place_driver "" $buffer_master ${clock_name}_center_$index $location X]
+        set net [[$center findITerm X] getNet]
+        foreach item $group {
+            [lindex $item 3] disconnect
+            [lindex $item 3] connect $net
+        }
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        lappend centers [$center findITerm A]
+        lappend tree_levels(center) $center
+        incr index
+    }
+
+    # Run the trunk from a root buffer beside the pin
+    set box [[lindex [[$block findBTerm $clock_name] getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 10000}]]
+    set root [place_driver "" $buffer_master ${clock_name}_root $location X]
+    [$root findITerm A] connect $port_net
+    foreach pin $centers {
+        $pin connect [[$root findITerm X] getNet]
+    }
+    assign_ndr -ndr clock_trunk -net ${clock_name}_root
+    puts [format "%s: trunk from (%.0f, %.0f) to (%.0f, %.0f) um" $clock_name \
+        {*}[lmap value [concat $location $middle] {expr {$value / 1000.0}}]]
 }
 
-# Drive each tree from a buffer next to its pin
-# Without it the port's own driver runs the trunk to the tree's root.
-foreach clock_name {clk axi_clk} {
-    set bterm [$block findBTerm $clock_name]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-    set y [expr {[$box yMax] / 1000.0 + 10.0}]
-    insert_buffer -net [get_nets $clock_name] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-        -location [list $x $y] -buffer_name ${clock_name}_root_buffer -net_name ${clock_name}_root
-}
-
-# Legalize the tree buffers
+# Legalize the tree cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {800 500}
+check_placement -verbose
+
+# Balance each level by downsizing its early drivers
+# Top down, every driver is brought as close as it can come to the level's latest output arrival at
+# the slow corner, over both clocks, without passing it. The ss slew limits are margins under the
+# 0.6 ns clock limit, and for leaves under the 150 ps limit at the clock pins at tt.
+set ::clock_tree_built 1
+read_sdc constraints/kutno_uwd_flow.sdc
+estimate_parasitics -placement
+set ladders {
+    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12
+    sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8
+    sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6
+    sky130_fd_sc_hd__buf_6 {}
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4 {}
+    sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2
+    sky130_fd_sc_hd__sdlclkp_2 {}
+}
+set slew_limits {center 0.5 branch 0.5 tap 0.5 leaf 0.17}
+
+proc output_pin {inst} {
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+    return [get_pins [$inst getName]/$output]
+}
+
+foreach level {center branch tap leaf} {
+    set target 0
+    foreach inst $tree_levels($level) {
+        set target [expr {max($target, [get_property [output_pin $inst] arrival_max_rise])}]
+    }
+    set limit [dict get $slew_limits $level]
+    set open $tree_levels($level)
+    set resized 0
+    while {[llength $open] > 0} {
+        set tried {}
+        foreach inst $open {
+            set next [lindex [dict get $ladders [[$inst getMaster] getName]] 0]
+            if {$next ne "" && [get_property [output_pin $inst] arrival_max_rise] < $target - 0.02} {
+                lappend tried [list $inst [$inst getMaster]]
+                $inst swapMaster [$db findMaster $next]
+            }
+        }
+        estimate_parasitics -placement
+        set open {}
+        set undone 0
+        foreach entry $tried {
+            lassign $entry inst master
+            set pin [output_pin $inst]
+            if {[get_property $pin arrival_max_rise] > $target || [get_property $pin slew_max] > $limit} {
+                $inst swapMaster $master
+                incr undone
+            } else {
+                lappend open $inst
+                incr resized
+            }
+        }
+        if {$undone > 0} {
+            estimate_parasitics -placement
+        }
+    }
+    puts [format "%s: %d steps down on %d drivers, toward %.3f ns" $level $resized [llength $tree_levels($level)] $target]
+}
 check_placement -verbose
 
 global_connect
 save_stage 4_1_cts
 
 # Time with the tree
-# The SDC is read again, so the port budgets follow the tree's mean arrival.
-set ::clock_tree_built 1
+# The SDC is read again, so the port budgets follow the balanced tree.
 read_sdc constraints/kutno_uwd_flow.sdc
 estimate_parasitics -placement
 report_worst_slack -max

@@ -10,10 +10,23 @@ set ::clock_tree_built 1
 read_sdc constraints/kutno_uwd_func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+
+# Read each corner's own extraction, or estimate from placement
+# SPEF is the path prefix of one file for each corner, named after the corner's Liberty: the hand-off
+# folder's kutno_uwd_ or a sign-off run's parasitics/. A single file would give the fast corner the
+# slow corner's wires.
 set parasitics placement
 if {[info exists ::env(SPEF)]} {
     set parasitics $::env(SPEF)
-    read_spef $parasitics
+    foreach {corner extraction} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+        set spef $parasitics$extraction.spef
+        if {![file isfile $spef]} {
+            puts "FAIL no SPEF for the $corner corner: $spef"
+            puts "clock report: fail no_spef"
+            exit 1
+        }
+        read_spef -corner $corner $spef
+    }
 } else {
     estimate_parasitics -placement
 }
