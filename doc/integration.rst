@@ -1,13 +1,190 @@
 Kutno-UWD integration notes
 ===========================
 
-``kutno_uwd`` is handed over as one hard block, about 2.8 mm x 1.75 mm in the
-plan, with seven SRAM macros inside, signal routing on met1 to met4 and its
-power pins on met4. met5 over the block is left to the chip. Samples enter on
-the west edge, flags and descriptors leave on the east edge, the AXI4-Lite
-slave is on the north edge and clocks, resets and scan are on the south edge.
-The ports and registers are specified in the interface document and the design
-in the plan.
+``kutno_uwd`` is handed over as one hard block of 2891.93 um x 1814.955 um
+with seven SRAM macros inside. Its signals are routed on met1 to met4, its
+power pins are met4 straps, and met5 over the whole block is left to the chip.
+Samples enter on the west edge, flags and descriptors leave on the east edge,
+the AXI4-Lite slave is on the north edge, and clocks, resets and scan are on
+the south edge. The ports and registers are specified in the interface
+document and the design in the plan.
+
+Two revisions are delivered. The A stepping is the base revision for the
+standard grade, and the B stepping is its hold and transition ECO for the
+extended-life grade. They share the outline, pins, macros, clock tree and flop
+placement, so the chip floorplan is the same for both. Their differences are
+listed at the end of these notes.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of each revision into a folder of its own,
+``build/handoff/kutno_uwd`` for A and ``build/handoff/kutno_uwd-eco`` for B.
+Each folder holds the same set of files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``kutno_uwd.odb``
+     - Routed OpenROAD database
+   * - ``kutno_uwd.gds``
+     - Full layout, SRAM macros included
+   * - ``kutno_uwd.lef``
+     - Abstract: outline, signal pins on met2 and met3, VPWR and VGND pins on
+       met4, met1 to met4 obstructed over the whole block, met5 free
+   * - ``kutno_uwd.v``
+     - Final netlist, without fill, tap and decap cells
+   * - ``kutno_uwd_CORNER.lib``
+     - Timing model of the functional mode, library ``kutno_uwd_CORNER``
+   * - ``kutno_uwd_CORNER.spef``
+     - Parasitics extracted from the final layout
+   * - ``kutno_uwd_func.sdc``, ``kutno_uwd_shift.sdc``
+     - The block's constraints of the functional and scan shift modes
+   * - ``kutno_uwd_insertion.csv``
+     - Clock insertion delay of each clock at each corner
+
+Each corner is written in an OpenROAD session with only that corner loaded,
+because a model written with several corners loaded carries the slow corner's
+clock-to-output delays at the fast corner too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Standard cells
+     - Extraction rules (OpenRCX)
+     - SRAM view
+   * - ``ss_100C_1v60``
+     - ``sky130_fd_sc_hd__ss_100C_1v60``
+     - ``rules.openrcx.sky130A.max.calibre``
+     - ``TT_1p8V_25C``
+   * - ``tt_025C_1v80``
+     - ``sky130_fd_sc_hd__tt_025C_1v80``
+     - ``rules.openrcx.sky130A.nom.calibre``
+     - ``TT_1p8V_25C``
+   * - ``ff_n40C_1v95``
+     - ``sky130_fd_sc_hd__ff_n40C_1v95``
+     - ``rules.openrcx.sky130A.min.calibre``
+     - ``TT_1p8V_25C``
+
+The extraction uses the PDK's rules and via resistances, as the block's
+sign-off does, and the SPEF files of run R1 are identical to those of its
+sign-off run.
+
+The timing models are written from the functional SDC with two changes. The
+clock ports get no driving cell, so each arc starts at the pin and you add
+your own driver. The source latency is 0, because the chip's tree supplies it.
+The data inputs keep the ``sky130_fd_sc_hd__buf_4`` driver of the SDC, so
+their setup and hold values assume its slew. ``test_mode`` and ``scan_en`` have
+no arcs, since the functional mode holds them at 0. The models give ``rst_n``
+and ``axi_rst_n`` a setup arc against their clock, but inside the block the
+reset pins are only bounded by the 5.0 ns wire to the first synchronizer stage,
+so the chip's timing need not meet that arc.
+
+Note these limits of the models when you time the chip:
+
+* A model has one delay table for each output arc, and it holds the late
+  arrival at its corner with the block's 5% derate. In run R1 the early
+  arrivals at the outputs came 0.15 ns to 0.28 ns before the late ones at
+  ff_n40C_1v95, so a hold check against the model is optimistic by up to that much. Check hold
+  into the lanes and the AXI master in flat timing, with the netlist and the
+  SPEF of each corner, or keep that margin at the chip level.
+* The derates are already in the delay arcs, so do not derate the block's
+  instance again.
+* The SRAMs have only the PDK's typical Liberty view, and the block uses it at
+  every corner with a 10% cell derate (``sky130_sram_2kbyte_1rw1r_32x512_8``
+  and ``sky130_sram_1kbyte_1rw1r_32x256_8``). Every arc and figure that
+  passes through an SRAM at ss_100C_1v60 and ff_n40C_1v95 is therefore an
+  estimate, and so is the block's power.
+* The SDC files source ``sdc.tcl`` of the sign-off tool to find the mean clock
+  arrival, so read them where that tool is installed.
+
+Pins
+----
+
+Each group of ports stands in a span of its edge. Inside a span the pin placer
+sets the order, so the bits of a bus are not in index order. Take the exact
+position of every pin from the LEF. The spans below are those of run R1, and
+they can still move until the A stepping is signed off. The position is
+measured from the die's west edge on the north and south edges, and
+from its south edge on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 10 12 24
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Position (um)
+   * - West
+     - ``smp_i``, ``smp_q`` (interleaved)
+     - met3
+     - 16
+     - 883.0 to 931.9
+   * - West
+     - ``smp_valid``, ``smp_ready``, ``smp_carrier``
+     - met3
+     - 6
+     - 980.9 to 1003.3
+   * - West
+     - ``sf_strobe``
+     - met3
+     - 1
+     - 1129.8
+   * - East
+     - ``desc_data``
+     - met3
+     - 64
+     - 648.4 to 776.9
+   * - East
+     - ``desc_ready``, ``desc_valid``
+     - met3
+     - 2
+     - 878.9 to 880.9
+   * - East
+     - ``det_carrier``, ``det_valid``
+     - met3
+     - 5
+     - 942.1 to 956.4
+   * - North
+     - ``s_axil_*``, ``irq`` (interleaved)
+     - met2
+     - 107
+     - 100.5 to 344.3
+   * - South
+     - ``scan_in``
+     - met2
+     - 8
+     - 22.3 to 38.4
+   * - South
+     - ``scan_en``
+     - met2
+     - 1
+     - 178.7
+   * - South
+     - ``scan_out``
+     - met2
+     - 8
+     - 751.4 to 767.5
+   * - South
+     - ``axi_rst_n``, ``test_mode``, ``rst_n``
+     - met2
+     - 3
+     - 880.2 to 884.8
+   * - South
+     - ``axi_clk``, ``clk``
+     - met2
+     - 2
+     - 1588.6 to 1590.9
+
+The clock pins enter in the channel between the history macros ``u_hist2`` and
+``u_hist3``, near the middle of the south edge.
 
 Clocks
 ------
@@ -31,39 +208,122 @@ Clocks
      - One tester source, in phase
 
 The block times all paths between the two clocks as ordinary synchronous paths
-and has no synchronizer between them, so the phase relation must hold in
-the chip. Each clock tree inside the block is meant to have at most 3.5 ns of
-insertion delay and 0.6 ns of skew. The routed design meets both on axi_clk
-and the skew on clk, but clk's insertion delay is about 4.1 ns at
-ss_100C_1v60 (see the README for the run and figures), and axi_clk arrives
-about 1 ns before clk. The Liberty model gives the insertion delay of both
-clocks, and the chip tree must balance it with the channelizer and the lanes.
-The AXI master must run on the same ``axi_clk``.
+and has no synchronizer between them, so the phase relation must hold in the
+chip. Deliver both clocks to their pins in phase, because the block's
+sign-off takes them as aligned there, and any offset between the two pins adds
+to the skew of the paths between the domains. The AXI master must run on the
+same ``axi_clk``.
 
-Resets and sequencing
----------------------
+Insertion delay
+~~~~~~~~~~~~~~~
 
-* Assert both resets at power-up with both clocks running, and keep each
-  asserted for at least three cycles of its clock. The order of release is
-  free.
-* ``axi_rst_n`` is the reset of the AXI interface. Assert it together with the
-  reset of the AXI master, and not alone while the master can have a transfer
-  in flight, because a transfer in flight is dropped with no response.
-* ``rst_n`` may be asserted alone. The registers and the plan are kept, and
-  detection resumes after the refill and the next superframe strobe.
-* Both reset pins are asynchronous. Inside the block the wire to the first
-  synchronizer stage is bounded at 5.0 ns, and the chip only needs to deliver a
-  clean edge.
-* Hold ``test_mode`` and ``scan_en`` low in function.
+``kutno_uwd_insertion.csv`` gives, for each clock and corner, the insertion
+delay from the block's clock pin to its registers and latches, and separately
+to the clock pins of the SRAMs. It is timed with the extracted parasitics of
+the corner, propagated clocks and no driver on the clock port. Each sink's
+figure is the midpoint of its early and late arrival, so the 5% derates cancel.
+The rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` values of
+the timing models equal the smallest and largest figure of the clock over all
+its sinks.
 
-What each reset does alone is specified in the interface document.
+Balance the chip's tree against the mean at the registers, since the port
+budgets count from it. The clock must reach the block's pin earlier than the
+neighbours' registers by that mean. The figures below are placeholders from a
+trial on the database of run R1, which is not signed off. The final figures
+come from the table in the folder of the revision that you integrate.
+
+.. list-table:: Run R1, placeholder figures
+   :header-rows: 1
+   :widths: 14 18 16 10 14 14 14
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Count
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+   * - ``clk``
+     - ss_100C_1v60
+     - registers
+     - 13,786
+     - 2.779
+     - 3.030
+     - 3.270
+   * - ``clk``
+     - ss_100C_1v60
+     - SRAMs
+     - 7
+     - 2.864
+     - 3.033
+     - 3.095
+   * - ``axi_clk``
+     - ss_100C_1v60
+     - registers
+     - 775
+     - 2.034
+     - 2.188
+     - 2.325
+   * - ``clk``
+     - tt_025C_1v80
+     - registers
+     - 13,786
+     - 1.585
+     - 1.719
+     - 1.833
+   * - ``clk``
+     - tt_025C_1v80
+     - SRAMs
+     - 7
+     - 1.639
+     - 1.740
+     - 1.772
+   * - ``axi_clk``
+     - tt_025C_1v80
+     - registers
+     - 775
+     - 1.162
+     - 1.245
+     - 1.323
+   * - ``clk``
+     - ff_n40C_1v95
+     - registers
+     - 13,786
+     - 1.065
+     - 1.155
+     - 1.229
+   * - ``clk``
+     - ff_n40C_1v95
+     - SRAMs
+     - 7
+     - 1.105
+     - 1.172
+     - 1.192
+   * - ``axi_clk``
+     - ff_n40C_1v95
+     - registers
+     - 775
+     - 0.781
+     - 0.831
+     - 0.879
+
+The SRAMs are clocked on port 0 only, from leaf buffers of the ``clk`` register
+tree, and their seven port-1 clock pins are tied low. ``axi_clk`` reaches no
+SRAM. With both pins in phase, the registers of ``axi_clk`` are clocked about
+0.8 ns before those of ``clk`` at ss_100C_1v60 (run R1), so balance the AXI
+master against the mean of ``axi_clk``, and the channelizer and the lanes
+against the mean of ``clk``.
 
 Port timing budgets
 -------------------
 
-The budgets count from the mean arrival of the clock at the block's port
-registers. The block assumes a ``sky130_fd_sc_hd__buf_4`` driving each input
-and 20 fF on each output, with a hold budget of 0.0 ns on all ports.
+The budgets count from the mean arrival of the clock at the block's registers,
+which is the registers' mean in the insertion table. In the SDC files the
+reference is the register whose arrival is nearest that mean at every corner.
+The block assumes a ``sky130_fd_sc_hd__buf_4`` driving each input and 20 fF on
+each output, with a hold budget of 0.0 ns on all ports. "Outside" is the delay
+that the block allows the neighbour, and "inside" is what the block uses of the
+period.
 
 .. list-table::
    :header-rows: 1
@@ -122,58 +382,57 @@ The outputs toward the channelizer and the lanes come straight from registers,
 so their inside figure covers one clock-to-output delay and the wire to the
 pin.
 
+Resets and sequencing
+---------------------
+
+* Assert both resets at power-up with both clocks running, and keep each
+  asserted for at least three cycles of its clock. The order of release is
+  free.
+* ``axi_rst_n`` is the reset of the AXI interface. Assert it together with the
+  reset of the AXI master, and not alone while the master can have a transfer
+  in flight, because a transfer in flight is dropped with no response.
+* ``rst_n`` may be asserted alone. The registers and the plan are kept, and
+  detection resumes after the refill and the next superframe strobe.
+* Both reset pins are asynchronous. Inside the block the wire to the first
+  synchronizer stage is bounded at 5.0 ns, and the chip only needs to deliver a
+  clean edge.
+* Hold ``test_mode`` and ``scan_en`` low in function.
+
+What each reset does alone is specified in the interface document.
+
 Power feed
 ----------
 
-The VPWR and VGND pins of the block are its met4 vertical straps, and the met4
-supply stripes of the seven SRAMs. The chip feeds them from horizontal met5
-straps laid over the whole block:
+The VPWR and VGND pins of the block are its met4 straps, 1.6 um wide at a
+54.28 um pitch, and the met4 supply stripes of the seven SRAMs. The chip feeds
+them from horizontal met5 straps laid over the whole block:
 
 * VPWR and VGND straps alternate 90 um apart, so each net has a strap every
   180 um. The first VPWR strap lies 90 um and the first VGND strap 180 um
-  above the core's lower edge.
+  above the core's lower edge, which is 10.88 um above the die's.
 * Every strap is at least 1.6 um wide.
 * A met4 to met5 via array sits at each crossing of a met5 strap with a met4
   strap of the same net.
 
 The sign-off ``ir`` check feeds each net at exactly those crossings, so a wider
-pitch is not covered by it. The block keeps its static drop within 3% of the
-supply on each rail, at 5 mW for each SRAM macro and the activity of the
-sustained workload. That 3% belongs to the block, measured from the crossings.
-The drop in the met5 grid of the chip adds to it and needs a budget of its own
-at the chip level. The SRAM views of the kit are typical only, so all SRAM
-figures in the hand-off is an estimate.
-
-Hand-off views
---------------
-
-The Makefile builds all views from a clean checkout. Both revisions are
-delivered. The A stepping is the base revision, and the B stepping is the ECO
-revision with tighter hold and transition limits. B keeps the outline, pins,
-macros, clock tree and flop placement of A, so the chip floorplan is the same
-for both.
+pitch is not covered by it. The static drop of the block is held within 3% of
+the supply on each rail, at 5 mW for each SRAM macro and the activity of the
+sustained workload, measured from the crossings. The drop in the chip's met5
+grid adds to it, so the chip's own budget is its limit less the block's drop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 50 25 25
 
-   * - View
-     - Content
-   * - GDS
-     - Full layout of the block, SRAM macros included
-   * - LEF
-     - Outline, signal pins, met4 power pins and obstructions on met1 to met4
-   * - Liberty
-     - Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with the
-       insertion delay of both clocks
-   * - Netlist
-     - Final Verilog netlist
-   * - SPEF
-     - Parasitics extracted from the final layout
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
-   * - Routed database
-     - OpenROAD database of each revision
+   * - Figure
+     - VPWR
+     - VGND
+   * - Block's limit, from the crossings
+     - 3%
+     - 3%
+   * - Block's static drop
+     - not yet measured
+     - not yet measured
 
 Software rules
 --------------
@@ -228,3 +487,44 @@ Each flag is followed by one descriptor, in flag order per carrier, and the
 descriptor's sequence number (the carrier's flag count mod 8) lets a lane match
 the two. A core reset withdraws all flags whose descriptor has not been
 transferred, and the sequence numbers restart at 0.
+
+A and B steppings
+-----------------
+
+The B stepping is made from the A database by an ECO, and its netlist is the
+A netlist with hold and slew buffers added and cells resized, and nothing else.
+The outline, pins, macros, clock tree and flop placement are those of A, so you
+can exchange one revision's views for the other's without touching the
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - A stepping
+     - B stepping
+   * - Grade
+     - Standard
+     - Extended life
+   * - Hold uncertainty
+     - 40 ps
+     - 60 ps
+   * - Setup uncertainty
+     - 0.35 ns
+     - 0.35 ns
+   * - Maximum transition, data nets
+     - 1.5 ns
+     - 1.0 ns
+   * - Maximum transition, clock nets
+     - 0.6 ns
+     - 0.6 ns
+   * - Netlist
+     - Base
+     - A plus hold and slew buffers, and resized cells
+   * - Views
+     - ``build/handoff/kutno_uwd``
+     - ``build/handoff/kutno_uwd-eco``
+
+The SDC files in each folder are that revision's own, under the same names.
+Take the insertion delays and the models of B from its own folder.

@@ -1,43 +1,107 @@
 # Hand-off views
 
-# Load one corner only
-# A timing model written with both corners loaded takes the slow clock-to-output at the fast corner
-# too, which would hide hold misses at the chip level.
-set corner $::env(CORNER)
+set corner $::env(HANDOFF_CORNER)
+set database $::env(HANDOFF_DB)
+set handoff_dir $::env(HANDOFF_DIR)
 set build_dir build
 if {[info exists ::env(BUILD_DIR)]} {
     set build_dir $::env(BUILD_DIR)
 }
-set stage_dir $build_dir/kutno_uwd
-set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
-set_thread_count 4
-set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
-set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95} $corner]
-read_liberty $cell_libs/$corner_lib.lib
+proc step {text} {
+    puts "[clock format [clock seconds] -format %H:%M:%S] $text"
+}
+step "writing the $corner views of $database to $handoff_dir"
+
+# Load one corner only
+# A timing model written with several corners loaded takes the slow corner's clock-to-output at the
+# fast corner too, which would hide hold misses at the chip level.
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+# The SRAMs have only a typical view, and it stands in at every corner
 foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
     read_liberty $build_dir/views/${master}_TT_1p8V_25C.lib
 }
-read_db $stage_dir/6_final.odb
-set ::clock_tree_built 1
-read_sdc constraints/kutno_uwd_func.sdc
+read_db $database
 
-# Extract and write the parasitics
-# The kit's OpenRCX rules give one nominal corner, so the SPEF is the same file for both models.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/kutno_uwd_$corner.spef
+# Copy the layout, netlist and constraints, and write the abstract
+# These are written in the slow corner's session, before extraction drops the router's patches.
+if {$corner eq "ss_100C_1v60"} {
+    # Tcl's file copy would copy a link as a link, and cp copies what it points to
+    foreach {source name} [list $database kutno_uwd.odb $::env(HANDOFF_GDS) kutno_uwd.gds $::env(HANDOFF_NETLIST) kutno_uwd.v \
+            $::env(HANDOFF_FUNC_SDC) kutno_uwd_func.sdc $::env(HANDOFF_SHIFT_SDC) kutno_uwd_shift.sdc] {
+        exec cp $source $handoff_dir/$name
+    }
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/kutno_uwd.lef
+    step "copied the database, GDS, netlist and SDC, and wrote the abstract"
+
+    # Check that met5 is left to the chip
+    # The chip's supply straps cross the block on met5. A cell with met5 pins (a probe buffer) makes the
+    # abstract obstruct the whole layer.
+    set lef [open $handoff_dir/kutno_uwd.lef]
+    set met5_used [regexp {LAYER met5 ;} [read $lef]]
+    close $lef
+    if {$met5_used} {
+        set probes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match sky130_fd_sc_hd__probe* [[$inst getMaster] getName]]} {
+                lappend probes [$inst getName]
+            }
+        }
+        error "the abstract obstructs met5, which the chip's straps need (probe cells: [join $probes {, }])"
+    }
+}
+
+# Extract with the kit's rules for the corner
+# The technology LEF gives the cuts no resistance, so the kit's figures are set first, as at sign-off.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+set spef $handoff_dir/kutno_uwd_$corner.spef
+write_spef $spef
+read_spef $spef
+step "extracted with the $rules rules into $spef"
+
+# Read the functional SDC without a driver on the clock ports
+# write_timing_model counts a clock port's driving cell into every arc, and OpenSTA has no command that
+# takes one off again, so set_driving_cell passes over the clock ports while the SDC is read.
+rename set_driving_cell set_driving_cell_on_ports
+proc set_driving_cell {args} {
+    set ports [lmap port [lindex $args end] {
+        if {[get_full_name $port] in {clk axi_clk}} continue
+        set port
+    }]
+    set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
+}
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_FUNC_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_on_ports set_driving_cell
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+step "timed the functional mode"
+
+# Tabulate the clock insertion
+# Each session adds its corner's rows, so the table is removed before the first corner.
+source scripts/insertion_table.tcl
+set table $handoff_dir/kutno_uwd_insertion.csv
+set new_table [expr {![file exists $table]}]
+set out [open $table a]
+if {$new_table} {
+    puts $out "clock,corner,sinks,count,min_ns,mean_ns,max_ns"
+}
+foreach row [clock_insertion] {
+    lassign $row clock_name kind count low mean high
+    puts $out [join [list $clock_name $corner $kind $count $low $mean $high] ,]
+    puts [format "%-8s %-13s %-10s %6d %7s %7s %7s" $clock_name $corner $kind $count $low $mean $high]
+}
+close $out
+step "added the $corner insertion to $table"
 
 # Write the timing model
 # The source latency stays out of the model, since the chip's tree supplies it.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $handoff_dir/kutno_uwd_$corner.lib
-
-# Write the abstract, the netlist and the constraints once
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/kutno_uwd.lef
-    write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*} $handoff_dir/kutno_uwd.v
-    file copy -force constraints/kutno_uwd_func.sdc $handoff_dir/kutno_uwd_func.sdc
-    file copy -force constraints/kutno_uwd_shift.sdc $handoff_dir/kutno_uwd_shift.sdc
-}
-puts "wrote the $corner views to $handoff_dir"
+write_timing_model -library_name kutno_uwd_$corner $handoff_dir/kutno_uwd_$corner.lib
+step "wrote the $corner timing model"

@@ -35,6 +35,30 @@ def write_png(path, pixels):
                      + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+# Colour the sinks by their arrival at the slow corner, if a table of arrivals is given
+# The table comes from scripts/clock_report.tcl (ARRIVALS); blue is early and red is late.
+arrivals = {}
+if "ARRIVALS" in os.environ:
+    with open(os.environ["ARRIVALS"]) as table:
+        next(table)
+        for line in table:
+            clock_name, corner, kind, pin, time = line.strip().split(",")
+            if corner == "slow" and kind != "gate":
+                arrivals[pin.rsplit("/", 1)[0]] = float(time)
+    if not arrivals:
+        raise SystemExit("no slow-corner arrivals in the table")
+    earliest, latest = min(arrivals.values()), max(arrivals.values())
+    print(f"sink arrivals {earliest:.3f} to {latest:.3f} ns")
+
+
+def sink_colour(inst):
+    time = arrivals.get(inst.getName().replace("\\", ""))
+    if time is None:
+        return SINK
+    fraction = (time - earliest) / max(latest - earliest, 1e-9)
+    return (int(255 * fraction), 40, int(255 * (1 - fraction)))
+
+
 print(f"reading {database}")
 db = odb.dbDatabase.create()
 odb.read_db(db, str(database))
@@ -104,7 +128,7 @@ for clock_name in CLOCKS:
                         if other.getIoType() == "OUTPUT" and other.getNet() is not None:
                             output = other.getNet()
                 if output is None:
-                    draw_mark(centre(inst), SINK, 0)
+                    draw_mark(centre(inst), sink_colour(inst), 1 if arrivals else 0)
                     sinks += 1
                     continue
                 draw_line(source, centre(inst), colour)

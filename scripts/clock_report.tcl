@@ -158,6 +158,7 @@ puts "clock pins tied off: [llength $tied] ([join [lrange $tied 0 7] " "])"
 # The slack query only makes the timer search every arrival. The corner and clock are read from
 # the path tag, and a sink whose tag can't be read counts as unclocked.
 sta::worst_slack_cmd max
+set arrival_rows {}
 dict for {clock_name members} $sinks {
     foreach corner {slow fast} {
         foreach kind {macro register gate} {
@@ -191,12 +192,26 @@ dict for {clock_name members} $sinks {
         }
         foreach corner {slow fast} {
             if {[dict exists $found $corner min] && [dict exists $found $corner max]} {
-                lappend arrival($clock_name,$corner,$kind) [expr {([dict get $found $corner min] + [dict get $found $corner max]) / 2}]
+                set time [expr {([dict get $found $corner min] + [dict get $found $corner max]) / 2}]
+                lappend arrival($clock_name,$corner,$kind) $time
+                lappend arrival_rows [list $clock_name $corner $kind [get_full_name $pin] $time]
             } else {
                 lappend unclocked "[get_full_name $pin] ($clock_name, $corner)"
             }
         }
     }
+}
+
+# Write each sink's arrival for the clock-tree picture
+if {[info exists ::env(ARRIVALS)]} {
+    set out [open $::env(ARRIVALS) w]
+    puts $out "clock,corner,kind,pin,arrival_ns"
+    foreach row $arrival_rows {
+        lassign $row clock_name corner kind pin_name time
+        puts $out [format "%s,%s,%s,%s,%.4f" $clock_name $corner $kind $pin_name $time]
+    }
+    close $out
+    puts "wrote [llength $arrival_rows] arrivals to $::env(ARRIVALS)"
 }
 
 proc spread {values} {
@@ -263,6 +278,19 @@ foreach clock_name [dict keys $sinks] {
 }
 lassign [spread $all_leaves(slow)] low high mean skew
 lappend figures both_slow_skew_ns $skew
+
+# Check that the two trees' mean arrivals lie close
+# The chip balances each clock to one figure, so their means may differ by no more than the skew limit.
+set means {}
+foreach clock_name [dict keys $sinks] {
+    lappend means [lindex [spread $leaf_times($clock_name,slow)] 2]
+}
+set mean_gap [format %.3f [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+lappend figures mean_gap_slow_ns $mean_gap
+if {$mean_gap > $skew_limit} {
+    puts "FAIL the clocks' mean arrivals lie $mean_gap ns apart, over $skew_limit ns"
+    incr failures
+}
 
 set verdict [expr {$failures > 0 ? "fail" : "pass"}]
 puts "clock report: $verdict [join $figures " "] unclocked [llength $unclocked] tied [llength $tied]"
