@@ -17,6 +17,19 @@ so the CI run of the landing repeats it on the committed tree::
       all 90 % (at least 85), 27 of 30 caught; control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
       survivors: 2, 13, 26 (all); 90, 91, 106 (control)
 
+The check was then run on the committed tree of 6ad0518, RTL included, with
+``--only lock,design,bench,mutants``::
+
+    PASS  mutants      2 of 2 items passed, 853 s
+      all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+      control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+      survivors: 2, 13 (all); 90, 91, 108 (control)
+
+Mutant 26 was set aside by the tool's rule this time and redrawn. Control
+survivor 108 is the same change as 106 of the earlier draw. A run of the same
+check on the frozen RTL and the current bench gives the same figures and the
+same five survivors (2140 s with ``-j 2``).
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 52
@@ -34,8 +47,7 @@ so the CI run of the landing repeats it on the committed tree::
        errors and checks SEC_COUNT exactly
    * - 2
      - Intake word index bit 7 inverted on a sequence fault
-     - Equivalent. After a fault nothing is taken until a tag-0 sample, which
-       re-aligns with the word index forced to 0 before any use
+     - Proved equivalent, in two parts (see below)
    * - 12 (first draw)
      - Early write block taken from the raw reset pin
      - Not observable at the ports. It only blocks a memory write at the
@@ -43,38 +55,168 @@ so the CI run of the landing repeats it on the committed tree::
        may leave the old or the new word, and history or queue words written
        then are never read back. Redrawn once the synchronizer changed
    * - 13
-     - History wrapper ``rvalid`` loses its reset
-     - Not observable. It follows a cleared signal and is 0 one edge into the
-       reset, while its reader is held in reset for at least three edges
+     - History wrapper ``rvalid`` of ``u_hist2`` loses its reset
+     - Proved equivalent
    * - 26
      - Estimator tag compare for theta with bit 5 stuck at 1
-     - Equivalent. The compare then also matches tag 8, which only rotations
-       carry, and those are excluded by the same test
+     - Equivalent by reading only. The compare then also matches tag 8,
+       which only rotations carry, and those are excluded by the same test.
+       Set aside by the tool in the later draws
    * - 90 (control)
      - Output skid counter loses its reset
-     - Not observable with a legal reset. ``desc_valid`` is low in reset, so
-       the skid drains one entry an edge and is empty within three edges
+     - Not equivalent. After a core reset that finds the skid buffer
+       occupied, ``desc_data`` changes while ``desc_valid`` is low
    * - 91 (control)
      - Queue window read overlaps another
-     - Not observable. Repeated reads of one queue word return the same data,
-       and the only effect is delay on internal reads, which no port bound
-       covers
-   * - 106 (control)
+     - Not equivalent. The queue macro performs repeated reads for one
+       window access
+   * - 106 / 108 (control)
      - Estimator read address bit 0 stuck at 1 in the load state
-     - Equivalent. The address is written again when the job starts, before
-       any history read
+     - Proved equivalent
 
-The check was then run on the committed tree of 6ad0518, RTL included, with
-``--only lock,design,bench,mutants``::
+Proofs of the survivors
+-----------------------
 
-    PASS  mutants      2 of 2 items passed, 853 s
-      all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
-      control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
-      survivors: 2, 13 (all); 90, 91, 108 (control)
+``scripts/mutants/prove_equivalent.py`` replaces the arguments with formal
+checks. For each entry of ``scripts/mutants/mutants.toml`` it copies
+``rtl/``, applies the tool's mutation as a source edit, and compares the
+mutant with the original using Yosys (``read_slang``) and ABC. Run it from the
+project's root, with a work folder of your own::
 
-Mutant 26 was set aside by the tool's rule this time and redrawn. Control
-survivor 108 is the same change as 106 of the earlier draw.
+    python3 scripts/mutants/prove_equivalent.py --work /tmp/mutant_proofs -j 2
 
-The verdicts of equivalence rest on reading the RTL. The tool proved none of
-them. The test for mutant 20 depends on a swap landing in a cycle that returns
-a scrub result, and only one of the three swept delays on bank 0 hits it now.
+A line reads PASS when the verdict is the one recorded in the list, and the
+script exits with 1 on any other verdict, a proof that runs out of time
+included. The list also holds a visible change (``108-visible``), so every
+run shows the check finding a difference. Given a list that records mutant 90
+and that change as equivalent, the script prints FAIL for both and exits
+with 1.
+
+The tool mutates the netlist that Yosys reads from the RTL, and names the
+source line, the cell and the pin in ``mutants/mutants.csv``. Each edit in
+the list makes the same change in the source. A stuck or inverted bit on
+pin B of a branch's mux becomes an assignment in that branch (for mutant 2,
+``word_q[7] <= ~word_q[7]`` where the fault branch holds ``word_q``). A
+register that is never reset moves to a process without reset, because the
+tool ties its reset input inactive. Mutant 13 sits in one of the four history
+wrappers, so its edit goes into a renamed copy of the wrapper that only
+``u_hist2`` instantiates.
+
+The check works on this model:
+
+* Both copies start from zeros, as in the tool's own proof. Both resets are
+  asserted for three cycles at power-up. Later resets of either domain come
+  in any cycle and last at least three cycles, as the interface requires.
+  ``test_mode`` and ``scan_en`` are 0, and ``axi_clk`` rises on every other
+  ``clk`` edge.
+* Each SRAM macro is cut out. Its read data is a free value shared by both
+  copies, and its select, write enable, and, while selected, its address and
+  data are compared.
+* A proof keeps the units named in its entry. Every other unit is replaced
+  by free inputs, and its inputs are compared. This only adds
+  behaviour, so a proof of equivalence holds for the whole block, while a
+  difference found this way is read in its trace.
+* Registers that the mutated signal cannot reach are matched by name and
+  proved equal by induction. ABC then searches 30 cycles for a difference and
+  otherwise proves the remaining outputs with latch correspondence and PDR.
+
+Mutant 2 is proved in two parts. The first keeps the intake, product,
+correlator, threshold and history wrappers, and compares the estimator's
+``flag_word`` input only while ``flag_valid`` is high, because the flipped
+bit lives only in samples that are not accepted. The second shows on the
+original RTL, with one extra input for the free value, that the estimator and
+the history wrappers give the same outputs when ``flag_word`` is replaced by
+that value whenever ``flag_valid`` is low. Together they cover every path of the mutated bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 40
+
+   * - Entry
+     - Units kept
+     - Result
+     - Evidence
+   * - 2
+     - intake, product, correlator, threshold, history wrappers
+     - equivalent
+     - PDR invariant of 1039 clauses over 1383 latches, 34 s
+   * - 2-estimator
+     - estimator, history wrappers
+     - equivalent
+     - latch correspondence merges every register, and the remaining
+       combinational check holds
+   * - 13
+     - estimator, history wrappers
+     - equivalent
+     - as for 2-estimator
+   * - 108
+     - estimator, history wrappers
+     - equivalent
+     - PDR invariant of 90 clauses over 931 latches
+   * - 90
+     - output queue and its wrapper, estimator
+     - different
+     - ``desc_data`` differs in cycle 25 while ``desc_valid`` is low in
+       both copies
+   * - 91
+     - output queue and its wrapper, estimator, registers
+     - different
+     - the queue macro is selected in cycle 18 where the original leaves it
+       idle
+   * - 108-visible
+     - estimator, history wrappers
+     - different
+     - the address of ``u_hist0`` differs in cycle 15
+
+The script took about 5 minutes with ``-j 2``. Its output, one line per
+entry::
+
+    PASS  mutant 2            equivalent (expected equivalent): PDR found an inductive invariant
+    PASS  mutant 2-estimator  equivalent (expected equivalent): register correspondence left a combinational check, which holds
+    PASS  mutant 13           equivalent (expected equivalent): register correspondence left a combinational check, which holds
+    PASS  mutant 90           different  (expected different): desc_data differs in cycle 25
+    PASS  mutant 91           different  (expected different): dut.u_outq.u_macro.u_port.active differs in cycle 18
+    PASS  mutant 108          equivalent (expected equivalent): PDR found an inductive invariant
+    PASS  mutant 108-visible  different  (expected different): dut.u_hist0.u_macro.u_port.addr differs in cycle 15
+    7 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Survivor
+     - Before
+     - After
+   * - 2, 13, 108
+     - argued equivalent
+     - proved equivalent
+   * - 90, 91
+     - argued unobservable
+     - shown not equivalent, still survivors
+
+The sign-off check does not read these proofs, so its survivor list stays
+2, 13 (all) and 90, 91, 108 (control).
+
+Open weaknesses
+---------------
+
+* Mutant 90 is not equivalent and no test from the specification can catch
+  it. The interface defines ``desc_data`` only while ``desc_valid`` is high,
+  and the mutant differs only while it is low. A proof that compares
+  ``desc_data`` only while ``desc_valid`` is high was not completed: with the
+  estimator replaced by free inputs it reports a difference that needs a push
+  during reset, which the estimator never makes, and with the estimator kept
+  PDR was still undecided after 814 s when it was stopped.
+* Mutant 91 is not equivalent at the queue macro. The mutant repeats a window
+  read while the first is in flight, although the interface has the ``clk``
+  side perform a window access once. At the ports this can delay the read-out
+  by a few cycles, or return a word written by a descriptor after the first
+  read, and neither is bounded by the specification, so no test catches it.
+  Whether the ports can differ was not decided. A run that compared only the
+  block's ports, with the estimator also replaced, found ``s_axil_rdata``
+  different in cycle 44, but the macro's read data is free there, so the
+  difference may come from the free data alone.
+* The proofs cover a start from zeros followed by a reset. Registers without
+  reset that power up with other values are not covered, as in the tool.
+* The test for mutant 20 depends on a swap landing in a cycle that returns a
+  scrub result, and only one of the three swept delays on bank 0 hits it now.
