@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/setup.tcl
-open_stage 5_2_route
+open_stage 5_3_repair
 
 # Fill the rows
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
