@@ -1,0 +1,59 @@
+# Kutno-UWD hold and transition ECO, B stepping
+
+ECO_STAGES := $(BUILD)/kutno_uwd-eco
+ECO_PARASITICS := $(ECO_STAGES)/base_signoff/parasitics
+ECO_SPEF := $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
+ECO_GDS := $(ECO_STAGES)/kutno_uwd.gds
+
+.PHONY: eco eco-compare eco-signoff
+
+# Parasitics of the frozen base
+# The sign-off's own extraction is run alone into a folder of the ECO, so that a later sign-off
+# run, which empties its folder first, cannot take the files away.
+$(STAMPS)/eco_parasitics.sum: $(STAGES)/6_final.odb signoff/kutno_uwd.toml
+$(ECO_SPEF) &: $(STAMPS)/eco_parasitics.sum
+	@mkdir -p $(LOGS)
+	signoff run signoff/kutno_uwd.toml --only parasitics -j 4 --out $(ECO_STAGES)/base_signoff > $(LOGS)/eco_parasitics.log 2>&1 || { tail -20 $(LOGS)/eco_parasitics.log; exit 1; }
+	tail -1 $(LOGS)/eco_parasitics.log
+
+# ECO stage on the routed base
+$(STAMPS)/eco.sum: flow/eco.tcl flow/setup.tcl constraints/kutno_uwd_func_eco.sdc $(VIEWS) $(STAGES)/6_final.odb $(ECO_SPEF)
+$(ECO_STAGES)/6_final.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(LOGS)
+	@echo "stage eco"
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }; \
+	echo "stage eco done in $$(( $$(date +%s) - start )) s"
+	grep -E "^(base|transition repair|hold repair|setup repair|legalization|global route|cells added|ripped up|saved)" $(LOGS)/eco.log
+
+# ECO GDS, made as the base's
+$(STAMPS)/eco_gds.sum: $(ECO_STAGES)/6_final.odb $(VIEWS)
+$(ECO_GDS): $(STAMPS)/eco_gds.sum
+	@mkdir -p $(LOGS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/sky130hd.lyt \
+	    --output $(ECO_STAGES)/klayout.lyt \
+	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(VIEWS)) \
+	    --reference-dir $(abspath $(ECO_STAGES)) \
+	    --map-files $(wildcard $(PLATFORM_DIR)/*map)
+	klayout -zz \
+	    -rd design_name=kutno_uwd \
+	    -rd in_def=$(ECO_STAGES)/kutno_uwd.def \
+	    -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_GDS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$(ECO_STAGES)/kutno_uwd_stream.gds \
+	    -rd tech_file=$(ECO_STAGES)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/eco_gds.log 2>&1 || { tail -20 $(LOGS)/eco_gds.log; exit 1; }
+	grep -q "All LEF cells have matching" $(LOGS)/eco_gds.log
+	mv $(ECO_STAGES)/kutno_uwd_stream.gds $@
+eco: $(ECO_GDS)
+
+# Frozen-design comparison
+eco-compare: $(ECO_STAGES)/6_final.odb
+	@mkdir -p $(LOGS)
+	openroad -python -exit scripts/compare_frozen.py 2>&1 | tee $(LOGS)/compare_frozen.log | grep -v "^\[\|^OpenROAD\|^Features\|^This\|^Components"
+
+# ECO sign-off
+eco-signoff: $(ECO_GDS)
+	signoff run signoff/kutno_uwd-eco.toml -j 8 --record
