@@ -18,7 +18,7 @@ NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
 SDC := constraints/kutno_uwd_flow.sdc constraints/kutno_uwd_func.sdc
 ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs)
 
-.PHONY: all views synth floorplan place cts route gds report image checks ci-flow early clean test model-test function measure gate-checks full-signoff signoff handoff routed-image FORCE
+.PHONY: all views synth floorplan place cts route gds report image checks ci-flow early clean test model-test function measure gate-checks full-signoff signoff handoff handoff-eco routed-image mutant-proofs FORCE
 all: place report
 
 # Content stamps
@@ -32,7 +32,7 @@ $(VIEWS) &: $(STAMPS)/views.sum
 views: $(VIEWS)
 
 # Synthesis through ORFS
-$(STAMPS)/synth.sum: $(RTL) flow/config.mk $(VIEWS)
+$(STAMPS)/synth.sum: $(RTL) flow/config.mk flow/synth_names.tcl $(VIEWS)
 $(NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	$(ORFS) clean_synth
@@ -67,7 +67,8 @@ $(eval $(call stage,4_1_cts,cts,$(STAGES)/3_4_place.odb))
 $(eval $(call stage,4_2_repair,cts_repair,$(STAGES)/4_1_cts.odb))
 $(eval $(call stage,5_1_grt,global_route,$(STAGES)/4_2_repair.odb))
 $(eval $(call stage,5_2_route,detail_route,$(STAGES)/5_1_grt.odb))
-$(eval $(call stage,6_final,finish,$(STAGES)/5_2_route.odb))
+$(eval $(call stage,5_3_repair,route_repair,$(STAGES)/5_2_route.odb))
+$(eval $(call stage,6_final,finish,$(STAGES)/5_3_repair.odb))
 
 floorplan: $(STAGES)/2_6_pdn.odb
 place: $(STAGES)/3_4_place.odb
@@ -137,28 +138,50 @@ clean:
 	rm -rf $(BUILD)/orfs $(STAGES) $(STAMPS) $(LOGS) $(BUILD)/views
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own.
+# Each revision gets a folder of its own, and each corner an OpenROAD session of its own. The slow
+# corner's session also copies the database, GDS, netlist and SDC and writes the abstract.
 HANDOFF := $(BUILD)/handoff
-$(STAMPS)/handoff.sum: flow/handoff.tcl $(STAGES)/6_final.odb constraints/kutno_uwd_func.sdc constraints/kutno_uwd_shift.sdc
-$(HANDOFF)/kutno_uwd_slow.lib: $(STAMPS)/handoff.sum $(GDS)
-	@mkdir -p $(LOGS) $(HANDOFF)
-	for corner in slow fast; do \
-	    CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ECO_STAGES := $(BUILD)/kutno_uwd-eco
+ECO_DB := $(ECO_STAGES)/6_final.odb
+ECO_NETLIST := $(ECO_STAGES)/kutno_uwd.v
+ECO_GDS := $(ECO_STAGES)/kutno_uwd.gds
+
+define handoff
+$(STAMPS)/handoff_$(1).sum: flow/handoff.tcl scripts/insertion_table.tcl $(2) $(5) $(6) $(VIEWS)
+$(HANDOFF)/$(1)/kutno_uwd_ff_n40C_1v95.lib: $(STAMPS)/handoff_$(1).sum $(4)
+	@mkdir -p $(LOGS) $(HANDOFF)/$(1)
+	rm -f $(HANDOFF)/$(1)/kutno_uwd_insertion.csv
+	@for corner in $(HANDOFF_CORNERS); do \
+	    start=$$$$(date +%s); \
+	    HANDOFF_CORNER=$$$$corner HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_DB=$(2) HANDOFF_NETLIST=$(3) HANDOFF_GDS=$(4) \
+	    HANDOFF_FUNC_SDC=$(5) HANDOFF_SHIFT_SDC=$(6) BUILD_DIR=$(BUILD) \
+	    $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$(1)_$$$$corner.log 2>&1 || { tail -20 $(LOGS)/handoff_$(1)_$$$$corner.log; exit 1; }; \
+	    echo "hand-off $(1) $$$$corner done in $$$$(( $$$$(date +%s) - start )) s"; \
 	done
-	cp $(GDS) $(HANDOFF)/kutno_uwd.gds
-handoff: $(HANDOFF)/kutno_uwd_slow.lib
+	cat $(HANDOFF)/$(1)/kutno_uwd_insertion.csv
+endef
+
+$(eval $(call handoff,kutno_uwd,$(STAGES)/6_final.odb,$(STAGES)/kutno_uwd.v,$(GDS),constraints/kutno_uwd_func.sdc,constraints/kutno_uwd_shift.sdc))
+$(eval $(call handoff,kutno_uwd-eco,$(ECO_DB),$(ECO_NETLIST),$(ECO_GDS),constraints/kutno_uwd_func_eco.sdc,constraints/kutno_uwd_shift_eco.sdc))
+
+handoff: $(HANDOFF)/kutno_uwd/kutno_uwd_ff_n40C_1v95.lib
+handoff-eco: $(HANDOFF)/kutno_uwd-eco/kutno_uwd_ff_n40C_1v95.lib
 
 # Own measurements on the final database
 # Utilization, clock insertion and skew over every sink (SRAM clock pins included) and the hold
 # buffers' share of the cell area; the clock report and the hold share fail on the specification's limits.
-measure: $(STAGES)/6_final.odb
+measure: $(STAGES)/6_final.odb $(HANDOFF)/kutno_uwd/kutno_uwd_ff_n40C_1v95.lib
 	@mkdir -p $(LOGS)
 	CHECK_DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization.log 2>&1 || { tail -20 $(LOGS)/utilization.log; exit 1; }
 	tail -1 $(LOGS)/utilization.log
 	CHECK_DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 || { tail -20 $(LOGS)/hold_buffers.log; exit 1; }
 	tail -1 $(LOGS)/hold_buffers.log
-	CHECK_DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -30 $(LOGS)/clock_report.log; exit 1; }
+	CHECK_DB=$(STAGES)/6_final.odb SPEF=$(HANDOFF)/kutno_uwd/kutno_uwd_ ARRIVALS=$(STAGES)/reports/arrivals.csv \
+	    $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -30 $(LOGS)/clock_report.log; exit 1; }
 	tail -1 $(LOGS)/clock_report.log
+	IMAGE_DB=$(STAGES)/6_final.odb IMAGE_PNG=$(STAGES)/reports/clock_tree.png ARRIVALS=$(STAGES)/reports/arrivals.csv \
+	    openroad -python -exit scripts/clock_image.py > $(LOGS)/clock_image.log 2>&1 || { tail -20 $(LOGS)/clock_image.log; exit 1; }
 
 # Gate-level checks on the final netlist
 # A pattern is shifted through every scan chain, and a four-state run checks that no control output is
@@ -173,15 +196,22 @@ full-signoff: $(GDS)
 	signoff run signoff/kutno_uwd.toml -j 8 --record
 
 signoff: $(GDS)
-	$(MAKE) -k handoff measure gate-checks full-signoff
+	$(MAKE) -k handoff measure gate-checks full-signoff eco eco-compare handoff-eco eco-signoff
 
 # Tests
 # The model's own tests, the bench and its mutants, and the flow through placement run side by side.
 test:
-	$(MAKE) -j 3 model-test function ci-flow
+	$(MAKE) -j 4 model-test function ci-flow mutant-proofs
 
 model-test:
 	python3 model/test_model.py
 
+# Formal proofs that surviving mutants are equivalent, and traces of those that are not
+mutant-proofs:
+	python3 scripts/mutants/prove_equivalent.py --work $(BUILD)/mutant_proofs -j 2
+
 function:
 	signoff run signoff/kutno_uwd.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
+
+# Hold and transition ECO, B stepping
+include eco.mk

@@ -103,6 +103,26 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 0 by the kit deck; 2 router markers
      - 0.729
+   * - P7
+     - N = 6, synthesis with -nofsm and arrays mapped word by word (4428e20), straps ended short of the SRAMs, tie cells at their pins, SRAM pins buffered and protected (193529d)
+     - detailed placement
+     - +0.944
+     - 0.000
+     - +3.889
+     - not run
+     - not run
+     - not run
+     - 0.669
+   * - C6 to C12
+     - placed design of P6, the clock tree built by script (5c5f3be)
+     - clock tree and repair
+     - +0.33 after repair (C10)
+     - see the record
+     - see the record
+     - +0.04
+     - not run
+     - not run
+     - not recorded
 
 Records
 -------
@@ -114,6 +134,12 @@ Records
 * ``p5_place_timing.txt``: the head of the timing report of run P5.
 * ``c1_clock_tree.rst``: five clock-tree structures against the insertion and
   skew limits.
+* ``c2_clock_tree.rst``: the stage budget for 3.5 ns and the scripted tree,
+  over structures C6 to C12.
+* ``g1_power_grid.rst``: the probe buffer that made the grid read as cut off
+  after global routing, and the first IR-drop figures.
+* ``s2_rtl_check.rst``: register arrays mapped word by word, after which the
+  rtl check passes.
 * ``r1_route.rst``: global and detailed routing of run R1, the strap ends at
   the SRAM pin edges, and the ECO attempt that stopped.
 * ``r1_own_checks.txt``: the own checks on the final database of run R1.
