@@ -59,41 +59,47 @@ the routed database; the excerpts of every own check are in
 
 ## Open items
 
-Every failing sign-off item is in `signoff/pending`. By class:
+Every failing sign-off item of run R1 is in `signoff/pending`. Run R2 (the
+second pass, `runs/r2_route.rst`) carries the fixes below through routing;
+its whole sign-off run has not been made, so the rows stay until it is.
 
-* Function and logic: the `rtl` check finds 1,799 of 14,172 registers that
-  differ from the RTL, because Yosys re-encodes the estimator's state machine.
-  A scratch synthesis with `-nofsm` leaves 148, in registers that flat
-  synthesis merged (`runs/s1_rtl_check.rst`). The bench passes on both
-  netlists. The flow keeps its synthesis settings until the next full pass.
-* Power grid: `check_power_grid` reads the rails south-west of `u_hist2` as
-  cut off on every database saved from the global-route stage on, though the
-  special wiring is the same as on the clock-tree database, where it reads
-  whole. A rerun of that stage read the grid whole after every step up to the
-  save, so the difference appears only when the saved database is read again.
-  The cause is not found, and it is not shown to be the tool's. The IR drop
-  could not be measured because of it.
-* Routing: two met4 shorts with VPWR. One is a core strap that ends at the
-  output queue's port-0 edge within 0.3 um of a pin; the straps must end a few
-  microns short of the macro edges. An ECO stage that shortened them on the
-  routed database stopped with DRT-1231 and is not part of the flow
-  (`runs/r1_route.rst`). The other short's cause is not found. Five nets are
-  over the antenna ratio after three repair rounds.
-* Timing and clocks: clk's insertion delay is 4.127 ns against 3.5 ns after
-  five tree structures (`runs/c1_clock_tree.rst`); 24 clock pins are over
-  150 ps at typical; 46 data pins are over the 1.5 ns slew limit and 11 over
-  capacitance. These call for a repair round with extracted parasitics, which
-  is the hold and transition ECO revision's work.
-* The standard-cell count is 59,027 against the planned 38,000. No legal N
+* Function and logic: fixed in synthesis. `-nofsm` keeps the estimator's
+  state machine as written, and the register arrays are mapped word by word
+  before the memory passes can widen them, so every flip-flop keeps its RTL
+  name. The `rtl` check passed 7 of 7 items on a floorplan database of this
+  netlist (`runs/s2_rtl_check.rst`); it has not run on R2's final netlist.
+* Power grid: the cut-off rails of run R1 came from one probe buffer
+  (`probec_p_8`, supply pins on met5 only) that repair placed after global
+  routing, which also made R1's second short and its LVS open
+  (`runs/g1_power_grid.rst`). The probe buffers are now barred. On R1's
+  database with that cell swapped, `grid` passed and `ir` read 1.77 mV (0.10%)
+  on VPWR and 2.15 mV (0.12%) on VGND at 5 mW per SRAM.
+* Routing: the core straps now end 8 um short of every SRAM, but the block's
+  VGND and VPWR pins on those straps keep their old length, and R2's router
+  left 13 markers where signal routes cross them at `u_outq`'s port-0 edge.
+  The power-grid stage must cut the pins with the straps; that reruns every
+  stage. Two nets are over the antenna ratio after three repair rounds.
+* Timing and clocks: the scripted tree (`runs/c2_clock_tree.rst`) gives clk
+  3.225 ns insertion and 0.588 ns skew, axi_clk 2.710 / 0.161 ns, with means
+  0.281 ns apart, on placement parasitics; the figure from extracted
+  parasitics of R2 is not yet measured. Electrical misses are repaired by
+  the post-route stage on extracted parasitics.
+* The standard-cell count is 59,384 against the planned 38,000. No legal N
   (6 to 12) comes near it with the synthesis settings that meet timing, so N
   is 6 and the plan's size is corrected to the measured one.
 * `.ci/run` took 38 minutes on a clean clone of commit 828ecb3 with an empty
-  HOME, coverage included, with global placement alone at about 30 minutes,
-  against the 20 minutes that CI aims at.
-* Mutant survivors 2, 13, 90, 91 and 108 are argued equivalent or
-  unobservable in `runs/mutants.rst`; the tool proved none of them.
-* The port-1 tie cells of the corner macros are legalized several hundred
-  microns from their pins (run P1).
+  HOME, against the 20 minutes that CI aims at; synthesis now takes about
+  three minutes more.
+* Mutant survivors 2, 13 and 108 are proved equivalent by
+  `scripts/mutants/prove_equivalent.py`. Survivors 90 and 91 are shown to
+  differ from the RTL (`desc_data` while `desc_valid` is low, and an extra
+  queue read), which no test from the specification can see; both stay
+  listed as weaknesses in `runs/mutants.rst`.
+* The B-stepping ECO (`flow/eco.tcl`, `make eco`) was tried on R1's routed
+  database only: 326 of 67,724 cells moved, no flop or tree change, `frozen`
+  and `equiv` pass, 27 pins stay just over 1.0 ns. Its detailed route
+  rerouted the whole design (2 hours on 4 threads). It has not run on a
+  signed-off base.
 
 ## Using the repository
 
@@ -107,9 +113,10 @@ sign-off and is needed for the tests.
 | `make test` | the test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through placement with its checks and `signoff run --early` |
 | `make synth` | ORFS synthesis into `build/orfs` |
 | `make place` | the project's OpenROAD stages from floorplan to detailed placement, each saving a database in `build/kutno_uwd` |
-| `make cts`, `make route` | the clock trees and repair, then global and detailed routing and fill |
-| `make gds`, `make handoff` | the GDS, and the hand-off views (GDS, abstract LEF, Liberty and SPEF of each corner, netlist, SDC) in `build/handoff` |
-| `make signoff` | everything from a clean checkout to GDS, the hand-off views, the own checks and the whole sign-off run with `--record`; it takes about four hours |
+| `make cts`, `make route` | the clock trees and repair, then global and detailed routing, repair on extracted parasitics, and fill |
+| `make gds`, `make handoff` | the GDS, and the hand-off views (database, GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, insertion-delay table) in `build/handoff/kutno_uwd` |
+| `make eco`, `make handoff-eco`, `make eco-compare` | the B-stepping ECO on the routed base into `build/kutno_uwd-eco`, its views in `build/handoff/kutno_uwd-eco`, and the frozen-design comparison |
+| `make signoff` | everything from a clean checkout to GDS for both revisions, the hand-off views, the own checks and the whole sign-off runs of `kutno_uwd` and `kutno_uwd-eco` with `--record`; it takes about eight hours |
 | `make measure`, `make gate-checks` | the own checks on the final database: utilization, clock insertion and skew, hold-buffer share, scan shift through every chain, four-state reset run |
 | `make report`, `make image`, `make routed-image` | placed timing at ss_100C_1v60 and the layout pictures |
 | `python3 model/gen_cases.py --carriers 6` | regenerates the bench's cases in `tests/cases` |
