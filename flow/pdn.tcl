@@ -169,6 +169,8 @@ foreach label [lsort [array names macro]] {
 # macro, so no via is lost.
 set clearance [expr {round(8.0 * $dbu)}]
 set trimmed 0
+set pins_cut 0
+set trims {}
 foreach entry $strap_boxes {
     lassign $entry net_name swire box
     set x1 [$box xMin]
@@ -224,8 +226,51 @@ foreach entry $strap_boxes {
     odb::dbSBox_destroy $box
     odb::dbSBox_create $swire $met4 $x1 $new_y1 $x2 $new_y2 STRIPE
     incr trimmed
+
+    lappend trims [list $net_name $x1 $x2 $y1 $y2 $new_y1 $new_y2]
 }
-puts "$trimmed core straps ended short of the SRAMs"
+
+# Cut the block pins on those straps to the same length
+# pdngen gives each net one block pin with a box on every strap. The router takes a pin box for
+# metal of the net, so a box left at the old length would short with the routes that pass the
+# strap's end. Each pin is drawn again with its boxes cut.
+foreach net_name {VPWR VGND} {
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        set changed 0
+        foreach pin_box [$bpin getBoxes] {
+            set layer [$pin_box getTechLayer]
+            set box [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+            foreach trim $trims {
+                lassign $trim trim_net x1 x2 y1 y2 new_y1 new_y2
+                if {$trim_net ne $net_name || $layer ne $met4 || [lindex $box 0] != $x1 || [lindex $box 2] != $x2 ||
+                    [lindex $box 3] <= $y1 || [lindex $box 1] >= $y2} {
+                    continue
+                }
+                set box [list $x1 [expr {max([lindex $box 1], $new_y1)}] $x2 [expr {min([lindex $box 3], $new_y2)}]]
+                incr changed
+                incr pins_cut
+            }
+            lappend boxes [list $layer $box]
+        }
+        if {!$changed} {
+            continue
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach entry $boxes {
+            lassign $entry layer box
+            lassign $box x1 y1 x2 y2
+            if {$y2 > $y1} {
+                odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+            }
+        }
+        $bpin setPlacementStatus $status
+    }
+}
+puts "$trimmed core straps and $pins_cut block pins ended short of the SRAMs"
 
 # Export the SRAM supply stripes as block pins
 # The chip's met5 straps can then feed the rings directly as well.
