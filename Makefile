@@ -82,24 +82,30 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SRAM_GDS := $(foreach m,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
 GDS := $(STAGES)/kutno_uwd.gds
 $(STAMPS)/gds.sum: $(STAGES)/6_final.odb $(VIEWS)
-$(GDS): $(STAMPS)/gds.sum
+# Stream a stage folder's DEF to GDS: $(1) is the folder, $(2) the log's name
+define stream_gds
+	@mkdir -p $(LOGS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(PLATFORM_DIR)/sky130hd.lyt \
-	    --output $(STAGES)/klayout.lyt \
+	    --output $(1)/klayout.lyt \
 	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(VIEWS)) \
-	    --reference-dir $(abspath $(STAGES)) \
+	    --reference-dir $(abspath $(1)) \
 	    --map-files $(wildcard $(PLATFORM_DIR)/*map)
 	klayout -zz \
 	    -rd design_name=kutno_uwd \
-	    -rd in_def=$(STAGES)/kutno_uwd.def \
+	    -rd in_def=$(1)/kutno_uwd.def \
 	    -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_GDS)" \
 	    -rd seal_file="" \
-	    -rd out_file=$(STAGES)/kutno_uwd_stream.gds \
-	    -rd tech_file=$(STAGES)/klayout.lyt \
+	    -rd out_file=$(1)/kutno_uwd_stream.gds \
+	    -rd tech_file=$(1)/klayout.lyt \
 	    -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	grep -q "All LEF cells have matching" $(LOGS)/gds.log
-	mv $(STAGES)/kutno_uwd_stream.gds $@
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+	grep -q "All LEF cells have matching" $(LOGS)/$(2).log
+	mv $(1)/kutno_uwd_stream.gds $(1)/kutno_uwd.gds
+endef
+
+$(GDS): $(STAMPS)/gds.sum
+	$(call stream_gds,$(STAGES),gds)
 gds: $(GDS)
 
 # Timing at placement

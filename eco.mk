@@ -29,24 +29,7 @@ $(ECO_STAGES)/6_final.odb: $(STAMPS)/eco.sum
 # ECO GDS, made as the base's
 $(STAMPS)/eco_gds.sum: $(ECO_STAGES)/6_final.odb $(VIEWS)
 $(ECO_GDS): $(STAMPS)/eco_gds.sum
-	@mkdir -p $(LOGS)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $(PLATFORM_DIR)/sky130hd.lyt \
-	    --output $(ECO_STAGES)/klayout.lyt \
-	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(VIEWS)) \
-	    --reference-dir $(abspath $(ECO_STAGES)) \
-	    --map-files $(wildcard $(PLATFORM_DIR)/*map)
-	klayout -zz \
-	    -rd design_name=kutno_uwd \
-	    -rd in_def=$(ECO_STAGES)/kutno_uwd.def \
-	    -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_GDS)" \
-	    -rd seal_file="" \
-	    -rd out_file=$(ECO_STAGES)/kutno_uwd_stream.gds \
-	    -rd tech_file=$(ECO_STAGES)/klayout.lyt \
-	    -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/eco_gds.log 2>&1 || { tail -20 $(LOGS)/eco_gds.log; exit 1; }
-	grep -q "All LEF cells have matching" $(LOGS)/eco_gds.log
-	mv $(ECO_STAGES)/kutno_uwd_stream.gds $@
+	$(call stream_gds,$(ECO_STAGES),eco_gds)
 eco: $(ECO_GDS)
 
 # Frozen-design comparison

@@ -123,6 +123,16 @@ again for the tree; the sign-off figures of the routed design are in
      - not run
      - not run
      - not recorded
+   * - R2
+     - P7 with the scripted tree, flow of commit 19907ec
+     - detailed routing; post-route repair stopped unfinished; partial sign-off (timing, routing, antenna)
+     - +0.468 (sign-off, ss, both clocks)
+     - 0.000
+     - within the clk figure
+     - +0.047 (ff)
+     - 0
+     - 13 router markers, all at ``u_outq``
+     - 0.669 placed
 
 Records
 -------
@@ -145,6 +155,14 @@ Records
 * ``r1_own_checks.txt``: the own checks on the final database of run R1.
 * ``s1_rtl_check.rst``: the sign-off rtl check against the netlist, with and
   without state-machine recoding.
+* ``r2_route.rst``: run R2 from synthesis to detailed routing, the router
+  markers at the output queue and their cause, and the post-route stage.
+* ``r2_signoff_excerpts.txt``: the partial sign-off run on R2's routed
+  database, the worst paths of each mode, and the clock report on its
+  extracted parasitics.
+* ``r2_clock_tree.png``: R2's clock trees, sinks coloured from blue (early) to
+  red (late) by their arrival at ss on extracted parasitics.
+* ``r2_routed.png``: the detailed-routed design of run R2.
 * ``signoff.csv``: the figures of the whole sign-off run of R1, written by
   ``signoff run --record``.
 * ``routed.png``: the routed design of run R1.

@@ -89,10 +89,68 @@ the tree stage gave the names of their drivers: the SPEF reader took
 ``clk_leaf_386:40`` for a pin of the instance ``clk_leaf_386`` and dropped
 1,001 nodes of the clock nets.
 
+Partial sign-off and clock figures
+----------------------------------
+
+``timing``, ``routing`` and ``antenna`` were run on ``5_2_route`` with the clock
+nets renamed as ``5_3_repair`` does (``r2_signoff_excerpts.txt``). Slack passed
+42 of 42 items (func setup +0.468 ns at ss, hold +0.047 ns at ff), and
+``clocks`` passed 16 of 16, so the clock pins now meet 150 ps at typical.
+``electrical`` failed on 32 pins over 1.5 ns and 6 over capacitance, which is
+the post-route stage's work, ``routing`` on the block-pin shorts above, and
+``antenna`` on two met4 nets into SRAM data pins (ratios 17,109 and 14,190
+against 400), whose pin diodes did not protect them.
+
+On these extracted parasitics ``scripts/clock_report.tcl`` gives clk 2.907 ns
+insertion and 0.769 ns skew, and axi_clk 2.436 / 0.237 ns, with the means
+0.182 ns apart. Insertion is met, and skew is not: the picture
+(``r2_clock_tree.png``) shows the east half of the band late and the west
+half early. The tree balances each level on placement estimates, which put
+clk's skew at 0.588 ns, and the longer east branches from the centre buffers
+at x 913 um gain more delay once the wires are extracted. Balancing on
+global-route parasitics, or centre buffers nearer the middle of the band,
+would address it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run R1 (sign-off SPEF)
+     - Run R2 (partial sign-off)
+   * - setup, func, ss
+     - +0.335 ns
+     - +0.468 ns
+   * - hold, func, ff
+     - +0.018 ns
+     - +0.047 ns
+   * - clk insertion / skew, ss
+     - 3.592 / 0.490 ns
+     - 2.907 / 0.769 ns
+   * - axi_clk insertion / skew, ss
+     - 2.643 / 0.290 ns
+     - 2.436 / 0.237 ns
+   * - clock pins over 150 ps at tt
+     - 24
+     - 0
+   * - data pins over 1.5 ns at ss
+     - 46
+     - 32 (before post-route repair)
+   * - routing shorts
+     - 2
+     - 5 (10 markers), all at block pins
+   * - antenna nets
+     - 5
+     - 2
+
 What was not run
 ----------------
 
 An earlier detailed route of this run was ended at its antenna repair by a
 stray process kill, and the tree stage ran again after a late edit of
-``flow/cts.tcl``, so the figures above come from the second route. The whole
-sign-off run was not made on this build.
+``flow/cts.tcl``, so the figures above come from the second route. The
+post-route repair stage found 38 misses, repaired them with 10 buffers and 4
+resized cells, and then stopped in its detailed route on DRT-1010; its retry
+on the 52 nets named in the log was still routing (37,386 markers in its
+first pass) when it was ended for lack of time, so ``5_3_repair``, fill, GDS,
+DRC, LVS, the hand-off views and the whole sign-off run were not made on this
+run. The B-stepping ECO was tried only on run R1's database.

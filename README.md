@@ -10,20 +10,28 @@ banks under a Hsiao (32,26) SEC-DED code with scrubbing. The block is one flat
 level, `kutno_uwd`, in sky130hd with seven OpenRAM macros, at 80 MHz, built for
 N = 6 carrier contexts.
 
-<img src="runs/routed.png" width="480" alt="routed kutno_uwd">
+<img src="runs/r2_routed.png" width="480" alt="routed kutno_uwd">
 
-The picture shows the routed design of run R1 (figures from commit d7273b4):
+The picture shows the detailed-routed design of run R2 (flow of commit 19907ec):
 the plan banks and two history macros along the north edge, two history
 macros and the output queue along the south edge, and the logic in the
 central band coloured by unit, with the clock-tree buffers in black.
 
 ## Status
 
-The design has gone through every stage to GDS once (run R1), and the whole
-sign-off run has been made on it in both modes. It is **not signed off**:
-22 checks pass, 8 fail, and each miss is listed in `signoff/pending` with its
-figure and cause. The RTL is frozen at commit 0b992dd (see the plan's last
-section).
+The design has gone through every stage to GDS once (run R1, commit
+d7273b4), and the whole sign-off run was made on it in both modes: 22 checks
+passed and 8 failed. It is **not signed off**, and each miss is listed in
+`signoff/pending` with its figure and cause. The RTL is frozen at commit
+0b992dd (see the plan's last section).
+
+A second pass (run R2, the flow of commit 19907ec) carries the closure changes through detailed routing: synthesis that
+keeps state machines and register arrays as written, the frozen outline,
+straps ended short of the SRAMs, tie cells at their pins, buffers and diodes
+at the SRAM pins, the scripted clock tree, and the probe buffers barred from
+repair. Its post-route repair stage and its whole sign-off run were not
+finished, so the table below still gives run R1's sign-off figures, with
+R2's flow figures where they replace an estimate (`runs/r2_route.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -33,29 +41,31 @@ section).
 | bench runs, RTL and both netlists | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs | sign-off run of R1, d7273b4 |
 | coverage (lines / branches) | 90% / 90% | 99.87% / 99.40%, no exclusion | `signoff --only design,bench,coverage,mutants`, 97804e2 |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | sign-off run of R1, d7273b4 |
-| standard cells | about 38,000 | 59,027 after synthesis; 729,456 um2 of cells routed | sign-off run of R1, d7273b4 |
+| standard cells | about 38,000 | 59,384 after synthesis (R2); 729,456 um2 of cells routed (R1) | synthesis of R2, 4428e20; sign-off run of R1, d7273b4 |
 | outline | about 1.6:1 | core 2871.8 x 1792.5 um (1.602:1), die 2891.9 x 1815.0 um | run R1, d7273b4 |
 | utilization | 44% at the start | 44.1% at the floorplan, 48.4% routed | `scripts/utilization.tcl`, R1 |
-| setup slack, func (ss / tt / ff) | met | +0.335 / +3.485 / +4.318 ns | sign-off run of R1, d7273b4 |
-| hold slack, func (ss / tt / ff) | met | +0.227 / +0.067 / +0.018 ns | sign-off run of R1, d7273b4 |
-| setup / hold slack, shift (ss / tt / ff) | met | +20.996 / +22.492 / +23.068 ns; +0.227 / +0.067 / +0.018 ns | sign-off run of R1, d7273b4 |
-| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | **4.127 ns**, 0.487 ns | `scripts/clock_report.tcl`, R1 |
-| axi_clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 3.127 ns, 0.234 ns | `scripts/clock_report.tcl`, R1 |
-| clock-pin slew at typical | at most 150 ps | **166.75 ps** (24 of 14,561 pins over) | sign-off run of R1, d7273b4 |
+| setup slack, func (ss / tt / ff) | met | +0.468 / +3.231 / +4.396 ns (R1: +0.335 / +3.485 / +4.318) | partial sign-off of R2's routed database, 19907ec |
+| hold slack, func (ss / tt / ff) | met | +0.214 / +0.108 / +0.047 ns (R1: +0.227 / +0.067 / +0.018) | partial sign-off of R2's routed database, 19907ec |
+| setup / hold slack, shift (ss / tt / ff) | met | +22.848 / +23.612 / +23.822 ns; +0.299 / +0.108 / +0.047 ns | partial sign-off of R2's routed database, 19907ec |
+| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.907 ns, **0.769 ns** (R1's tree: 3.592 ns, 0.490 ns on its sign-off SPEF) | `scripts/clock_report.tcl` on R2's extracted parasitics, 19907ec |
+| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.436 ns, 0.237 ns; 0.182 ns | `scripts/clock_report.tcl` on R2's extracted parasitics, 19907ec |
+| clock-pin slew at typical | at most 150 ps | met (`clocks` 16 of 16; R1: 166.75 ps) | partial sign-off of R2's routed database, 19907ec |
 | hold buffers | at most 8% of cell area | 246 cells, 0.34% | `scripts/hold_buffers.tcl`, R1 |
-| data slew and capacitance | Liberty and 1.5 ns | **46 pins over 1.5 ns (worst 1.753 ns), 8 over capacitance at ss, 3 SRAM outputs at tt** | sign-off run of R1, d7273b4 |
+| data slew and capacitance | Liberty and 1.5 ns | **32 pins over 1.5 ns (worst 1.882 ns at u_plan1 addr0[2]), 6 over capacitance at ss**, before the post-route repair stage, which did not finish | partial sign-off of R2's routed database, 19907ec |
 | power (estimate, typical SRAM views) | none | 156.9 mW | sign-off run of R1, d7273b4 |
-| IR drop | at most 3% per rail | **not measured** (the grid check fails first) | sign-off run of R1, d7273b4 |
+| IR drop | at most 3% per rail | 0.10% VPWR, 0.12% VGND at 5 mW per SRAM, on R1's routed database with its probe buffer swapped (estimate) | `signoff --only grid,ir`, runs/g1_power_grid.rst |
 | DRC (kit deck) | clean | 0 markers | sign-off run of R1, d7273b4 |
-| routing, LVS | clean | **2 met4 shorts with VPWR, 1 open** | sign-off run of R1, d7273b4 |
-| antenna | clean | **5 nets over the ratio** | sign-off run of R1, d7273b4 |
+| routing, LVS | clean | **R2: 10 met4 shorts and 2 spacing faults at u_outq, from supply block pins left long (fixed in 5145c26, not yet rerun); LVS not run on R2** | partial sign-off of R2's routed database, 19907ec |
+| antenna | clean | **2 nets over the ratio, into u_hist2 and u_hist3 din0 on met4** (R1: 5) | partial sign-off of R2's routed database, 19907ec |
 | scan chains | 8, balanced, shift clean | 8 of 1820 flops, one lockup latch, all 8 shift through | `scripts/scan_shift.py`, R1 |
 | control outputs after reset | known | 9 of 9 known in a four-state run | `scripts/x_check.py`, R1 |
 
 Power and IR figures rest on the SRAMs' typical Liberty views and are
-estimates. The clock figures of the own script use placement parasitics on
-the routed database; the excerpts of every own check are in
-`runs/r1_own_checks.txt`.
+estimates, as are timing paths through the SRAMs. The partial sign-off of
+run R2 ran `timing`, `routing` and `antenna` on its detailed-routed database
+before the post-route repair stage and fill; its excerpts and the clock
+report are in `runs/r2_signoff_excerpts.txt`, and R1's own checks in
+`runs/r1_own_checks.txt`. Rows without R2 come from R1.
 
 ## Open items
 
