@@ -120,7 +120,7 @@ sign-off and is needed for the tests.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through placement with its checks and `signoff run --early` |
+| `make test` | the test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the formal proofs of the surviving mutants, and the flow through placement with its checks and `signoff run --early` |
 | `make synth` | ORFS synthesis into `build/orfs` |
 | `make place` | the project's OpenROAD stages from floorplan to detailed placement, each saving a database in `build/kutno_uwd` |
 | `make cts`, `make route` | the clock trees and repair, then global and detailed routing, repair on extracted parasitics, and fill |
