@@ -1,9 +1,8 @@
 # Kutno-UWD hold and transition ECO, B stepping
 
-ECO_STAGES := $(BUILD)/kutno_uwd-eco
+# ECO_STAGES, ECO_DB and ECO_GDS come from the Makefile, whose hand-off rules use them first
 ECO_PARASITICS := $(ECO_STAGES)/base_signoff/parasitics
 ECO_SPEF := $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
-ECO_GDS := $(ECO_STAGES)/kutno_uwd.gds
 
 .PHONY: eco eco-compare eco-signoff
 
@@ -18,7 +17,7 @@ $(ECO_SPEF) &: $(STAMPS)/eco_parasitics.sum
 
 # ECO stage on the routed base
 $(STAMPS)/eco.sum: flow/eco.tcl flow/setup.tcl constraints/kutno_uwd_func_eco.sdc $(VIEWS) $(STAGES)/6_final.odb $(ECO_SPEF)
-$(ECO_STAGES)/6_final.odb: $(STAMPS)/eco.sum
+$(ECO_DB): $(STAMPS)/eco.sum
 	@mkdir -p $(LOGS)
 	@echo "stage eco"
 	@start=$$(date +%s); \
@@ -27,13 +26,13 @@ $(ECO_STAGES)/6_final.odb: $(STAMPS)/eco.sum
 	grep -E "^(base|transition repair|hold repair|setup repair|legalization|global route|cells added|ripped up|saved)" $(LOGS)/eco.log
 
 # ECO GDS, made as the base's
-$(STAMPS)/eco_gds.sum: $(ECO_STAGES)/6_final.odb $(VIEWS)
+$(STAMPS)/eco_gds.sum: $(ECO_DB) $(VIEWS)
 $(ECO_GDS): $(STAMPS)/eco_gds.sum
 	$(call stream_gds,$(ECO_STAGES),eco_gds)
 eco: $(ECO_GDS)
 
 # Frozen-design comparison
-eco-compare: $(ECO_STAGES)/6_final.odb
+eco-compare: $(ECO_DB)
 	@mkdir -p $(LOGS)
 	openroad -python -exit scripts/compare_frozen.py 2>&1 | tee $(LOGS)/compare_frozen.log | grep -v "^\[\|^OpenROAD\|^Features\|^This\|^Components"
 

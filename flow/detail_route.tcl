@@ -14,16 +14,7 @@ set route_args [list \
 detailed_route {*}$route_args
 
 # Repair antennas left by the detailed routes
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-    repair_antennas -ratio_margin 20
-    detailed_route {*}$route_args
-    incr rounds
-}
-check_antennas -report_file $report_dir/antenna_route.rpt
-if {![design_is_routed]} {
-    error "unrouted nets remain"
-}
+repair_route_antennas $route_args 3 $report_dir/antenna_route.rpt
 report_design_area
 
 save_stage 5_2_route

@@ -21,16 +21,10 @@ proc report_step {step} {
 }
 
 # Open the signed-off base
-read_db $stage_dir/6_final.odb
+# open_stage also bars the probe buffers, whose met5 pins the router cannot reach.
+open_stage 6_final constraints/kutno_uwd_func_eco.sdc
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/kutno_uwd_func_eco.sdc
-source $platform_dir/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
-
-# Bar the probe buffers of both kinds
-# probec_p_8 has its output on met5, above the routing layers, and the detailed router aborts on it.
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_* */sky130_fd_sc_hd__probec_* */sky130_fd_sc_hd__lpflow_*}]
 
 # Free the scan enable
 # As in the flow's constraints, the shift paths then get their hold buffers and the enable tree
@@ -173,14 +167,7 @@ detailed_route {*}$route_args
 
 # Repair antennas
 # Each round costs another detailed route, so the ECO makes one.
-if {[check_antennas] > 0} {
-    repair_antennas -ratio_margin 20
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $eco_reports/antenna.rpt
-if {![design_is_routed]} {
-    error "unrouted nets remain"
-}
+repair_route_antennas $route_args 1 $eco_reports/antenna.rpt
 
 # Fill the rows
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -194,16 +194,7 @@ while {[catch {detailed_route {*}$route_args} message]} {
 }
 
 # Repair antennas left by the reroute
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-    repair_antennas -ratio_margin 20
-    detailed_route {*}$route_args
-    incr rounds
-}
-check_antennas -report_file $report_dir/antenna_route_repair.rpt
-if {![design_is_routed]} {
-    error "unrouted nets remain"
-}
+repair_route_antennas $route_args 3 $report_dir/antenna_route_repair.rpt
 
 # Report on fresh parasitics
 extract_corners repaired

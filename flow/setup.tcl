@@ -38,6 +38,21 @@ proc save_stage {name} {
     puts "saved $stage_dir/$name.odb"
 }
 
+# Repair antennas after a detailed route, up to a number of rounds, and check the result
+# Each round inserts diodes and routes again; the design must end fully routed.
+proc repair_route_antennas {route_args rounds report} {
+    set round 0
+    while {[check_antennas] > 0 && $round < $rounds} {
+        repair_antennas -ratio_margin 20
+        detailed_route {*}$route_args
+        incr round
+    }
+    check_antennas -report_file $report
+    if {![design_is_routed]} {
+        error "unrouted nets remain"
+    }
+}
+
 # Find the SRAMs by master and label them by wrapper
 proc find_srams {block} {
     global sram_masters
