@@ -103,6 +103,26 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 0 by the kit deck; 2 router markers
      - 0.729
+   * - P7a
+     - as P7, tie cells kept one site from each other
+     - global placement; detailed placement failed its padding check on 23 tie cells (two pads apart are needed), fixed in 193529d
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not read
+   * - P7b
+     - as P7, tie cells placed R0 in flipped rows
+     - detailed placement; the supply check failed (PSM-0069, tie supply pins on the wrong rails), fixed in 193529d
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not read
    * - P7
      - N = 6, synthesis with -nofsm and arrays mapped word by word (4428e20), straps ended short of the SRAMs, tie cells at their pins, SRAM pins buffered and protected (193529d)
      - detailed placement
@@ -123,6 +143,16 @@ again for the tree; the sign-off figures of the routed design are in
      - not run
      - not run
      - not recorded
+   * - R2a
+     - P7 with the scripted tree of an uncommitted draft of ``flow/cts.tcl``
+     - detailed routing, ended by a stray process kill during its antenna rounds; not saved
+     - +0.12 after repair (4_2)
+     - not recorded
+     - within the clk figure
+     - +0.04 (flow)
+     - 0
+     - not read
+     - not recorded
    * - R2
      - P7 with the scripted tree, flow of commit 19907ec
      - detailed routing; post-route repair stopped unfinished; partial sign-off (timing, routing, antenna)
@@ -133,6 +163,16 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 13 router markers, all at ``u_outq``
      - 0.669 placed
+   * - E1
+     - B-stepping ECO (``flow/eco.tcl`` of f381a00) on R1's routed database
+     - ECO database and GDS; sign-off subset frozen, equiv, timing
+     - +0.324 (ss, ECO SDC)
+     - 0.000
+     - within the clk figure
+     - +0.0085 (ff, 60 ps)
+     - 0
+     - 6 router markers
+     - 326 of 67,724 cells moved
 
 Records
 -------

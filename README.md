@@ -33,32 +33,32 @@ repair. Its post-route repair stage and its whole sign-off run were not
 finished, so the table below still gives run R1's sign-off figures, with
 R2's flow figures where they replace an estimate (`runs/r2_route.rst`).
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| throughput (`ingest_pct`) | 100 | 100 | sign-off run of R1, d7273b4 |
-| flag latency (`detect_latency_cycles`) | at most 12 | 11 | sign-off run of R1, d7273b4 |
-| estimate time (`estimate_cycles`) | at most 160 | 99 | sign-off run of R1, d7273b4 |
-| bench runs, RTL and both netlists | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs | sign-off run of R1, d7273b4 |
-| coverage (lines / branches) | 90% / 90% | 99.87% / 99.40%, no exclusion | `signoff --only design,bench,coverage,mutants`, 97804e2 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | sign-off run of R1, d7273b4 |
-| standard cells | about 38,000 | 59,384 after synthesis (R2); 729,456 um2 of cells routed (R1) | synthesis of R2, 4428e20; sign-off run of R1, d7273b4 |
-| outline | about 1.6:1 | core 2871.8 x 1792.5 um (1.602:1), die 2891.9 x 1815.0 um | run R1, d7273b4 |
-| utilization | 44% at the start | 44.1% at the floorplan, 48.4% routed | `scripts/utilization.tcl`, R1 |
-| setup slack, func (ss / tt / ff) | met | +0.468 / +3.231 / +4.396 ns (R1: +0.335 / +3.485 / +4.318) | partial sign-off of R2's routed database, 19907ec |
-| hold slack, func (ss / tt / ff) | met | +0.214 / +0.108 / +0.047 ns (R1: +0.227 / +0.067 / +0.018) | partial sign-off of R2's routed database, 19907ec |
-| setup / hold slack, shift (ss / tt / ff) | met | +22.848 / +23.612 / +23.822 ns; +0.299 / +0.108 / +0.047 ns | partial sign-off of R2's routed database, 19907ec |
-| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.907 ns, **0.769 ns** (R1's tree: 3.592 ns, 0.490 ns on its sign-off SPEF) | `scripts/clock_report.tcl` on R2's extracted parasitics, 19907ec |
-| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.436 ns, 0.237 ns; 0.182 ns | `scripts/clock_report.tcl` on R2's extracted parasitics, 19907ec |
-| clock-pin slew at typical | at most 150 ps | met (`clocks` 16 of 16; R1: 166.75 ps) | partial sign-off of R2's routed database, 19907ec |
-| hold buffers | at most 8% of cell area | 246 cells, 0.34% | `scripts/hold_buffers.tcl`, R1 |
-| data slew and capacitance | Liberty and 1.5 ns | **32 pins over 1.5 ns (worst 1.882 ns at u_plan1 addr0[2]), 6 over capacitance at ss**, before the post-route repair stage, which did not finish | partial sign-off of R2's routed database, 19907ec |
-| power (estimate, typical SRAM views) | none | 156.9 mW | sign-off run of R1, d7273b4 |
-| IR drop | at most 3% per rail | 0.10% VPWR, 0.12% VGND at 5 mW per SRAM, on R1's routed database with its probe buffer swapped (estimate) | `signoff --only grid,ir`, runs/g1_power_grid.rst |
-| DRC (kit deck) | clean | 0 markers | sign-off run of R1, d7273b4 |
-| routing, LVS | clean | **R2: 10 met4 shorts and 2 spacing faults at u_outq, from supply block pins left long (fixed in 5145c26, not yet rerun); LVS not run on R2** | partial sign-off of R2's routed database, 19907ec |
-| antenna | clean | **2 nets over the ratio, into u_hist2 and u_hist3 din0 on met4** (R1: 5) | partial sign-off of R2's routed database, 19907ec |
-| scan chains | 8, balanced, shift clean | 8 of 1820 flops, one lockup latch, all 8 shift through | `scripts/scan_shift.py`, R1 |
-| control outputs after reset | known | 9 of 9 known in a four-state run | `scripts/x_check.py`, R1 |
+| target | specification | measured | status | run, commit |
+|---|---|---|---|---|
+| throughput (`ingest_pct`) | 100 | 100 | met | sign-off run of R1, d7273b4 |
+| flag latency (`detect_latency_cycles`) | at most 12 | 11 | met | sign-off run of R1, d7273b4 |
+| estimate time (`estimate_cycles`) | at most 160 | 99 | met | sign-off run of R1, d7273b4 |
+| bench runs, RTL and both netlists | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs | met (R1) | sign-off run of R1, d7273b4 |
+| coverage (lines / branches) | 90% / 90% | 99.87% / 99.40%, no exclusion | met | `signoff --only design,bench,coverage,mutants`, 97804e2 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | met (R1) | sign-off run of R1, d7273b4 |
+| standard cells | about 38,000 | 59,384 after synthesis (R2); 729,456 um2 of cells routed (R1) | open: over the plan's size | synthesis of R2, 4428e20; sign-off run of R1, d7273b4 |
+| outline | about 1.6:1 | core 2871.8 x 1792.5 um (1.602:1), die 2891.9 x 1815.0 um | met | run R1, d7273b4 |
+| utilization | 44% at the start | 44.1% at the floorplan, 48.4% routed | met | `scripts/utilization.tcl`, R1, d7273b4 |
+| setup slack, func (ss / tt / ff) | met | +0.468 / +3.231 / +4.396 ns (R1: +0.335 / +3.485 / +4.318) | met (partial run) | partial sign-off of R2's routed database, 19907ec |
+| hold slack, func (ss / tt / ff) | met | +0.214 / +0.108 / +0.047 ns (R1: +0.227 / +0.067 / +0.018) | met (partial run) | partial sign-off of R2's routed database, 19907ec |
+| setup / hold slack, shift (ss / tt / ff) | met | +22.848 / +23.612 / +23.822 ns; +0.299 / +0.108 / +0.047 ns | met (partial run) | partial sign-off of R2's routed database, 19907ec |
+| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.907 ns, **0.769 ns** (R1's tree: 3.592 ns, 0.490 ns on its sign-off SPEF) | insertion met, **skew open** | `scripts/clock_report.tcl` on R2's extracted parasitics, 19907ec |
+| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.436 ns, 0.237 ns; 0.182 ns | met | `scripts/clock_report.tcl` on R2's extracted parasitics, 19907ec |
+| clock-pin slew at typical | at most 150 ps | met (`clocks` 16 of 16; R1: 166.75 ps) | met (partial run) | partial sign-off of R2's routed database, 19907ec |
+| hold buffers | at most 8% of cell area | 246 cells, 0.34% | met (R1) | `scripts/hold_buffers.tcl`, R1, d7273b4 |
+| data slew and capacitance | Liberty and 1.5 ns | **32 pins over 1.5 ns (worst 1.882 ns at u_plan1 addr0[2]), 6 over capacitance at ss**, before the post-route repair stage, which did not finish | **open** | partial sign-off of R2's routed database, 19907ec |
+| power (estimate, typical SRAM views) | none | 156.9 mW | no limit | sign-off run of R1, d7273b4 |
+| IR drop | at most 3% per rail | 0.10% VPWR, 0.12% VGND at 5 mW per SRAM, on R1's routed database with its probe buffer swapped (estimate) | met (estimate, R1's database) | `signoff --only grid,ir` on R1's database of d7273b4, probe swapped (runs/g1_power_grid.rst) |
+| DRC (kit deck) | clean | 0 markers | met on R1; not run on R2 | sign-off run of R1, d7273b4 |
+| routing, LVS | clean | **R2: 10 met4 shorts and 2 spacing faults at u_outq, from supply block pins left long (fixed in 5145c26, not yet rerun); LVS not run on R2** | **open** | partial sign-off of R2's routed database, 19907ec |
+| antenna | clean | **2 nets over the ratio, into u_hist2 and u_hist3 din0 on met4** (R1: 5) | **open** | partial sign-off of R2's routed database, 19907ec |
+| scan chains | 8, balanced, shift clean | 8 of 1820 flops, one lockup latch, all 8 shift through | met (R1) | `scripts/scan_shift.py`, R1, d7273b4 |
+| control outputs after reset | known | 9 of 9 known in a four-state run | met (R1) | `scripts/x_check.py`, R1, d7273b4 |
 
 Power and IR figures rest on the SRAMs' typical Liberty views and are
 estimates, as are timing paths through the SRAMs. The partial sign-off of
