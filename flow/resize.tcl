@@ -44,11 +44,14 @@ foreach inst [$block getInsts] {
 }
 puts "$buffered SRAM outputs buffered"
 
-# Protect the SRAM inputs with diodes
-# The run-time views give each input pin a gate area, and a long net into a pin ends on met4
-# across the halo, where antenna repair after routing can only add diodes far from the pin.
-# A diode beside each pin of a long net goes in now, so one route takes it in.
+# Buffer the SRAM inputs at the macro, and protect each pin with a diode
+# The run-time views give each input pin a gate area of 0.06 um2, so a long net that ends on the
+# pin's met4 breaks the antenna rule even with diodes beside it: in run R2 two such nets read side-area
+# ratios of 17,109 and 14,190 against 400. A buffer just outside the halo now drives each long
+# input net's last few microns, so the long wire ends on the buffer's gate instead, and a diode
+# beside the pin protects the short stub that is left.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set input_buffers 0
 set diodes 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -67,14 +70,20 @@ foreach inst [$block getInsts] {
         }
         lassign [$iterm getAvgXY] found pin_x pin_y
         set offset [expr {$pin_y > $center_y ? 12 : -12}]
+        set x [expr {$pin_x / double($dbu)}]
+        set y [expr {$pin_y / double($dbu) + $offset}]
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins $pin_name] -location [list $x $y] \
+            -buffer_name sram_in_buffer -net_name sram_in
+        incr input_buffers
         set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
         $diode setLocation $pin_x [expr {$pin_y + $offset * $dbu}]
         $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect $net
+        [$diode findITerm DIODE] connect [$iterm getNet]
         incr diodes
     }
 }
-puts "$diodes SRAM inputs given a diode"
+puts "$input_buffers SRAM inputs buffered, $diodes given a diode"
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
