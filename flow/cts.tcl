@@ -210,17 +210,18 @@ foreach {clock_name port_net} $clocks {
     set branches [drive_groups [partition $taps [expr {([llength $taps] + $branch_fanout - 1) / $branch_fanout}]] branch ${clock_name}_branch $buffer_master]
     puts "$clock_name: [llength $taps] taps and gate copies, [llength $branches] branches"
 
-    # Drive the branches from the middle of the band
-    # The center buffers stand side by side at the centroid of all branches, so that the trunk
-    # ends at one point and each center buffer feeds one side.
+    # Drive the branches from center buffers, each in the middle of its own part of the band
+    # Each center buffer stands at the centroid of its branches, so that every center net spans one
+    # part of the band and the trunk alone crosses it. In run R2 the four center buffers stood side
+    # by side at the centroid of all branches (x = 913 um); the one that fed the east branches then
+    # drove 1.4 mm of wire and its registers arrived 0.3 to 0.4 ns after the rest on extracted
+    # parasitics (skew 0.769 ns), which placement estimates had not shown.
     set middle [centroid $branches]
     set groups [partition $branches [dict get $center_count $clock_name]]
     set centers {}
     set index 0
     foreach group $groups {
-        lassign $middle x y
-        set location [list [expr {$x + ($index - ([llength $groups] - 1) / 2.0) * 12000}] $y]
-        set center [place_driver "" $buffer_master ${clock_name}_center_$index $location X]
+        set center [place_driver "" $buffer_master ${clock_name}_center_$index [centroid $group] X]
         set net [[$center findITerm X] getNet]
         foreach item $group {
             [lindex $item 3] disconnect
@@ -229,20 +230,33 @@ foreach {clock_name port_net} $clocks {
         assign_ndr -ndr clock_trunk -net [$net getName]
         lappend centers [$center findITerm A]
         lappend tree_levels(center) $center
+        puts [format "%s: center %d at (%.0f, %.0f) um drives %d branches" $clock_name $index \
+            {*}[lmap value [centroid $group] {expr {$value / 1000.0}}] [llength $group]]
         incr index
     }
 
-    # Run the trunk from a root buffer beside the pin
+    # Run the trunks from root buffers beside the pin, one for each pair of center buffers
+    # With the center buffers spread along the band, one root would drive some 2.5 mm of trunk
+    # (0.56 pF, 0.85 ns of slew at ss on placement estimates); a root for each pair halves that load
+    # and adds no level. The pairs are taken from west to east.
     set box [[lindex [[$block findBTerm $clock_name] getBPins] 0] getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 10000}]]
-    set root [place_driver "" $buffer_master ${clock_name}_root $location X]
-    [$root findITerm A] connect $port_net
-    foreach pin $centers {
-        $pin connect [[$root findITerm X] getNet]
+    set centers [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $centers]
+    set root_count [expr {([llength $centers] + 1) / 2}]
+    for {set index 0} {$index < $root_count} {incr index} {
+        set name [expr {$root_count == 1 ? "${clock_name}_root" : "${clock_name}_root_$index"}]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2 + ($index - ($root_count - 1) / 2.0) * 12000}] \
+            [expr {[$box yMax] + 10000}]]
+        set root [place_driver "" $buffer_master $name $location X]
+        [$root findITerm A] connect $port_net
+        foreach pin [lrange $centers [expr {2 * $index}] [expr {2 * $index + 1}]] {
+            $pin connect [[$root findITerm X] getNet]
+        }
+        assign_ndr -ndr clock_trunk -net $name
+        lappend tree_roots($clock_name) $root
     }
-    assign_ndr -ndr clock_trunk -net ${clock_name}_root
-    puts [format "%s: trunk from (%.0f, %.0f) to (%.0f, %.0f) um" $clock_name \
-        {*}[lmap value [concat $location $middle] {expr {$value / 1000.0}}]]
+    puts [format "%s: %d trunks from (%.0f, %.0f) um to the center buffers around (%.0f, %.0f) um" \
+        $clock_name $root_count {*}[lmap value [concat $location $middle] {expr {$value / 1000.0}}]]
 }
 
 # Legalize the tree cells
@@ -311,6 +325,13 @@ foreach level {center branch tap leaf} {
         }
     }
     puts [format "%s: %d steps down on %d drivers, toward %.3f ns" $level $resized [llength $tree_levels($level)] $target]
+}
+foreach {clock_name port_net} $clocks {
+    foreach root $tree_roots($clock_name) {
+        set pin [output_pin $root]
+        puts [format "%s: output at %.3f ns, slew %.3f ns at ss" [$root getName] \
+            [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+    }
 }
 check_placement -verbose
 
