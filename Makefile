@@ -36,7 +36,7 @@ $(STAMPS)/synth.sum: $(RTL) flow/config.mk flow/synth_names.tcl $(VIEWS)
 $(NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	$(ORFS) clean_synth
-	time $(ORFS) synth 2>&1 | tee $(LOGS)/synth.log > /dev/null
+	time $(ORFS) synth > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	grep -A60 "Chip area" $(BUILD)/orfs/reports/sky130hd/kutno_uwd/base/synth_stat.txt | head -3
 synth: $(NETLIST)
 

@@ -6,7 +6,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 estimate_parasitics -placement
 
 # Repair slew and capacitance on the new clock loads
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 report_worst_slack -max
 
 # Repair setup, then hold at both corners

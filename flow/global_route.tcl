@@ -20,10 +20,13 @@ global_route \
     -verbose
 
 # Repair with routed parasitics
+# Extraction after detailed routing read up to 25% more slew than these estimates in run R2 (32 pins
+# over 1.5 ns, worst 1.882 ns at an SRAM address), so slew and capacitance are repaired here with
+# margins of that size, and the routed design should need no repair.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+repair_design -slew_margin 30 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.04 -verbose
 
