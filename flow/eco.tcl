@@ -162,6 +162,9 @@ foreach net [$block getNets] {
 puts "ripped up $ripped nets"
 
 # Route in detail
+# On 8 threads, fixed as in the base's routing stage, so that a rerun repeats exactly; on 4 the
+# full reroute took two hours on run R1's database.
+set_thread_count 8
 set route_args [list -output_drc $eco_reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
