@@ -333,6 +333,66 @@ the sign-off run's ``parasitics`` folder::
     CHECK_DB=build/kutno_uwd/6_final.odb SPEF=build/signoff/kutno_uwd/parasitics \
         openroad -no_init -exit scripts/clock_report.tcl
 
+Run C13: center buffers spread along the band
+---------------------------------------------
+
+On run R2's routed database, with the extraction that its post-route stage
+wrote (kit's maximum RC rules), the clk tree of C12 measured 2.907 ns of
+insertion and 0.769 ns of skew at ss (``runs/r2_route.rst``). All late
+registers hang under ``clk_center_3``, one of the four center buffers that
+stood side by side at the centroid of all branches (x = 913 um). It drove
+the three east branches at x = 1645 to 2346 um over 1.4 mm of wire: its
+output reached 1.159 ns with 0.581 ns of slew on the extracted wires,
+against 1.01 to 1.04 ns and about 0.3 ns for the other three.
+
+C13 puts each center buffer at the centroid of its own branches, so that
+every center net spans one part of the band and only the trunk crosses it.
+A single root would then drive some 2.5 mm of trunk (0.561 pF, 0.851 ns of
+slew at ss on placement estimates), so each pair of center buffers, taken
+west to east, gets its own root buffer beside the pin. The level count is
+unchanged. On run R2's placed database (``3_4_place``) it gives, on
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - clk ss insertion / skew (ns)
+     - clk ff insertion / skew (ns)
+     - axi_clk ss insertion / skew (ns)
+     - mean gap at ss (ns)
+     - Root outputs at ss, arrival / slew (ns)
+   * - C12 (R2)
+     - 3.225 / 0.588
+     - not recorded
+     - 2.710 / 0.161
+     - 0.281
+     - one clk root
+   * - C13, one root
+     - 3.293 / 0.422
+     - 1.262 / 0.168
+     - 2.710 / 0.161
+     - 0.431
+     - 0.796 / 0.851
+   * - C13, a root for each pair
+     - 3.161 / 0.468
+     - 1.219 / 0.196
+     - 2.714 / 0.161
+     - 0.297
+     - 0.817 / 0.749 (west), 0.715 / 0.586 (east)
+
+Placement estimates overstate these wires. On R2's routed database the
+output arrivals of all 916 tree cells were compared between its extraction
+and ``estimate_parasitics -placement`` with the platform's clock wire
+(met3 values): the estimate is 0.426 ns late on average, with a spread of
+only 0.047 ns (worst 0.548 ns). Lower wire values for the clock nets moved
+the mean toward zero but widened the spread (0.073 to 0.109 ns), so the
+balancing keeps the platform's values, whose error is nearly a constant
+offset. The same comparison puts R2's axi_clk root at 0.413 ns of slew
+extracted against about 0.69 ns estimated, so the 0.749 ns estimate of the
+west root is expected well under the 0.6 ns limit once extracted. C13 is the
+tree of run R3; its extracted figures are that run's.
+
 Open points
 -----------
 
