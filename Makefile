@@ -206,8 +206,11 @@ signoff: $(GDS)
 
 # Tests
 # The model's own tests, the bench and its mutants, and the flow through placement run side by side.
+# Synthesis runs first, beside the light model tests and mutant proofs, and not beside the bench's
+# parallel compiles, whose memory a smaller CI machine may not have room for.
 test:
-	$(MAKE) -j 4 model-test function ci-flow mutant-proofs
+	$(MAKE) -j 3 synth model-test mutant-proofs
+	$(MAKE) -j 4 function ci-flow
 
 model-test:
 	python3 model/test_model.py
