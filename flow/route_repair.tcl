@@ -19,30 +19,7 @@ foreach net [$block getNets] {
 }
 puts "$renamed nets renamed apart from their drivers"
 
-# Extract each corner's parasitics
-# The slow corner takes the kit's maximum RC rules and the fast corner its minimum, as sign-off does.
-# New and moved nets fall back to global-route estimates until the next extraction.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-proc extract_corners {tag} {
-    global rules stage_dir
-    define_process_corner -ext_model_index 0 X
-    foreach {corner model} {slow max fast min} {
-        extract_parasitics -ext_model_file $rules.$model.calibre
-        write_spef $stage_dir/${tag}_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $stage_dir/${tag}_$corner.spef
-    }
-}
-
-# Report slack and electrical misses
-proc report_state {label} {
-    puts "== $label"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+source flow/route_common.tcl
 
 extract_corners routed
 report_state "routed, extracted"
@@ -129,77 +106,29 @@ dict for {name pins} $nets_after {
         dict set reroute $name 1
     }
 }
-proc destroy_wires {names} {
-    global block
-    set count 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
-}
 puts "[llength $changed_cells] cells new, resized or moved; [destroy_wires [dict keys $reroute]] nets to reroute"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
 
-# Route the changed nets
+# Route the changed nets in a fresh process
 # The router can stop on a pin without an access point (DRT-1231), or on a wire of an untouched net
-# that it reads back as non-orthogonal (DRT-1010). The messages go to the stage's log only, so the
-# nets and cells named there are read from it, their wires destroyed too, and the route run again.
-set route_args [list -output_drc $report_dir/route_repair_drc.rpt -drc_report_iter_step 10 -verbose 1]
-set stage_log $build_dir/logs/5_3_repair.log
+# that it reads back as non-orthogonal (DRT-1010). A second detailed_route in the same process then
+# routed the whole design again in run R2 (37,386 markers in its first pass), as if the nets it had
+# not read before it stopped were unrouted, so
+# each attempt runs in a process of its own on the saved database: a failed attempt destroys the
+# wires of the nets that its log names, saves the database and exits with code 3. The fourth
+# attempt destroys every signal wire and routes from the guides.
+flush stdout
+write_db $stage_dir/5_3_unrouted.odb
 set attempt 0
-while {[catch {detailed_route {*}$route_args} message]} {
+while 1 {
     incr attempt
-    if {$attempt > 3} {
-        error "detailed routing failed after $attempt attempts: $message"
-    }
+    set ::env(ROUTE_ATTEMPT) $attempt
+    puts "detailed route, attempt $attempt"
     flush stdout
-    set named {}
-    if {[file isfile $stage_log]} {
-        set handle [open $stage_log]
-        foreach line [split [read $handle] "\n"] {
-            if {[regexp {DRT-1010\].* on net (\S+)} $line -> net_name]} {
-                lappend named $net_name
-            }
-            if {[regexp {DRT-1231\]} $line]} {
-                foreach word [regexp -all -inline {[^\s,:()]+} $line] {
-                    set inst [$block findInst [lindex [split $word /] 0]]
-                    if {$inst eq "NULL"} {
-                        continue
-                    }
-                    foreach iterm [$inst getITerms] {
-                        if {[$iterm getNet] ne "NULL"} {
-                            lappend named [[$iterm getNet] getName]
-                        }
-                    }
-                }
-            }
-        }
-        close $handle
+    if {![catch {exec openroad -no_init -exit -threads 8 flow/route_repair_route.tcl >@ stdout 2>@ stderr} message]} {
+        break
     }
-    set named [lsort -unique $named]
-    if {$named eq {}} {
-        error "detailed routing stopped and its log names no net or cell: $message"
+    if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 3 || $attempt >= 4} {
+        error "detailed routing failed in attempt $attempt: $message"
     }
-    puts "detailed routing stopped ($message); rerouting [destroy_wires $named] more nets"
-    global_route -start_incremental
-    global_route -end_incremental
 }
-
-# Repair antennas left by the reroute
-repair_route_antennas $route_args 3 $report_dir/antenna_route_repair.rpt
-
-# Report on fresh parasitics
-extract_corners repaired
-report_state "repaired, extracted"
-report_design_area
-
-global_connect
-save_stage 5_3_repair
