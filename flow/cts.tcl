@@ -83,7 +83,8 @@ proc centroid {items} {
 }
 
 # Place a cell, or move an existing one, and drive a new net from it
-# Cells placed inside a macro are left for the legalizer to move out.
+# Cells placed inside a macro are left for the legalizer to move out. The net takes the cell's name
+# with a suffix: a netlist writer or SPEF reader cannot tell a net from a cell of the same name.
 proc place_driver {inst master name location output} {
     global block
     if {$inst eq ""} {
@@ -92,7 +93,7 @@ proc place_driver {inst master name location output} {
     lassign $location x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm $output] connect $net
     return $inst
@@ -252,7 +253,7 @@ foreach {clock_name port_net} $clocks {
         foreach pin [lrange $centers [expr {2 * $index}] [expr {2 * $index + 1}]] {
             $pin connect [[$root findITerm X] getNet]
         }
-        assign_ndr -ndr clock_trunk -net $name
+        assign_ndr -ndr clock_trunk -net ${name}_net
         lappend tree_roots($clock_name) $root
     }
     puts [format "%s: %d trunks from (%.0f, %.0f) um to the center buffers around (%.0f, %.0f) um" \

@@ -6,9 +6,10 @@ set_thread_count 8
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 
-# Rename the clock nets that share their driver's name
+# Rename any net that shares a cell's name
 # A SPEF reader takes NAME:NODE for a pin of the instance NAME where one exists, so the internal
-# nodes of such a net are dropped and the clock net reads partly unannotated.
+# nodes of such a net are dropped and the net reads partly unannotated. The tree stage now names its
+# nets apart from their cells, so this finds none on its databases; it stays as a guard.
 set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]
