@@ -59,9 +59,9 @@ same five survivors (2140 s with ``-j 2``).
      - Proved equivalent
    * - 26
      - Estimator tag compare for theta with bit 5 stuck at 1
-     - Equivalent by reading only. The compare then also matches tag 8,
-       which only rotations carry, and those are excluded by the same test.
-       Set aside by the tool in the later draws
+     - Undecided. By reading, the compare then also matches tag 8, which
+       only rotations carry, and those are excluded by the same test. The
+       proof found no difference in 28 cycles but did not finish
    * - 90 (control)
      - Output skid counter loses its reset
      - Not equivalent. After a core reset that finds the skid buffer
@@ -149,6 +149,11 @@ that value whenever ``flag_valid`` is low. Together they cover every path of the
      - estimator, history wrappers
      - equivalent
      - as for 2-estimator
+   * - 26
+     - estimator, history wrappers
+     - undecided
+     - no difference in 28 cycles of BMC (90 s limit), PDR still in frame 9
+       over 6653 latches at its 1200 s limit
    * - 108
      - estimator, history wrappers
      - equivalent
@@ -168,8 +173,8 @@ that value whenever ``flag_valid`` is low. Together they cover every path of the
      - different
      - the address of ``u_hist0`` differs in cycle 15
 
-The script took about 5 minutes with ``-j 2``. Its output, one line per
-entry::
+Before entry 26 was added, the script took about 5 minutes with ``-j 2``.
+Its output, one line per entry::
 
     PASS  mutant 2            equivalent (expected equivalent): PDR found an inductive invariant
     PASS  mutant 2-estimator  equivalent (expected equivalent): register correspondence left a combinational check, which holds
@@ -179,6 +184,31 @@ entry::
     PASS  mutant 108          equivalent (expected equivalent): PDR found an inductive invariant
     PASS  mutant 108-visible  different  (expected different): dut.u_hist0.u_macro.u_port.addr differs in cycle 15
     7 passed, 0 failed
+
+Entry 26 was added once the tool drew that mutant again. Its edit replaces
+``cordic_out_tag`` by ``{1'b1, cordic_out_tag[4:0]}`` in the theta compare
+that sets ``theta_valid``, and nowhere else. It was run alone with the
+visible change, in 25 minutes with ``-j 2``::
+
+    python3 scripts/mutants/prove_equivalent.py --work /var/cache/kutno/mutant26 --only 26 108-visible -j 2
+
+    [26] 1251 wires reached from dut.u_estimator.theta_valid
+    [26] abc bmc after 90 s
+    [26] abc pdr after 1404 s
+
+    FAIL  mutant 26           undecided  (expected equivalent): the prover reached its limit
+    PASS  mutant 108-visible  different  (expected different): dut.u_hist0.u_macro.u_port.addr differs in cycle 15
+    1 passed, 1 failed
+
+ABC's own lines for the PDR step::
+
+    /var/cache/kutno/mutant26/26/proof: i/o = 2290/   23  lat = 6653  and =  63962  lev = 36
+    Reached timeout (1200 seconds) in frame 9.
+    Property UNDECIDED.  Time =  1200.08 sec
+
+Entry 26 keeps ``expect = "equivalent"``, so a full run of the list fails on
+it until a proof completes. A full run also takes about 25 minutes longer
+than before.
 
 .. list-table::
    :header-rows: 1
@@ -193,9 +223,12 @@ entry::
    * - 90, 91
      - argued unobservable
      - shown not equivalent, still survivors
+   * - 26
+     - argued equivalent
+     - undecided, still argued only
 
-The sign-off check does not read these proofs, so its survivor list stays
-2, 13 (all) and 90, 91, 108 (control).
+The sign-off check does not read these proofs, so every survivor it draws
+stays in its list. Mutant 26 is among them again in the all draw.
 
 Open weaknesses
 ---------------
@@ -216,6 +249,12 @@ Open weaknesses
   block's ports, with the estimator also replaced, found ``s_axil_rdata``
   different in cycle 44, but the macro's read data is free there, so the
   difference may come from the free data alone.
+* Mutant 26 is not proved. Because ``theta_valid`` gates every rotation,
+  1251 wires of the estimator lie in its reach and are not matched by name,
+  so PDR has to find the invariant that no vectoring result in the 16 CORDIC
+  stages carries tag 8, across both copies. It was still in frame 9 after
+  1200 s. Neither a longer limit nor a split into a lemma, as for mutant 2,
+  was tried.
 * The proofs cover a start from zeros followed by a reset. Registers without
   reset that power up with other values are not covered, as in the tool.
 * The test for mutant 20 depends on a swap landing in a cycle that returns a
