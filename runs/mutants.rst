@@ -59,9 +59,9 @@ same five survivors (2140 s with ``-j 2``).
      - Proved equivalent
    * - 26
      - Estimator tag compare for theta with bit 5 stuck at 1
-     - Undecided. By reading, the compare then also matches tag 8, which
-       only rotations carry, and those are excluded by the same test. The
-       proof found no difference in 28 cycles but did not finish
+     - Proved equivalent, in two parts joined by an argument (see below).
+       The compare then also matches tag 8, which only rotations carry, and
+       those are excluded by the same test
    * - 90 (control)
      - Output skid counter loses its reset
      - Not equivalent. After a core reset that finds the skid buffer
@@ -88,7 +88,8 @@ project's root, with a work folder of your own::
 A line reads PASS when the verdict is the one recorded in the list, and the
 script exits with 1 on any other verdict, a proof that runs out of time
 included. The list also holds a visible change (``108-visible``), so every
-run shows the check finding a difference. Given a list that records mutant 90
+run shows the check finding a difference, and a failing variant of the lemma
+for mutant 26 (``26-tags-visible``). Given a list that records mutant 90
 and that change as equivalent, the script prints FAIL for both and exits
 with 1.
 
@@ -128,6 +129,36 @@ original RTL, with one extra input for the free value, that the estimator and
 the history wrappers give the same outputs when ``flag_word`` is replaced by
 that value whenever ``flag_valid`` is low. Together they cover every path of the mutated bit.
 
+Mutant 26 is also proved with a lemma, which keeps only the estimator. The
+mutated compare matches tag 40 and tag 8, and it is evaluated only while
+``cordic_out_valid`` is high and ``cordic_out_rotate`` is low. Lemma
+``26-tags`` adds to both copies a register ``tag_fault``, loaded with
+``cordic_out_valid && !cordic_out_rotate && (cordic_out_tag == 6'd8)``, and
+brings it out on ``scan_out[0]``, which the RTL ties low. The mutant copy loads
+``1'b0`` instead, so the copies are equal exactly when the RTL never delivers
+a valid vectoring result with tag 8. The flag is a register rather than a
+wire, because a wire tied to a constant loses its fan-out at elaboration, and
+``scan_out`` would then be matched by name and fail the merge. PDR proves the
+lemma with an invariant of 19 clauses. The estimator loads the CORDIC with
+rotate low only for tag 40 or tags 41 to 43, and the tags travel with valid
+and rotate through the 16 stages.
+
+Entry 26 then adds the guard ``cordic_out_tag != 6'd8`` to the theta compare
+in both copies, and applies the stuck bit on top in the mutant. The tool
+proves the guarded copies equal. In the original the guard changes nothing,
+because tag 40 is not 8. The step from the guarded mutant to the mutant
+itself is an argument and not a tool result. The guard alters the mutant only
+in a cycle with a valid vectoring result of tag 8, which the lemma shows the
+RTL never has. From any state of the RTL the mutant therefore takes the same
+step as the guarded mutant, and so as the RTL, and by induction from the
+common start it never leaves the states of the RTL.
+
+Entry ``26-tags-visible`` is the lemma with tag 40, which every job that is
+not skipped vectors, and it must come out different. It shows in every run
+that the flag reaches a compared output, because a flag that reached none
+would pass as "no output is reached", and ``108-visible`` does not use that
+path.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 30 16 40
@@ -150,10 +181,15 @@ that value whenever ``flag_valid`` is low. Together they cover every path of the
      - equivalent
      - as for 2-estimator
    * - 26
-     - estimator, history wrappers
-     - undecided
-     - no difference in 28 cycles of BMC (90 s limit), PDR still in frame 9
-       over 6653 latches at its 1200 s limit
+     - estimator
+     - equivalent, with the guard in both copies
+     - latch correspondence merges every register, and the remaining
+       combinational check holds. BMC finds no difference in the 29 or 30
+       cycles that it reaches in 90 s
+   * - 26-tags
+     - estimator
+     - equivalent
+     - PDR invariant of 19 clauses over 605 latches, 0.1 s
    * - 108
      - estimator, history wrappers
      - equivalent
@@ -172,23 +208,35 @@ that value whenever ``flag_valid`` is low. Together they cover every path of the
      - estimator, history wrappers
      - different
      - the address of ``u_hist0`` differs in cycle 15
+   * - 26-tags-visible
+     - estimator
+     - different
+     - ``scan_out`` differs in cycle 34, found by PDR because BMC stops at
+       30 cycles
 
-Before entry 26 was added, the script took about 5 minutes with ``-j 2``.
-Its output, one line per entry::
+The whole list takes 305 s with ``-j 2``, against about 5 minutes before
+entry 26 and about 30 minutes with its first version. Its output, one line
+per entry::
+
+    python3 scripts/mutants/prove_equivalent.py --work /var/cache/kutno/mutant26c -j 2
 
     PASS  mutant 2            equivalent (expected equivalent): PDR found an inductive invariant
     PASS  mutant 2-estimator  equivalent (expected equivalent): register correspondence left a combinational check, which holds
     PASS  mutant 13           equivalent (expected equivalent): register correspondence left a combinational check, which holds
+    PASS  mutant 26           equivalent (expected equivalent): register correspondence left a combinational check, which holds
+    PASS  mutant 26-tags      equivalent (expected equivalent): PDR found an inductive invariant
     PASS  mutant 90           different  (expected different): desc_data differs in cycle 25
     PASS  mutant 91           different  (expected different): dut.u_outq.u_macro.u_port.active differs in cycle 18
     PASS  mutant 108          equivalent (expected equivalent): PDR found an inductive invariant
     PASS  mutant 108-visible  different  (expected different): dut.u_hist0.u_macro.u_port.addr differs in cycle 15
-    7 passed, 0 failed
+    PASS  mutant 26-tags-visible different  (expected different): scan_out differs in cycle 34
+    10 passed, 0 failed
 
-Entry 26 was added once the tool drew that mutant again. Its edit replaces
-``cordic_out_tag`` by ``{1'b1, cordic_out_tag[4:0]}`` in the theta compare
-that sets ``theta_valid``, and nowhere else. It was run alone with the
-visible change, in 25 minutes with ``-j 2``::
+Entry 26 was added once the tool drew that mutant again. Its first version
+replaced ``cordic_out_tag`` by ``{1'b1, cordic_out_tag[4:0]}`` in the theta
+compare that sets ``theta_valid``, and nowhere else, and compared the copies
+directly. It was run alone with the visible change, in 25 minutes with
+``-j 2``::
 
     python3 scripts/mutants/prove_equivalent.py --work /var/cache/kutno/mutant26 --only 26 108-visible -j 2
 
@@ -206,9 +254,40 @@ ABC's own lines for the PDR step::
     Reached timeout (1200 seconds) in frame 9.
     Property UNDECIDED.  Time =  1200.08 sec
 
-Entry 26 keeps ``expect = "equivalent"``, so a full run of the list fails on
-it until a proof completes. A full run also takes about 25 minutes longer
-than before.
+Because ``theta_valid`` gates every rotation, 1251 wires of the estimator lay
+in its reach and were not matched by name, so PDR had to find the tag
+invariant along the CORDIC across both copies at once. The split moves that
+invariant into the lemma, where every register except the flag is matched by
+name. The three entries were then run alone::
+
+    python3 scripts/mutants/prove_equivalent.py --work /var/cache/kutno/mutant26b --only 26 26-tags 26-tags-visible -j 2
+
+    [26-tags] 4 wires reached from dut.u_estimator.tag_fault
+    [26-tags] abc pdr after 1 s
+    [26] 1133 wires reached from dut.u_estimator.theta_valid
+    [26] abc bmc after 88 s
+    [26] abc pdr after 2 s
+    [26] abc cec after 2 s
+
+    PASS  mutant 26           equivalent (expected equivalent): register correspondence left a combinational check, which holds
+    PASS  mutant 26-tags      equivalent (expected equivalent): PDR found an inductive invariant
+    PASS  mutant 26-tags-visible different  (expected different): scan_out differs in cycle 34
+    3 passed, 0 failed
+
+This run took 118 s. Entry 26 spends most of it in BMC, and each lemma
+entry takes about 20 s. Entry 26 with the history wrappers kept gave the same
+verdict in the same time, so all three entries keep only the estimator, and
+the history read data becomes a free input as well.
+
+ABC's lines for the lemma and for entry 26 in the run of the whole list::
+
+    /var/cache/kutno/mutant26c/26-tags/proof: i/o = 2294/    1  lat =  605  and =   2990  lev = 17
+    Verification of invariant with 19 clauses was successful.  Time =     0.00 sec
+    Property proved.  Time =     0.08 sec
+
+    /var/cache/kutno/mutant26c/26/proof: i/o = 2294/   11  lat =    0  and =      0  lev =  0
+    The network has no latches. Running CEC.
+    UNSATISFIABLE  Time =     0.01 sec
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +304,7 @@ than before.
      - shown not equivalent, still survivors
    * - 26
      - argued equivalent
-     - undecided, still argued only
+     - proved equivalent, with a lemma and an argument
 
 The sign-off check does not read these proofs, so every survivor it draws
 stays in its list. Mutant 26 is among them again in the all draw.
@@ -249,12 +328,13 @@ Open weaknesses
   block's ports, with the estimator also replaced, found ``s_axil_rdata``
   different in cycle 44, but the macro's read data is free there, so the
   difference may come from the free data alone.
-* Mutant 26 is not proved. Because ``theta_valid`` gates every rotation,
-  1251 wires of the estimator lie in its reach and are not matched by name,
-  so PDR has to find the invariant that no vectoring result in the 16 CORDIC
-  stages carries tag 8, across both copies. It was still in frame 9 after
-  1200 s. Neither a longer limit nor a split into a lemma, as for mutant 2,
-  was tried.
+* The proof of mutant 26 ends in an argument, as that of mutant 2 does.
+  The tool proves the lemma and the guarded copies, but not the step from
+  the guarded mutant to the mutant itself, which is the induction over
+  cycles given above.
+* The difference of ``26-tags-visible`` lies beyond the 30 cycles of BMC
+  and is found by PDR. If a change to the estimator made jobs start later,
+  PDR would still report it, but within the 1200 s limit only.
 * The proofs cover a start from zeros followed by a reset. Registers without
   reset that power up with other values are not covered, as in the tool.
 * The test for mutant 20 depends on a swap landing in a cycle that returns a
