@@ -111,12 +111,12 @@ puts "[llength $changed_cells] cells new, resized or moved; [destroy_wires [dict
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
 
 # Route the changed nets in a fresh process
-# The router can stop on a pin without an access point (DRT-1231), or on a wire of an untouched net
-# that it reads back as non-orthogonal (DRT-1010). A second detailed_route in the same process then
-# routed the whole design again in run R2 (37,386 markers in its first pass), as if the nets it had
-# not read before it stopped were unrouted, so
-# each attempt runs in a process of its own on the saved database: a failed attempt destroys the
-# wires of the nets that its log names, saves the database and exits with code 3. The fourth
+# The router stops on a pin without an access point (DRT-1231), and on its own met1 and met4 pin
+# stubs at the SRAM edges, which it reads back as non-orthogonal (DRT-1010). Each attempt runs in
+# an OpenROAD process of its own on the saved database, so that a stop leaves no half-read router
+# behind: a stopped attempt destroys the wires of the nets that its log names, saves the database
+# and exits with code 3. A route started on a saved database rips up and reroutes every net in its
+# first pass (37,219 markers in run R3), so a stop costs a whole route either way. The fourth
 # attempt destroys every signal wire and routes from the guides.
 flush stdout
 write_db $stage_dir/5_3_unrouted.odb
