@@ -111,8 +111,8 @@ puts "[llength $changed_cells] cells new, resized or moved; [destroy_wires [dict
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
 
 # Route the changed nets in a fresh process
-# The router stops on a pin without an access point (DRT-1231), and on its own met1 and met4 pin
-# stubs at the SRAM edges, which it reads back as non-orthogonal (DRT-1010). Each attempt runs in
+# The router stops on a pin without an access point (DRT-1231), and on some of the wires that it
+# wrote itself, which it reads back as non-orthogonal (DRT-1010). Each attempt runs in
 # an OpenROAD process of its own on the saved database, so that a stop leaves no half-read router
 # behind: a stopped attempt destroys the wires of the nets that its log names, saves the database
 # and exits with code 3. A route started on a saved database rips up and reroutes every net in its
