@@ -198,8 +198,15 @@ gate-checks: $(STAGES)/6_final.odb
 
 # Full sign-off
 # Every own script runs even when another fails, and the target fails if any of them did.
-full-signoff: $(GDS)
+full-signoff: $(GDS) $(STAGES)/power_sources.toml
 	signoff run signoff/kutno_uwd.toml -j 8 --record
+
+# Supply check of the final database, which writes the feed points that sign-off compares with the
+# committed power configuration
+$(STAGES)/power_sources.toml: $(STAGES)/6_final.odb scripts/check_supply.tcl
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/check_supply.tcl > $(LOGS)/check_supply_final.log 2>&1 || { tail -20 $(LOGS)/check_supply_final.log; exit 1; }
+	tail -1 $(LOGS)/check_supply_final.log
 
 signoff: $(GDS)
 	$(MAKE) -k handoff measure gate-checks full-signoff eco eco-compare handoff-eco eco-signoff
