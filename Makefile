@@ -67,7 +67,7 @@ $(eval $(call stage,4_1_cts,cts,$(STAGES)/3_4_place.odb))
 $(eval $(call stage,4_2_repair,cts_repair,$(STAGES)/4_1_cts.odb))
 $(eval $(call stage,5_1_grt,global_route,$(STAGES)/4_2_repair.odb))
 $(eval $(call stage,5_2_route,detail_route,$(STAGES)/5_1_grt.odb))
-$(eval $(call stage,5_3_repair,route_repair,$(STAGES)/5_2_route.odb flow/route_common.tcl flow/route_repair_route.tcl))
+$(eval $(call stage,5_3_repair,route_repair,$(STAGES)/5_2_route.odb))
 $(eval $(call stage,6_final,finish,$(STAGES)/5_3_repair.odb))
 
 floorplan: $(STAGES)/2_6_pdn.odb

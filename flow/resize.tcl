@@ -50,7 +50,7 @@ puts "$buffered SRAM outputs buffered"
 # ratios of 17,109 and 14,190 against 400. A buffer just outside the halo now drives each long
 # input net's last few microns, so the long wire ends on the buffer's gate instead, and a diode
 # beside the pin protects the short stub that is left. The clock pins are left to the clock tree:
-# in run R3 a buffer here put a stage behind every SRAM clock pin, 0.27 to 0.34 ns late at ss.
+# in run R3 a buffer here put a stage behind every SRAM clock pin, 0.21 to 0.33 ns at ss.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set input_buffers 0
 set diodes 0

@@ -20,7 +20,30 @@ foreach net [$block getNets] {
 }
 puts "$renamed nets renamed apart from their drivers"
 
-source flow/route_common.tcl
+# Extract each corner's parasitics
+# The slow corner takes the kit's maximum RC rules and the fast corner its minimum, as sign-off does.
+# New and moved nets fall back to global-route estimates until the next extraction.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+proc extract_corners {tag} {
+    global rules stage_dir
+    define_process_corner -ext_model_index 0 X
+    foreach {corner model} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules.$model.calibre
+        write_spef $stage_dir/${tag}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $stage_dir/${tag}_$corner.spef
+    }
+}
+
+# Report slack and electrical misses
+proc report_state {label} {
+    puts "== $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
 extract_corners routed
 report_state "routed, extracted"
@@ -37,25 +60,16 @@ if {$misses == 0} {
 }
 puts "$misses misses on extracted parasitics"
 
-# Record every cell and connection
-# The nets of new, resized or moved cells are rerouted afterwards, and only those.
+# Record every cell
 proc snapshot {} {
     global block
     set cells [dict create]
     foreach inst [$block getInsts] {
         dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    set nets [dict create]
-    foreach net [$block getNets] {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return [list $cells $nets]
+    return $cells
 }
-lassign [snapshot] cells_before nets_before
+set cells_before [snapshot]
 
 # Repair slew and capacitance, then setup and hold
 # Unchanged cells are locked through legalization, so that only new and resized cells move.
@@ -85,51 +99,39 @@ set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 
-# Find the nets to reroute
-lassign [snapshot] cells_after nets_after
-set changed_cells {}
+# Count the changed cells
+set cells_after [snapshot]
+set changed_cells 0
 dict for {name entry} $cells_after {
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $entry} {
-        lappend changed_cells $name
+        incr changed_cells
     }
 }
-set reroute [dict create]
-foreach name $changed_cells {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set reroute [$net getName] 1
-        }
+
+# Rip up every signal wire
+# The router reads some of the wires that it wrote in the routing stage back as non-orthogonal
+# (DRT-1010), and a route started on a routed database in run R3 rerouted every net anyway while
+# leaving 1,102 met3 minimum-area faults that its own check did not report. Every signal net is
+# therefore routed again from its guide, as in the routing stage.
+set ripped 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
     }
 }
-dict for {name pins} $nets_after {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-        dict set reroute $name 1
-    }
-}
-puts "[llength $changed_cells] cells new, resized or moved; [destroy_wires [dict keys $reroute]] nets to reroute"
+puts "$changed_cells cells new, resized or moved; $ripped nets ripped up"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
 
-# Route the changed nets in a fresh process
-# The router stops on a pin without an access point (DRT-1231), and on some of the wires that it
-# wrote itself, which it reads back as non-orthogonal (DRT-1010). Each attempt runs in
-# an OpenROAD process of its own on the saved database, so that a stop leaves no half-read router
-# behind: a stopped attempt destroys the wires of the nets that its log names, saves the database
-# and exits with code 3. A route started on a saved database rips up and reroutes every net in its
-# first pass (37,219 markers in run R3), so a stop costs a whole route either way. The fourth
-# attempt destroys every signal wire and routes from the guides.
-flush stdout
-write_db $stage_dir/5_3_unrouted.odb
-set attempt 0
-while 1 {
-    incr attempt
-    set ::env(ROUTE_ATTEMPT) $attempt
-    puts "detailed route, attempt $attempt"
-    flush stdout
-    if {![catch {exec openroad -no_init -exit -threads 8 flow/route_repair_route.tcl >@ stdout 2>@ stderr} message]} {
-        break
-    }
-    if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 3 || $attempt >= 4} {
-        error "detailed routing failed in attempt $attempt: $message"
-    }
-}
+# Route, and repair antennas
+set route_args [list -output_drc $report_dir/route_repair_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+repair_route_antennas $route_args 3 $report_dir/antenna_route_repair.rpt
+
+# Report on fresh parasitics
+extract_corners repaired
+report_state "repaired, extracted"
+report_design_area
+
+global_connect
+save_stage 5_3_repair
