@@ -6,10 +6,11 @@ working concrete cases through it step by step. Findings R1 to R13 come from
 that review. A second reading of the revised plan found S1 to S6. Each finding
 was checked against the plan, and the plan was changed as stated, except for
 R13. The bench runs named below are runs of the top-level testbench, and the
-sign-off checks are those of the first full sign-off run. The status column
+sign-off checks are those of the whole sign-off run. The status column
 gives the result of the covering run: bench runs at commit 60eba19 (under
 ``signoff run --only design,bench``), and sign-off checks in the whole
-sign-off run of run R1 (commit d7273b4), whose misses are listed in
+sign-off run of run R1 (commit d7273b4), or of run R3 (flow of commit
+54db983) where a row names it. The misses of run R3 are listed in
 ``signoff/pending``.
 
 .. list-table::
@@ -127,7 +128,7 @@ sign-off run of run R1 (commit d7273b4), whose misses are listed in
        Sign-off lists the pins with that reason, and SRAM figures are marked as
        estimates.
      - Sign-off checks ``electrical`` and ``antenna``
-     - fails: the SRAM address and mask pins pass as listed macro pins; on run R2's routed database, before its post-route repair, ``electrical`` has 32 slew and 6 capacitance misses (R1: 46 and 11) and ``antenna`` 2 nets into ``u_hist2`` and ``u_hist3`` data pins (R1: 5)
+     - passes: the SRAM address and mask pins pass as listed macro pins, and in the whole sign-off run of run R3 ``electrical`` and ``antenna`` have no miss (R1: 46 slew and 11 capacitance misses, 5 antenna nets)
    * - R11
      - The port-1 tie pins lie on the top and right macro edges. met1 to met4
        are obstructed over the macro and met5 is chip power, so a macro flush
@@ -137,7 +138,7 @@ sign-off run of run R1 (commit d7273b4), whose misses are listed in
        face.
      - Sign-off check ``routing`` (no opens) and the floorplan check in CI,
        which checks the margins
-     - passes: no opens on the tie-off nets in ``routing`` (runs R1 and R2), and the CI floorplan check holds the margins; since run R2 the tie cells stand in the margin rows beside their pins, at most 112 um away
+     - passes: no opens on the tie-off nets in ``routing`` and a clean ``lvs`` in run R3's sign-off (its routing faults are minimum-area and spacing markers, none an open), and the CI floorplan check holds the margins; since run R2 the tie cells stand in the margin rows beside their pins, at most 112 um away
    * - R12
      - With 170 symbols a carrier, the span at N = 9 is 38 us, not 51 us, and
        history writes come every 6 to 8 cycles, not every N.
@@ -157,7 +158,7 @@ sign-off run of run R1 (commit d7273b4), whose misses are listed in
        straps with the block's met4 straps at the pitch in the integration
        notes.
      - Sign-off check ``ir`` with those feed points as sources
-     - passes as an estimate on run R1's routed database with its probe buffer swapped: 0.10% on VPWR and 0.12% on VGND at 5 mW per SRAM (``runs/g1_power_grid.rst``); not yet run on R2
+     - passes as an estimate in run R3's whole sign-off: 1.77 mV (0.10%) on VPWR and 2.15 mV (0.12%) on VGND at 5 mW per SRAM, fed at the 384 and 353 met5 crossings (``runs/r3_signoff_excerpts.txt``)
    * - S1
      - An asynchronous core reset asserts while a plan write is on the macro
        pins. The wrapper's flops clear mid-cycle and the macro stores a word
@@ -169,7 +170,7 @@ sign-off run of run R1 (commit d7273b4), whose misses are listed in
        traversal and write-backs are active, with the plan checked after.
        RTL simulation cannot show a partial clear, so the timed reset paths
        of the first full sign-off run complete the check
-     - passes: the reset paths are timed by ``slack`` (recovery and removal, both modes, three corners) and bounded by ``constrained``, in run R1's whole sign-off and in run R2's partial one
+     - passes: the reset paths are timed by ``slack`` (recovery and removal, both modes, three corners) and bounded by ``constrained``, in the whole sign-off runs of runs R1 and R3
    * - S2
      - A scrub read of word 17 is in flight when software writes word 17. The
        read returns the old word with a single error, and its corrected

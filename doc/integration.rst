@@ -228,11 +228,13 @@ its sinks.
 
 Balance the chip's tree against the mean at the registers, since the port
 budgets count from it. The clock must reach the block's pin earlier than the
-neighbours' registers by that mean. The figures below are placeholders from a
-trial on the database of run R1, which is not signed off. The final figures
-come from the table in the folder of the revision that you integrate.
+neighbours' registers by that mean. The figures below come from the hand-off
+views of run R3 (flow of commit 54db983), which is not signed off: its SRAM
+clock pins are 0.21 to 0.33 ns later than they should be, which a later run
+corrects. The final figures come from the table in the folder of the revision
+that you integrate.
 
-.. list-table:: Run R1, placeholder figures
+.. list-table:: Run R3, hand-off table
    :header-rows: 1
    :widths: 14 18 16 10 14 14 14
 
@@ -246,71 +248,71 @@ come from the table in the folder of the revision that you integrate.
    * - ``clk``
      - ss_100C_1v60
      - registers
-     - 13,786
-     - 2.779
-     - 3.030
-     - 3.270
+     - 13,783
+     - 2.109
+     - 2.435
+     - 2.652
    * - ``clk``
      - ss_100C_1v60
      - SRAMs
      - 7
-     - 2.864
-     - 3.033
-     - 3.095
+     - 2.334
+     - 2.638
+     - 2.859
    * - ``axi_clk``
      - ss_100C_1v60
      - registers
-     - 775
-     - 2.034
-     - 2.188
-     - 2.325
+     - 772
+     - 2.162
+     - 2.284
+     - 2.329
    * - ``clk``
      - tt_025C_1v80
      - registers
-     - 13,786
-     - 1.585
-     - 1.719
-     - 1.833
+     - 13,783
+     - 1.173
+     - 1.352
+     - 1.481
    * - ``clk``
      - tt_025C_1v80
      - SRAMs
      - 7
-     - 1.639
-     - 1.740
-     - 1.772
+     - 1.296
+     - 1.467
+     - 1.592
    * - ``axi_clk``
      - tt_025C_1v80
      - registers
-     - 775
-     - 1.162
-     - 1.245
-     - 1.323
+     - 772
+     - 1.205
+     - 1.278
+     - 1.307
    * - ``clk``
      - ff_n40C_1v95
      - registers
-     - 13,786
-     - 1.065
-     - 1.155
-     - 1.229
+     - 13,783
+     - 0.772
+     - 0.886
+     - 0.967
    * - ``clk``
      - ff_n40C_1v95
      - SRAMs
      - 7
-     - 1.105
-     - 1.172
-     - 1.192
+     - 0.854
+     - 0.960
+     - 1.040
    * - ``axi_clk``
      - ff_n40C_1v95
      - registers
-     - 775
-     - 0.781
-     - 0.831
-     - 0.879
+     - 772
+     - 0.780
+     - 0.833
+     - 0.852
 
 The SRAMs are clocked on port 0 only, from leaf buffers of the ``clk`` register
 tree, and their seven port-1 clock pins are tied low. ``axi_clk`` reaches no
 SRAM. With both pins in phase, the registers of ``axi_clk`` are clocked about
-0.8 ns before those of ``clk`` at ss_100C_1v60 (run R1), so balance the AXI
+0.15 ns before those of ``clk`` at ss_100C_1v60 (run R3), so balance the AXI
 master against the mean of ``axi_clk``, and the channelizer and the lanes
 against the mean of ``clk``.
 

@@ -173,6 +173,16 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 6 router markers
      - 326 of 67,724 cells moved
+   * - R3
+     - N = 6 with tree C13, flow of commit 54db983
+     - GDS and the whole sign-off run; SIGNOFF FAIL on 1,105 routing markers and on cleared pending rows
+     - +0.409 (sign-off, ss, both clocks)
+     - 0.000
+     - within the clk figure
+     - +0.026 (ff)
+     - 0
+     - 1,105 by the kit deck (m3.6 1,102), the same by the router's check
+     - 0.705
 
 Records
 -------
@@ -203,6 +213,15 @@ Records
 * ``r2_clock_tree.png``: R2's clock trees, sinks coloured from blue (early) to
   red (late) by their arrival at ss on extracted parasitics.
 * ``r2_routed.png``: the detailed-routed design of run R2.
-* ``signoff.csv``: the figures of the whole sign-off run of R1, written by
-  ``signoff run --record``.
+* ``r3_route.rst``: run R3 from synthesis to its whole sign-off run, the
+  post-route repair's second route and its minimum-area faults, and the late
+  SRAM clock pins.
+* ``r3_signoff_excerpts.txt``: the worst setup and hold paths of each mode
+  and the worst IR points in run R3's sign-off.
+* ``r3_clock_tree.png``: R3's clock trees, sinks coloured from blue (early) to
+  red (late) by their arrival at ss on the hand-off SPEF; each SRAM's clock pin
+  is drawn at the macro's centre.
+* ``r3_routed.png``: the final database of run R3.
+* ``signoff.csv``: the figures of the latest whole sign-off runs, written by
+  ``signoff run --record`` (``kutno_uwd`` from run R3).
 * ``routed.png``: the routed design of run R1.
