@@ -78,8 +78,10 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df* */sky130_fd_sc_hd__dlx* */s
 puts "locked $frozen frozen cells"
 
 # Repair transition and capacitance
+# The margin covers the reroute: with 10%, 17 pins of run R3's ECO came out of routing at up to
+# 1.042 ns against 1.0 ns.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 report_step "transition repair"
 
 # Repair hold at both corners
@@ -169,8 +171,9 @@ set route_args [list -output_drc $eco_reports/route_drc.rpt -drc_report_iter_ste
 detailed_route {*}$route_args
 
 # Repair antennas
-# Each round costs another detailed route, so the ECO makes one.
-repair_route_antennas $route_args 1 $eco_reports/antenna.rpt
+# Up to three rounds, as in the base: with one, the ECO of run R3's base left two nets over the
+# ratio (468 and 606 against 400). Each round is an incremental route of a few minutes.
+repair_route_antennas $route_args 3 $eco_reports/antenna.rpt
 
 # Fill the rows
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
