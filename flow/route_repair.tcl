@@ -6,19 +6,14 @@ set_thread_count 8
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 
-# Rename any net that shares a cell's name
-# A SPEF reader takes NAME:NODE for a pin of the instance NAME where one exists, so the internal
-# nodes of such a net are dropped and the net reads partly unannotated. The tree stage now names its
-# nets apart from their cells, so this finds none on its databases; it stays as a guard.
-set renamed 0
+# Check that no net shares a cell's name
+# A SPEF reader takes NAME:NODE for a pin of the instance NAME where one exists, so such a net
+# would read partly unannotated. The tree stage names its nets apart from their cells.
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        error "net [$net getName] shares its name with a cell"
     }
 }
-puts "$renamed nets renamed apart from their drivers"
 
 # Extract each corner's parasitics
 # The slow corner takes the kit's maximum RC rules and the fast corner its minimum, as sign-off does.
@@ -49,13 +44,15 @@ extract_corners routed
 report_state "routed, extracted"
 
 # Keep the routed design where nothing needs repair
-# An incremental route can leave the design worse than it found it, so it runs only for a miss.
+# Extraction rewrites the routed wires in the database, and the router and the sign-off checks
+# then read them wrongly (run R3: DRT-1010 on 53 wires, and 1,102 met3 minimum-area faults in a
+# database saved after extraction). So the routed stage's file is copied, never this session's
+# database.
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
     [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
 if {$misses == 0} {
     puts "no slew, capacitance, setup or hold miss on extracted parasitics; routing kept"
-    global_connect
-    save_stage 5_3_repair
+    file copy -force $stage_dir/5_2_route.odb $stage_dir/5_3_repair.odb
     exit
 }
 puts "$misses misses on extracted parasitics"
@@ -109,10 +106,8 @@ dict for {name entry} $cells_after {
 }
 
 # Rip up every signal wire
-# The router reads some of the wires that it wrote in the routing stage back as non-orthogonal
-# (DRT-1010), and a route started on a routed database in run R3 rerouted every net anyway while
-# leaving 1,102 met3 minimum-area faults that its own check did not report. Every signal net is
-# therefore routed again from its guide, as in the routing stage.
+# The extraction above has rewritten every routed wire, so every signal net is routed again from
+# its guide, as in the routing stage.
 set ripped 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -128,10 +123,11 @@ set route_args [list -output_drc $report_dir/route_repair_drc.rpt -drc_report_it
 detailed_route {*}$route_args
 repair_route_antennas $route_args 3 $report_dir/antenna_route_repair.rpt
 
+global_connect
+save_stage 5_3_repair
+
 # Report on fresh parasitics
+# After the database is saved, since extraction rewrites the wires.
 extract_corners repaired
 report_state "repaired, extracted"
 report_design_area
-
-global_connect
-save_stage 5_3_repair
