@@ -183,6 +183,26 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 1,105 by the kit deck (m3.6 1,102), the same by the router's check
      - 0.705
+   * - E2
+     - B-stepping ECO (``flow/eco.tcl`` of 54db983) on R3's final database
+     - ECO database and GDS; whole ECO sign-off, SIGNOFF FAIL on antenna (2 nets) and electrical (17 pins at up to 1.042 ns)
+     - +0.553 (sign-off, ss, ECO SDC)
+     - 0.000
+     - within the clk figure
+     - +0.018 (ff, 60 ps)
+     - 0
+     - 0 by the kit deck and the router's check
+     - 211 of 67,486 cells moved; 0.709
+   * - R4
+     - as R3 with the SRAM clock pins unbuffered, flow of commit a526d61, post-route repair of 9bb884f
+     - detailed routing; post-route repair still running at the end of the record
+     - +0.22 (extracted, before repair)
+     - not read
+     - within the clk figure
+     - -0.01 (before repair)
+     - 0
+     - 0 router markers at ``5_2_route``
+     - not read
 
 Records
 -------
@@ -222,6 +242,11 @@ Records
   red (late) by their arrival at ss on the hand-off SPEF; each SRAM's clock pin
   is drawn at the macro's centre.
 * ``r3_routed.png``: the final database of run R3.
+* ``e2_eco.rst``: the B-stepping ECO on run R3's base and its whole sign-off
+  run.
+* ``r4_route.rst``: run R4 to detailed routing, and its clock report without
+  the SRAM clock-pin buffers.
 * ``signoff.csv``: the figures of the latest whole sign-off runs, written by
-  ``signoff run --record`` (``kutno_uwd`` from run R3).
+  ``signoff run --record`` (``kutno_uwd`` from run R3, ``kutno_uwd-eco``
+  from run E2).
 * ``routed.png``: the routed design of run R1.

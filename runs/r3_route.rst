@@ -62,11 +62,11 @@ route attempt stopped before routing, on DRT-1010 for 50 nets::
 The 53 named wires lie on met1 to met4, 17 of them met4 stubs between an
 SRAM pin and the first track outside the macro, the rest in the logic band;
 each joins two points that differ in both x and y by less than a few microns.
-They are the router's own wires from ``5_2_route``, which it cannot read back
-(the OpenROAD issue "DRT 'Non orthogonal wire' strikes again" reports the same message for wires that are not diagonal). The second
-attempt, in a new process with those 50 nets' wires destroyed, started with
-37,219 markers, as many as a route from nothing, so a detailed route started
-on a saved database reroutes the whole design in its first pass.
+The stage had extracted parasitics just before, and the extraction rewrites
+the routed wires in the database (see the sign-off section below), so the
+router read wires that it had not written. The second attempt, in a new
+process with those 50 nets' wires destroyed, started with 37,219 markers, as
+many as a route from nothing.
 
 The second attempt routed clean in eight passes (37,219, 19,633, 18,151, 3,425,
 647, 103, 51, 10, 0 markers), and three antenna rounds added 32 and then 1
@@ -183,14 +183,48 @@ committed power configuration, and ``make full-signoff`` now writes it first
 The router's own last pass in ``5_3_repair`` reported no marker. Its check on
 a window of 120 x 140 um around the first marker (``drt::check_drc`` on the
 saved databases) found none on ``5_2_route`` and 7,163 on ``5_3_repair``
-(4,000 shorts, 2,283 spacing, 878 minimum area, 2 minimum hole). That is far
-more than the sign-off check finds over the whole die, which reads the wires
-back through a DEF; the reason for the difference was not found. Both point
-at the second route, which started on the saved routed database in a new
-process. Commit c4f458b
-replaces it: the repair stage now rips up every signal wire and routes from
-the guides in its own process, as the routing stage and the ECO do. That has
-not yet been through a whole run.
+(4,000 shorts, 2,283 spacing, 878 minimum area, 2 minimum hole); the
+sign-off check, which reads the wires back through a DEF, finds fewer. The
+cause is the extraction. Read ``5_2_route``, run ``extract_parasitics`` with
+the maximum rules, and the same window holds 6,915 markers::
+
+    read_db build/kutno_uwd/5_2_route.odb
+    extract_parasitics -ext_model_file .../rules.openrcx.sky130A.max.calibre
+    drt::check_drc -box {200000 1000000 320000 1140000} ...
+    MARKERS 6915
+
+The extraction rewrites the routed wires in the database, and the repair
+stage saved ``5_3_repair`` after its closing extraction. The same stage with
+its route in its own process (commit c4f458b, run on R3's ``5_2_route`` in a
+scratch folder) gave the same 1,105 sign-off routing markers, since it also
+saved after extracting. The ECO of run E2, which reads parasitics from SPEF
+and extracts nothing, routed clean (``e2_eco.rst``). Commit 9bb884f saves
+the repair stage before its closing extraction, and copies ``5_2_route``
+where nothing needs repair. The sign-off routing check of R3's
+``5_2_route`` itself, which no extraction has touched, passes (next
+section).
+
+Checks of the databases on each side of the extraction
+-------------------------------------------------------
+
+``signoff run --only routing,antenna`` on copies of the stage databases,
+each through a configuration that names the copy as ``files.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``routing``
+     - ``antenna``
+   * - R3's ``5_2_route``, never extracted
+     - pass, 6 of 6 items
+     - pass
+   * - R3's ``5_2_route`` through the repair stage of commit c4f458b (route
+       from the guides in the same process, saved after the closing
+       extraction), in a scratch folder
+     - fail: the same 1,102 met3 minimum-area, 2 met1 spacing and 1 met1
+       NS_Metal markers
+     - pass
 
 The sign-off figures of this run are in the README's table. Its worst paths
 of each mode and its worst IR points are in ``r3_signoff_excerpts.txt``.
@@ -201,4 +235,4 @@ What was not run
 ``make signoff`` was not run as one command from a clean checkout: the
 stages were built by ``make gds``, and the sign-off, hand-off views, own
 checks and ECO by their own targets, on one build. The fixes of commits
-a526d61, c4f458b and 5e8b41c have not been through a whole flow run.
+a526d61, 9bb884f and 5e8b41c have not been through a whole flow run.
