@@ -101,8 +101,9 @@ run.
   database. On R3's routed database the router's check of a 120 x 140 um
   window finds no marker, and 6,915 once the same session has extracted;
   the sign-off routing check passes on that database as saved.
-  R3's post-route repair stage extracted, repaired 8 misses (one net at
-  1.56 ns against 1.5 ns, and hold within its margin), routed again, and
+  R3's post-route repair stage extracted, repaired 8 misses (seven pins of
+  one net at 1.56 ns against 1.5 ns, and that net's driver over its
+  capacitance), routed again, and
   saved after its closing extraction, so its database carries 1,102 met3
   minimum-area faults and 3 met1 faults. The router's first attempt in that
   stage also stopped on DRT-1010 on wires that the extraction had rewritten.
@@ -136,8 +137,7 @@ run.
 * Mutant survivors 2, 13 and 108 of R3's draw, and 26 of an earlier draw,
   are proved equivalent by `scripts/mutants/prove_equivalent.py`, 26 through
   a lemma on the CORDIC's tags with a written step that joins the two
-  proofs. Survivors 90 and 91
-  are shown to differ from the RTL (`desc_data` while `desc_valid` is low,
+  proofs. Survivors 90 and 91 are shown to differ from the RTL (`desc_data` while `desc_valid` is low,
   and an extra queue read), which no test from the specification can see;
   both stay listed as weaknesses in `runs/mutants.rst`.
 * CI: the landing before commit c4d9565 failed in synthesis after 3.5 minutes
