@@ -141,11 +141,11 @@ run.
   and an extra queue read), which no test from the specification can see;
   both stay listed as weaknesses in `runs/mutants.rst`.
 * CI: the landing before commit c4d9565 failed in synthesis after 3.5 minutes
-  with its log not shown. A clean clone with an empty HOME passed `.ci/run`
-  in 36 minutes 14 seconds, so the cause is not known; the test command now
+  with its log not shown, and the cause is not known. The test command now
   runs synthesis before the bench's parallel compiles and prints the
-  synthesis log's tail on a failure. CI takes about 36 minutes against the
-  20 that it aims at.
+  synthesis log's tail on a failure. A clean clone of commit 4bcebb8 with an
+  empty HOME passed `.ci/run` in 35 minutes 52 seconds on this machine,
+  against the 20 minutes that CI aims at.
 
 ## Using the repository
 
