@@ -83,7 +83,11 @@ Makefile had also gained the routing process's two scripts as inputs of the
 stage after the run began, so the next make started the stage again. That
 second start was stopped within a minute and the saved database kept, since
 its inputs' content was the one it had been built with; the restart
-overwrote the stage's log.
+overwrote the stage's log. Later, ``make eco-signoff`` started the resize
+stage again, because commit a526d61 had changed it; that was stopped before
+the stage wrote its database, and the ECO sign-off was then run by the
+``signoff`` command directly. R3's build is therefore stale against later
+commits, and a make target on it rebuilds from the resize stage.
 
 Own checks on the final database
 --------------------------------
