@@ -246,6 +246,7 @@ Records
   run.
 * ``r4_route.rst``: run R4 to detailed routing, and its clock report without
   the SRAM clock-pin buffers.
+* ``r4_routed.png``: run R4's ``5_2_route``.
 * ``signoff.csv``: the figures of the latest whole sign-off runs, written by
   ``signoff run --record`` (``kutno_uwd`` from run R3, ``kutno_uwd-eco``
   from run E2).

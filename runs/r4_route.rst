@@ -69,4 +69,7 @@ itself left unsaved::
      - 0.6 ns
 
 The post-route repair reroutes every signal net, clock nets included, so the
-final figures will differ slightly from these.
+final figures will differ slightly from these. ``r4_routed.png`` shows
+``5_2_route``. The repair stage's route had reached no router marker and was
+in its antenna rounds when this record was written; its saved database, the
+sign-off checks on it and R4's GDS were not made, and end with the session.
