@@ -208,8 +208,9 @@ $(STAGES)/power_sources.toml: $(STAGES)/6_final.odb scripts/check_supply.tcl
 	CHECK_DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/check_supply.tcl > $(LOGS)/check_supply_final.log 2>&1 || { tail -20 $(LOGS)/check_supply_final.log; exit 1; }
 	tail -1 $(LOGS)/check_supply_final.log
 
+# The ECO and its sign-off are the longest chain, so they start first; three targets run at a time.
 signoff: $(GDS)
-	$(MAKE) -k handoff measure gate-checks full-signoff eco eco-compare handoff-eco eco-signoff
+	$(MAKE) -k -j 3 eco full-signoff handoff measure gate-checks eco-compare handoff-eco eco-signoff
 
 # Tests
 # The model's own tests, the bench and its mutants, and the flow through placement run side by side.
