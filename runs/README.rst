@@ -194,15 +194,15 @@ again for the tree; the sign-off figures of the routed design are in
      - 0 by the kit deck and the router's check
      - 211 of 67,486 cells moved; 0.709
    * - R4
-     - as R3 with the SRAM clock pins unbuffered, flow of commit a526d61, post-route repair of 9bb884f
-     - detailed routing; post-route repair still running at the end of the record
-     - +0.22 (extracted, before repair)
-     - not read
+     - as R3 with the SRAM clock pins unbuffered, flow of commit 9bb884f (SRAM clock pins of a526d61, post-route repair saved before extraction)
+     - GDS, hand-off views, own checks and the whole sign-off run; SIGNOFF PASS
+     - +0.579 (sign-off, ss, both clocks)
+     - 0.000
      - within the clk figure
-     - -0.01 (before repair)
+     - +0.032 (ff)
      - 0
-     - 0 router markers at ``5_2_route``
-     - not read
+     - 0 by the kit deck and the router's check
+     - 0.704
 
 Records
 -------
@@ -244,10 +244,15 @@ Records
 * ``r3_routed.png``: the final database of run R3.
 * ``e2_eco.rst``: the B-stepping ECO on run R3's base and its whole sign-off
   run.
-* ``r4_route.rst``: run R4 to detailed routing, and its clock report without
-  the SRAM clock-pin buffers.
-* ``r4_routed.png``: run R4's ``5_2_route``.
+* ``r4_route.rst``: run R4 from synthesis to its whole sign-off run, its
+  post-route repair saved before extraction, and its own checks.
+* ``r4_signoff_excerpts.txt``: the worst setup and hold paths of each mode
+  and the worst IR points in run R4's sign-off, written by
+  ``scripts/signoff_excerpts.py``.
+* ``r4_clock_tree.png``: R4's clock trees, sinks coloured from blue (early) to
+  red (late) by their arrival at ss on the hand-off SPEF.
+* ``r4_routed.png``: the final database of run R4.
 * ``signoff.csv``: the figures of the latest whole sign-off runs, written by
-  ``signoff run --record`` (``kutno_uwd`` from run R3, ``kutno_uwd-eco``
+  ``signoff run --record`` (``kutno_uwd`` from run R4, ``kutno_uwd-eco``
   from run E2).
 * ``routed.png``: the routed design of run R1.
