@@ -9,9 +9,9 @@ R13. The bench runs named below are runs of the top-level testbench, and the
 sign-off checks are those of the whole sign-off run. The status column
 gives the result of the covering run: bench runs at commit 60eba19 (under
 ``signoff run --only design,bench``), and sign-off checks in the whole
-sign-off run of run R1 (commit d7273b4), or of run R3 (flow of commit
-54db983) where a row names it. The misses of run R3 are listed in
-``signoff/pending``.
+sign-off run of run R1 (commit d7273b4), or of run R4 (flow of commit
+9bb884f) where a row names it. Run R4's whole sign-off run ended with
+SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ sign-off run of run R1 (commit d7273b4), or of run R3 (flow of commit
        Sign-off lists the pins with that reason, and SRAM figures are marked as
        estimates.
      - Sign-off checks ``electrical`` and ``antenna``
-     - passes: the SRAM address and mask pins pass as listed macro pins, and in the whole sign-off run of run R3 ``electrical`` and ``antenna`` have no miss (R1: 46 slew and 11 capacitance misses, 5 antenna nets)
+     - passes: the SRAM address and mask pins pass as listed macro pins, and in the whole sign-off run of run R4 ``electrical`` and ``antenna`` have no miss (R1: 46 slew and 11 capacitance misses, 5 antenna nets)
    * - R11
      - The port-1 tie pins lie on the top and right macro edges. met1 to met4
        are obstructed over the macro and met5 is chip power, so a macro flush
@@ -138,7 +138,7 @@ sign-off run of run R1 (commit d7273b4), or of run R3 (flow of commit
        face.
      - Sign-off check ``routing`` (no opens) and the floorplan check in CI,
        which checks the margins
-     - passes: no opens on the tie-off nets in ``routing`` and a clean ``lvs`` in run R3's sign-off (its routing faults are minimum-area and spacing markers, none an open), and the CI floorplan check holds the margins; since run R2 the tie cells stand in the margin rows beside their pins, at most 112 um away
+     - passes: no opens in ``routing`` (0 of 62,822 signal nets), no router or DRC marker, and a clean ``lvs`` in run R4's sign-off, and the CI floorplan check holds the margins; since run R2 the tie cells stand in the margin rows beside their pins, at most 112 um away
    * - R12
      - With 170 symbols a carrier, the span at N = 9 is 38 us, not 51 us, and
        history writes come every 6 to 8 cycles, not every N.
@@ -158,7 +158,7 @@ sign-off run of run R1 (commit d7273b4), or of run R3 (flow of commit
        straps with the block's met4 straps at the pitch in the integration
        notes.
      - Sign-off check ``ir`` with those feed points as sources
-     - passes as an estimate in run R3's whole sign-off: 1.77 mV (0.10%) on VPWR and 2.15 mV (0.12%) on VGND at 5 mW per SRAM, fed at the 384 and 353 met5 crossings (``runs/r3_signoff_excerpts.txt``)
+     - passes as an estimate in run R4's whole sign-off: 1.77 mV (0.10%) on VPWR and 2.15 mV (0.12%) on VGND at 5 mW per SRAM, fed at the met5 crossings (``runs/r4_signoff_excerpts.txt``)
    * - S1
      - An asynchronous core reset asserts while a plan write is on the macro
        pins. The wrapper's flops clear mid-cycle and the macro stores a word
@@ -170,7 +170,7 @@ sign-off run of run R1 (commit d7273b4), or of run R3 (flow of commit
        traversal and write-backs are active, with the plan checked after.
        RTL simulation cannot show a partial clear, so the timed reset paths
        of the first full sign-off run complete the check
-     - passes: the reset paths are timed by ``slack`` (recovery and removal, both modes, three corners) and bounded by ``constrained``, in the whole sign-off runs of runs R1 and R3
+     - passes: the reset paths are timed by ``slack`` (recovery and removal, both modes, three corners) and bounded by ``constrained``, in the whole sign-off runs of runs R1, R3 and R4
    * - S2
      - A scrub read of word 17 is in flight when software writes word 17. The
        read returns the old word with a single error, and its corrected

@@ -72,8 +72,8 @@ clock-to-output delays at the fast corner too.
      - ``TT_1p8V_25C``
 
 The extraction uses the PDK's rules and via resistances, as the block's
-sign-off does, and the SPEF files of run R1 are identical to those of its
-sign-off run.
+sign-off does, and the SPEF files of run R4 are identical to those of its
+sign-off run apart from the date line.
 
 The timing models are written from the functional SDC with two changes. The
 clock ports get no driving cell, so each arc starts at the pin and you add
@@ -108,8 +108,11 @@ Pins
 
 Each group of ports stands in a span of its edge. Inside a span the pin placer
 sets the order, so the bits of a bus are not in index order. Take the exact
-position of every pin from the LEF. The spans below are those of run R1, and
-they can still move until the A stepping is signed off. The position is
+position of every pin from the LEF. The spans below are those of the
+hand-off LEF of run R4 (flow of commit 9bb884f), whose A stepping is signed
+off, printed by ``scripts/integration_tables.py``. The B stepping keeps every
+pin. Neighbouring spans on the east edge overlap by a few pins, where the
+placer interleaved the groups. The position is
 measured from the die's west edge on the north and south edges, and
 from its south edge on the west and east edges.
 
@@ -126,32 +129,32 @@ from its south edge on the west and east edges.
      - ``smp_i``, ``smp_q`` (interleaved)
      - met3
      - 16
-     - 883.0 to 931.9
+     - 1166.5 to 1280.8
    * - West
      - ``smp_valid``, ``smp_ready``, ``smp_carrier``
      - met3
      - 6
-     - 980.9 to 1003.3
+     - 899.3 to 931.9
    * - West
      - ``sf_strobe``
      - met3
      - 1
-     - 1129.8
+     - 1154.3
    * - East
      - ``desc_data``
      - met3
      - 64
-     - 648.4 to 776.9
+     - 595.3 to 730.0
    * - East
      - ``desc_ready``, ``desc_valid``
      - met3
      - 2
-     - 878.9 to 880.9
+     - 736.1 to 742.2
    * - East
      - ``det_carrier``, ``det_valid``
      - met3
      - 5
-     - 942.1 to 956.4
+     - 727.9 to 740.2
    * - North
      - ``s_axil_*``, ``irq`` (interleaved)
      - met2
@@ -166,12 +169,12 @@ from its south edge on the west and east edges.
      - ``scan_en``
      - met2
      - 1
-     - 178.7
+     - 47.6
    * - South
      - ``scan_out``
      - met2
      - 8
-     - 751.4 to 767.5
+     - 457.0 to 544.4
    * - South
      - ``axi_rst_n``, ``test_mode``, ``rst_n``
      - met2
@@ -229,12 +232,11 @@ its sinks.
 Balance the chip's tree against the mean at the registers, since the port
 budgets count from it. The clock must reach the block's pin earlier than the
 neighbours' registers by that mean. The figures below come from the hand-off
-views of run R3 (flow of commit 54db983), which is not signed off: its SRAM
-clock pins are 0.21 to 0.33 ns later than they should be, which a later run
-corrects. The final figures come from the table in the folder of the revision
-that you integrate.
+views of run R4 (flow of commit 9bb884f), whose A stepping is signed off, and
+are printed by ``scripts/integration_tables.py``. The B stepping keeps the
+clock tree, and its own table is in its folder.
 
-.. list-table:: Run R3, hand-off table
+.. list-table:: Run R4, hand-off table
    :header-rows: 1
    :widths: 14 18 16 10 14 14 14
 
@@ -249,70 +251,70 @@ that you integrate.
      - ss_100C_1v60
      - registers
      - 13,783
-     - 2.109
-     - 2.435
-     - 2.652
+     - 2.152
+     - 2.429
+     - 2.642
    * - ``clk``
      - ss_100C_1v60
      - SRAMs
      - 7
-     - 2.334
-     - 2.638
-     - 2.859
+     - 2.194
+     - 2.409
+     - 2.517
    * - ``axi_clk``
      - ss_100C_1v60
      - registers
      - 772
-     - 2.162
-     - 2.284
-     - 2.329
+     - 2.086
+     - 2.254
+     - 2.295
    * - ``clk``
      - tt_025C_1v80
      - registers
      - 13,783
-     - 1.173
-     - 1.352
-     - 1.481
+     - 1.189
+     - 1.347
+     - 1.472
    * - ``clk``
      - tt_025C_1v80
      - SRAMs
      - 7
-     - 1.296
-     - 1.467
-     - 1.592
+     - 1.225
+     - 1.340
+     - 1.397
    * - ``axi_clk``
      - tt_025C_1v80
      - registers
      - 772
-     - 1.205
-     - 1.278
-     - 1.307
+     - 1.159
+     - 1.262
+     - 1.287
    * - ``clk``
      - ff_n40C_1v95
      - registers
      - 13,783
-     - 0.772
-     - 0.886
-     - 0.967
+     - 0.785
+     - 0.881
+     - 0.956
    * - ``clk``
      - ff_n40C_1v95
      - SRAMs
      - 7
-     - 0.854
-     - 0.960
-     - 1.040
+     - 0.804
+     - 0.872
+     - 0.909
    * - ``axi_clk``
      - ff_n40C_1v95
      - registers
      - 772
-     - 0.780
-     - 0.833
-     - 0.852
+     - 0.753
+     - 0.824
+     - 0.840
 
 The SRAMs are clocked on port 0 only, from leaf buffers of the ``clk`` register
 tree, and their seven port-1 clock pins are tied low. ``axi_clk`` reaches no
 SRAM. With both pins in phase, the registers of ``axi_clk`` are clocked about
-0.15 ns before those of ``clk`` at ss_100C_1v60 (run R3), so balance the AXI
+0.18 ns before those of ``clk`` at ss_100C_1v60 (run R4), so balance the AXI
 master against the mean of ``axi_clk``, and the channelizer and the lanes
 against the mean of ``clk``.
 
@@ -432,9 +434,9 @@ grid adds to it, so the chip's own budget is its limit less the block's drop.
    * - Block's limit, from the crossings
      - 3%
      - 3%
-   * - Block's static drop
-     - not yet measured
-     - not yet measured
+   * - Block's static drop, run R4 (estimate, typical SRAM views)
+     - 1.77 mV (0.10%)
+     - 2.15 mV (0.12%)
 
 Software rules
 --------------
