@@ -204,6 +204,17 @@ again for the tree; the sign-off figures of the routed design are in
      - 0 by the kit deck and the router's check
      - 0.704
 
+   * - E4
+     - B-stepping ECO (``flow/eco.tcl`` of de8ad59) on R4's final database
+     - ECO database, GDS and hand-off views; frozen-design comparison passed; sign-off run killed for memory after 30 minutes, 11 checks passed by then
+     - +0.208 (flow, ss, ECO SDC)
+     - not read
+     - within the clk figure
+     - +0.012 (flow, 60 ps)
+     - 0
+     - 0 router markers; 0 antenna nets in the ECO's last round
+     - 516 of 67,360 cells moved
+
 Records
 -------
 
@@ -252,6 +263,8 @@ Records
 * ``r4_clock_tree.png``: R4's clock trees, sinks coloured from blue (early) to
   red (late) by their arrival at ss on the hand-off SPEF.
 * ``r4_routed.png``: the final database of run R4.
+* ``e4_eco.rst``: the B-stepping ECO on run R4's base, its frozen-design
+  comparison, and its sign-off run that ran out of memory.
 * ``signoff.csv``: the figures of the latest whole sign-off runs, written by
   ``signoff run --record`` (``kutno_uwd`` from run R4, ``kutno_uwd-eco``
   from run E2).
