@@ -198,8 +198,11 @@ gate-checks: $(STAGES)/6_final.odb
 
 # Full sign-off
 # Every own script runs even when another fails, and the target fails if any of them did.
+# A whole sign-off run's own process holds up to 20 GB, so the two revisions' runs take turns through a
+# lock: beside each other and an ECO, they ran a 47 GB machine out of memory.
+SIGNOFF_LOCK := flock $(BUILD)/signoff.lock
 full-signoff: $(GDS) $(STAGES)/power_sources.toml
-	signoff run signoff/kutno_uwd.toml -j 8 --record
+	$(SIGNOFF_LOCK) signoff run signoff/kutno_uwd.toml -j 8 --record
 
 # Supply check of the final database, which writes the feed points that sign-off compares with the
 # committed power configuration

@@ -38,4 +38,4 @@ eco-compare: $(ECO_DB)
 
 # ECO sign-off
 eco-signoff: $(ECO_GDS)
-	signoff run signoff/kutno_uwd-eco.toml -j 8 --record
+	$(SIGNOFF_LOCK) signoff run signoff/kutno_uwd-eco.toml -j 8 --record
