@@ -149,9 +149,11 @@ clean:
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_STAGES := $(BUILD)/kutno_uwd-eco
-ECO_DB := $(ECO_STAGES)/6_final.odb
-ECO_NETLIST := $(ECO_STAGES)/kutno_uwd.v
-ECO_GDS := $(ECO_STAGES)/kutno_uwd.gds
+ECO_ROUTED := $(ECO_STAGES)/6_final.odb
+ECO_FINAL := $(ECO_STAGES)/final
+ECO_DB := $(ECO_FINAL)/6_final.odb
+ECO_NETLIST := $(ECO_FINAL)/kutno_uwd.v
+ECO_GDS := $(ECO_FINAL)/kutno_uwd.gds
 
 define handoff
 $(STAMPS)/handoff_$(1).sum: flow/handoff.tcl scripts/insertion_table.tcl $(2) $(5) $(6) $(VIEWS)

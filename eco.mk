@@ -1,6 +1,8 @@
 # Kutno-UWD hold and transition ECO, B stepping
 
-# ECO_STAGES, ECO_DB and ECO_GDS come from the Makefile, whose hand-off rules use them first
+# ECO_STAGES, ECO_ROUTED, ECO_FINAL, ECO_DB and ECO_GDS come from the Makefile, whose hand-off rules
+# use them first. The ECO stage writes ECO_ROUTED; the touch-up writes the final database, DEF,
+# netlist and GDS into ECO_FINAL.
 ECO_PARASITICS := $(ECO_STAGES)/base_signoff/parasitics
 ECO_SPEF := $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
 
@@ -17,7 +19,7 @@ $(ECO_SPEF) &: $(STAMPS)/eco_parasitics.sum
 
 # ECO stage on the routed base
 $(STAMPS)/eco.sum: flow/eco.tcl flow/setup.tcl constraints/kutno_uwd_func_eco.sdc $(VIEWS) $(STAGES)/6_final.odb $(ECO_SPEF)
-$(ECO_DB): $(STAMPS)/eco.sum
+$(ECO_ROUTED): $(STAMPS)/eco.sum
 	@mkdir -p $(LOGS)
 	@echo "stage eco"
 	@start=$$(date +%s); \
@@ -25,16 +27,35 @@ $(ECO_DB): $(STAMPS)/eco.sum
 	echo "stage eco done in $$(( $$(date +%s) - start )) s"
 	grep -E "^(base|transition repair|hold repair|setup repair|legalization|global route|cells added|ripped up|saved)" $(LOGS)/eco.log
 
+# Parasitics of the routed ECO
+# The sign-off's own extraction, of the ECO stage's database, into a folder of the touch-up.
+ECO_ROUTED_SPEF := $(ECO_STAGES)/route_signoff/parasitics/ss_100C_1v60.spef $(ECO_STAGES)/route_signoff/parasitics/ff_n40C_1v95.spef
+$(STAMPS)/eco_route_parasitics.sum: $(ECO_ROUTED) signoff/kutno_uwd-eco.toml
+$(ECO_ROUTED_SPEF) &: $(STAMPS)/eco_route_parasitics.sum
+	@mkdir -p $(LOGS)
+	signoff run signoff/kutno_uwd-eco.toml --only parasitics -D eco_dir=$(ECO_STAGES) -j 4 --out $(ECO_STAGES)/route_signoff > $(LOGS)/eco_route_parasitics.log 2>&1 || { tail -20 $(LOGS)/eco_route_parasitics.log; exit 1; }
+	tail -1 $(LOGS)/eco_route_parasitics.log
+
+# Touch-up of the nets near the transition limit on those parasitics
+$(STAMPS)/eco_touchup.sum: flow/eco_touchup.tcl flow/setup.tcl constraints/kutno_uwd_func_eco.sdc $(VIEWS) $(ECO_ROUTED) $(ECO_ROUTED_SPEF)
+$(ECO_DB): $(STAMPS)/eco_touchup.sum
+	@mkdir -p $(LOGS)
+	@echo "stage eco touch-up"
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/eco_touchup.tcl > $(LOGS)/eco_touchup.log 2>&1 || { tail -20 $(LOGS)/eco_touchup.log; exit 1; }; \
+	echo "stage eco touch-up done in $$(( $$(date +%s) - start )) s"
+	grep -E "^(routed ECO|round|repair|[0-9]+ cells new|saved)" $(LOGS)/eco_touchup.log
+
 # ECO GDS, made as the base's
 $(STAMPS)/eco_gds.sum: $(ECO_DB) $(VIEWS)
 $(ECO_GDS): $(STAMPS)/eco_gds.sum
-	$(call stream_gds,$(ECO_STAGES),eco_gds)
+	$(call stream_gds,$(ECO_FINAL),eco_gds)
 eco: $(ECO_GDS)
 
 # Frozen-design comparison
 eco-compare: $(ECO_DB)
 	@mkdir -p $(LOGS)
-	openroad -python -exit scripts/compare_frozen.py 2>&1 | tee $(LOGS)/compare_frozen.log | grep -v "^\[\|^OpenROAD\|^Features\|^This\|^Components"
+	ECO_DB=$(ECO_DB) openroad -python -exit scripts/compare_frozen.py 2>&1 | tee $(LOGS)/compare_frozen.log | grep -v "^\[\|^OpenROAD\|^Features\|^This\|^Components"
 
 # ECO sign-off
 eco-signoff: $(ECO_GDS)

@@ -10,7 +10,7 @@ import odb
 
 BUILD = Path(os.environ.get("BUILD_DIR", "build"))
 BASE = Path(os.environ.get("BASE_DB", BUILD / "kutno_uwd" / "6_final.odb"))
-ECO = Path(os.environ.get("ECO_DB", BUILD / "kutno_uwd-eco" / "6_final.odb"))
+ECO = Path(os.environ.get("ECO_DB", BUILD / "kutno_uwd-eco" / "final" / "6_final.odb"))
 
 MOVED_PCT = 2.0
 HOLD_PCT = 8.0

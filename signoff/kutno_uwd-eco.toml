@@ -4,11 +4,16 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
+# The ECO's final folder; the touch-up reads the parasitics of the ECO stage's own database with
+# eco_dir set to its folder
+[vars]
+eco_dir = "build/kutno_uwd-eco/final"
+
 # The ECO netlist is proved against the frozen base's final netlist
 [files]
 synth = "build/kutno_uwd/kutno_uwd.v"
-odb = "build/kutno_uwd-eco/6_final.odb"
-gds = "build/kutno_uwd-eco/kutno_uwd.gds"
+odb = "$eco_dir/6_final.odb"
+gds = "$eco_dir/kutno_uwd.gds"
 
 [frozen]
 start = "build/kutno_uwd/6_final.odb"

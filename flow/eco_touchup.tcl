@@ -1,0 +1,201 @@
+# ECO touch-up on the sign-off's extraction of the ECO, B stepping
+#
+# The ECO repairs transitions on the base's parasitics and then routes every signal net again.
+# In run E5 that left 15 pins over 1.0 ns (worst 1.053 ns) on the sign-off's own extraction: a
+# 535 um net whose reroute added a third to its wire capacitance (0.789 ns on the base, 1.017 ns
+# after), and a net whose load the repair upsized after the net itself had been judged (0.944 ns,
+# then 1.053 ns). This stage reads the sign-off's extraction of the ECO's routed database, repairs
+# only the nets within 10% of the limit, and routes only the nets of the cells that it changes, so
+# that every other wire, and its extracted parasitics, stays as it is.
+
+source flow/setup.tcl
+set eco_dir $build_dir/kutno_uwd-eco
+set final_dir $eco_dir/final
+set eco_reports $eco_dir/reports
+file mkdir $final_dir $eco_reports
+set parasitics_dir $eco_dir/route_signoff/parasitics
+set started [clock seconds]
+
+# Open the routed ECO with the revision's constraints
+read_db $eco_dir/6_final.odb
+set ::clock_tree_built 1
+read_sdc constraints/kutno_uwd_func_eco.sdc
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__*df*
+    */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__*dlclkp* */sky130_fd_sc_hd__clk*
+    */sky130_fd_sc_hd__conb*}]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+set block [ord::get_db_block]
+remove_fillers
+estimate_parasitics -placement
+read_spef -corner slow $parasitics_dir/ss_100C_1v60.spef
+read_spef -corner fast $parasitics_dir/ff_n40C_1v95.spef
+set data_limit 1.0
+
+# Pins over a transition limit
+# The limit is lowered for the report alone and set back to the specification's.
+proc slew_violators {limit report} {
+    global data_limit
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators > $report
+    set_max_transition $data_limit [current_design]
+    set pins {}
+    set f [open $report]
+    foreach line [split [read $f] \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            error "unparsed line in $report: $line"
+        }
+    }
+    close $f
+    return [lsort -unique $pins]
+}
+
+proc report_step {step} {
+    global started data_limit eco_reports
+    set over [llength [slew_violators $data_limit $eco_reports/touchup_slew.rpt]]
+    puts [format "%s: setup %s ns, hold %s ns, %d pins over %.1f ns, %d capacitance violations, %d s" $step \
+        [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::worst_slack_cmd min] 3] \
+        $over $data_limit [sta::max_capacitance_violation_count] [expr {[clock seconds] - $started}]]
+    if {$over != [sta::max_slew_violation_count]} {
+        error "$over pins parsed over the limit, against [sta::max_slew_violation_count] counted"
+    }
+}
+report_step "routed ECO"
+
+# Record every cell and every dont-touch mark
+proc snapshot {} {
+    global block
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+set cells_before [snapshot]
+set touch_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend touch_nets $net
+    }
+}
+set touch_insts {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend touch_insts $inst
+    }
+}
+
+# Repair the nets within 10% of the limit, and nothing else
+# Every other net and cell is marked dont-touch, so that the repair can only resize the drivers
+# of those nets or buffer them. Resizing a driver loads its own input net, so the search is
+# repeated until no pin is within the margin, three rounds at most.
+global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+    set pins [slew_violators [expr {0.9 * $data_limit}] $eco_reports/touchup_candidates_$round.rpt]
+    if {[llength $pins] == 0} {
+        break
+    }
+    set nets [dict create]
+    foreach pin $pins {
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+        set net [$iterm getNet]
+        dict set nets [$net getName] $net
+    }
+    set drivers [dict create]
+    dict for {name net} $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        $net setDoNotTouch [expr {![dict exists $nets [$net getName]]}]
+    }
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch [expr {![dict exists $drivers [$inst getName]]}]
+    }
+    puts "round $round: [llength $pins] pins on [dict size $nets] nets within 10% of the limit"
+    repair_design -slew_margin 20 -cap_margin 20
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net $touch_nets {
+    $net setDoNotTouch 1
+}
+foreach inst $touch_insts {
+    $inst setDoNotTouch 1
+}
+report_step "repair"
+
+# Legalize the new and resized cells
+# Every other cell is locked, so that nothing else moves.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {60 30}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $eco_reports/touchup_congestion.rpt
+
+# Rip up the nets of the changed cells
+set changed {}
+dict for {name entry} [snapshot] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $entry} {
+        lappend changed $name
+    }
+}
+set ripped [dict create]
+foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $ripped [$net getName]]} {
+            dict set ripped [$net getName] 1
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+puts "[llength $changed] cells new, resized or moved; [dict size $ripped] nets ripped up"
+if {[llength $changed] == 0} {
+    error "the touch-up changed no cell"
+}
+
+# Route the ripped nets, every other wire kept, and repair antennas
+set_thread_count 8
+set route_args [list -output_drc $eco_reports/touchup_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+repair_route_antennas $route_args 3 $eco_reports/touchup_antenna.rpt
+
+# Fill the rows
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+report_design_area
+
+# Write the database, the DEF and the netlist
+write_db $final_dir/6_final.odb
+write_def $final_dir/kutno_uwd.def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*} $final_dir/kutno_uwd.v
+puts "saved $final_dir/6_final.odb in [expr {[clock seconds] - $started}] s"
