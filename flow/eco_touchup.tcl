@@ -98,11 +98,13 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     set nets [dict create]
+    # The database escapes the brackets of register names, so pins are found through the timer.
     foreach pin $pins {
-        set cut [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-        set net [$iterm getNet]
+        if {[string first / $pin] < 0} {
+            set net [[$block findBTerm $pin] getNet]
+        } else {
+            set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+        }
         dict set nets [$net getName] $net
     }
     set drivers [dict create]
