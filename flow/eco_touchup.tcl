@@ -64,7 +64,7 @@ proc report_step {step} {
 }
 report_step "routed ECO"
 
-# Record every cell and every dont-touch mark
+# Record every cell and the nets marked dont-touch
 proc snapshot {} {
     global block
     set cells [dict create]
@@ -80,17 +80,12 @@ foreach net [$block getNets] {
         lappend touch_nets $net
     }
 }
-set touch_insts {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        lappend touch_insts $inst
-    }
-}
 
 # Repair the nets within 10% of the limit, and nothing else
-# Every other net and cell is marked dont-touch, so that the repair can only resize the drivers
-# of those nets or buffer them. Resizing a driver loads its own input net, so the search is
-# repeated until no pin is within the margin, three rounds at most.
+# Every other net is marked dont-touch, so that the repair can only resize the drivers of those
+# nets or buffer them. Cells stay free, since a buffer in front of some loads reconnects them
+# (RSZ-3006 with the loads marked too). Resizing a driver loads its own input net, so the search
+# is repeated until no pin is within the margin, three rounds at most.
 global_route -start_incremental
 for {set round 1} {$round <= 3} {incr round} {
     set pins [slew_violators [expr {0.9 * $data_limit}] $eco_reports/touchup_candidates_$round.rpt]
@@ -107,19 +102,8 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         dict set nets [$net getName] $net
     }
-    set drivers [dict create]
-    dict for {name net} $nets {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                dict set drivers [[$iterm getInst] getName] 1
-            }
-        }
-    }
     foreach net [$block getNets] {
         $net setDoNotTouch [expr {![dict exists $nets [$net getName]]}]
-    }
-    foreach inst [$block getInsts] {
-        $inst setDoNotTouch [expr {![dict exists $drivers [$inst getName]]}]
     }
     puts "round $round: [llength $pins] pins on [dict size $nets] nets within 10% of the limit"
     repair_design -slew_margin 20 -cap_margin 20
@@ -127,14 +111,8 @@ for {set round 1} {$round <= 3} {incr round} {
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
 foreach net $touch_nets {
     $net setDoNotTouch 1
-}
-foreach inst $touch_insts {
-    $inst setDoNotTouch 1
 }
 report_step "repair"
 
