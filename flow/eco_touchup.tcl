@@ -162,10 +162,47 @@ if {[llength $changed] == 0} {
     error "the touch-up changed no cell"
 }
 
-# Route the ripped nets, every other wire kept, and repair antennas
+# Route the ripped nets, every other wire kept
+# The router can stop with DRT-1231, a pin without an access point among the kept wires (run E6:
+# u_axil_regs.cfg_pattern[6]'s RESET_B, 40 s in). Every net of each named cell is then ripped up
+# too and the route run again, four times at most. The router names the pins only in its log,
+# which the make rule passes in TOUCHUP_LOG.
 set_thread_count 8
 set route_args [list -output_drc $eco_reports/touchup_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
+set seen_pins {}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} err]} {
+        break
+    }
+    if {![string match *DRT-1231* $err] || $attempt == 4} {
+        error "detailed route, attempt $attempt: $err"
+    }
+    set f [open $::env(TOUCHUP_LOG)]
+    set text [read $f]
+    close $f
+    set new_pins 0
+    foreach {line pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+        if {$pin in $seen_pins} {
+            continue
+        }
+        lappend seen_pins $pin
+        incr new_pins
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                dict set ripped [$net getName] 1
+            }
+        }
+    }
+    if {$new_pins == 0} {
+        error "detailed route, attempt $attempt: DRT-1231 on no pin not seen before"
+    }
+    puts "route attempt $attempt stopped on DRT-1231 at $new_pins new pins; their cells' nets ripped up, [dict size $ripped] in all"
+}
+
+# Repair antennas
 repair_route_antennas $route_args 3 $eco_reports/touchup_antenna.rpt
 
 # Fill the rows
