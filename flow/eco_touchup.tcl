@@ -165,16 +165,39 @@ if {[llength $changed] == 0} {
 # Route the ripped nets, every other wire kept
 # The router can stop with DRT-1231, a pin without an access point among the kept wires (run E6:
 # u_axil_regs.cfg_pattern[6]'s RESET_B, 40 s in). Every net of each named cell is then ripped up
-# too and the route run again, four times at most. The router names the pins only in its log,
-# which the make rule passes in TOUCHUP_LOG.
+# too and the route run again. The router names the pins only in its log, which the make rule
+# passes in TOUCHUP_LOG. A route that ends with markers (run E6: 323, shorts between rerouted and
+# kept nets and spacing on the kept clock trunks) has every net that its report names ripped up
+# and routed again. Six attempts at most.
 set_thread_count 8
 set route_args [list -output_drc $eco_reports/touchup_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 set seen_pins {}
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} err]} {
-        break
+        # Markers left: rip up every net that the router's report names, and route again
+        set f [open $eco_reports/touchup_route_drc.rpt]
+        set text [read $f]
+        close $f
+        set markers [regexp -all {violation type:} $text]
+        if {$markers == 0} {
+            break
+        }
+        if {$attempt == 6} {
+            error "detailed route, attempt $attempt: $markers markers left"
+        }
+        set named 0
+        foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                dict set ripped $name 1
+                incr named
+            }
+        }
+        puts "route attempt $attempt left $markers markers; $named nets that they name ripped up, [dict size $ripped] in all"
+        continue
     }
-    if {![string match *DRT-1231* $err] || $attempt == 4} {
+    if {![string match *DRT-1231* $err] || $attempt == 6} {
         error "detailed route, attempt $attempt: $err"
     }
     set f [open $::env(TOUCHUP_LOG)]
