@@ -42,9 +42,9 @@ $(ECO_DB): $(STAMPS)/eco_touchup.sum
 	@mkdir -p $(LOGS)
 	@echo "stage eco touch-up"
 	@start=$$(date +%s); \
-	TOUCHUP_LOG=$(LOGS)/eco_touchup.log $(OPENROAD) flow/eco_touchup.tcl > $(LOGS)/eco_touchup.log 2>&1 || { tail -20 $(LOGS)/eco_touchup.log; exit 1; }; \
+	$(OPENROAD) flow/eco_touchup.tcl > $(LOGS)/eco_touchup.log 2>&1 || { tail -20 $(LOGS)/eco_touchup.log; exit 1; }; \
 	echo "stage eco touch-up done in $$(( $$(date +%s) - start )) s"
-	grep -E "^(routed ECO|round|repair|[0-9]+ cells new|route attempt|saved)" $(LOGS)/eco_touchup.log
+	grep -E "^(routed ECO|round|repair|[0-9]+ cells new|saved)" $(LOGS)/eco_touchup.log
 
 # ECO GDS, made as the base's
 $(STAMPS)/eco_gds.sum: $(ECO_DB) $(VIEWS)

@@ -138,91 +138,41 @@ foreach inst $held {
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $eco_reports/touchup_congestion.rpt
 
-# Rip up the nets of the changed cells
+# Count the changed cells
 set changed {}
 dict for {name entry} [snapshot] {
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $entry} {
         lappend changed $name
     }
 }
-set ripped [dict create]
-foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $ripped [$net getName]]} {
-            dict set ripped [$net getName] 1
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-}
-puts "[llength $changed] cells new, resized or moved; [dict size $ripped] nets ripped up"
 if {[llength $changed] == 0} {
     error "the touch-up changed no cell"
 }
 
-# Route the ripped nets, every other wire kept
-# The router can stop with DRT-1231, a pin without an access point among the kept wires (run E6:
-# u_axil_regs.cfg_pattern[6]'s RESET_B, 40 s in). Every net of each named cell is then ripped up
-# too and the route run again. The router names the pins only in its log, which the make rule
-# passes in TOUCHUP_LOG. A route that ends with markers (run E6: 323, shorts between rerouted and
-# kept nets and spacing on the kept clock trunks) has every net that its report names ripped up
-# and routed again. Six attempts at most.
+# Rip up every signal wire
+# A route of the changed cells' nets alone, every other wire kept, stalled at 323 markers in run
+# E6, through six rounds that ripped up the nets the markers named (shorts between rerouted and
+# kept nets, and spacing on the kept clock trunks), as the ECO stage's did at some 6,800. Every
+# signal net is therefore routed again from its guides; only the changed nets have new ones.
+set ripped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+    }
+}
+puts "[llength $changed] cells new, resized or moved; $ripped nets ripped up"
+
+# Route in detail, on 8 threads as the ECO stage
 set_thread_count 8
 set route_args [list -output_drc $eco_reports/touchup_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
-set seen_pins {}
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} err]} {
-        # Markers left: rip up every net that the router's report names, and route again
-        set f [open $eco_reports/touchup_route_drc.rpt]
-        set text [read $f]
-        close $f
-        set markers [regexp -all {violation type:} $text]
-        if {$markers == 0} {
-            break
-        }
-        if {$attempt == 6} {
-            error "detailed route, attempt $attempt: $markers markers left"
-        }
-        set named 0
-        foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                dict set ripped $name 1
-                incr named
-            }
-        }
-        puts "route attempt $attempt left $markers markers; $named nets that they name ripped up, [dict size $ripped] in all"
-        continue
-    }
-    if {![string match *DRT-1231* $err] || $attempt == 6} {
-        error "detailed route, attempt $attempt: $err"
-    }
-    set f [open $::env(TOUCHUP_LOG)]
-    set text [read $f]
-    close $f
-    set new_pins 0
-    foreach {line pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
-        if {$pin in $seen_pins} {
-            continue
-        }
-        lappend seen_pins $pin
-        incr new_pins
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                dict set ripped [$net getName] 1
-            }
-        }
-    }
-    if {$new_pins == 0} {
-        error "detailed route, attempt $attempt: DRT-1231 on no pin not seen before"
-    }
-    puts "route attempt $attempt stopped on DRT-1231 at $new_pins new pins; their cells' nets ripped up, [dict size $ripped] in all"
+file delete -force {*}[glob -nocomplain $eco_reports/touchup_route_drc.rpt*]
+detailed_route {*}$route_args
+set f [open $eco_reports/touchup_route_drc.rpt]
+set markers [regexp -all {violation type:} [read $f]]
+close $f
+if {$markers > 0} {
+    error "detailed route left $markers markers"
 }
 
 # Repair antennas
