@@ -215,6 +215,37 @@ again for the tree; the sign-off figures of the routed design are in
      - 0 router markers; 0 antenna nets in the ECO's last round
      - 516 of 67,360 cells moved
 
+   * - R5
+     - ``make signoff`` from a clean clone of commit 238df5b; the flow of R4
+     - GDS, hand-off views, own checks, whole base sign-off (SIGNOFF PASS) and ``--release`` run (SIGNOFF PASS); database identical to R4's
+     - +0.579 (sign-off, ss, both clocks)
+     - 0.000
+     - within the clk figure
+     - +0.032 (ff)
+     - 0
+     - 0 by the kit deck and the router's check
+     - 0.704
+   * - E5
+     - R5's ECO, identical to E4
+     - whole ECO sign-off; SIGNOFF FAIL on electrical, 15 pins over 1.0 ns (worst 1.053 ns)
+     - +0.935 (sign-off, ss, ECO SDC)
+     - 0.000
+     - within the clk figure
+     - +0.017 (ff, 60 ps)
+     - 0
+     - 0 by the kit deck and the router's check
+     - 516 of 67,360 cells moved
+   * - E6
+     - ECO touch-up (``flow/eco_touchup.tcl`` of fa79b71) on E5's routed database
+     - touch-up, GDS, hand-off views; frozen-design comparison passed; whole ECO sign-off and ``--release`` run, SIGNOFF PASS both
+     - +0.775 (sign-off, ss, ECO SDC)
+     - 0.000
+     - within the clk figure
+     - +0.021 (ff, 60 ps)
+     - 0
+     - 0 by the kit deck and the router's check
+     - 521 of 67,360 cells moved
+
 Records
 -------
 
@@ -265,7 +296,11 @@ Records
 * ``r4_routed.png``: the final database of run R4.
 * ``e4_eco.rst``: the B-stepping ECO on run R4's base, its frozen-design
   comparison, and its sign-off run that ran out of memory.
+* ``r5_release.rst``: run R5, ``make signoff`` from a clean clone, its
+  identity with R4, its base release run, and E5's two slew nets.
+* ``e6_touchup.rst``: the ECO touch-up on E5's routed database and the
+  B stepping's sign-off.
 * ``signoff.csv``: the figures of the latest whole sign-off runs, written by
-  ``signoff run --record`` (``kutno_uwd`` from run R4, ``kutno_uwd-eco``
-  from run E2).
+  ``signoff run --record`` (``kutno_uwd`` from runs R4 and R5, whose
+  figures are the same, ``kutno_uwd-eco`` from run E6).
 * ``routed.png``: the routed design of run R1.
