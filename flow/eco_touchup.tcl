@@ -4,9 +4,9 @@
 # In run E5 that left 15 pins over 1.0 ns (worst 1.053 ns) on the sign-off's own extraction: a
 # 535 um net whose reroute added a third to its wire capacitance (0.789 ns on the base, 1.017 ns
 # after), and a net whose load the repair upsized after the net itself had been judged (0.944 ns,
-# then 1.053 ns). This stage reads the sign-off's extraction of the ECO's routed database, repairs
-# only the nets within 10% of the limit, and routes only the nets of the cells that it changes, so
-# that every other wire, and its extracted parasitics, stays as it is.
+# then 1.053 ns). This stage reads the sign-off's extraction of the ECO's routed database and
+# repairs only the nets within 10% of the limit, then routes every signal net again from its
+# guides, of which only the changed cells' nets have new ones.
 
 source flow/setup.tcl
 set eco_dir $build_dir/kutno_uwd-eco
@@ -150,10 +150,12 @@ if {[llength $changed] == 0} {
 }
 
 # Rip up every signal wire
-# A route of the changed cells' nets alone, every other wire kept, stalled at 323 markers in run
-# E6, through six rounds that ripped up the nets the markers named (shorts between rerouted and
-# kept nets, and spacing on the kept clock trunks), as the ECO stage's did at some 6,800. Every
-# signal net is therefore routed again from its guides; only the changed nets have new ones.
+# A route of the changed cells' nets alone, every other wire kept, was tried in run E6: it stopped
+# on DRT-1231 (a pin without an access point among the kept wires), and with that cell's nets
+# ripped up too it stalled at 323 markers (shorts between rerouted and kept nets, and spacing on
+# the kept clock trunks), which stayed when the nets they named were ripped up as well. The ECO
+# stage's own such route stalled at some 6,800. Every signal net is therefore routed again from
+# its guides; only the changed nets have new ones.
 set ripped 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
