@@ -300,6 +300,9 @@ Records
   identity with R4, its base release run, and E5's two slew nets.
 * ``e6_touchup.rst``: the ECO touch-up on E5's routed database and the
   B stepping's sign-off.
+* ``e6_signoff_excerpts.txt``: the worst setup and hold paths of each mode
+  and the worst IR points in run E6's ECO sign-off.
+* ``e6_routed.png``: the final database of run E6, the B stepping.
 * ``signoff.csv``: the figures of the latest whole sign-off runs, written by
   ``signoff run --record`` (``kutno_uwd`` from runs R4 and R5, whose
   figures are the same, ``kutno_uwd-eco`` from run E6).

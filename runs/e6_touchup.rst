@@ -106,3 +106,8 @@ against the base's final netlist (6 of 6), ``rtl`` (7 of 7), ``routing``,
 ``drc``, ``lvs``, ``antenna``, ``clocks`` (119.0 ps worst clock-pin slew at
 typical), ``ir`` (0.10% and 0.12%), ``bench``, ``gatesim`` and ``mutants``
 passed. The full reroute moved the setup slack at ss by 0.16 ns, still met.
+
+``e6_signoff_excerpts.txt`` holds the worst setup and hold paths of each
+mode and the worst IR points of the ``--record`` run, written by
+``scripts/signoff_excerpts.py``, and ``e6_routed.png`` shows E6's final
+database (``scripts/layout_image.py``).

@@ -97,6 +97,9 @@ mode and the worst IR points are in `runs/r4_signoff_excerpts.txt`.
 | hold buffers | at most 8% of cell area | 49 cells, 0.07%, none added by the ECO | met | `scripts/compare_frozen.py`, E6, fa79b71 |
 | bench, gate-level, coverage, mutants | as the base | 16 of 16; 24 of 24; passed; 28 of 30 and 17 of 20 | met | ECO sign-off run of E6, fa79b71 |
 
+The B stepping's worst paths and IR points are in `runs/e6_signoff_excerpts.txt`,
+and its final database is pictured in `runs/e6_routed.png`.
+
 ## Release 1.0
 
 Release 1.0 is not made. Both revisions have passed a whole sign-off run
