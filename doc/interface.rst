@@ -247,11 +247,14 @@ Burst descriptors
 
 ``desc_valid``, ``desc_ready`` and ``desc_data`` form a standard valid/ready
 pair. A descriptor is transferred at an edge at which both are high. While
-``desc_valid`` is high and ``desc_ready`` low, ``desc_data`` holds. With the
-estimator idle, the queue empty and ``desc_ready`` high, ``desc_valid`` for a
-burst comes at most 160 cycles after its ``det_valid``, provided the stream has
-no bubbles in the meantime. The queue holds 128 descriptors, counting the one
-in the output register, and nothing is dropped when it is full.
+``desc_valid`` is high and ``desc_ready`` low, ``desc_data`` holds. It changes
+only at an edge after which ``desc_valid`` is high, or at the edge at which a
+core reset takes effect, so it also holds while ``desc_valid`` is low and
+through the rest of a core reset. With the estimator idle, the queue empty and
+``desc_ready`` high, ``desc_valid`` for a burst comes at most 160 cycles after
+its ``det_valid``, provided the stream has no bubbles in the meantime. The
+queue holds 128 descriptors, counting the one in the output register, and
+nothing is dropped when it is full.
 
 .. list-table::
    :header-rows: 1

@@ -30,6 +30,18 @@ survivor 108 is the same change as 106 of the earlier draw. A run of the same
 check on the frozen RTL and the current bench gives the same figures and the
 same five survivors (2140 s with ``-j 2``).
 
+Mutants 90 and 91 then got tests of their own (see below). With that bench
+and unchanged RTL, ``--only coverage,mutants -j 6`` caught both, and only the
+three survivors that are proved equivalent remain::
+
+    PASS  coverage     3 of 3 items passed, 548 s
+    PASS  mutants      2 of 2 items passed, 826 s
+      all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+      control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+      survivors: 2, 13 (all); 108 (control)
+
+Coverage reached 99.865 % of lines and 99.398 % of branches in that run.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 52
@@ -65,11 +77,15 @@ same five survivors (2140 s with ``-j 2``).
    * - 90 (control)
      - Output skid counter loses its reset
      - Not equivalent. After a core reset that finds the skid buffer
-       occupied, ``desc_data`` changes while ``desc_valid`` is low
+       occupied, ``desc_data`` changes while ``desc_valid`` is low. Caught
+       by the reset_first run, whose mid-traffic core reset now meets three
+       queued descriptors, and by the bench's check that ``desc_data`` holds
+       while ``desc_valid`` is low
    * - 91 (control)
      - Queue window read overlaps another
      - Not equivalent. The queue macro performs repeated reads for one
-       window access
+       window access. Caught by the reset_first and events runs, which count
+       the queue macro's reads for one window read of an idle queue
    * - 106 / 108 (control)
      - Estimator read address bit 0 stuck at 1 in the load state
      - Proved equivalent
@@ -309,25 +325,128 @@ ABC's lines for the lemma and for entry 26 in the run of the whole list::
 The sign-off check does not read these proofs, so every survivor it draws
 stays in its list. Mutant 26 is among them again in the all draw.
 
+Tests for mutants 90 and 91
+---------------------------
+
+Neither mutant breaks the valid/ready or the AXI protocol at the ports, so
+each got a check of a further rule of the interface document.
+
+Mutant 90 drains the skid buffer into ``desc_data`` while the core reset
+holds ``desc_valid`` low. The queue loads ``desc_data`` only at an edge after
+which ``desc_valid`` is high, and the interface document now states that
+``desc_data`` holds while ``desc_valid`` is low (Burst descriptors). The
+bench checks this at every falling edge of ``clk``. It skips the first three
+rising edges with ``rst_n`` low, because the reset takes effect just after
+the third and may follow a load at that edge, and it judges nothing before
+the first reset has acted, because gate-level runs start from random state.
+The mid-traffic core reset of the reset_first run now stalls the lanes
+(``desc_ready`` low) and reads QUEUE_LEVEL until three descriptors are queued
+while a later flag is still outstanding. The output register and both skid
+entries are then full when the reset is asserted. After the release the run
+also checks that ``desc_data`` still shows the descriptor from before the
+reset.
+
+Mutant 91 issues the queue macro read in every cycle until ``outq_ack``
+rises, four reads for one window access. At the ports this only delays the
+read-out or returns a word written after the first read, and the
+specification bounds neither, so the check is made at the macro. The window
+access timing of the interface document has the ``clk`` side perform a window
+access once. The model of the 256x32 macro in ``tb/models`` counts the port 0
+reads of the instance whose name contains ``outq``, in the package
+``sram_activity``. The RTL, the synthesized and final netlists and the tool's
+mutated netlists all use that model, and only the form of the instance name
+differs (``u_outq.u_macro``, ``\u_u_outq.u_macro``). The bench task
+``queue_read_once`` makes one AXI read of a queue word, waits 8 cycles and
+expects exactly one more read. It is used only where no descriptor waits
+behind the output register, because the read-out then issues no reads: the
+queue reads with slow responses in the events run, and the read of queue word
+0 in the reset_first run, where the lanes hold ``desc_ready`` high.
+
+Each mutant was reproduced with the tool's command file from the release run
+of this RTL (``mutants/runs/90.log.cmd`` and ``91.log.cmd`` under
+``/var/cache/kutno/build_rel/signoff/release_kutno_uwd/``). The bench was
+rebuilt with the same Verilator command (``bench0/build.log.cmd``, with the
+tool's ``mutated.v``), pointed at the new bench and an output folder of its
+own, and each command was repeated for three runs, with ``+signoff_mutant``
+and without it::
+
+    cd /work/main && prlimit --fsize=50000000 --core=0 --stack=1000000000 \
+        /var/cache/kutno/mut5/mutbench/bench.sh +verilator+seed+1 +verilator+rand+reset+1 \
+        +test=reset_first +period_ns=12.5 +signoff_mutant=90
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Run
+     - No mutant
+     - Mutant 90
+     - Mutant 91
+   * - ``test=workload,seed=1``
+     - PASS
+     - PASS
+     - PASS
+   * - ``test=events,seed=5``
+     - PASS
+     - PASS
+     - FAIL, 2 errors
+   * - ``test=reset_first``
+     - PASS
+     - FAIL, 2 errors
+     - FAIL, 1 error
+
+The lines of the failing runs::
+
+    ERROR cycle 5511: desc_data changed from 5001b7b11be57c60 to 3001ca67adb8ff20 with desc_valid low (rst_n low for 4 edges)
+    ERROR cycle 5551: desc_valid 0 and desc_data 3001ca67adb8ff20 after the core reset, held 5001b7b11be57c60 before it
+    ERROR cycle 5801: queue read with a slow response: the read of 800 made 4 reads of the queue macro, expected 1
+    ERROR cycle 13881: queue word 0: the read of 800 made 4 reads of the queue macro, expected 1
+
+The sign-off check's own runs of the two mutants end in the same lines, both
+in the reset_first run. On the unmutated design, ``--only design,bench -j 6``
+passed all 12 runs in 5.0 s of simulation together, and ``--only gatesim -j 6``
+passed all 24 items, on the synthesized and the final netlist of
+``build/``::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 522 s
+    PASS  gatesim      24 of 24 items passed, 671 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Control draw
+     - Before
+     - After
+   * - Caught
+     - 17 of 20
+     - 19 of 20
+   * - Survivors
+     - 90, 91, 108
+     - 108
+
 Open weaknesses
 ---------------
 
-* Mutant 90 is not equivalent and no test from the specification can catch
-  it. The interface defines ``desc_data`` only while ``desc_valid`` is high,
-  and the mutant differs only while it is low. A proof that compares
-  ``desc_data`` only while ``desc_valid`` is high was not completed: with the
-  estimator replaced by free inputs it reports a difference that needs a push
-  during reset, which the estimator never makes, and with the estimator kept
-  PDR was still undecided after 814 s when it was stopped.
-* Mutant 91 is not equivalent at the queue macro. The mutant repeats a window
-  read while the first is in flight, although the interface has the ``clk``
-  side perform a window access once. At the ports this can delay the read-out
-  by a few cycles, or return a word written by a descriptor after the first
-  read, and neither is bounded by the specification, so no test catches it.
-  Whether the ports can differ was not decided. A run that compared only the
-  block's ports, with the estimator also replaced, found ``s_axil_rdata``
-  different in cycle 44, but the macro's read data is free there, so the
-  difference may come from the free data alone.
+* Mutant 90 was listed here as beyond any test, because the interface
+  defined ``desc_data`` only while ``desc_valid`` was high. The interface now
+  states that it holds while ``desc_valid`` is low, and the bench checks
+  that. The check skips the first three rising edges of every core reset, so
+  a change in those edges goes unseen. A proof that compares ``desc_data``
+  only while ``desc_valid`` is high was not completed: with the estimator
+  replaced by free inputs it reports a difference that needs a push during
+  reset, which the estimator never makes, and with the estimator kept PDR was
+  still undecided after 814 s when it was stopped.
+* Mutant 91 was listed here as beyond any test at the ports, and that still
+  holds. Whether the ports can differ was not decided. A run that compared
+  only the block's ports, with the estimator also replaced, found
+  ``s_axil_rdata`` different in cycle 44, but the macro's read data is free
+  there, so the difference may come from the free data alone. The test counts
+  reads at the macro through the SRAM model, so it depends on that model and
+  on an instance name that contains ``outq``. A netlist that named the
+  instance otherwise would count no reads and fail the runs rather than pass
+  them.
 * The proof of mutant 26 ends in an argument, as that of mutant 2 does.
   The tool proves the lemma and the guarded copies, but not the step from
   the guarded mutant to the mutant itself, which is the induction over

@@ -347,7 +347,7 @@
       plan_write(12, {6'h00, data}, OKAY, "plan write with a slow response");
       expect_plan(12, hsiao_encode(data), "plan read with a slow response");
       write_bytes(ADDR_PLAN + 12'd48, 32'h0, 4'b0011, SLVERR);
-      axi_read(ADDR_QUEUE, value, response);
+      queue_read_once(ADDR_QUEUE, value, response, "queue read with a slow response");
       if (response !== OKAY) begin
         fail($sformatf("queue read with a slow response answered %b", response));
       end
@@ -919,6 +919,8 @@
     int stop;
     int release_cycle;
     int reset_cycle;
+    int level;
+    logic [63:0] held;
     logic [31:0] value;
     logic [1:0] response;
     name = case_name;
@@ -964,18 +966,28 @@
     read_identity();
     expect_register(ADDR_SEQ_ERR_COUNT, 32'hFFFF, 32'd1, "SEQ_ERR_COUNT after the first samples");
 
-    // Reset the core alone in mid-traffic
+    // Reset the core alone in mid-traffic, with the lanes stalled
+    // Three queued descriptors fill the output register and the skid buffer behind it, and a later
+    // detection is still outstanding, so the reset meets all of them. desc_data must hold.
     apply_config();
     intake_restart();
     clear_monitors();
     expect_flags(0);
+    lane_mode = 2;
     start_stream(0, stim_count, 1'b1);
-    while (stream_on && (flags_seen < 1 || desc_taken >= flags_seen)) begin
-      step();
+    level = 0;
+    while (stream_on && (level < 3 || flags_seen <= level)) begin
+      read_register(ADDR_QUEUE_LEVEL, value);
+      level = int'(value[7:0]);
     end
-    note($sformatf("core reset at line %0d", stream_index));
+    if (!stream_on || desc_valid !== 1'b1) begin
+      fail($sformatf("the stream ended or desc_valid is low with %0d descriptors queued", level));
+    end
+    held = desc_data;
+    note($sformatf("core reset at line %0d, %0d descriptors queued, %0d flags", stream_index, level, flags_seen));
     reset_cycle = cycle;
     core_reset_assert();
+    lane_mode = 0;
     expect_register(ADDR_CTRL, 32'h3, config_value(ADDR_CTRL), "CTRL in core reset");
     expect_register(ADDR_STATUS, 32'h20, 32'h20, "STATUS in core reset");
     build_aligned_stream(GENERATED_BASE, carriers, stop);
@@ -987,6 +999,10 @@
     release_cycle = cycle;
     core_reset_release();
     wait_ready(8, "after the core reset");
+    if (desc_valid !== 1'b0 || desc_data !== held) begin
+      fail($sformatf("desc_valid %b and desc_data %h after the core reset, held %h before it", desc_valid, desc_data,
+                     held));
+    end
     axi_read(ADDR_QUEUE, value, response);
     if (response !== OKAY) begin
       fail($sformatf("queue read in the first cycle out of core reset answered %b", response));
@@ -1036,6 +1052,22 @@
     test_mode_bypass();
   endtask
 
+  // Read a queue word with one macro read
+  // The clk side performs a window access once, so with no descriptor waiting behind the output
+  // register the queue macro sees exactly one read for the transfer. The count comes from the
+  // macro's model.
+  task automatic queue_read_once(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                                 input string label);
+    int reads_before;
+    reads_before = sram_activity::queue_reads;
+    axi_read(address, data, response);
+    steps(8);
+    if (sram_activity::queue_reads - reads_before != 1) begin
+      fail($sformatf("%s: the read of %h made %0d reads of the queue macro, expected 1", label, address,
+                     sram_activity::queue_reads - reads_before));
+    end
+  endtask
+
   // Assert the core reset at each point of a window access
   // Only an OKAY answer promises an effect, so a write answered SLVERR may leave either word.
   task automatic window_access_in_core_reset();
@@ -1066,7 +1098,7 @@
       step();
     end
     stream_on = 1'b0;
-    axi_read(ADDR_QUEUE, queue_word, response);
+    queue_read_once(ADDR_QUEUE, queue_word, response, "queue word 0");
     if (response !== OKAY || queue_word !== desc_expected[0][31:0] || queue_word == 32'h0) begin
       fail($sformatf("queue word 0 reads %h, response %b, expected %h", queue_word, response, desc_expected[0][31:0]));
     end

@@ -556,12 +556,38 @@ module kutno_uwd_tb;
     end
   endtask
 
+  // Hold desc_data while desc_valid is low
+  // The queue loads desc_data only at an edge after which desc_valid is high, but the edge at which
+  // the core reset takes effect may load it just before the reset clears desc_valid. The first three
+  // rising edges with rst_n low are therefore not judged, and judging starts once the first reset has
+  // acted, because gate-level runs start from random state.
+  int core_reset_edges = 0;
+  bit desc_hold_judged = 1'b0;
+  logic [63:0] desc_data_before = 64'h0;
+
+  always @(posedge clk) begin
+    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+  end
+
+  task automatic watch_desc_hold();
+    if (desc_hold_judged && desc_valid !== 1'b1 && desc_data !== desc_data_before
+        && (core_reset_edges == 0 || core_reset_edges > 3)) begin
+      fail($sformatf("desc_data changed from %h to %h with desc_valid low (rst_n low for %0d edges)",
+                     desc_data_before, desc_data, core_reset_edges));
+    end
+    if (core_reset_edges >= 3) begin
+      desc_hold_judged = 1'b1;
+    end
+    desc_data_before = desc_data;
+  endtask
+
   // Drive and check at each falling clk edge
   always @(negedge clk) begin
     drive_stream();
     drive_lanes();
     watch_flags();
     watch_descriptors();
+    watch_desc_hold();
     watch_ports();
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));

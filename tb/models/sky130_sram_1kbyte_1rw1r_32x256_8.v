@@ -1,5 +1,10 @@
 // Simulation model of the 256x32 OpenRAM macro
 
+// Port 0 reads of the output queue macro, for the testbench
+package sram_activity;
+    int queue_reads = 0;
+endpackage
+
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
     input  wire        clk0,
     input  wire        csb0,
@@ -25,6 +30,20 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     reg [7:0]  addr1_q;
 
     integer b;
+    bit     queue_macro;
+
+    // Find the output queue instance by its name
+    // Netlists flatten and escape the instance names, so only the part "outq" is looked for.
+    initial begin
+        string path;
+        path = $sformatf("%m");
+        queue_macro = 1'b0;
+        for (int k = 0; k + 4 <= path.len(); k++) begin
+            if (path.substr(k, k + 3) == "outq") begin
+                queue_macro = 1'b1;
+            end
+        end
+    end
 
     // Sample the pins at the rising edge
     always @(posedge clk0) begin
@@ -51,6 +70,9 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
         end
         if (!csb0_q && web0_q) begin
             dout0 <= mem[addr0_q];
+            if (queue_macro) begin
+                sram_activity::queue_reads++;
+            end
         end
     end
 
