@@ -72,7 +72,7 @@ clock-to-output delays at the fast corner too.
      - ``TT_1p8V_25C``
 
 The extraction uses the PDK's rules and via resistances, as the block's
-sign-off does, and the SPEF files of run R5 are identical to those of its
+sign-off does, and the SPEF files of run R6 are identical to those of its
 sign-off run apart from the date line.
 
 The timing models are written from the functional SDC with two changes. The
@@ -109,10 +109,10 @@ Pins
 Each group of ports stands in a span of its edge. Inside a span the pin placer
 sets the order, so the bits of a bus are not in index order. Take the exact
 position of every pin from the LEF. The spans below are those of the
-hand-off LEF of run R5 (``make signoff`` from a clean clone of commit
-238df5b), whose A stepping is signed off, printed by ``scripts/integration_tables.py``. The B stepping keeps every
-pin. Neighbouring spans on the east edge overlap by a few pins, where the
-placer interleaved the groups. The position is
+hand-off LEF of run R6 (``make signoff`` from a clean clone of commit
+df174dd, Release 1.0), printed by ``scripts/integration_tables.py``. The
+B stepping keeps every pin. Neighbouring spans on the east edge overlap by a
+few pins, where the placer interleaved the groups. The position is
 measured from the die's west edge on the north and south edges, and
 from its south edge on the west and east edges.
 
@@ -232,12 +232,11 @@ its sinks.
 Balance the chip's tree against the mean at the registers, since the port
 budgets count from it. The clock must reach the block's pin earlier than the
 neighbours' registers by that mean. The figures below come from the hand-off
-views of run R5 (``make signoff`` from a clean clone of commit 238df5b),
-whose A stepping is signed off, and
-are printed by ``scripts/integration_tables.py``. The B stepping keeps the
-clock tree, and its own table is in its folder.
+views of run R6 (``make signoff`` from a clean clone of commit df174dd,
+Release 1.0), and are printed by ``scripts/integration_tables.py``. The
+B stepping keeps the clock tree, and its own table is in its folder.
 
-.. list-table:: Run R5, hand-off table
+.. list-table:: Run R6, hand-off table
    :header-rows: 1
    :widths: 14 18 16 10 14 14 14
 
@@ -315,7 +314,7 @@ clock tree, and its own table is in its folder.
 The SRAMs are clocked on port 0 only, from leaf buffers of the ``clk`` register
 tree, and their seven port-1 clock pins are tied low. ``axi_clk`` reaches no
 SRAM. With both pins in phase, the registers of ``axi_clk`` are clocked about
-0.18 ns before those of ``clk`` at ss_100C_1v60 (run R5), so balance the AXI
+0.18 ns before those of ``clk`` at ss_100C_1v60 (run R6), so balance the AXI
 master against the mean of ``axi_clk``, and the channelizer and the lanes
 against the mean of ``clk``.
 
@@ -435,7 +434,7 @@ grid adds to it, so the chip's own budget is its limit less the block's drop.
    * - Block's limit, from the crossings
      - 3%
      - 3%
-   * - Block's static drop, run R5 (estimate, typical SRAM views)
+   * - Block's static drop, run R6 (estimate, typical SRAM views)
      - 1.77 mV (0.10%)
      - 2.15 mV (0.12%)
 

@@ -245,6 +245,26 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 0 by the kit deck and the router's check
      - 521 of 67,360 cells moved
+   * - R6
+     - ``make signoff`` from a clean clone of commit df174dd; the flow of R5 with the ECO touch-up
+     - GDS, hand-off views of both revisions, own checks, whole base sign-off (SIGNOFF PASS); ``--release`` run at 1274ebd (SIGNOFF PASS, 31 passed); database identical to R5's
+     - +0.579 (sign-off, ss, both clocks)
+     - 0.000
+     - within the clk figure
+     - +0.032 (ff)
+     - 0
+     - 0 by the kit deck and the router's check
+     - 0.704
+   * - E7
+     - R6's ECO and touch-up, in the same command
+     - whole ECO sign-off (SIGNOFF PASS); ``--release`` run at 1274ebd (SIGNOFF PASS, 31 passed); frozen-design comparison passed; database identical to E6's
+     - +0.775 (sign-off, ss, ECO SDC)
+     - 0.000
+     - within the clk figure
+     - +0.021 (ff, 60 ps)
+     - 0
+     - 0 by the kit deck and the router's check
+     - 521 of 67,360 cells moved
 
 Records
 -------
@@ -303,7 +323,10 @@ Records
 * ``e6_signoff_excerpts.txt``: the worst setup and hold paths of each mode
   and the worst IR points in run E6's ECO sign-off.
 * ``e6_routed.png``: the final database of run E6, the B stepping.
+* ``r6_release.rst``: run R6 and its ECO E7, ``make signoff`` from a clean
+  clone for both revisions, their identity with R5 and E6, and the release
+  runs of Release 1.0.
 * ``signoff.csv``: the figures of the latest whole sign-off runs, written by
-  ``signoff run --record`` (``kutno_uwd`` from runs R4 and R5, whose
-  figures are the same, ``kutno_uwd-eco`` from run E6).
+  ``signoff run --record`` (``kutno_uwd`` from runs R4, R5 and R6, whose
+  figures are the same, ``kutno_uwd-eco`` from runs E6 and E7, likewise).
 * ``routed.png``: the routed design of run R1.

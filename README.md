@@ -12,113 +12,111 @@ N = 6 carrier contexts.
 
 <img src="runs/r4_routed.png" width="480" alt="routed kutno_uwd">
 
-The picture shows the final database of run R5 (`make signoff` from a clean
-clone of commit 238df5b), which is identical to that of run R4: the plan
-banks and two history macros along the north edge, two history macros and
-the output queue along the south edge, and the logic in the central band
-coloured by unit, with the clock-tree buffers in black.
+The picture shows the final database of run R6 (`make signoff` from a clean
+clone of commit df174dd, Release 1.0), which is identical to those of runs R4
+and R5: the plan banks and two history macros along the north edge, two
+history macros and the output queue along the south edge, and the logic in
+the central band coloured by unit, with the clock-tree buffers in black.
 
 ## Status
 
-**A stepping (base, `kutno_uwd`): signed off.** Run R5 (`runs/r5_release.rst`)
-is `make signoff`, one command, in a clean clone of main at commit 238df5b.
-It wrote the GDS after 2 h 22 min, and its whole base sign-off run ended with
-`SIGNOFF PASS kutno_uwd: 29 passed; not applicable: lock, frozen, levels,
-faults, record` (in the clone, `lock` found no locked originals to compare
-with). `signoff run signoff/kutno_uwd.toml --release` on R5's build then
-passed with `lock` and `record` included: `SIGNOFF PASS kutno_uwd: 31 passed;
-not applicable: frozen, levels, faults`. The own checks pass on R5's final
-database. Run R4 (`runs/r4_route.rst`), made first with the same flow, gave a
-bit-identical database and the same figures. While R5 was in detailed
-routing, its clone was fast-forwarded to 7b9bed7, which only took rows out of
-`signoff/pending` and changed documents; no stage was rebuilt for it.
+**Both revisions are signed off, and Release 1.0 is made.** Run R6
+(`runs/r6_release.rst`) is `make signoff`, one command, in a clean clone of
+main at commit df174dd. It built both revisions to GDS, the ECO's touch-up
+included, and ended with status 0 after 3 h 54 min, its two whole sign-off
+runs ending with
 
-**B stepping (ECO, `kutno_uwd-eco`): signed off, but not from one clean
-command.** R5's `make signoff` built the ECO (run E5, identical to R4's E4),
-and its ECO sign-off failed `electrical`: 15 pins over the B stepping's
-1.0 ns, worst 1.053 ns, on two nets whose transitions grew in the ECO's full
-reroute or after the repair had judged them (`runs/r5_release.rst`). A
-touch-up stage (`flow/eco_touchup.tcl`) was added; it repairs only the nets
-within 10% of the limit on the sign-off's extraction of the routed ECO, and
-routes again from the kept guides. It ran in R5's build as run E6
-(`runs/e6_touchup.rst`) by `make eco eco-compare handoff-eco` at commit
-fa79b71, which did not rerun the ECO stage. E6's whole sign-off run ended
-with `SIGNOFF PASS kutno_uwd-eco: 30 passed; not applicable: rebuilt, levels,
-faults, record`, and its `--release` run with `SIGNOFF PASS kutno_uwd-eco: 31
-passed; not applicable: rebuilt, levels, faults`. A single `make signoff`
-from a clean clone with the touch-up in it has not been run.
+```
+SIGNOFF PASS kutno_uwd: 30 passed; not applicable: frozen, levels, faults, record
+SIGNOFF PASS kutno_uwd-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+```
 
-**Release 1.0: not made.** See the section of that name below.
+The `--release` runs of both revisions then passed on R6's build at commit
+1274ebd, which adds only bench checks and documents to df174dd (see
+Release 1.0 below). The own checks pass on both final databases. The
+A stepping (`kutno_uwd`) is the standard grade, and the B stepping
+(`kutno_uwd-eco`) the extended-life grade, made by a scripted ECO and its
+touch-up on the A stepping's routed database (runs E7, and E6 before it).
+The final databases of R6 and E7 are bit-identical to those of runs R5 and
+E6, so the figures below are the same as theirs.
 
 | target | specification | measured | status | run, commit |
 |---|---|---|---|---|
-| throughput (`ingest_pct`) | 100 | 100 | met | sign-off run of R5, 238df5b |
-| flag latency (`detect_latency_cycles`) | at most 12 | 11 | met | sign-off run of R5, 238df5b |
-| estimate time (`estimate_cycles`) | at most 160 | 99 (at most 109) | met | sign-off run of R5, 238df5b |
-| bench runs, RTL and both netlists | all pass | 16 of 16 on the RTL; 24 of 24 gate-level runs | met | sign-off run of R5, 238df5b |
-| coverage (lines / branches) | 90% / 90% | 99.87% / 99.40%, no exclusion | met | sign-off run of R5, 238df5b |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20; survivors 2, 13 and 108 proved equivalent, 90 and 91 listed | met | sign-off run of R5, 238df5b; `make mutant-proofs` |
-| equivalence, RTL registers | proved | `equiv` 6 of 6; `rtl` 7 of 7, 4 of 44,750 compare points resting on 64 random runs of 20,000 cycles | met | sign-off run of R5, 238df5b |
-| standard cells | about 38,000 | 59,377 after synthesis; 67,353 placed, 704,433 um2 | open: over the plan's size | sign-off run of R5, 238df5b |
-| outline | about 1.6:1, die at most 5,260,000 um2 | core 2871.8 x 1792.5 um (1.602:1), die 2891.9 x 1815.0 um, 5,248,723 um2 | met | sign-off run of R5, 238df5b |
-| utilization | 44% at the start | 44.1% at the floorplan, 47.95% routed | met | `scripts/utilization.tcl`, R5, 238df5b |
-| setup slack, func (ss / tt / ff) | met | +0.579 / +3.168 / +4.356 ns | met | sign-off run of R5, 238df5b |
-| hold slack, func (ss / tt / ff) | met | +0.147 / +0.065 / +0.032 ns | met | sign-off run of R5, 238df5b |
-| setup / hold slack, shift (ss / tt / ff) | met | +22.813 / +23.640 / +23.850 ns; +0.289 / +0.081 / +0.032 ns | met | sign-off run of R5, 238df5b |
-| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.817 ns, 0.490 ns over 13,783 registers and latches and 7 SRAM clock pins | met | `scripts/clock_report.tcl` on R5's hand-off SPEF, 238df5b |
-| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.398 ns, 0.209 ns; 0.248 ns | met | `scripts/clock_report.tcl`, R5, 238df5b |
-| clock-pin slew at typical; clock nets | at most 150 ps; 0.6 ns | 119.6 ps worst; `clocks` 16 of 16 | met | sign-off run of R5, 238df5b |
-| hold buffers | at most 8% of cell area | 49 cells, 0.07% | met | `scripts/hold_buffers.tcl`, R5, 238df5b |
-| data slew and capacitance | Liberty and 1.5 ns | worst 1.363 ns; `electrical` 19 of 19 | met | sign-off run of R5, 238df5b |
-| power (estimate, typical SRAM views) | none | 141.7 mW | no limit | sign-off run of R5, 238df5b |
-| IR drop | at most 3% per rail | 1.77 mV (0.10%) VPWR, 2.15 mV (0.12%) VGND at 5 mW per SRAM, fed at the met5 crossings (estimate) | met | sign-off run of R5, 238df5b |
-| DRC (kit deck) | clean | clean | met | sign-off run of R5, 238df5b |
-| routing | clean | clean, 0 of 62,822 nets open | met | sign-off run of R5, 238df5b |
-| LVS | clean | clean | met | sign-off run of R5, 238df5b |
-| antenna | clean | clean | met | sign-off run of R5, 238df5b |
-| power grid | connected | connected | met | sign-off run of R5, 238df5b |
-| scan chains | 8, balanced, shift clean | 8 chains of 1819 or 1820 flops, one lockup latch, all 8 shift through | met | `scripts/scan_shift.py`, R5, 238df5b |
-| control outputs after reset | known | 9 of 9 known in a four-state run | met | `scripts/x_check.py`, R5, 238df5b |
+| throughput (`ingest_pct`) | 100 | 100 | met | sign-off run of R6, df174dd |
+| flag latency (`detect_latency_cycles`) | at most 12 | 11 | met | sign-off run of R6, df174dd |
+| estimate time (`estimate_cycles`) | at most 160 | 99 (at most 109) | met | sign-off run of R6, df174dd |
+| bench runs, RTL and both netlists | all pass | 16 of 16 on the RTL; 24 of 24 gate-level runs | met | sign-off run of R6, df174dd |
+| coverage (lines / branches) | 90% / 90% | 99.87% / 99.40%, no exclusion | met | sign-off run of R6, df174dd |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivors 2, 13 and 108 proved equivalent (R6's own sign-off run, with the bench of df174dd: 28 of 30 / 17 of 20, 90 and 91 surviving) | met | release run of R6, 1274ebd; `make mutant-proofs` |
+| equivalence, RTL registers | proved | `equiv` 6 of 6; `rtl` 7 of 7, 4 of 44,750 compare points resting on 64 random runs of 20,000 cycles | met | sign-off run of R6, df174dd |
+| standard cells | about 38,000 | 59,377 after synthesis; 67,353 placed, 704,433 um2 | open: over the plan's size | sign-off run of R6, df174dd |
+| outline | about 1.6:1, die at most 5,260,000 um2 | core 2871.8 x 1792.5 um (1.602:1), die 2891.9 x 1815.0 um, 5,248,723 um2 | met | sign-off run of R6, df174dd |
+| utilization | 44% at the start | 44.1% at the floorplan, 47.95% routed | met | `scripts/utilization.tcl`, R6, df174dd |
+| setup slack, func (ss / tt / ff) | met | +0.579 / +3.168 / +4.356 ns | met | sign-off run of R6, df174dd |
+| hold slack, func (ss / tt / ff) | met | +0.147 / +0.065 / +0.032 ns | met | sign-off run of R6, df174dd |
+| setup / hold slack, shift (ss / tt / ff) | met | +22.813 / +23.640 / +23.850 ns; +0.289 / +0.081 / +0.032 ns | met | sign-off run of R6, df174dd |
+| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.817 ns, 0.490 ns over 13,783 registers and latches and 7 SRAM clock pins | met | `scripts/clock_report.tcl` on R6's hand-off SPEF, df174dd |
+| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.398 ns, 0.209 ns; 0.248 ns | met | `scripts/clock_report.tcl`, R6, df174dd |
+| clock-pin slew at typical; clock nets | at most 150 ps; 0.6 ns | 119.6 ps worst; `clocks` 16 of 16 | met | sign-off run of R6, df174dd |
+| hold buffers | at most 8% of cell area | 49 cells, 0.07% | met | `scripts/hold_buffers.tcl`, R6, df174dd |
+| data slew and capacitance | Liberty and 1.5 ns | worst 1.363 ns; `electrical` 19 of 19 | met | sign-off run of R6, df174dd |
+| power (estimate, typical SRAM views) | none | 141.7 mW | no limit | sign-off run of R6, df174dd |
+| IR drop | at most 3% per rail | 1.77 mV (0.10%) VPWR, 2.15 mV (0.12%) VGND at 5 mW per SRAM, fed at the met5 crossings (estimate) | met | sign-off run of R6, df174dd |
+| DRC (kit deck) | clean | clean | met | sign-off run of R6, df174dd |
+| routing | clean | clean, 0 of 62,822 nets open | met | sign-off run of R6, df174dd |
+| LVS | clean | clean | met | sign-off run of R6, df174dd |
+| antenna | clean | clean | met | sign-off run of R6, df174dd |
+| power grid | connected | connected | met | sign-off run of R6, df174dd |
+| scan chains | 8, balanced, shift clean | 8 chains of 1819 or 1820 flops, one lockup latch, all 8 shift through | met | `scripts/scan_shift.py`, R6, df174dd |
+| control outputs after reset | known | 9 of 9 known in a four-state run | met | `scripts/x_check.py`, R6, df174dd |
 
 Power and IR figures rest on the SRAMs' typical Liberty views and are
 estimates, as are timing paths through the SRAMs. The worst paths of each
-mode and the worst IR points are in `runs/r4_signoff_excerpts.txt`.
+mode and the worst IR points are in `runs/r4_signoff_excerpts.txt`, which
+R6's sign-off repeats past its title line.
 
 | B-stepping target | specification | measured | status | run, commit |
 |---|---|---|---|---|
-| frozen design | outline, pins, tree, flops kept; at most 2% moved | all kept; 521 of 67,360 cells moved (0.773%); 407 cells added, 1,044 resized | met | `make eco-compare` and `frozen` 6 of 6, E6, fa79b71 |
-| equivalence to the frozen netlist | proved | `equiv` 6 of 6 against the base's final netlist; `rtl` 7 of 7 | met | ECO sign-off run of E6, fa79b71 |
-| setup, func (ss / tt / ff) | met | +0.775 / +3.412 / +4.550 ns | met | ECO sign-off run of E6, fa79b71 |
-| hold with 60 ps uncertainty, func (ss / tt / ff) | met | +0.146 / +0.055 / +0.021 ns | met | ECO sign-off run of E6, fa79b71 |
-| data transition | at most 1.0 ns | worst 0.921 ns at ss; `electrical` 19 of 19 | met | ECO sign-off run of E6, fa79b71 |
-| clock nets; clock-pin slew at typical | 0.6 ns; at most 150 ps | `clocks` passed; 119.0 ps worst | met | ECO sign-off run of E6, fa79b71 |
-| routing, DRC, LVS, antenna | clean | clean | met | ECO sign-off run of E6, fa79b71 |
-| IR drop, power (estimates) | at most 3% per rail; none | 0.10% / 0.12%; 142.0 mW | met | ECO sign-off run of E6, fa79b71 |
-| hold buffers | at most 8% of cell area | 49 cells, 0.07%, none added by the ECO | met | `scripts/compare_frozen.py`, E6, fa79b71 |
-| bench, gate-level, coverage, mutants | as the base | 16 of 16; 24 of 24; passed; 28 of 30 and 17 of 20 | met | ECO sign-off run of E6, fa79b71 |
+| frozen design | outline, pins, tree, flops kept; at most 2% moved | all kept; 521 of 67,360 cells moved (0.773%); 407 cells added, 1,044 resized | met | `make eco-compare` and `frozen` 6 of 6, E7, df174dd |
+| equivalence to the frozen netlist | proved | `equiv` 6 of 6 against the base's final netlist; `rtl` 7 of 7 | met | ECO sign-off run of E7, df174dd |
+| setup, func (ss / tt / ff) | met | +0.775 / +3.412 / +4.550 ns | met | ECO sign-off run of E7, df174dd |
+| hold with 60 ps uncertainty, func (ss / tt / ff) | met | +0.146 / +0.055 / +0.021 ns | met | ECO sign-off run of E7, df174dd |
+| data transition | at most 1.0 ns | worst 0.921 ns at ss; `electrical` 19 of 19 | met | ECO sign-off run of E7, df174dd |
+| clock nets; clock-pin slew at typical | 0.6 ns; at most 150 ps | `clocks` passed; 119.0 ps worst | met | ECO sign-off run of E7, df174dd |
+| routing, DRC, LVS, antenna | clean | clean | met | ECO sign-off run of E7, df174dd |
+| IR drop, power (estimates) | at most 3% per rail; none | 0.10% / 0.12%; 142.0 mW | met | ECO sign-off run of E7, df174dd |
+| hold buffers | at most 8% of cell area | 49 cells, 0.07%, none added by the ECO | met | `scripts/compare_frozen.py`, E7, df174dd |
+| bench, gate-level, coverage, mutants | as the base | 16 of 16; 24 of 24; passed; 28 of 30 and 19 of 20 (E7's own run, bench of df174dd: 17 of 20) | met | release run of E7, 1274ebd |
 
 The B stepping's worst paths and IR points are in `runs/e6_signoff_excerpts.txt`,
-and its final database is pictured in `runs/e6_routed.png`.
+and its final database is pictured in `runs/e6_routed.png`. Run E7 repeats
+E6's database exactly, and its sign-off excerpts equal E6's.
 
 ## Release 1.0
 
-Release 1.0 is not made. Both revisions have passed a whole sign-off run
-and a `--release` run on the build of run R5, whose `make signoff` started
-from a clean clone of 238df5b and wrote the base's GDS after 2 h 22 min
-(3 h 51 min in all, to its failing ECO sign-off). What stands against a
-release is that the B stepping passed only after the touch-up was added and
-run on that build as a second command, so no single `make signoff` from a
-clean checkout has yet ended with both revisions passing. The candidate is
-the current head, whose build differs from R5's only by the touch-up stage,
-the ECO's final folder and the sign-off lock; its clean run is the next
-step. Its figures would be those
-in the two tables above if it repeats R5 and E6, since the flow and thread
-counts are fixed.
+Release 1.0 is commit 1274ebd, built by run R6. R6 is `make signoff` in a
+clean clone of main at commit df174dd, one command with an empty build
+folder. It wrote the base's GDS after 1 h 56 min and ended with status 0
+after 3 h 54 min (14,066 s) on this machine's 15 cores, with SIGNOFF PASS for
+`kutno_uwd` and for `kutno_uwd-eco`. Commit 1274ebd follows df174dd and
+changes only the testbench, its SRAM model, the interface document and the
+mutants record, which no stage of the flow reads, so R6's build is that of
+the release. The `--release` runs, on R6's build at 1274ebd, ended with
+
+```
+SIGNOFF PASS kutno_uwd: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS kutno_uwd-eco: 31 passed; not applicable: rebuilt, levels, faults
+```
+
+No miss stands. Every target of the specification is met for both
+revisions, `signoff/pending` is empty, and the open items below are
+weaknesses that fail no check. The tightest figures are hold at ff
+(+0.032 ns for the A stepping and +0.021 ns under the B stepping's 60 ps
+uncertainty), the clk skew of 0.490 ns against 0.6 ns, and the B stepping's
+worst data transition of 0.921 ns against 1.0 ns.
 
 ## Open items
 
-* Release 1.0 and the single clean `make signoff` for both revisions: see
-  above.
 * The standard-cell count is 59,377 against the planned 38,000. No legal N
   (6 to 12) comes near it with the synthesis settings that meet timing, so N
   is 6 and the plan's size is corrected to the measured one.
@@ -129,9 +127,11 @@ counts are fixed.
 * Mutant survivors 2, 13 and 108 of the sign-off draw, and 26 of an earlier
   draw, are proved equivalent by `scripts/mutants/prove_equivalent.py`, 26
   through a lemma on the CORDIC's tags with a written step that joins the two
-  proofs. Survivors 90 and 91 are shown to differ from the RTL (`desc_data`
-  while `desc_valid` is low, and an extra queue read), which no test from the
-  specification can see; both stay listed as weaknesses in `runs/mutants.rst`.
+  proofs. Mutants 90 and 91 are caught by bench checks added at 1274ebd
+  (`desc_data` holds while `desc_valid` is low; one queue SRAM read for each
+  AXI read of a queue word). The second rests on the SRAM model finding the
+  queue macro by an instance name that contains `outq`, and the first does
+  not judge the first three edges of a core reset (`runs/mutants.rst`).
 * `rtl`: 4 of its 44,750 compare points (`u_plan_gate.fifo_carrier`) rest on
   random simulation, not on a proof.
 * The loop that rips up every signal wire stands three times, in
@@ -148,13 +148,12 @@ counts are fixed.
 * A whole sign-off run's Python process holds up to 20 GB: two at once ran a
   47 GB machine out of memory once. `make signoff` runs them one after the
   other through a lock.
-* CI: the landing before commit c4d9565 failed in synthesis after 3.5 minutes
-  with its log not shown, and the cause is not known. The test command now
-  runs synthesis before the bench's parallel compiles and prints the
-  synthesis log's tail on a failure. A clean clone of commit 4bcebb8 with an
-  empty HOME passed `.ci/run` in 35 minutes 52 seconds on this machine,
-  against the 20 minutes that CI aims at; global placement alone takes 21 to
-  23 minutes of it.
+* CI: the CI run of df174dd passed in 26 minutes, and `.ci/run` in a clean
+  clone of 1274ebd with an empty HOME passed in 23 min 44 s on this machine,
+  against the 20 minutes that CI aims at; global placement took 13 minutes
+  of it. An earlier CI failure in synthesis (before commit
+  c4d9565, log not shown) has no known cause; the test command now runs
+  synthesis first and prints its log's tail on a failure.
 
 ## Using the repository
 
