@@ -363,14 +363,14 @@ queue reads with slow responses in the events run, and the read of queue word
 0 in the reset_first run, where the lanes hold ``desc_ready`` high.
 
 Each mutant was reproduced with the tool's command file from the release run
-of this RTL (``mutants/runs/90.log.cmd`` and ``91.log.cmd`` under
-``/var/cache/kutno/build_rel/signoff/release_kutno_uwd/``). The bench was
+of this RTL on run R5's build (``mutants/runs/90.log.cmd`` and ``91.log.cmd``
+under ``build/signoff/release_kutno_uwd/``). The bench was
 rebuilt with the same Verilator command (``bench0/build.log.cmd``, with the
 tool's ``mutated.v``), pointed at the new bench and an output folder of its
 own, and each command was repeated for three runs, with ``+signoff_mutant``
 and without it::
 
-    cd /work/main && prlimit --fsize=50000000 --core=0 --stack=1000000000 \
+    prlimit --fsize=50000000 --core=0 --stack=1000000000 \
         /var/cache/kutno/mut5/mutbench/bench.sh +verilator+seed+1 +verilator+rand+reset+1 \
         +test=reset_first +period_ns=12.5 +signoff_mutant=90
 
@@ -403,7 +403,9 @@ The lines of the failing runs::
     ERROR cycle 13881: queue word 0: the read of 800 made 4 reads of the queue macro, expected 1
 
 The sign-off check's own runs of the two mutants end in the same lines, both
-in the reset_first run. On the unmutated design, ``--only design,bench -j 6``
+in the reset_first run. The ``--release`` runs of Release 1.0 (commit 1274ebd,
+``r6_release.rst``) drew the same mutants and caught 90 and 91 there too: 28
+of 30 and 19 of 20 for each revision. On the unmutated design, ``--only design,bench -j 6``
 passed all 12 runs in 5.0 s of simulation together, and ``--only gatesim -j 6``
 passed all 24 items, on the synthesized and the final netlist of
 ``build/``::
