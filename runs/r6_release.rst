@@ -50,10 +50,13 @@ R6 and R5
 
 R6's final database is identical to run R5's (MD5 27aab1c0... for both
 ``6_final.odb``), and so is E7's final ECO database to E6's (MD5
-b8327c13... for both ``kutno_uwd-eco/final/6_final.odb``). The placed,
-clock-tree and global-route databases match as well. The hand-off folders
-of both revisions hold the same files, equal byte for byte except the GDS
-and SPEF files, which differ in their date fields. The insertion tables, the
+b8327c13... for both ``kutno_uwd-eco/final/6_final.odb``). The
+global-placement, clock-tree and global-route databases (``3_1``, ``4_1``,
+``5_1``) match as well. The hand-off folders of both revisions hold the
+same files, equal byte for byte except the SPEF files, which differ only in
+their date line, and the GDS files, which differ in some bytes (3,824 for
+the base) and are the same layout by KLayout's ``LayoutDiff``. The
+insertion tables, the
 tables of ``scripts/integration_tables.py``, ``runs/signoff.csv`` as
 rewritten by ``--record``, and the excerpts of
 ``scripts/signoff_excerpts.py`` past their title line are the same as R5's
@@ -69,7 +72,8 @@ The two whole runs of ``make signoff`` (``--record``, ``-j 8``)::
     SIGNOFF PASS kutno_uwd-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 ``lock`` ran in the clone this time and passed. ``record`` is not applicable
-to a run that writes the figures. The ECO's touch-up repeated E6's lines::
+to a run that writes the figures. The ECO's touch-up repeated E6's
+figures, its run times aside::
 
     routed ECO: setup 0.935 ns, hold 0.017 ns, 15 pins over 1.0 ns, 0 capacitance violations, 40 s
     round 1: 135 pins on 15 nets within 10% of the limit

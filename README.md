@@ -33,7 +33,8 @@ SIGNOFF PASS kutno_uwd-eco: 30 passed; not applicable: rebuilt, levels, faults, 
 
 The `--release` runs of both revisions then passed on R6's build at commit
 1274ebd, which adds only bench checks and documents to df174dd (see
-Release 1.0 below). The own checks pass on both final databases. The
+Release 1.0 below). The own checks pass on the base's final database, and
+the frozen-design comparison on the ECO's. The
 A stepping (`kutno_uwd`) is the standard grade, and the B stepping
 (`kutno_uwd-eco`) the extended-life grade, made by a scripted ECO and its
 touch-up on the A stepping's routed database (runs E7, and E6 before it).
