@@ -144,6 +144,30 @@ proc sink_items {net skip} {
     return $items
 }
 
+# Order a shift register's stages along the chain
+# Neighbouring delay-line stages hold each other's data, so their hold check has the least skew
+# when both hang on one leaf. Sinks named stage[N] are sorted by stage and bit; any other sink set
+# gives an empty list and is clustered by place.
+proc chain_order {items} {
+    set keyed {}
+    foreach item $items {
+        if {![regexp {\.stage\[(\d+)\]\[(\d+)\]} [[[lindex $item 3] getInst] getName] -> stage bit]} {
+            return ""
+        }
+        lappend keyed [list $stage $bit $item]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Cut a list into runs of at most a given length
+proc chunks {items size} {
+    set result {}
+    for {set start 0} {$start < [llength $items]} {incr start $size} {
+        lappend result [lrange $items $start [expr {$start + $size - 1}]]
+    }
+    return $result
+}
+
 # Find the clocks' ports and the clock gates on them
 # A gate is an sdlclkp cell on a clock port net.
 set clocks {}
@@ -180,9 +204,16 @@ foreach {clock_name port_net} $clocks {
         set gated_net [[$gate findITerm GCLK] getNet]
         set gated [sink_items $gated_net {}]
         set gate_name [$gate getName]
-        set groups [split_wide [partition $gated [expr {([weight $gated] + $leaf_size - 1) / $leaf_size}]] $leaf_span]
-        set gated_leaves [drive_groups $groups leaf ${gate_name}_leaf $leaf_master]
-        set groups [partition $gated_leaves [expr {([llength $gated_leaves] + $gate_fanout - 1) / $gate_fanout}]]
+        set chain [chain_order $gated]
+        if {$chain ne ""} {
+            set groups [split_wide [chunks $chain $leaf_size] $leaf_span]
+            set gated_leaves [drive_groups $groups leaf ${gate_name}_leaf $leaf_master]
+            set groups [chunks $gated_leaves $gate_fanout]
+        } else {
+            set groups [split_wide [partition $gated [expr {([weight $gated] + $leaf_size - 1) / $leaf_size}]] $leaf_span]
+            set gated_leaves [drive_groups $groups leaf ${gate_name}_leaf $leaf_master]
+            set groups [partition $gated_leaves [expr {([llength $gated_leaves] + $gate_fanout - 1) / $gate_fanout}]]
+        }
         [$gate findITerm CLK] disconnect
         [$gate findITerm GCLK] disconnect
         odb::dbNet_destroy $gated_net

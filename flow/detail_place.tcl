@@ -1,7 +1,7 @@
 # Detailed placement
 
 source flow/setup.tcl
-open_stage 3_3_resize
+open_stage 3_3_spares
 
 # Turn the fixed tie cells to their rows
 # Global placement sets them R0, and the legalizer leaves fixed cells as they are, so a tie in a
