@@ -146,7 +146,10 @@ clean:
 
 # Hand-off views
 # Each revision gets a folder of its own, and each corner an OpenROAD session of its own. The slow
-# corner's session also copies the database, GDS, netlist and SDC and writes the abstract.
+# corner's session also copies the database, GDS and netlist, writes the abstract, and writes each mode's
+# SDC with its reference registers named. A plain OpenSTA session then reads each SDC on the hand-off
+# views alone at ss_100C_1v60. When that fails, the timing model of ff_n40C_1v95 is removed, so that make
+# builds the views again.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_STAGES := $(BUILD)/kutno_uwd-eco
@@ -157,7 +160,7 @@ ECO_NETLIST := $(ECO_FINAL)/kutno_uwd.v
 ECO_GDS := $(ECO_FINAL)/kutno_uwd.gds
 
 define handoff
-$(STAMPS)/handoff_$(1).sum: flow/handoff.tcl scripts/insertion_table.tcl $(2) $(5) $(6) $(VIEWS)
+$(STAMPS)/handoff_$(1).sum: flow/handoff.tcl scripts/insertion_table.tcl scripts/check_handoff_sdc.tcl $(2) $(5) $(6) $(VIEWS)
 $(HANDOFF)/$(1)/kutno_uwd_ff_n40C_1v95.lib: $(STAMPS)/handoff_$(1).sum $(4)
 	@mkdir -p $(LOGS) $(HANDOFF)/$(1)
 	rm -f $(HANDOFF)/$(1)/kutno_uwd_insertion.csv
@@ -169,6 +172,12 @@ $(HANDOFF)/$(1)/kutno_uwd_ff_n40C_1v95.lib: $(STAMPS)/handoff_$(1).sum $(4)
 	    echo "hand-off $(1) $$$$corner done in $$$$(( $$$$(date +%s) - start )) s"; \
 	done
 	cat $(HANDOFF)/$(1)/kutno_uwd_insertion.csv
+	@for mode in func shift; do \
+	    CHECK_SDC=$(HANDOFF)/$(1)/kutno_uwd_$$$$mode.sdc CHECK_CORNER=ss_100C_1v60 BUILD_DIR=$(BUILD) \
+	    sta -no_init -no_splash -threads 4 -exit scripts/check_handoff_sdc.tcl > $(LOGS)/handoff_$(1)_sdc_$$$$mode.log 2>&1 \
+	        || { tail -20 $(LOGS)/handoff_$(1)_sdc_$$$$mode.log; rm -f $$@; exit 1; }; \
+	    tail -1 $(LOGS)/handoff_$(1)_sdc_$$$$mode.log; \
+	done
 endef
 
 $(eval $(call handoff,kutno_uwd,$(STAGES)/6_final.odb,$(STAGES)/kutno_uwd.v,$(GDS),constraints/kutno_uwd_func.sdc,constraints/kutno_uwd_shift.sdc))
