@@ -53,6 +53,8 @@ set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 if {$misses == 0} {
     puts "no slew, capacitance, setup or hold miss on extracted parasitics; routing kept"
     file copy -force $stage_dir/5_2_route.odb $stage_dir/5_3_repair.odb
+    # The copy keeps the routed stage's date, which make would read as older than this stage's stamp
+    file mtime $stage_dir/5_3_repair.odb [clock seconds]
     exit
 }
 puts "$misses misses on extracted parasitics"
