@@ -223,9 +223,11 @@ $(STAGES)/power_sources.toml: $(STAGES)/6_final.odb scripts/check_supply.tcl
 	CHECK_DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/check_supply.tcl > $(LOGS)/check_supply_final.log 2>&1 || { tail -20 $(LOGS)/check_supply_final.log; exit 1; }
 	tail -1 $(LOGS)/check_supply_final.log
 
-# The ECO and its sign-off are the longest chain, so they start first; three targets run at a time.
+# The two ECOs and their sign-off runs are the longest chains, so they start first, side by side; four
+# targets run at a time, and the whole sign-off runs take turns through the lock.
 signoff: $(GDS)
-	$(MAKE) -k -j 3 eco full-signoff handoff measure gate-checks eco-compare handoff-eco eco-signoff
+	$(MAKE) -k -j 4 eco a1 full-signoff handoff measure gate-checks eco-compare handoff-eco eco-signoff \
+	    a1-compare handoff-a1 a1-measure a1-signoff
 
 # Tests
 # The model's own tests, the bench and its mutants, and the flow through placement run side by side.
@@ -247,3 +249,9 @@ function:
 
 # Hold and transition ECO, B stepping
 include eco.mk
+
+# QUEUE_PEAK patch, its copy and the copy's synthesis, A1 stepping
+include eco/a1_source.mk
+
+# Metal-only functional ECO, A1 stepping
+include a1.mk

@@ -1,0 +1,387 @@
+"""QUEUE_PEAK on spare cells, A1 stepping"""
+
+import math
+import os
+import random
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+BUILD = Path(os.environ.get("BUILD_DIR", "build"))
+BASE_DB = Path(os.environ.get("BASE_DB", BUILD / "kutno_uwd" / "6_final.odb"))
+OUT_DIR = Path(os.environ.get("A1_DIR", BUILD / "kutno_uwd-a1"))
+LIBERTY = Path(os.environ["PDK_ROOT"]) / "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
+WIDTH = 8
+SEGMENT_UM = 1000.0
+PATTERNS = 64
+MASK = (1 << PATTERNS) - 1
+
+
+def fail(message):
+    print(f"error: {message}")
+    sys.exit(1)
+
+
+# Read the base
+db = odb.dbDatabase.create()
+odb.read_db(db, str(BASE_DB))
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+print(f"read {BASE_DB}: {len(block.getInsts())} cells")
+
+
+def location(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def find_flop(pattern):
+    found = [i for i in block.getInsts() if re.fullmatch(pattern, i.getName().replace("\\", ""))]
+    if len(found) != 1:
+        fail(f"{len(found)} cells match {pattern}")
+    return found[0]
+
+
+def pin_net(inst, pin):
+    iterm = inst.findITerm(pin)
+    if iterm is None or iterm.getNet() is None:
+        fail(f"{inst.getName()}/{pin} has no net")
+    return iterm.getNet()
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+# Read the cell functions
+functions = {}
+text = LIBERTY.read_text()
+for chunk in re.split(r'\n\s*cell \(', text)[1:]:
+    name = re.match(r'\s*"?([\w]+)"?\)', chunk).group(1)
+    if re.search(r'\n\s*(ff|latch|statetable) \(', chunk) or name.endswith(("conb_1", "diode_2")):
+        continue
+    for pin, body in re.findall(r'\n\s*pin \("?(\w+)"?\) \{(.*?)\n\s*\}', chunk, re.S):
+        match = re.search(r'direction : "output"', body) and re.search(r'\n\s*function : "([^"]+)"', body)
+        if match:
+            functions.setdefault(name, {})[pin] = match.group(1)
+
+
+def evaluate(expression, values):
+    code = expression.replace("!", "~")
+    code = re.sub(r"\b([A-Z][A-Z0-9_]*)\b", lambda m: f"values['{m.group(1)}']", code)
+    return eval(code) & MASK
+
+
+# Find the nets of the queue level
+# The level is push_count - pop_count, formed by gates whose names synthesis chose. The forward
+# cone of the two counters is simulated on random counts, and each level bit is taken from the net
+# that carries it, in either polarity, nearest the counters.
+random.seed(1)
+push = [random.getrandbits(8) for _ in range(PATTERNS)]
+pop = [random.getrandbits(8) for _ in range(PATTERNS)]
+
+
+def bits(words, index):
+    return sum(((w >> index) & 1) << k for k, w in enumerate(words))
+
+
+values = {}
+for index in range(WIDTH):
+    values[pin_net(find_flop(rf"u_output_queue\.push_count\[{index}\]\S*"), "Q").getId()] = bits(push, index)
+    values[pin_net(find_flop(rf"u_output_queue\.pop_count\[{index}\]\S*"), "Q").getId()] = bits(pop, index)
+level = [bits([(p - n) & 0xFF for p, n in zip(push, pop)], index) for index in range(WIDTH)]
+
+nets_by_id = {net.getId(): net for net in block.getNets()}
+depth = {i: 0 for i in values}
+for inst in block.getInsts():
+    if inst.getMaster().getName() == "sky130_fd_sc_hd__conb_1":
+        for pin, value in (("HI", MASK), ("LO", 0)):
+            net = inst.findITerm(pin).getNet()
+            if net is not None:
+                values[net.getId()] = value
+                depth[net.getId()] = 0
+pending = [nets_by_id[i] for i in values]
+while pending:
+    net = pending.pop()
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if not iterm.isInputSignal() or master not in functions:
+            continue
+        inputs = {}
+        for term in inst.getITerms():
+            if term.isInputSignal():
+                source = term.getNet()
+                if source is None or source.getId() not in values:
+                    break
+                inputs[term.getMTerm().getName()] = values[source.getId()]
+        else:
+            for pin, expression in functions[master].items():
+                out = inst.findITerm(pin).getNet()
+                if out is not None and out.getId() not in values:
+                    values[out.getId()] = evaluate(expression, inputs)
+                    depth[out.getId()] = depth[net.getId()] + 1
+                    pending.append(out)
+
+# A bit found only inverted is tapped by an inverter in place of a buffer.
+level_nets = []
+tap_kinds = []
+for index in range(WIDTH):
+    for kind, wanted in (("buf", level[index]), ("inv", MASK ^ level[index])):
+        matches = [(depth[i], nets_by_id[i].getName(), i) for i, v in values.items() if v == wanted]
+        if matches:
+            break
+    else:
+        fail(f"no net carries queue level bit {index}")
+    level_nets.append(nets_by_id[min(matches)[2]])
+    tap_kinds.append(kind)
+    print(f"queue level bit {index}: net {level_nets[-1].getName()}{' inverted' if kind == 'inv' else ''},"
+          f" {len(matches)} nets carry it")
+
+# Find the other frozen nets
+clear_toggle = pin_net(find_flop(r"u_axil_regs\.cmd_clear_tgl\S*"), "Q")
+clear_seen = None
+for iterm in clear_toggle.getITerms():
+    inst = iterm.getInst()
+    if re.search(r"clear_seen", inst.getName()) and iterm.getMTerm().getName() == "D":
+        clear_seen = pin_net(inst, "Q")
+if clear_seen is None:
+    fail("no clear_seen flop samples cmd_clear_tgl")
+print(f"counter clear: {clear_toggle.getName()} against {clear_seen.getName()}")
+core_reset = pin_net(find_flop(r"u_output_queue\.push_count\[0\]\S*"), "RESET_B")
+read_go = pin_net(find_flop(r"u_axil_regs\.outq_addr\[0\]\S*"), "DE")
+address = [pin_net(find_flop(rf"u_axil_regs\.ar_word\[{index}\]\S*"), "Q") for index in range(10)]
+read_flops = [find_flop(rf"u_axil_regs\.s_axil_rdata\[{index}\]\S*") for index in range(WIDTH)]
+if any(f.findITerm("DE") is None for f in read_flops) or read_go.getName() == "":
+    fail("the read data flops have no enable")
+print(f"core reset {core_reset.getName()}, read_go {read_go.getName()}")
+
+# The change as gates of the spare types
+# Each entry: name, kind, inputs (pin to net), output pin, output net. A net is a frozen dbNet, the
+# name of a new net, or HI for the tie of the spare's own cluster.
+gates = []
+
+
+def gate(name, kind, inputs, output, pull=False):
+    gates.append({"name": name, "kind": kind, "inputs": inputs, "output": output, "pull": pull})
+
+
+for i in range(WIDTH):
+    gate(f"level_tap[{i}]", tap_kinds[i], {"A": level_nets[i]}, f"a1_level_tap_{i}", pull=True)
+gate("clear_n", "xnor2", {"A": clear_toggle, "B": clear_seen}, "a1_clear_n", pull=True)
+for i in range(WIDTH):
+    gate(f"peak[{i}]", "ff_clk", {"D": f"a1_peak_next_{i}", "RESET_B": core_reset}, f"a1_peak_{i}")
+for i in range(WIDTH):
+    gate(f"equal[{i}]", "xnor2", {"A": f"a1_level_tap_{i}", "B": f"a1_peak_{i}"}, f"a1_equal_{i}")
+for i in range(WIDTH):
+    lower = "HI" if i == 0 else f"a1_not_greater_{i - 1}"
+    gate(f"not_greater[{i}]", "mux2", {"A0": f"a1_peak_{i}", "A1": lower, "S": f"a1_equal_{i}"},
+         f"a1_not_greater_{i}")
+gate("load", "o21ai", {"A1": "a1_clear_n", "A2": "a1_clear_n", "B1": f"a1_not_greater_{WIDTH - 1}"}, "a1_load")
+for i in range(WIDTH):
+    gate(f"peak_next[{i}]", "mux2", {"A0": f"a1_peak_{i}", "A1": f"a1_level_tap_{i}", "S": "a1_load"},
+         f"a1_peak_next_{i}")
+for i in range(WIDTH):
+    gate(f"peak_send[{i}]", "buf", {"A": f"a1_peak_{i}"}, f"a1_peak_send_{i}")
+
+# Decode a read of word 0x010 in the register region
+gate("address_10", "nor2", {"A": address[0], "B": address[1]}, "a1_address_10", pull=True)
+gate("address_32", "nor2", {"A": address[2], "B": address[3]}, "a1_address_32", pull=True)
+gate("address_65", "nor2", {"A": address[5], "B": address[6]}, "a1_address_65", pull=True)
+gate("address_87", "nor2", {"A": address[7], "B": address[8]}, "a1_address_87", pull=True)
+gate("low_n", "o21ai", {"A1": "a1_address_10", "A2": "a1_address_10", "B1": "a1_address_32"}, "a1_low_n")
+gate("high_n", "o21ai", {"A1": "a1_address_65", "A2": "a1_address_65", "B1": "a1_address_87"}, "a1_high_n")
+gate("read_go_tap", "buf", {"A": read_go}, "a1_read_go", pull=True)
+gate("go_n", "o21ai", {"A1": address[4], "A2": address[4], "B1": "a1_read_go"}, "a1_go_n", pull=True)
+gate("zeros", "nor2", {"A": "a1_low_n", "B": "a1_high_n"}, "a1_zeros")
+gate("go", "nor2", {"A": "a1_go_n", "B": address[9]}, "a1_go", pull=True)
+gate("select_n", "o21ai", {"A1": "a1_zeros", "A2": "a1_zeros", "B1": "a1_go"}, "a1_select_n")
+gate("select", "inv", {"A": "a1_select_n"}, "a1_select")
+old_data = [pin_net(f, "D") for f in read_flops]
+for i in range(WIDTH):
+    gate(f"read_n[{i}]", "a21oi", {"A1": "a1_select", "A2": f"a1_peak_send_{i}", "B1": old_data[i]}, f"a1_read_n_{i}")
+    gate(f"read[{i}]", "inv", {"A": f"a1_read_n_{i}"}, f"a1_read_{i}")
+
+# Spares by kind
+spares = {}
+pattern = re.compile(r"spare_(\d+)_(ff_clk|ff_axi_clk|[a-z0-9]+)_(\d+)")
+for inst in block.getInsts():
+    match = pattern.fullmatch(inst.getName())
+    if match and match.group(2) != "tie":
+        spares.setdefault(match.group(2), []).append(inst)
+print("spares: " + ", ".join(f"{k} {len(v)}" for k, v in sorted(spares.items())))
+used = set()
+
+# Give each gate the nearest free spare
+# A gate's target is the mean position of the gates mapped before it that drive it; the level taps,
+# the clear and the address decode also count the frozen cells that drive them, and the OR stage
+# stands at its read data flop. A gate with nothing placed yet goes beside the queue level's gates.
+# Every new net that runs further than SEGMENT_UM then gets repeaters on its straight line.
+placed = {}
+report = []
+queue_point = None
+
+
+def take(kind, target):
+    free = [s for s in spares.get(kind, []) if s.getName() not in used]
+    if not free:
+        fail(f"no free {kind} spare")
+    best = min(free, key=lambda s: abs(location(s)[0] - target[0]) + abs(location(s)[1] - target[1]))
+    used.add(best.getName())
+    return best
+
+
+def centroid(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+queue_point = centroid([location(driver(n)) for n in level_nets])
+read_points = [location(f) for f in read_flops]
+assigned = []
+for entry in gates:
+    points = []
+    for net in entry["inputs"].values():
+        if isinstance(net, str) and net in placed:
+            points.append(placed[net])
+        elif entry["pull"] and not isinstance(net, str):
+            points.append(location(driver(net)))
+    bit = re.search(r"\[(\d+)\]", entry["name"])
+    if re.fullmatch(r"read(_n)?\[\d+\]", entry["name"]):
+        points = [read_points[int(bit.group(1))]]
+    target = centroid(points) if points else queue_point
+    spare = take(entry["kind"], target)
+    placed[entry["output"]] = location(spare)
+    entry["spare"] = spare
+    entry["target"] = target
+    entry["note"] = "from its logic"
+    assigned.append(entry)
+
+# Add repeaters on long new nets
+for entry in list(assigned):
+    loads = [e for e in assigned if entry["output"] in e["inputs"].values()]
+    if len(loads) != 1:
+        continue
+    load = loads[0]
+    start = placed[entry["output"]]
+    end = location(load["spare"])
+    count = math.ceil(manhattan(start, end) / SEGMENT_UM) - 1
+    source = entry["output"]
+    for k in range(1, count + 1):
+        target = (start[0] + (end[0] - start[0]) * k / (count + 1), start[1] + (end[1] - start[1]) * k / (count + 1))
+        spare = take("buf", target)
+        name = f"{entry['output']}_{k}"
+        placed[name] = location(spare)
+        assigned.append({"name": f"{entry['name']}_repeater_{k}", "kind": "buf", "inputs": {"A": source},
+                         "output": name, "spare": spare, "target": target, "note": "from its point on the line"})
+        source = name
+    for pin, net in load["inputs"].items():
+        if net == entry["output"]:
+            load["inputs"][pin] = source
+
+for entry in assigned:
+    where = location(entry["spare"])
+    distance = manhattan(where, entry["target"])
+    entry["distance"] = distance
+    report.append(f"{entry['name']:26} {entry['kind']:7} {entry['spare'].getName():22} at ({where[0]:7.1f}, {where[1]:7.1f}) um,"
+                  f" {distance:6.1f} um {entry['note']}")
+
+# Connect the spares
+# A used spare's inputs leave its cluster's tie net for the change's nets, and its output drives
+# a new net. The read data flops' D pins move to the new OR stage.
+nets = {}
+
+
+def net_of(reference, spare):
+    if reference == "HI":
+        cluster = re.match(r"(spare_\d+)_", spare.getName()).group(1)
+        return block.findNet(f"{cluster}_hi")
+    if isinstance(reference, str):
+        if reference not in nets:
+            nets[reference] = odb.dbNet_create(block, reference)
+        return nets[reference]
+    return reference
+
+
+# Spares and their tie nets are dont_touch, which odb enforces on every edit, so the mark is lifted
+# for the edit and set again after it.
+def rewire(iterm, net):
+    old = iterm.getNet()
+    held = [n for n in (old, net) if n is not None and n.isDoNotTouch()]
+    for n in held:
+        n.setDoNotTouch(False)
+    if old is not None:
+        iterm.disconnect()
+    iterm.connect(net)
+    for n in held:
+        n.setDoNotTouch(True)
+
+
+touched = set()
+for entry in assigned:
+    spare = entry["spare"]
+    marked = spare.isDoNotTouch()
+    spare.setDoNotTouch(False)
+    for pin, reference in entry["inputs"].items():
+        iterm = spare.findITerm(pin)
+        if iterm.getNet() is not None:
+            touched.add(iterm.getNet().getName())
+        net = net_of(reference, spare)
+        rewire(iterm, net)
+        touched.add(net.getName())
+    output_pin = "Q" if entry["kind"].startswith("ff") else "Y" if entry["kind"] in ("nor2", "a21oi", "o21ai", "xnor2", "inv") else "X"
+    iterm = spare.findITerm(output_pin)
+    if iterm.getNet() is not None:
+        fail(f"{spare.getName()}/{output_pin} already drives {iterm.getNet().getName()}")
+    iterm.connect(net_of(entry["output"], spare))
+    touched.add(entry["output"])
+    spare.setDoNotTouch(marked)
+for i, flop in enumerate(read_flops):
+    iterm = flop.findITerm("D")
+    touched.add(iterm.getNet().getName())
+    rewire(iterm, nets[f"a1_read_{i}"])
+
+# Drop tie nets that no pin reads any more
+# A net with its driver alone gets no global route guide, and the detailed router then stops on the
+# tie pin (DRT-0222), so the net goes and the tie output is left open like any unused spare output.
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is not None and re.fullmatch(r"spare_\d+_(hi|lo)", name) and not any(t.isInputSignal() for t in net.getITerms()):
+        net.setDoNotTouch(False)
+        for iterm in net.getITerms():
+            iterm.getInst().setDoNotTouch(False)
+            iterm.disconnect()
+            iterm.getInst().setDoNotTouch(True)
+        odb.dbNet.destroy(net)
+        touched.discard(name)
+        print(f"tie net {name} has no load left and is removed")
+
+# Check that every new net has one driver and a load
+for name, net in nets.items():
+    drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+    loads = [t for t in net.getITerms() if t.isInputSignal()]
+    if len(drivers) != 1 or not loads:
+        fail(f"net {name}: {len(drivers)} drivers, {len(loads)} loads")
+
+OUT_DIR.mkdir(parents=True, exist_ok=True)
+(OUT_DIR / "reports").mkdir(exist_ok=True)
+(OUT_DIR / "reports" / "a1_map.txt").write_text("\n".join(report) + "\n")
+(OUT_DIR / "touched_nets.txt").write_text("\n".join(sorted(touched)) + "\n")
+for line in report:
+    print(line)
+kinds = {}
+for entry in assigned:
+    kinds[entry["kind"]] = kinds.get(entry["kind"], 0) + 1
+print("spares used: " + ", ".join(f"{k} {v}" for k, v in sorted(kinds.items())) + f"; {len(assigned)} in all")
+print(f"worst distance from its target: {max(e['distance'] for e in assigned):.1f} um")
+print(f"{len(touched)} nets touched")
+odb.write_db(db, str(OUT_DIR / "a1_mapped.odb"))
+print(f"saved {OUT_DIR / 'a1_mapped.odb'}")
