@@ -217,3 +217,55 @@ SIGNOFF PASS.
      - Bench run ``sequence``, a sequence error followed by a UW placed at the
        first position that can be found
      - passes
+   * - V1
+     - The A1 stepping's reroute of long nets breaks the antenna rule, and
+       ``repair_antennas`` would add diodes, which a metal-only change cannot
+       have (``base_layers`` keeps every cell).
+     - High
+     - Every spare cluster carries two ``diode_2`` cells on its tie net. The
+       A1 route stage connects the nearest free spare diode to each input pin
+       of a violating net and routes the net again.
+     - A1 route stage (antenna rounds) and ``antenna`` and ``frozen`` in the
+       ``kutno_uwd-a1`` sign-off
+     - open: the A1 route of run A1-1 on R7's database left no antenna violation, so no spare diode was used; the A1 sign-off has not run
+   * - V2
+     - One spare of each type at drive 1 cannot carry QUEUE_PEAK at ss. Its
+       gate list needs 16 two-input multiplexers and 16 buffers, and a _1
+       gate reaches the 1.5 ns transition limit at 42 to 50 fF, about one
+       cluster pitch of wire.
+     - High
+     - The mix is derived from the gate list (Spare cells in the plan): two
+       of each type at drive 2 (``buf_4`` for buffers) in every cluster, and
+       dense groups beside the output queue and the register block's read
+       data, where the change's logic stands.
+     - A1 map stage (spares used, distance of each gate from its logic) and
+       ``slack`` and ``electrical`` in the ``kutno_uwd-a1`` sign-off
+     - open: run A1-1 put the 78 gates on spares within 356 um of their targets and routed them to 0 router markers; the A1 sign-off, which judges slack and transitions, has not run
+   * - V3
+     - ``axi_clk`` spare flip-flops spread over the band give the one-center
+       ``axi_clk`` tree leaves across 2.8 mm, the shape that gave 0.769 ns of
+       skew in run R2.
+     - Medium
+     - Only clusters in the register block's strip carry ``axi_clk``
+       flip-flops. Every cluster carries two ``clk`` flip-flops.
+     - ``scripts/clock_report.tcl`` on the rebuilt A stepping
+     - passes in run R7: axi_clk skew 0.253 ns at ss (0.209 ns without spares in R6), clk 0.482 ns
+   * - V4
+     - Scan-type spare flip-flops are stitched into the chains, or fail the
+       floorplan check's scan rules as scan flops outside every chain.
+     - Medium
+     - Spare flip-flops are non-scan ``dfrtp_1`` cells with D and reset tied
+       inactive. The chains stay eight and balanced.
+     - ``scripts/check_floorplan.py`` and ``scripts/scan_shift.py`` on the
+       rebuilt A stepping
+     - passes in run R7: 8 of 8 chains shift, and the floorplan check takes no spare flop
+   * - V5
+     - One clean ``make signoff`` that builds three steppings and runs three
+       whole sign-off runs, followed by three release runs, does not fit in
+       one working session of eight hours (a two-stepping run took 3 h 54 min).
+     - Medium
+     - The work is split: the A stepping with spares, the B stepping on it
+       and the A1 stage are built and tried first; the clean ``make signoff``
+       runs early in a later session, and the ``--release`` runs after it.
+     - The run table in ``runs/README.rst``
+     - split as planned: this work built R7 and tried the A1 stage; the clean run and the release runs follow

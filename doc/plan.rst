@@ -1068,6 +1068,13 @@ behind ``uwd_clock_gate``. A gate adds its delay to all sinks below it and the
 other branches are padded to match, so a second level would take its delay out
 of the 3.5 ns on the whole tree. Clock nets are held to 0.6 ns transition.
 
+The 0.6 ns skew limit applies to each clock over its own sinks (registers,
+latches and SRAM clock pins), because the chip balances each clock to its own
+insertion delay. Paths between the domains see both trees, and their timing is
+judged with the real arrivals, so the spread over both trees together is given
+but not bounded. The gap between the two clocks' mean arrivals is held to
+0.6 ns, so that the chip can balance both clocks to one figure.
+
 The trees are built by OpenROAD's tree builder with three changes. The SRAM
 clock pins leave the net during the build and then hang on the nearest leaf
 buffer of the register tree, so the SRAMs are clocked with the registers and
@@ -1094,6 +1101,75 @@ nearest core strap of its net. The static drop must stay within the specificatio
 workload. The block is one level, so the whole 3% belongs to it, and it is
 measured from the points where the met5 straps of the chip cross the met4
 straps of the block, at the pitch given in the integration notes.
+
+Spare cells
+-----------
+
+A production block carries spare cells, so that a late functional change can
+be made in the metal and via layers alone. Spares are placed in clusters after
+the scan chains are stitched and before the clock trees are built. Each
+cluster has its own ``conb_1`` tie cell, which holds every spare input low,
+and every spare logic cell, tie cell and diode is marked dont_touch.
+
+The mix is taken from the gate list of the first change that is planned for
+the metal layers, QUEUE_PEAK (an eight-bit register of the highest queue level,
+read at 0x040), and from what a late change on this block usually needs: a
+register field with its clear and read path, a magnitude compare, a
+multiplexer and long wires at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of QUEUE_PEAK
+     - Gates
+   * - Register
+     - 8 ``dfrtp``
+   * - Compare of the level with the register, bit-serial from bit 0
+     - 8 ``xnor2``, 8 ``mux2``
+   * - Counter clear, load select
+     - 1 ``xnor2``, 1 ``o21ai``
+   * - Next value
+     - 8 ``mux2``
+   * - Taps on the queue level, and the bits sent to the register block
+     - 16 ``buf_4``, and a repeater for every 1 mm of wire
+   * - Read decode of word 0x010, and the OR into the read data
+     - 6 ``nor2``, 4 ``o21ai``, 9 ``inv``, 8 ``a21oi``
+
+At ss a drive-1 gate reaches the 1.5 ns transition limit at 42 to 50 fF, which
+is about one cluster pitch of wire, so the logic spares are drive-2 cells
+(``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``xnor2_2``, ``mux2_2``, ``inv_2``) and
+the buffers are ``buf_4``. A cluster holds two of each, two ``dfrtp_1`` on
+``clk``, three ``diode_2`` and the tie cell.
+
+The clusters stand on a grid of 250 um over the rows that hold logic, so no
+gate of the band is more than one pitch (Manhattan) from a cluster, and a
+drive-2 gate can reach the next cluster. A grid square with fewer than 100
+logic cells gets no cluster. A grid point is kept at least 40 um from every
+macro and out of any gap narrower than 200 um between macros or between a
+macro and the core edge, which keeps the clusters out of the macro channels.
+QUEUE_PEAK's compare and register need 16 multiplexers in one place, more than
+a cluster holds, so twelve clusters stand 60 um apart at the output queue's
+push and pop counters, where the queue level is formed. These counters are
+placed near the middle of the band, between their readers, and not beside the
+queue's SRAM. Four clusters stand beside the register block's read data flops
+and three beside its read address flops in the north-west corner. Grid points
+that fall within one dense pitch of a dense group are dropped.
+
+The spare flip-flops are non-scan ``dfrtp_1`` cells with D tied low and the
+reset tied inactive, so they join no scan chain, the chains stay eight and
+balanced, and the floorplan check, which counts scan flops, does not take them.
+Each is a sink of its domain's tree. Its clock pin is on the clock port net
+before the tree is built, so the tree balances it and a later change leaves
+the tree alone. Only clusters in the register block's strip carry two
+``axi_clk`` flip-flops as well: spread over the band they would give the
+one-center ``axi_clk`` tree leaves across 2.8 mm, the shape that gave 0.769 ns
+of skew in run R2.
+
+A change that reroutes long nets can break the antenna rule, and no diode can
+be added without changing the base layers. Each cluster's two diodes therefore
+sit on its tie net, ready to be moved to a violating net by the metal change.
+The B stepping's reroute needed 104 new diodes (run E4), and the clusters carry
+144.
 
 Departures from the architecture plan
 -------------------------------------

@@ -39,6 +39,24 @@ report_worst_slack -min
 global_route -start_incremental
 foreach name $touched {
     set net [$block findNet $name]
+
+    # Make the change's own nets again, since the incremental router routes no net made before it
+    # started (run A1-1 left all 78 unrouted)
+    if {[string match a1_* $name]} {
+        set pins [$net getITerms]
+        foreach iterm $pins {
+            [$iterm getInst] setDoNotTouch 0
+            $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        foreach iterm $pins {
+            $iterm connect $net
+        }
+        foreach iterm $pins {
+            [$iterm getInst] setDoNotTouch [string match spare_* [[$iterm getInst] getName]]
+        }
+    }
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     foreach iterm [$net getITerms] {

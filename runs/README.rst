@@ -265,6 +265,36 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 0 by the kit deck and the router's check
      - 521 of 67,360 cells moved
+   * - R7
+     - A stepping with spare cells (8037889), from synthesis in a working build
+     - whole sign-off (SIGNOFF PASS, 30 passed, with ``--record``); own checks pass
+     - +0.572 (sign-off, ss)
+     - 0.000
+     - within the clk figure
+     - +0.016 (ff)
+     - 0
+     - 0 by the kit deck and the router's check
+     - 0.714
+   * - E8
+     - B stepping's ECO on R7
+     - ECO stage started; not finished in this work
+     - +0.247 (flow, before its reroute)
+     - not recorded
+     - not recorded
+     - +0.010 (flow)
+     - not run
+     - not run
+     - 295 cells added, 1,018 resized
+   * - A1-1
+     - QUEUE_PEAK on R7's spares (8f47a65 and later)
+     - mapping done (78 spares); route of the touched nets converged to 0 markers, then stopped on unrouted nets; third form running at the end of this work
+     - +0.76 (placement estimate)
+     - not recorded
+     - not recorded
+     - +0.03 (placement estimate)
+     - not run
+     - 0 router markers in the second form
+     - no cell added or moved
 
 Records
 -------
@@ -327,6 +357,12 @@ Records
   clone for both revisions, their identity with R5 and E6, and the release
   runs of Release 1.0.
 * ``signoff.csv``: the figures of the latest whole sign-off runs, written by
-  ``signoff run --record`` (``kutno_uwd`` from runs R4, R5 and R6, whose
+  ``signoff run --record`` (``kutno_uwd`` from run R7, the A stepping with
+  spares; before it from runs R4, R5 and R6, whose
   figures are the same, ``kutno_uwd-eco`` from runs E6 and E7, likewise).
 * ``routed.png``: the routed design of run R1.
+* ``r7_spares.rst``: run R7, the A stepping rebuilt with spare cells, its
+  stops in the spare stage, and its sign-off; ``r7_signoff_excerpts.txt`` and
+  ``r7_routed.png`` (spares in navy).
+* ``a1_eco.rst``: run A1-1, the first try of the A1 stepping's mapping and
+  metal-only route, with the router's markers on the kept clock trunks.

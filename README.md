@@ -20,7 +20,13 @@ the central band coloured by unit, with the clock-tree buffers in black.
 
 ## Status
 
-**Both revisions are signed off, and Release 1.0 is made.** Run R6
+**Release 1.0 is signed off (both revisions, run R6). Release 1.1 is under
+way and not signed off:** the A stepping has been rebuilt with spare cells
+(run R7), the B stepping's ECO on it has started, and the A1 stepping's
+metal-only ECO has been written and tried (run A1-1). See Release 1.1 below.
+The tables in this section are Release 1.0's figures.
+
+**Both revisions of Release 1.0 are signed off.** Run R6
 (`runs/r6_release.rst`) is `make signoff`, one command, in a clean clone of
 main at commit df174dd. It built both revisions to GDS, the ECO's touch-up
 included, and ended with status 0 after 3 h 54 min, its two whole sign-off
@@ -116,6 +122,35 @@ weaknesses that fail no check. The tightest figures are hold at ff
 uncertainty), the clk skew of 0.490 ns against 0.6 ns, and the B stepping's
 worst data transition of 0.921 ns against 1.0 ns.
 
+## Release 1.1, in progress
+
+Release 1.1 adds spare cells to the A stepping, rebuilds the B stepping on it
+with its function unchanged, and adds the A1 stepping (`kutno_uwd-a1`):
+QUEUE_PEAK at 0x040, the highest queue level since the last core reset or
+counter clear, made as a metal-only ECO on the A stepping's routed database.
+Release 1.0 stays buildable from commit 1274ebd.
+
+| item | state | run, commit |
+|---|---|---|
+| spare cells (Spare cells in `doc/plan.rst`) | 48 clusters, 990 cells, 1.58% of the standard cells; non-scan flops on the clock trees, chains 8 and balanced | R7, 8037889 |
+| A stepping with spares, routed | GDS written; 0 router markers; utilization 48.14%; clk 2.777 / 0.482 ns, axi_clk 2.408 / 0.253 ns, gap 0.237 ns, both trees 0.623 ns at ss; 39 hold buffers (0.05%); 8 of 8 chains; 9 of 9 outputs known | R7 (`runs/r7_spares.rst`) |
+| A stepping's whole sign-off | `SIGNOFF PASS kutno_uwd: 30 passed` (with `--record`); setup +0.572 / +3.180 / +4.365 ns, hold +0.239 / +0.056 / +0.016 ns (func ss / tt / ff), power 142.4 mW (estimate) | R7 |
+| hand-off SDC, self-contained | read clean in plain OpenSTA on R7's views: func +0.572 / +0.239 ns at ss | R7, 0255bfe |
+| B stepping on R7 | ECO stage started (295 cells added, 1,018 resized, 502 moved at most 21 um before its reroute); touch-up, frozen comparison and sign-off not yet run | E8 |
+| QUEUE_PEAK patch and bench | `kutno_uwd-a1 --only design,bench,coverage,mutants` passes: bench 16 of 16, mutants 27 of 30 and 19 of 20 (survivors 2, 13, 26, 108 proved equivalent); patched synthesis 59,657 cells | 8f47a65 |
+| A1 map and route | 78 gates on spares, within 356 um of their targets; the route of the touched nets converged to 0 router markers, then stopped on 78 nets that the incremental global router had not routed; a third try is the last run of this work (`runs/a1_eco.rst`) | A1-1 (`runs/a1_eco.rst`) |
+| A1 sign-off, own checks on A1, `make handoff-a1` | not run | |
+| clean `make signoff` for three revisions, `--release` runs | not run; planned for a session of their own, as in design review V5 | |
+
+The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
+is not bounded by the 0.6 ns limit, which applies to each clock over its
+own sinks (Clocking in `doc/plan.rst`). The delay line's hold check at ff
+(R6: +0.032 ns on `stage[308]` to `stage[309]`, whose stages hung on
+different root buffers) is now clocked by stage order, leaves following
+the chain, but the figure did not improve: R7's worst hold at ff is +0.016 ns
+on `stage[303]` to `stage[304]`, still met and the tightest figure of R7.
+Why the stage order did not help has not been traced.
+
 ## Open items
 
 * The standard-cell count is 59,377 against the planned 38,000. No legal N
@@ -146,6 +181,12 @@ worst data transition of 0.921 ns against 1.0 ns.
   did not converge (DRT-1231, then 323 markers); it routes every net again
   from its guides instead, which costs about 35 minutes and moves the setup
   slack at ss from +0.935 to +0.775 ns.
+* `scripts/compare_metal.py` repeats the `check` and `load` helpers of
+  `scripts/compare_frozen.py` and `scripts/check_floorplan.py` (about 20
+  lines); the A1 route stage takes every pin of a touched net off and puts it
+  back, and makes the change's nets again, because the incremental global
+  router sees only edits made after it starts. Mapping inside the route
+  session would remove both and has not been done.
 * A whole sign-off run's Python process holds up to 20 GB: two at once ran a
   47 GB machine out of memory once. `make signoff` runs them one after the
   other through a lock.
@@ -171,7 +212,9 @@ sign-off and is needed for the tests.
 | `make cts`, `make route` | the clock trees and repair, then global and detailed routing, repair on extracted parasitics, and fill |
 | `make gds`, `make handoff` | the GDS, and the hand-off views (database, GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, insertion-delay table) in `build/handoff/kutno_uwd` |
 | `make eco`, `make handoff-eco`, `make eco-compare` | the B-stepping ECO on the routed base into `build/kutno_uwd-eco`, its touch-up on the sign-off's extraction into `build/kutno_uwd-eco/final`, its views in `build/handoff/kutno_uwd-eco`, and the frozen-design comparison |
-| `make signoff` | everything from a clean checkout to GDS for both revisions, the hand-off views, the own checks and the whole sign-off runs of `kutno_uwd` and `kutno_uwd-eco` with `--record`; three sign-off targets run at a time after the GDS, the two whole sign-off runs one after the other |
+| `make a1`, `make a1-compare`, `make handoff-a1`, `make a1-measure`, `make a1-signoff` | the A1 stepping: QUEUE_PEAK mapped onto spares and its touched nets routed into `build/kutno_uwd-a1/final`, the metal-only comparison with the A stepping, its views, its own checks and its whole sign-off |
+| `make a1-source`, `make a1-synth` | the QUEUE_PEAK patch (`eco/queue_peak.patch`) applied to a copy in `build/kutno_uwd-a1/src`, and its synthesis |
+| `make signoff` | everything from a clean checkout to GDS for all three revisions, the hand-off views, the own checks and the whole sign-off runs of `kutno_uwd`, `kutno_uwd-eco` and `kutno_uwd-a1` with `--record`; four targets run at a time after the GDS, the two ECOs side by side, the whole sign-off runs one after another |
 | `make measure`, `make gate-checks` | the own checks on the final database: utilization, clock insertion and skew, hold-buffer share, scan shift through every chain, four-state reset run |
 | `make report`, `make image`, `make routed-image` | placed timing at ss_100C_1v60 and the layout pictures |
 | `python3 model/gen_cases.py --carriers 6` | regenerates the bench's cases in `tests/cases` |
