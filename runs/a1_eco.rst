@@ -51,7 +51,7 @@ run, in order:
        the mapping stage had made the change's nets in its own session
    * - the same, with the change's nets made again after
        ``-start_incremental``
-     - A1_RESULT
+     - started at the end of this work; its result is not recorded here
 
 The first report of the second form shows what the kept wires cost: 146
 metal-spacing markers and 21 shorts, most of them on met3 with the kept clock
