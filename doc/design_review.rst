@@ -227,7 +227,7 @@ SIGNOFF PASS.
        of a violating net and routes the net again.
      - A1 route stage (antenna rounds) and ``antenna`` and ``frozen`` in the
        ``kutno_uwd-a1`` sign-off
-     - open: the A1 route of run A1-1 on R7's database left no antenna violation, so no spare diode was used; the A1 sign-off has not run
+     - passes in run A1-1: five nets over the antenna ratio after the route took seven spare diodes in one round, and ``frozen`` with ``base_layers`` passes; the whole A1 sign-off, with ``antenna``, has not run
    * - V2
      - One spare of each type at drive 1 cannot carry QUEUE_PEAK at ss. Its
        gate list needs 16 two-input multiplexers and 16 buffers, and a _1

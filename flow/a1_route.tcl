@@ -144,8 +144,12 @@ while {[llength [set violators [antenna_nets $a1_reports/antenna_$round.rpt]]] >
             }
             set free [lsearch -all -inline -not -exact $free $best]
             set tie [[$best findITerm DIODE] getNet]
+            $best setDoNotTouch 0
+            $tie setDoNotTouch 0
             [$best findITerm DIODE] disconnect
             [$best findITerm DIODE] connect $net
+            $tie setDoNotTouch 1
+            $best setDoNotTouch 1
             lappend reroute $tie $net
             incr diodes_used
             puts [format "round %d: %s takes %s, %.1f um from %s" $round $name [$best getName] \

@@ -287,13 +287,13 @@ again for the tree; the sign-off figures of the routed design are in
      - 295 cells added, 1,018 resized
    * - A1-1
      - QUEUE_PEAK on R7's spares (8f47a65 and later)
-     - mapping done (78 spares); route of the touched nets converged to 0 markers, then stopped on unrouted nets; third form running at the end of this work
+     - mapping (78 spares); route of the touched nets to 0 markers and 7 spare diodes; ``equiv``, ``frozen`` (base_layers) and ``structure`` pass; 71 kept nets, clock trunks among them, moved by the router
      - +0.76 (placement estimate)
      - not recorded
      - not recorded
      - +0.03 (placement estimate)
      - not run
-     - 0 router markers in the second form
+     - 0 router markers
      - no cell added or moved
 
 Records

@@ -2,8 +2,9 @@ Run A1-1: QUEUE_PEAK on the spares of run R7
 ============================================
 
 Run A1-1 is the A1 stepping's two stages (``flow/a1_map.py``,
-``flow/a1_route.tcl``) on run R7's final database, in R7's build. It is the
-first try of the stages and has not reached a final database.
+``flow/a1_route.tcl``) on run R7's final database, in R7's build. Its third
+form of the route reached a final database and GDS; the A1 sign-off was run
+only for ``equiv``, ``structure`` and ``frozen``.
 
 Mapping
 -------
@@ -51,7 +52,10 @@ run, in order:
        the mapping stage had made the change's nets in its own session
    * - the same, with the change's nets made again after
        ``-start_incremental``
-     - started at the end of this work; its result is not recorded here
+     - 956 markers after the first pass, 0 after the fifth (654 s); five nets
+       over the antenna ratio (side area over 400), mended by seven spare
+       diodes in one round, then 0 markers and no violation; saved after
+       1,326 s
 
 The first report of the second form shows what the kept wires cost: 146
 metal-spacing markers and 21 shorts, most of them on met3 with the kept clock
@@ -68,11 +72,55 @@ the trunks dont-touch (``ODB-0373``, a diode for ``clk_root_0_net``) and
 had resized and moved cells under kept wires; that was read from its
 record, not rerun.
 
+The result
+----------
+
+The stage's own lines::
+
+    antenna rounds 1, spare diodes used 7
+    nets_rerouted 130
+    saved build/kutno_uwd-a1/final/6_final.odb in 1326 s
+
+``make a1-compare`` (``scripts/compare_metal.py``)::
+
+    pass  0 cells added
+    pass  0 cells removed
+    pass  0 cells moved, turned or resized of 441708
+    pass  1 nets removed, each a spare tie net left without a load (['spare_5_hi'])
+    FAIL  201 nets with new wires, 71 of them not listed as rerouted
+    pass  supply and special wiring unchanged
+    layers with changed shapes: li1-met1 via (170 nets), met1 (199 nets), met1-met2 via (191 nets),
+    met2 (193 nets), met2-met3 via (105 nets), met3 (106 nets), met3-met4 via (48 nets), met4 (48 nets)
+
+The sign-off checks run on the A1 database (``--only equiv,structure,frozen``)::
+
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+
+``equiv`` proves the A1 netlist equal to the synthesis of the patched RTL,
+register by register, with the spare flip-flops that carry QUEUE_PEAK
+matched to its eight new registers. ``frozen`` keeps outline, pins, pin
+order, ports, clock tree and ``base_layers`` (no cell added, removed, moved or
+resized; fill and taps kept) and gives ``nets_rerouted`` 202.
+
+The route is not yet what the change asks for. The router moved the wires of
+71 nets outside the touched list, among them the clock trunks
+(``clk_root_0_net``, ``clk_root_1_net``, ``clk_center_0_net`` to
+``clk_center_3_net``, ``axi_clk_root_net``) and two leaf nets. Those are the
+nets of the first pass's markers: the router holds the kept trunks to their
+non-default spacing and moves them. The tree's cells, places and sinks are
+unchanged, so ``frozen`` passes, but the trunks' wires, and so their delays,
+are not those of the A stepping. The changed layers are mcon and met1 to met4
+with their vias; met5 and every base layer are unchanged. The next form to try
+holds every kept wire as fixed metal (special wiring in a scratch session read
+from the DEF, with the touched nets' new wiring spliced back).
+
 Not run
 -------
 
-The A1 sign-off, ``make a1-compare``, ``make handoff-a1`` and the own checks
-on A1 have not run. Slack before and after on the A stepping's worst setup
-path (``u_output_queue.push_count`` to ``skid_data`` DE) is for the A1
-sign-off to give; the route stage's placement estimate read +0.76 ns setup
-and +0.03 ns hold for the mapped database.
+The whole A1 sign-off, ``make handoff-a1`` and the own checks on A1 have not
+run, nor has the slack of the A stepping's worst setup path
+(``u_output_queue.push_count`` to ``skid_data`` DE, +0.572 ns in R7) been
+taken on the A1 database. The route stage's estimates after routing (+2.50 ns
+setup, -0.09 ns hold on global-route parasitics) are not sign-off figures.

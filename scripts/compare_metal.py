@@ -44,17 +44,20 @@ def shapes(net):
 
 
 def wire_shapes(wire):
-    iterator = odb.dbWireShapeItr()
+    iterator = odb.dbWirePathItr()
     iterator.begin(wire)
-    shape = odb.dbShape()
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
     found = []
-    while iterator.next(shape):
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            layers = f"{via.getBottomLayer().getName()}-{via.getTopLayer().getName()} via"
-            found.append((layers, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-        else:
-            found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layer = f"{via.getBottomLayer().getName()}-{via.getTopLayer().getName()} via"
+            else:
+                layer = shape.getTechLayer().getName()
+            found.append((layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     return found
 
 
@@ -98,6 +101,7 @@ for name in gone:
     for layer in shapes(base_nets[name]):
         changed_layers[layer] += 1
 outside = sorted(set(new_wires) - rerouted)
+print("nets with new wires outside the list: " + " ".join(outside))
 check(not outside, f"{len(new_wires)} nets with new wires, {len(outside)} of them not listed as rerouted"
       + (f" ({outside[:5]})" if outside else ""))
 

@@ -138,8 +138,8 @@ Release 1.0 stays buildable from commit 1274ebd.
 | hand-off SDC, self-contained | read clean in plain OpenSTA on R7's views: func +0.572 / +0.239 ns at ss | R7, 0255bfe |
 | B stepping on R7 | ECO stage started (295 cells added, 1,018 resized, 502 moved at most 21 um before its reroute); touch-up, frozen comparison and sign-off not yet run | E8 |
 | QUEUE_PEAK patch and bench | `kutno_uwd-a1 --only design,bench,coverage,mutants` passes: bench 16 of 16, mutants 27 of 30 and 19 of 20 (survivors 2, 13, 26, 108 proved equivalent); patched synthesis 59,657 cells | 8f47a65 |
-| A1 map and route | 78 gates on spares, within 356 um of their targets; the route of the touched nets converged to 0 router markers, then stopped on 78 nets that the incremental global router had not routed; a third try is the last run of this work (`runs/a1_eco.rst`) | A1-1 (`runs/a1_eco.rst`) |
-| A1 sign-off, own checks on A1, `make handoff-a1` | not run | |
+| A1 map and route | 78 gates on spares within 356 um of their targets; touched nets routed to 0 markers, 5 antenna nets mended with 7 spare diodes; `equiv` proves A1 equal to the patched netlist, `frozen` passes with `base_layers` (0 cells added, moved or resized, `nets_rerouted` 202), `structure` passes; open: the router also moved 71 kept nets, the clock trunks among them, on mcon and met1 to met4 | A1-1 (`runs/a1_eco.rst`) |
+| whole A1 sign-off, own checks on A1, `make handoff-a1` | not run | |
 | clean `make signoff` for three revisions, `--release` runs | not run; planned for a session of their own, as in design review V5 | |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
