@@ -277,7 +277,7 @@ again for the tree; the sign-off figures of the routed design are in
      - 0.714
    * - E8
      - B stepping's ECO on R7
-     - ECO stage started; not finished in this work
+     - ECO stage done (7,249 s); touch-up running at the end of this work; no sign-off
      - +0.247 (flow, before its reroute)
      - not recorded
      - not recorded
