@@ -276,8 +276,8 @@ again for the tree; the sign-off figures of the routed design are in
      - 0 by the kit deck and the router's check
      - 0.714
    * - E8
-     - B stepping's ECO on R7
-     - ECO stage done (7,249 s); touch-up running at the end of this work; no sign-off
+     - B stepping's ECO on R7 (eco.tcl of 7291d93, unchanged)
+     - ECO stage done (7,249 s); touch-up started and ended unfinished with this work; no sign-off
      - +0.247 (flow, before its reroute)
      - not recorded
      - not recorded
@@ -286,7 +286,7 @@ again for the tree; the sign-off figures of the routed design are in
      - not run
      - 295 cells added, 1,018 resized
    * - A1-1
-     - QUEUE_PEAK on R7's spares (8f47a65 and later)
+     - QUEUE_PEAK on R7's spares (final form dc8f64b)
      - mapping (78 spares); route of the touched nets to 0 markers and 7 spare diodes; ``equiv``, ``frozen`` (base_layers) and ``structure`` pass; 71 kept nets, clock trunks among them, moved by the router
      - +0.76 (placement estimate)
      - not recorded
@@ -365,4 +365,5 @@ Records
   stops in the spare stage, and its sign-off; ``r7_signoff_excerpts.txt`` and
   ``r7_routed.png`` (spares in navy).
 * ``a1_eco.rst``: run A1-1, the first try of the A1 stepping's mapping and
-  metal-only route, with the router's markers on the kept clock trunks.
+  metal-only route, with the router's markers on the kept clock trunks;
+  ``a1_1_routed.png`` is its final database.

@@ -116,7 +116,7 @@ SIGNOFF PASS kutno_uwd-eco: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
 No miss stands. Every target of the specification is met for both
-revisions, `signoff/pending` is empty, and the open items below are
+revisions, `signoff/pending` was empty at Release 1.0, and the open items below are
 weaknesses that fail no check. The tightest figures are hold at ff
 (+0.032 ns for the A stepping and +0.021 ns under the B stepping's 60 ps
 uncertainty), the clk skew of 0.490 ns against 0.6 ns, and the B stepping's
@@ -133,12 +133,12 @@ Release 1.0 stays buildable from commit 1274ebd.
 | item | state | run, commit |
 |---|---|---|
 | spare cells (Spare cells in `doc/plan.rst`) | 48 clusters, 990 cells, 1.58% of the standard cells; non-scan flops on the clock trees, chains 8 and balanced | R7, 8037889 |
-| A stepping with spares, routed | GDS written; 0 router markers; utilization 48.14%; clk 2.777 / 0.482 ns, axi_clk 2.408 / 0.253 ns, gap 0.237 ns, both trees 0.623 ns at ss; 39 hold buffers (0.05%); 8 of 8 chains; 9 of 9 outputs known | R7 (`runs/r7_spares.rst`) |
-| A stepping's whole sign-off | `SIGNOFF PASS kutno_uwd: 30 passed` (with `--record`); setup +0.572 / +3.180 / +4.365 ns, hold +0.239 / +0.056 / +0.016 ns (func ss / tt / ff), power 142.4 mW (estimate) | R7 |
+| A stepping with spares, routed (flow of 8037889) | GDS written; 0 router markers; utilization 48.14%; clk 2.777 / 0.482 ns, axi_clk 2.408 / 0.253 ns, gap 0.237 ns, both trees 0.623 ns at ss; 39 hold buffers (0.05%); 8 of 8 chains; 9 of 9 outputs known | R7, 8037889 (`runs/r7_spares.rst`) |
+| A stepping's whole sign-off | `SIGNOFF PASS kutno_uwd: 30 passed` (with `--record`); setup +0.572 / +3.180 / +4.365 ns, hold +0.239 / +0.056 / +0.016 ns (func ss / tt / ff), power 142.4 mW (estimate) | R7, 8037889 |
 | hand-off SDC, self-contained | read clean in plain OpenSTA on R7's views: func +0.572 / +0.239 ns at ss | R7, 0255bfe |
-| B stepping on R7 | ECO stage done in 7,249 s (295 cells added, 1,018 resized, 502 moved at most 21 um; 2,103 pins over 1.0 ns on the base's extraction repaired); its touch-up was running at the end of this work; frozen comparison and sign-off not run | E8 |
+| B stepping on R7 | ECO stage done in 7,249 s (295 cells added, 1,018 resized, 502 moved at most 21 um; 2,103 pins over 1.0 ns on the base's extraction repaired); its touch-up was started and ends unfinished with this work; frozen comparison and sign-off not run | E8, ECO stage of 7291d93 (unchanged) on R7 |
 | QUEUE_PEAK patch and bench | `kutno_uwd-a1 --only design,bench,coverage,mutants` passes: bench 16 of 16, mutants 27 of 30 and 19 of 20 (survivors 2, 13, 26, 108 proved equivalent); patched synthesis 59,657 cells | 8f47a65 |
-| A1 map and route | 78 gates on spares within 356 um of their targets; touched nets routed to 0 markers, 5 antenna nets mended with 7 spare diodes; `equiv` proves A1 equal to the patched netlist, `frozen` passes with `base_layers` (0 cells added, moved or resized, `nets_rerouted` 202), `structure` passes; open: the router also moved 71 kept nets, the clock trunks among them, on mcon and met1 to met4 | A1-1 (`runs/a1_eco.rst`) |
+| A1 map and route | 78 gates on spares within 356 um of their targets; touched nets routed to 0 markers, 5 antenna nets mended with 7 spare diodes; `equiv` proves A1 equal to the patched netlist, `frozen` passes with `base_layers` (0 cells added, moved or resized, `nets_rerouted` 202), `structure` passes; open: the router also moved 71 kept nets, the clock trunks among them, on mcon and met1 to met4 | A1-1, dc8f64b (`runs/a1_eco.rst`); own metal-only comparison failing, listed in `signoff/pending` |
 | whole A1 sign-off, own checks on A1, `make handoff-a1` | not run | |
 | clean `make signoff` for three revisions, `--release` runs | not run; planned for a session of their own, as in design review V5 | |
 
