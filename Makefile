@@ -16,7 +16,9 @@ VIEWS := $(foreach m,$(SRAM_MASTERS),$(BUILD)/views/$(m).lef $(BUILD)/views/$(m)
 ORFS_RESULTS := $(BUILD)/orfs/results/sky130hd/kutno_uwd/base
 NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
 SDC := constraints/kutno_uwd_flow.sdc constraints/kutno_uwd_func.sdc
-ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs)
+# ORFS runs serially: its rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets without grouping them,
+# so under a parent's -j it starts synthesis twice into the same files.
+ORFS := $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs)
 
 .PHONY: all views synth floorplan place cts route gds report image checks ci-flow early clean test model-test function measure gate-checks full-signoff signoff handoff handoff-eco routed-image mutant-proofs FORCE
 all: place report

@@ -11,7 +11,8 @@ A1_DESIGN := $(A1_BUILD)/design.json
 A1_COPIED := $(RTL) $(wildcard model/*.py tb/*.sv tb/*.svh tb/models/*.v tb/gate/*) $(sort $(wildcard tests/cases/*/*)) \
              flow/config.mk flow/synth_names.tcl $(wildcard constraints/*.sdc) doc/interface.rst doc/plan.rst design.json
 A1_SYNTH_NETLIST := $(A1_BUILD)/orfs/results/sky130hd/kutno_uwd/base/1_2_yosys.v
-A1_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(A1_SRC)/flow/config.mk) WORK_HOME=$(abspath $(A1_BUILD)/orfs) \
+# Serial, as the main synthesis is (see the Makefile).
+A1_ORFS := $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(A1_SRC)/flow/config.mk) WORK_HOME=$(abspath $(A1_BUILD)/orfs) \
            SRAM_VIEWS=$(abspath $(BUILD)/views)
 
 .PHONY: a1-source a1-synth
