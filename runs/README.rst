@@ -276,15 +276,15 @@ again for the tree; the sign-off figures of the routed design are in
      - 0 by the kit deck and the router's check
      - 0.714
    * - E8
-     - B stepping's ECO on R7 (eco.tcl of 7291d93, unchanged)
-     - ECO stage done (7,249 s); touch-up started and ended unfinished with this work; no sign-off
-     - +0.247 (flow, before its reroute)
-     - not recorded
-     - not recorded
-     - +0.010 (flow)
-     - not run
-     - not run
-     - 295 cells added, 1,018 resized
+     - B stepping's ECO and touch-up on R7 (flow of 7291d93, unchanged)
+     - ECO stage (7,249 s), touch-up (5,847 s, run again whole in the next session), frozen comparison, hand-off views; whole ECO sign-off SIGNOFF PASS (30 passed, with ``--record``, d4474ed)
+     - +1.130 (sign-off, ss)
+     - 0.000
+     - within the clk figure
+     - +0.013 (ff, 60 ps)
+     - 0
+     - 0 by the kit deck and the router's check
+     - 507 of 68,395 cells moved
    * - A1-1
      - QUEUE_PEAK on R7's spares (final form dc8f64b)
      - mapping (78 spares); route of the touched nets to 0 markers and 7 spare diodes; ``equiv``, ``frozen`` (base_layers) and ``structure`` pass; 71 kept nets, clock trunks among them, moved by the router
@@ -364,6 +364,8 @@ Records
 * ``r7_spares.rst``: run R7, the A stepping rebuilt with spare cells, its
   stops in the spare stage, and its sign-off; ``r7_signoff_excerpts.txt`` and
   ``r7_routed.png`` (spares in navy).
+* ``e8_eco.rst``: run E8, the B stepping on R7, its frozen comparison and
+  sign-off; ``e8_signoff_excerpts.txt``.
 * ``a1_eco.rst``: run A1-1, the first try of the A1 stepping's mapping and
   metal-only route, with the router's markers on the kept clock trunks;
   ``a1_1_routed.png`` is its final database.

@@ -18,16 +18,16 @@ kutno_uwd,wire_length_um,2.73357e+06
 kutno_uwd-eco,bench_detect_latency_cycles,11
 kutno_uwd-eco,bench_estimate_cycles,99
 kutno_uwd-eco,bench_ingest_pct,100
-kutno_uwd-eco,cell_area_um2,712353
+kutno_uwd-eco,cell_area_um2,722400
 kutno_uwd-eco,core_area_um2,5.14761e+06
 kutno_uwd-eco,die_area_um2,5.24872e+06
 kutno_uwd-eco,excepted_endpoints,8
 kutno_uwd-eco,exceptions,5
-kutno_uwd-eco,hold_slack_ns,0.020512
+kutno_uwd-eco,hold_slack_ns,0.012963
 kutno_uwd-eco,max_delays_ns,5
 kutno_uwd-eco,period_ns,12.5
-kutno_uwd-eco,power_mw,141.975
-kutno_uwd-eco,setup_slack_ns,0.774691
-kutno_uwd-eco,synth_cells,62272
+kutno_uwd-eco,power_mw,142.666
+kutno_uwd-eco,setup_slack_ns,1.12955
+kutno_uwd-eco,synth_cells,63122
 kutno_uwd-eco,timed_endpoints,68524
-kutno_uwd-eco,wire_length_um,2.72377e+06
+kutno_uwd-eco,wire_length_um,2.73369e+06

@@ -136,7 +136,8 @@ Release 1.0 stays buildable from commit 1274ebd.
 | A stepping with spares, routed (flow of 8037889) | GDS written; 0 router markers; utilization 48.14%; clk 2.777 / 0.482 ns, axi_clk 2.408 / 0.253 ns, gap 0.237 ns, both trees 0.623 ns at ss; 39 hold buffers (0.05%); 8 of 8 chains; 9 of 9 outputs known | R7, 8037889 (`runs/r7_spares.rst`) |
 | A stepping's whole sign-off | `SIGNOFF PASS kutno_uwd: 30 passed` (with `--record`); setup +0.572 / +3.180 / +4.365 ns, hold +0.239 / +0.056 / +0.016 ns (func ss / tt / ff), power 142.4 mW (estimate) | R7, 8037889 |
 | hand-off SDC, self-contained | read clean in plain OpenSTA on R7's views: func +0.572 / +0.239 ns at ss | R7, 0255bfe |
-| B stepping on R7 | ECO stage done in 7,249 s (295 cells added, 1,018 resized, 502 moved at most 21 um; 2,103 pins over 1.0 ns on the base's extraction repaired); its touch-up was started and ends unfinished with this work; frozen comparison and sign-off not run | E8, ECO stage of 7291d93 (unchanged) on R7 |
+| B stepping on R7: ECO and touch-up | ECO stage 7,249 s (295 cells added, 1,018 resized, 502 moved at most 21 um), touch-up 5,847 s; `make eco-compare` passes against R7: 444 cells added, 1,032 resized, 507 of 68,395 moved (0.741%), 46 hold buffers (0.06%), tree, flops, pins and the 990 spares unchanged | E8, flow of 7291d93 (unchanged) on R7 (`runs/e8_eco.rst`) |
+| B stepping's whole sign-off | `SIGNOFF PASS kutno_uwd-eco: 30 passed` (with `--record`); setup +1.130 / +3.419 / +4.552 ns, hold +0.279 / +0.057 / +0.013 ns with 60 ps (func ss / tt / ff); worst data transition 0.953 ns (limit 1.0); power 142.7 mW (estimate); mutants 28 of 30, 19 of 20; `make handoff-eco` built its views | E8, d4474ed |
 | QUEUE_PEAK patch and bench | `kutno_uwd-a1 --only design,bench,coverage,mutants` passes: bench 16 of 16, mutants 27 of 30 and 19 of 20 (survivors 2, 13, 26, 108 proved equivalent); patched synthesis 59,657 cells | 8f47a65 |
 | A1 map and route | 78 gates on spares within 356 um of their targets; touched nets routed to 0 markers, 5 antenna nets mended with 7 spare diodes; `equiv` proves A1 equal to the patched netlist, `frozen` passes with `base_layers` (0 cells added, moved or resized, `nets_rerouted` 202), `structure` passes; open: the router also moved 71 kept nets, the clock trunks among them, on mcon and met1 to met4 | A1-1, dc8f64b (`runs/a1_eco.rst`); own metal-only comparison failing, listed in `signoff/pending` |
 | whole A1 sign-off, own checks on A1, `make handoff-a1` | not run | |
@@ -193,9 +194,13 @@ Why the stage order did not help has not been traced.
 * CI: the CI run of df174dd passed in 26 minutes, and `.ci/run` in a clean
   clone of 1274ebd with an empty HOME passed in 23 min 44 s on this machine,
   against the 20 minutes that CI aims at; global placement took 13 minutes
-  of it. An earlier CI failure in synthesis (before commit
-  c4d9565, log not shown) has no known cause; the test command now runs
-  synthesis first and prints its log's tail on a failure.
+  of it. The CI run of de9b03a failed in synthesis, as one before c4d9565
+  had: ORFS's rule for `1_2_yosys.v` and `1_2_yosys.sdc` names two targets
+  without grouping them, so under the parent's `make -j` it started the
+  yosys step twice into the same files (`make -n -j 3 synth` in ORFS lists
+  `do-yosys` twice). Synthesis now runs ORFS with `-j 1` (d4474ed), and
+  `.ci/run` in a clean clone of d4474ed with an empty HOME passed in 50 min,
+  on a machine that was running two detailed routes beside it.
 
 ## Using the repository
 
