@@ -20,14 +20,41 @@ $(A1_MAPPED): $(STAMPS)/a1_map.sum
 	grep -E "^(queue level|spares used|worst distance|[0-9]+ nets touched|saved)" $(LOGS)/a1_map.log
 
 # Route the touched nets
-$(STAMPS)/a1_route.sum: flow/a1_route.tcl flow/setup.tcl constraints/kutno_uwd_func.sdc $(VIEWS) $(A1_MAPPED)
+# The kept nets' wiring is made FIXED first, so that the router cannot rip it up, and ROUTED again after.
+# Each round of the route is a session of its own (flow/a1_route.tcl), at most six.
+A1_HELD := $(A1_STAGES)/a1_held.odb
+A1_ROUTED := $(A1_STAGES)/a1_routed.odb
+$(STAMPS)/a1_route.sum: flow/a1_route.tcl flow/a1_wires.py flow/setup.tcl constraints/kutno_uwd_func.sdc $(VIEWS) $(A1_MAPPED)
 $(A1_DB): $(STAMPS)/a1_route.sum
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $(A1_FINAL)
 	@echo "stage a1 route"
 	@start=$$(date +%s); \
-	$(OPENROAD) flow/a1_route.tcl > $(LOGS)/a1_route.log 2>&1 || { tail -20 $(LOGS)/a1_route.log; exit 1; }; \
+	openroad -python -exit flow/a1_wires.py hold $(A1_MAPPED) $(A1_HELD) $(A1_STAGES)/touched_nets.txt \
+	    > $(LOGS)/a1_hold.log 2>&1 || { tail -20 $(LOGS)/a1_hold.log; exit 1; }; \
+	rm -f $(LOGS)/a1_route.log $(A1_STAGES)/reports/access_*.txt; \
+	for round in 0 1 2 3 4 5; do \
+	    if [ $$round != 0 ]; then \
+	        openroad -python -exit flow/a1_wires.py hold $(A1_STAGES)/a1_round_$$((round - 1)).odb \
+	            $(A1_STAGES)/a1_round_$$((round - 1))_held.odb - >> $(LOGS)/a1_hold.log 2>&1 \
+	            || { tail -20 $(LOGS)/a1_hold.log; exit 1; }; \
+	    fi; \
+	    for attempt in 1 2 3; do \
+	        if A1_ROUND=$$round $(OPENROAD) flow/a1_route.tcl > $(LOGS)/a1_route_$$round.log 2>&1; then break; fi; \
+	        pin=$$(sed -n 's/.*ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/a1_route_$$round.log); \
+	        if [ -z "$$pin" ] || [ $$attempt = 3 ]; then tail -20 $(LOGS)/a1_route_$$round.log; exit 1; fi; \
+	        echo "$$pin" >> $(A1_STAGES)/reports/access_$$round.txt; \
+	        echo "round $$round: DRT-1231 at $$pin; the round runs again with that pin's net"; \
+	    done; \
+	    cat $(LOGS)/a1_route_$$round.log >> $(LOGS)/a1_route.log; \
+	    grep -E "^round $$round: [0-9]+ router markers" $(LOGS)/a1_route_$$round.log; \
+	    if grep -q "^round $$round: clean" $(LOGS)/a1_route_$$round.log; then break; fi; \
+	    if [ $$round = 5 ]; then echo "a1 route: not clean after round 5"; exit 1; fi; \
+	done; \
+	openroad -python -exit flow/a1_wires.py release $(A1_ROUTED) $@ $(A1_FINAL)/kutno_uwd.def $(A1_NETLIST) \
+	    > $(LOGS)/a1_release.log 2>&1 || { tail -20 $(LOGS)/a1_release.log; exit 1; }; \
 	echo "stage a1 route done in $$(( $$(date +%s) - start )) s"
-	grep -E "^(routed in|antenna rounds|nets_rerouted|saved)" $(LOGS)/a1_route.log
+	grep -E "^(hold|release):" $(LOGS)/a1_hold.log $(LOGS)/a1_release.log
+	grep -E "^(round [0-9]+: (kept net|net .* routed again|.* takes)|nets_rerouted)" $(LOGS)/a1_route.log
 
 # A1 GDS, made as the base's
 $(STAMPS)/a1_gds.sum: $(A1_DB) $(VIEWS)

@@ -7,56 +7,57 @@ set a1_reports $a1_dir/reports
 file mkdir $final_dir $a1_reports
 set started [clock seconds]
 
-read_db $a1_dir/a1_mapped.odb
+# One round of routing a session
+# Round 0 routes the touched nets; each later round mends what the round before it left: router
+# markers first, then antenna violations. A round runs in a session of its own, because the detailed
+# router keeps its own copy of the design from one call to the next in a session, and in it a net
+# that was FIXED stays fixed with its old wire after that wire is destroyed: in run A1-5 the one
+# marker of round 1 stood at the same place through two more rounds in one session, and the 18
+# kept nets that those rounds routed again got no wire back.
+set round $::env(A1_ROUND)
+set rerouted_file $a1_reports/rerouted_nets.txt
+if {$round == 0} {
+    # Every kept net's wiring is FIXED in this database (flow/a1_wires.py), so the router routes
+    # round it and rips up only the touched nets
+    read_db $a1_dir/a1_held.odb
+    set f [open $a1_dir/touched_nets.txt]
+} else {
+    # The round before's database with every routed net FIXED again (flow/a1_wires.py), so that
+    # this round moves only the nets that it mends, not those that earlier rounds routed
+    read_db $a1_dir/a1_round_[expr {$round - 1}]_held.odb
+    set f [open $rerouted_file]
+}
+set touched [lsort -unique [split [string trim [read $f]] \n]]
+close $f
+if {$round == 0} {
+    # Each round reads the reports of the round before, so none may be left from an earlier run
+    file delete {*}[glob -nocomplain $a1_reports/route_drc_*.rpt $a1_reports/antenna_*.rpt]
+}
 set ::clock_tree_built 1
 read_sdc constraints/kutno_uwd_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Read the touched nets
-set f [open $a1_dir/touched_nets.txt]
-set touched [lsort -unique [split [string trim [read $f]] \n]]
-close $f
 foreach name $touched {
     if {[$block findNet $name] eq "NULL"} {
         error "touched net $name is not in the database"
     }
 }
-puts "[llength $touched] touched nets"
+puts "round $round: [llength $touched] touched nets"
 
 # Time the change on placement estimates
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+if {$round == 0} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    report_worst_slack -min
+}
 
-# Route the touched nets globally
-# Their old wires go, and global routing gives them new guides; every other net keeps its wires.
-# The incremental router sees only edits made after it starts, and the spares were connected in the
-# mapping session, so each pin of a touched net is taken off and put back on it here. Without that,
-# the guides of the net spare_5_hi missed its tie pin (DRT-0222).
-global_route -start_incremental
-foreach name $touched {
-    set net [$block findNet $name]
-
-    # Make the change's own nets again, since the incremental router routes no net made before it
-    # started (run A1-1 left all 78 unrouted)
-    if {[string match a1_* $name]} {
-        set pins [$net getITerms]
-        foreach iterm $pins {
-            [$iterm getInst] setDoNotTouch 0
-            $iterm disconnect
-        }
-        odb::dbNet_destroy $net
-        set net [odb::dbNet_create $block $name]
-        foreach iterm $pins {
-            $iterm connect $net
-        }
-        foreach iterm $pins {
-            [$iterm getInst] setDoNotTouch [string match spare_* [[$iterm getInst] getName]]
-        }
-    }
+# Marking a net for routing
+# The incremental global router sees only edits made after it starts, so each pin of a net to be
+# routed is taken off and put back on it, and its wire goes. Without that, the guides of the net
+# spare_5_hi missed its tie pin (DRT-0222). dont_touch is lifted for the edit and put back.
+proc mark_for_route {net} {
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
@@ -68,18 +69,85 @@ foreach name $touched {
         $inst setDoNotTouch $inst_held
     }
     $net setDoNotTouch $held
+    release_wire $net
+}
+
+# Take a net's wire away, and mark the net ROUTED, so that no rerouted net keeps the hold's FIXED mark
+proc release_wire {net} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    $net setWireType ROUTED
 }
-global_route -end_incremental -congestion_report_file $a1_reports/congestion.rpt
 
-# Route in detail
-# On 8 threads, fixed as in the base's routing stage, so that a rerun repeats exactly.
-set_thread_count 8
-set route_args [list -output_drc $a1_reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1]
-detailed_route {*}$route_args
-puts "routed in [expr {[clock seconds] - $started}] s"
+# The markers of the detailed router's last report: their count, the nets that they name, and
+# their boxes in database units
+proc route_markers {report} {
+    global dbu
+    set f [open $report]
+    set text [read $f]
+    close $f
+    set names {}
+    foreach {whole name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend names $name
+    }
+    set boxes {}
+    foreach {whole x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]
+    }
+    set count [regexp -all {violation type:} $text]
+    if {[llength $boxes] != $count} {
+        error "$report: $count markers but [llength $boxes] boxes read"
+    }
+    return [list $count [lsort -unique $names] $boxes]
+}
+
+# The kept nets with a wire segment or via within margin of a box; clock nets stay as they are
+proc kept_nets_near {box margin} {
+    global block touched
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {$x1 - $margin}]
+    set y1 [expr {$y1 - $margin}]
+    set x2 [expr {$x2 + $margin}]
+    set y2 [expr {$y2 + $margin}]
+    set found {}
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $touched [$net getName]] >= 0
+            || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set itr [odb::dbWirePathItr]
+        $itr begin [$net getWire]
+        set near 0
+        while {!$near && [$itr getNextPath $path]} {
+            while {[$itr getNextShape $piece]} {
+                set shape [odb::dbWirePathShape_shape_get $piece]
+                if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+                    set near 1
+                    break
+                }
+            }
+        }
+        if {$near} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc find_net {name} {
+    global block
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "the router names net $name, which is not in the database"
+    }
+    return $net
+}
 
 # Mend antennas with spare diodes
 # base_layers keeps every cell, so repair_antennas may not add diodes. A violating net takes the
@@ -99,8 +167,8 @@ proc spare_diodes {} {
     return $free
 }
 
+# The nets that an antenna report names
 proc antenna_nets {report} {
-    check_antennas -report_file $report
     set nets {}
     set f [open $report]
     foreach line [split [read $f] \n] {
@@ -112,61 +180,173 @@ proc antenna_nets {report} {
     return [lsort -unique $nets]
 }
 
-set round 0
+# Route in detail
+# On 8 threads, fixed as in the base's routing stage, so that a rerun repeats exactly. The kept
+# wires are fixed metal to the router. In run A1-2 it came down to 6 markers in five passes, each a
+# short or spacing between a new net and a kept wire beside a spare's pin, then to 2 after eleven
+# and 1 after nineteen, where it stayed (the run was stopped there), so a pass ends after 20
+# iterations.
+set_thread_count 8
+set route_args [list -output_drc $a1_reports/route_drc_$round.rpt -verbose 1 -droute_end_iter 20]
 set diodes_used 0
-while {[llength [set violators [antenna_nets $a1_reports/antenna_$round.rpt]]] > 0} {
-    if {$round == 3} {
-        error "antenna violations remain after $round rounds: $violators"
-    }
-    incr round
-    set free [spare_diodes]
-    set reroute {}
-    global_route -start_incremental
-    foreach name $violators {
+global_route -start_incremental
+if {$round == 0} {
+    # Route the touched nets: their old wires go, and global routing gives them new guides; every
+    # other net keeps its wires
+    foreach name $touched {
         set net [$block findNet $name]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "DIODE"} {
-                continue
+
+        # Make the change's own nets again, since the incremental router routes no net made before
+        # it started (run A1-1 left all 78 unrouted)
+        if {[string match a1_* $name]} {
+            set pins [$net getITerms]
+            foreach iterm $pins {
+                [$iterm getInst] setDoNotTouch 0
+                $iterm disconnect
             }
-            lassign [$iterm getAvgXY] found x y
-            set best ""
-            set best_distance 0
-            foreach diode $free {
-                lassign [$diode getLocation] dx dy
-                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $diode
-                    set best_distance $distance
-                }
+            odb::dbNet_destroy $net
+            set net [odb::dbNet_create $block $name]
+            foreach iterm $pins {
+                $iterm connect $net
             }
-            if {$best eq ""} {
-                error "no free spare diode for $name"
+            foreach iterm $pins {
+                [$iterm getInst] setDoNotTouch [string match spare_* [[$iterm getInst] getName]]
             }
-            set free [lsearch -all -inline -not -exact $free $best]
-            set tie [[$best findITerm DIODE] getNet]
-            $best setDoNotTouch 0
-            $tie setDoNotTouch 0
-            [$best findITerm DIODE] disconnect
-            [$best findITerm DIODE] connect $net
-            $tie setDoNotTouch 1
-            $best setDoNotTouch 1
-            lappend reroute $tie $net
-            incr diodes_used
-            puts [format "round %d: %s takes %s, %.1f um from %s" $round $name [$best getName] \
-                [expr {$best_distance / double($dbu)}] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        } else {
+            mark_for_route $net
         }
     }
-    foreach net [lsort -unique $reroute] {
+} else {
+    lassign [route_markers $a1_reports/route_drc_[expr {$round - 1}].rpt] markers names boxes
+    if {$markers > 0} {
+        # Router markers: a kept net that a marker names is routed again too, and listed among the
+        # rerouted nets. Where the markers name touched nets only, the kept nets within 3 um of each
+        # marker, clock nets apart, are routed again (run A1-3 kept one such marker, a1_load against
+        # net6380 beside the output of spare_11_o21ai_0)
+        set blockers {}
+        foreach name $names {
+            set net [find_net $name]
+            if {[lsearch -exact $touched [$net getName]] < 0 && ![$net isSpecial]} {
+                lappend blockers $net
+            }
+        }
+        if {[llength $blockers] == 0} {
+            foreach box $boxes {
+                lappend blockers {*}[kept_nets_near $box [expr {3 * $dbu}]]
+            }
+            set blockers [lsort -unique $blockers]
+        }
+        if {[llength $blockers] == 0} {
+            error "$markers router markers remain with no kept net near them: $names"
+        }
+        foreach net $blockers {
+            mark_for_route $net
+            lappend touched [$net getName]
+            puts "round $round: kept net [$net getName] is routed again"
+        }
+    } else {
+        # Antenna violations: base_layers keeps every cell, so repair_antennas may not add diodes. A
+        # violating net takes the nearest free spare diode at each of its input pins instead, and the
+        # net and the tie net that the diode leaves are routed again.
+        set violators [antenna_nets $a1_reports/antenna_[expr {$round - 1}].rpt]
+        if {[llength $violators] == 0} {
+            error "round $round has nothing to mend"
+        }
+        set free [spare_diodes]
+        set reroute {}
+        foreach name $violators {
+            set net [find_net $name]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "DIODE"} {
+                    continue
+                }
+                lassign [$iterm getAvgXY] found x y
+                set best ""
+                set best_distance 0
+                foreach diode $free {
+                    lassign [$diode getLocation] dx dy
+                    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $diode
+                        set best_distance $distance
+                    }
+                }
+                if {$best eq ""} {
+                    error "no free spare diode for $name"
+                }
+                set free [lsearch -all -inline -not -exact $free $best]
+                set tie [[$best findITerm DIODE] getNet]
+                $best setDoNotTouch 0
+                $tie setDoNotTouch 0
+                [$best findITerm DIODE] disconnect
+                [$best findITerm DIODE] connect $net
+                $tie setDoNotTouch 1
+                $best setDoNotTouch 1
+                lappend reroute $tie $net
+                incr diodes_used
+                puts [format "round %d: %s takes %s, %.1f um from %s" $round $name [$best getName] \
+                    [expr {$best_distance / double($dbu)}] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        foreach net [lsort -unique $reroute] {
+            release_wire $net
+            lappend touched [$net getName]
+        }
+    }
+}
+# Pins that the router found without an access point when this round was tried before (a1.mk
+# writes them from the router's DRT-1231 and runs the round again, at most three times): their nets
+# are routed again too. In runs A1-6 and A1-7 the antenna round stopped on DRT-1231 at
+# u_plan_gate.slot_valid[4]/RESET_B, of the reset net net6287 that round 0 had routed, whether the
+# round held that net FIXED or not.
+set access_file $a1_reports/access_$round.txt
+if {[file exists $access_file]} {
+    set f [open $access_file]
+    set pins [split [string trim [read $f]] \n]
+    close $f
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"} {
+            error "pin $pin is not in the database"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            error "pin $pin has no signal net"
+        }
         if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+            mark_for_route $net
         }
         lappend touched [$net getName]
+        puts "round $round: net [$net getName] is routed again, since pin $pin had no access point"
     }
-    global_route -end_incremental
-    detailed_route {*}$route_args
 }
+global_route -end_incremental -congestion_report_file $a1_reports/congestion_$round.rpt
+detailed_route {*}$route_args
 set touched [lsort -unique $touched]
-puts "antenna rounds $round, spare diodes used $diodes_used"
+set f [open $rerouted_file w]
+puts $f [join $touched \n]
+close $f
+
+# What the round leaves
+lassign [route_markers $a1_reports/route_drc_$round.rpt] markers names boxes
+set violators {}
+if {$markers == 0} {
+    check_antennas -report_file $a1_reports/antenna_$round.rpt
+    set violators [antenna_nets $a1_reports/antenna_$round.rpt]
+}
+puts "round $round: $markers router markers, [llength $violators] antenna nets, spare diodes used $diodes_used,\
+    in [expr {[clock seconds] - $started}] s"
+if {$markers > 0 || [llength $violators] > 0} {
+    write_db $a1_dir/a1_round_$round.odb
+    exit
+}
+
+# Clean: every net routed, and the rerouted nets recorded
 set unrouted {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -177,11 +357,6 @@ if {[llength $unrouted] > 0} {
     write_db $a1_dir/a1_unrouted.odb
     error "[llength $unrouted] nets are not routed: [lrange $unrouted 0 9]"
 }
-
-# Record the rerouted nets
-set f [open $a1_reports/rerouted_nets.txt w]
-puts $f [join $touched \n]
-close $f
 puts "nets_rerouted [llength $touched]"
 
 # Time the change on the new wires
@@ -189,8 +364,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Write the database, the DEF and the netlist
-write_db $final_dir/6_final.odb
-write_def $final_dir/kutno_uwd.def
-write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*} $final_dir/kutno_uwd.v
-puts "saved $final_dir/6_final.odb in [expr {[clock seconds] - $started}] s"
+# Write the database; flow/a1_wires.py makes the kept wiring ROUTED again and writes the final views
+write_db $a1_dir/a1_routed.odb
+puts "round $round: clean; saved $a1_dir/a1_routed.odb"

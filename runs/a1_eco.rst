@@ -1,5 +1,5 @@
-Run A1-1: QUEUE_PEAK on the spares of run R7
-============================================
+Runs A1-1 to A1-6: QUEUE_PEAK on the spares of run R7
+=====================================================
 
 Run A1-1 is the A1 stepping's two stages (``flow/a1_map.py``,
 ``flow/a1_route.tcl``) on run R7's final database, in R7's build. Its third
@@ -116,11 +116,107 @@ with their vias; met5 and every base layer are unchanged. The next form to try
 holds every kept wire as fixed metal (special wiring in a scratch session read
 from the DEF, with the touched nets' new wiring spliced back).
 
+Runs A1-2 to A1-5: the kept wiring held as fixed metal
+-----------------------------------------------------
+
+The cause of A1-1's moved nets is that the detailed router rips up any
+routed net that takes part in a marker, a kept one as readily as a new one,
+and the kept clock trunks with their 0.6 um spacing rule took part in many
+first-pass markers. A net whose wiring is FIXED the router reads as fixed
+metal, routes round it and never rips it up. odb has no call that changes a
+routed wire's type, so ``flow/a1_wires.py`` decodes each kept wire and
+encodes it again as FIXED before the route, and as ROUTED after it,
+comparing each wire's shapes, patches included, before and after; it stops on
+any difference. That check was seen to fail on a copy whose encoder dropped
+the patches (``net _00000_: 12 shapes became 11``). Writing it showed that
+the path iterator that ``scripts/compare_metal.py`` used leaves the RECT
+patches out, so A1-1's comparison did not see patches; both now read their
+shapes through ``scripts/wire_codec.py``, which adds them. Each run below
+held 62,633 kept nets (41 s) and started from the same mapping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Route
+     - Result
+   * - A1-2
+     - touched nets routed, every kept wire FIXED; no limit on the router's
+       iterations, no check of its markers afterwards
+     - 831 markers after the first pass, 6 after the fifth: shorts of
+       ``a1_peak_send_6``, ``a1_peak_next_3``, ``a1_peak_next_5`` and
+       ``spare_2_lo`` against kept wires (``net5878``, ``_33251_``,
+       ``net5288``, ``cfg_floor[3]``, ``net7219``) and one met1 spacing of
+       ``a1_load`` against the kept ``net6380``, each beside a spare's pin;
+       2 after the eleventh pass and 1, the spacing, from the nineteenth.
+       Stopped by hand in the nineteenth pass; no kept wire moved
+   * - A1-3
+     - at most 20 passes; then a kept net that a marker names is routed
+       again too, in the same session, at most three rounds
+     - the same marker after 20 passes; ``net6380`` routed again, and the
+       marker stood at the same place through 20 more passes; the stage
+       stopped, since only touched nets were named
+   * - A1-4
+     - as A1-3, and where the markers name touched nets only, the kept
+       nets within 3 um of each marker, clock nets apart, are routed again
+       (17 more nets; ``axi_clk_leaf_51_net`` was within reach and stayed)
+     - the same marker at the same place after each round; the stage
+       stopped after the third. The saved database had no wire on any of
+       the 18 kept nets that were routed again
+   * - A1-5
+     - as A1-4, with each net that is routed again marked ROUTED, in case
+       the router skipped nets marked FIXED
+     - the same as A1-4, the same 18 nets without a wire
+
+So the marker and the lost wires come from the router itself: it keeps its
+own copy of the design from one ``detailed_route`` call to the next in a
+session, and a net that it read as FIXED in the first call stays fixed,
+with its old wire, after that wire is destroyed in the database. It then
+neither routes the net again nor writes a wire back for it, and the old
+wire's marker stays. Run A1-6 therefore runs each round of the route in an
+OpenROAD session of its own (``A1_ROUND`` in ``flow/a1_route.tcl``, at most
+six rounds, driven by ``a1.mk``): round 0 routes the touched nets; a later
+round mends the markers that the round before it left (kept nets named by
+them, or else the kept nets near them), and once no marker is left, the
+antenna violations (spare diodes); the route is clean when a round leaves
+neither.
+
+Runs A1-6 and A1-7: one round a session
+---------------------------------------
+
+Run A1-6 (``make a1``) ran the rounds each in a session of its own::
+
+    round 0: 1 router markers, 0 antenna nets, spare diodes used 0, in 1044 s
+    round 1: 0 router markers, 7 antenna nets, spare diodes used 0, in 609 s
+
+Round 0 left the same marker as before (``a1_load`` against ``net6380``);
+round 1, in a fresh session, routed ``net6380`` again, and the marker went in
+a few passes. The seven antenna nets of round 1 are all nets of the change
+(``a1_level_tap_2``, ``a1_level_tap_6``, ``a1_peak_next_1``,
+``a1_peak_next_3``, ``a1_peak_next_4``, ``a1_peak_send_0``, ``a1_read_1``).
+Round 2 took nine spare diodes for them and then stopped in the router's
+second pass on ``DRT-1231``: pin ``u_plan_gate.slot_valid[4]`` ``RESET_B``
+had no access point. Its net, ``net6287``, is a reset net that the change
+touches (the spare flip-flops' resets) and that round 0 had routed, so it
+was ROUTED in round 2's database and the router ripped it up where the
+antenna round's diodes met it. Each later round now starts from the round
+before's database with every routed net made FIXED again
+(``flow/a1_wires.py hold`` with no touched list), so a round moves only the
+nets that it mends. Each round also writes its own marker report
+(``route_drc_N.rpt``): A1-6's round 2 had overwritten the report that the
+next round reads.
+
+Run A1-7 ran rounds 1 and on with those two changes, resumed by hand on
+A1-6's round 0 database and its last marker report (round 0's code and
+inputs had not changed; the stage's stamp was brought up to date first, so
+make takes the result as the stage's own):
+
+RESULTS
+
 Not run
 -------
 
 The whole A1 sign-off, ``make handoff-a1`` and the own checks on A1 have not
 run, nor has the slack of the A stepping's worst setup path
 (``u_output_queue.push_count`` to ``skid_data`` DE, +0.572 ns in R7) been
-taken on the A1 database. The route stage's estimates after routing (+2.50 ns
-setup, -0.09 ns hold on global-route parasitics) are not sign-off figures.
+taken on the A1 database.

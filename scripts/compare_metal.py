@@ -8,6 +8,9 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from wire_codec import shapes as wire_shapes  # noqa: E402
+
 BUILD = Path(os.environ.get("BUILD_DIR", "build"))
 BASE = Path(os.environ.get("BASE_DB", BUILD / "kutno_uwd" / "6_final.odb"))
 CHANGED = Path(os.environ.get("A1_DB", BUILD / "kutno_uwd-a1" / "final" / "6_final.odb"))
@@ -33,7 +36,7 @@ def load(path):
 
 
 def shapes(net):
-    """Each layer's wire segments and vias of a net, as sorted boxes."""
+    """Each layer's wire segments, patches and vias of a net, as sorted boxes."""
     layers = collections.defaultdict(list)
     wire = net.getWire()
     if wire is None:
@@ -41,24 +44,6 @@ def shapes(net):
     for shape in wire_shapes(wire):
         layers[shape[0]].append(shape[1:])
     return {layer: sorted(boxes) for layer, boxes in layers.items()}
-
-
-def wire_shapes(wire):
-    iterator = odb.dbWirePathItr()
-    iterator.begin(wire)
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    found = []
-    while iterator.getNextPath(path):
-        while iterator.getNextShape(piece):
-            shape = piece.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                layer = f"{via.getBottomLayer().getName()}-{via.getTopLayer().getName()} via"
-            else:
-                layer = shape.getTechLayer().getName()
-            found.append((layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return found
 
 
 base = load(BASE)
