@@ -77,8 +77,9 @@ handoff-a1: $(HANDOFF)/kutno_uwd-a1/kutno_uwd_ff_n40C_1v95.lib
 
 # Own measurements on the A1 database
 # Utilization, the clock report on A1's hand-off parasitics, scan shift through every chain and the
-# four-state reset run, as for the A stepping.
-a1-measure: $(A1_DB) $(HANDOFF)/kutno_uwd-a1/kutno_uwd_ff_n40C_1v95.lib
+# four-state reset run, as for the A stepping; and the output queue's worst setup path on A's and on
+# A1's hand-off views, before and after the change's taps on the queue level.
+a1-measure: $(A1_DB) $(HANDOFF)/kutno_uwd-a1/kutno_uwd_ff_n40C_1v95.lib $(HANDOFF)/kutno_uwd/kutno_uwd_ff_n40C_1v95.lib
 	@mkdir -p $(LOGS) $(A1_STAGES)/reports
 	CHECK_DB=$(A1_DB) $(OPENROAD) scripts/utilization.tcl > $(LOGS)/a1_utilization.log 2>&1 || { tail -20 $(LOGS)/a1_utilization.log; exit 1; }
 	tail -1 $(LOGS)/a1_utilization.log
@@ -87,3 +88,8 @@ a1-measure: $(A1_DB) $(HANDOFF)/kutno_uwd-a1/kutno_uwd_ff_n40C_1v95.lib
 	tail -1 $(LOGS)/a1_clock_report.log
 	python3 scripts/scan_shift.py --design $(A1_DB) --chains $(STAGES)/scan_chains.txt --work $(BUILD)/gate/a1_scan_shift
 	python3 scripts/x_check.py --design $(A1_DB) --work $(BUILD)/gate/a1_x_check
+	@for rev in kutno_uwd kutno_uwd-a1; do \
+	    QUEUE_FOLDER=$(HANDOFF)/$$rev BUILD_DIR=$(BUILD) sta -no_init -no_splash -exit scripts/queue_path.tcl \
+	        > $(LOGS)/queue_path_$$rev.log 2>&1 || { tail -20 $(LOGS)/queue_path_$$rev.log; exit 1; }; \
+	    tail -1 $(LOGS)/queue_path_$$rev.log; \
+	done
