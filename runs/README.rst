@@ -295,6 +295,36 @@ again for the tree; the sign-off figures of the routed design are in
      - not run
      - 0 router markers
      - no cell added or moved
+   * - A1-2 to A1-5
+     - A1 route with every kept wire held FIXED (flow of 149b92f's forerunners)
+     - 1 router marker left (``a1_load`` against ``net6380``); within one session the later rounds could not clear it and lost the wires of the nets they routed again; stopped or failed
+     - not timed
+     - not recorded
+     - not recorded
+     - not timed
+     - not run
+     - 1 router marker
+     - no cell added or moved
+   * - A1-6
+     - A1 route, one round a session
+     - round 1 cleared the marker; the antenna round stopped on DRT-1231
+     - not timed
+     - not recorded
+     - not recorded
+     - not timed
+     - not run
+     - 0 router markers, 7 antenna nets
+     - no cell added or moved
+   * - A1-7
+     - A1 route of 149b92f, rounds 1 to 3 resumed on A1-6's round 0
+     - clean route, ``make a1-compare`` passes (147 nets with new wires, all listed); own checks pass; whole A1 sign-off: started, result not recorded at this commit
+     - +0.149 (hand-off views, ss)
+     - 0.000
+     - within the clk figure
+     - +0.240 (hand-off views, ss)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - no cell added or moved; 10 spare diodes connected
 
 Records
 -------
@@ -366,6 +396,9 @@ Records
   ``r7_routed.png`` (spares in navy).
 * ``e8_eco.rst``: run E8, the B stepping on R7, its frozen comparison and
   sign-off; ``e8_signoff_excerpts.txt``.
-* ``a1_eco.rst``: run A1-1, the first try of the A1 stepping's mapping and
-  metal-only route, with the router's markers on the kept clock trunks;
-  ``a1_1_routed.png`` is its final database.
+* ``a1_eco.rst``: runs A1-1 to A1-7, the A1 stepping's mapping and
+  metal-only route: the router's moves of kept clock trunks (A1-1), the kept
+  wiring held as fixed metal (A1-2 to A1-5), one round a session (A1-6) and
+  the clean route (A1-7); ``a1_1_routed.png`` and ``a1_7_routed.png`` are the
+  final databases of A1-1 and A1-7, ``a1_7_signoff_excerpts.txt`` the worst
+  paths of A1-7's sign-off.

@@ -1,4 +1,4 @@
-Runs A1-1 to A1-6: QUEUE_PEAK on the spares of run R7
+Runs A1-1 to A1-7: QUEUE_PEAK on the spares of run R7
 =====================================================
 
 Run A1-1 is the A1 stepping's two stages (``flow/a1_map.py``,
@@ -211,12 +211,84 @@ A1-6's round 0 database and its last marker report (round 0's code and
 inputs had not changed; the stage's stamp was brought up to date first, so
 make takes the result as the stage's own):
 
-RESULTS
+::
 
-Not run
--------
+    round 1: 0 router markers, 7 antenna nets, spare diodes used 0, in 616 s
+    round 2: net net6287 is routed again, since pin u_plan_gate.slot_valid\[4\]$_DFFE_PN0P_/RESET_B had no access point
+    round 2: 0 router markers, 1 antenna nets, spare diodes used 9, in 627 s
+    round 3: a1_read_1 takes spare_12_diode_0, 103.4 um from u_axil_regs.s_axil_rdata\[1\]$_DFFE_PP_/D
+    round 3: 0 router markers, 0 antenna nets, spare diodes used 1, in 758 s
+    nets_rerouted 148
+    release: 62761 nets made ROUTED, shapes unchanged, in 63 s
 
-The whole A1 sign-off, ``make handoff-a1`` and the own checks on A1 have not
-run, nor has the slack of the A stepping's worst setup path
-(``u_output_queue.push_count`` to ``skid_data`` DE, +0.572 ns in R7) been
-taken on the A1 database.
+Round 2 was first tried without the pin and stopped on ``DRT-1231`` at
+``u_plan_gate.slot_valid[4]``'s ``RESET_B`` again, though ``net6287`` was now
+held FIXED; given the pin, the round routed ``net6287`` again and finished.
+The nine diodes of round 2 went to the seven nets of round 1, one for each
+violating input pin; ``a1_read_1``'s nearest free diode was 103 um from its
+pin, and it needed a second one from the same cluster in round 3. Ten spare
+diodes are used in all.
+
+One step of the resume differs from what ``make a1`` does. Round 1 read the
+list of rerouted nets that A1-6's round 1 had written, which already named
+``net6380``, so it took round 0's marker as one between touched nets and
+routed the 17 kept nets within 3 um of it again instead of ``net6380``
+(A1-6's round 1, from round 0's own list, routed ``net6380`` alone and
+cleared the marker). The result is a clean route with every moved net
+listed, but with 17 kept nets moved where ``make a1`` would move one; the
+clean build of Release 1.1 will show the stage's own figure.
+
+``make a1`` then took the resumed stage's result as its own (its stamp had
+been brought up to date first) and wrote the GDS. ``make a1-compare``::
+
+    pass  0 cells added
+    pass  0 cells removed
+    pass  0 cells moved, turned or resized of 441708
+    pass  rerouted net list build/kutno_uwd-a1/reports/rerouted_nets.txt
+    pass  1 nets removed, each a spare tie net left without a load (['spare_5_hi'])
+    pass  147 nets with new wires, 0 of them not listed as rerouted
+    pass  supply and special wiring unchanged
+    layers with changed shapes: li1-met1 via (140 nets), met1 (143 nets), met1-met2 via (141 nets),
+    met2 (143 nets), met2-met3 via (85 nets), met3 (86 nets), met3-met4 via (44 nets), met4 (44 nets)
+    metal-only change: pass nets_rerouted 147 cells_added 0 cells_removed 0 cells_changed 0
+
+No clock net is among the 147: the trunks and leaves keep A's wires. The
+148th listed net, ``net6380``, kept its wire. The comparison now counts
+patches as shapes, through the same code as ``flow/a1_wires.py``, whose
+shape check was seen to fail on dropped patches; its net check was seen to
+fail on A1-1's database (71 kept nets moved), before patches were added. ``runs/a1_7_routed.png`` pictures the final database by unit, with
+the spares in navy; the change is in wires, which the picture does not show.
+
+Own checks and the queue's path
+-------------------------------
+
+``make handoff-a1`` and ``make a1-measure`` on A1-7's database::
+
+    utilization: utilization_pct 48.14 free_utilization_pct 21.74 cell_area_um2 714333.9 ...
+    clock report: pass clk_slow_insertion_ns 2.777 clk_slow_skew_ns 0.482 ... axi_clk_slow_insertion_ns 2.414
+        axi_clk_slow_skew_ns 0.256 ... both_slow_skew_ns 0.619 mean_gap_slow_ns 0.236 unclocked 0 tied 7
+    scan shift: 8 of 8 chains pass
+    x check: 9 of 9 control outputs pass
+    kutno_uwd_func.sdc at ss_100C_1v60: worst setup slack +0.149 ns, worst hold slack +0.240 ns
+    queue path at ss_100C_1v60 in build/handoff/kutno_uwd: slack +0.5718 ns, u_output_queue.push_count[1]$_DFFE_PN0P_ to u_output_queue.skid_data[0][12]$_DFFE_PP_
+    queue path at ss_100C_1v60 in build/handoff/kutno_uwd-a1: slack +0.1489 ns, u_output_queue.push_count[1]$_DFFE_PN0P_ to u_output_queue.skid_data[0][12]$_DFFE_PP_
+
+The clk figures equal R7's; axi_clk's insertion and skew moved by 6 and
+3 ps, read from A1's own extraction, with the clock wires unchanged. The A
+stepping's worst setup path at ss, ``u_output_queue.push_count[1]`` to
+``skid_data[0][12]``, is A1's worst too, and lost 0.423 ns: the level bit's
+driver ``_74294_`` (``nand2_1``) drives 37.5 fF in A1 against 18.0 fF in A,
+the input of its tap ``buf_4`` and the wire to it, so its delay rose from
+0.289 to 0.526 ns and its slew from 0.30 to 0.61 ns, which the next gate
+pays for too. The tap stands behind a spare buffer as planned, and the
+mapper aims each tap at its level bit's driver, but the nearest free
+``buf_4`` (two to a cluster) stood 19 to 88 um from the eight drivers
+(``reports/a1_map.txt``), and that wire is most of the new load. More
+buffer spares in the dense group at the counters, or a smaller tap, is what
+would give that slack back (``scripts/queue_path.tcl`` measures it; it was
+seen to fail on a pattern that names no cell).
+
+Sign-off
+--------
+
+The whole ``kutno_uwd-a1`` sign-off (``make a1-signoff``, with ``--record``) was started on A1-7 and had passed ``structure``, ``crossings``, ``frozen``, ``equiv`` and ``lvs`` when this was written.

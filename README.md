@@ -21,10 +21,13 @@ the central band coloured by unit, with the clock-tree buffers in black.
 ## Status
 
 **Release 1.0 is signed off (both revisions, run R6). Release 1.1 is under
-way and not signed off:** the A stepping has been rebuilt with spare cells
-(run R7), the B stepping's ECO on it has started, and the A1 stepping's
-metal-only ECO has been written and tried (run A1-1). See Release 1.1 below.
-The tables in this section are Release 1.0's figures.
+way and not released:** in a working build, the A stepping rebuilt with
+spare cells (run R7) and the B stepping on it (run E8) each ended with
+SIGNOFF PASS, and the A1 stepping's metal-only ECO now routes only the
+nets of the change and passes the metal-only comparison (run A1-7), with
+its whole sign-off given in Release 1.1 below. The clean three-revision
+`make signoff` and the `--release` runs are still to run. The tables in
+this section are Release 1.0's figures.
 
 **Both revisions of Release 1.0 are signed off.** Run R6
 (`runs/r6_release.rst`) is `make signoff`, one command, in a clean clone of
@@ -139,8 +142,11 @@ Release 1.0 stays buildable from commit 1274ebd.
 | B stepping on R7: ECO and touch-up | ECO stage 7,249 s (295 cells added, 1,018 resized, 502 moved at most 21 um), touch-up 5,847 s; `make eco-compare` passes against R7: 444 cells added, 1,032 resized, 507 of 68,395 moved (0.741%), 46 hold buffers (0.06%), tree, flops, pins and the 990 spares unchanged | E8, flow of 7291d93 (unchanged) on R7 (`runs/e8_eco.rst`) |
 | B stepping's whole sign-off | `SIGNOFF PASS kutno_uwd-eco: 30 passed` (with `--record`); setup +1.130 / +3.419 / +4.552 ns, hold +0.279 / +0.057 / +0.013 ns with 60 ps (func ss / tt / ff); worst data transition 0.953 ns (limit 1.0); power 142.7 mW (estimate); mutants 28 of 30, 19 of 20; `make handoff-eco` built its views | E8, d4474ed |
 | QUEUE_PEAK patch and bench | `kutno_uwd-a1 --only design,bench,coverage,mutants` passes: bench 16 of 16, mutants 27 of 30 and 19 of 20 (survivors 2, 13, 26, 108 proved equivalent); patched synthesis 59,657 cells | 8f47a65 |
-| A1 map and route | 78 gates on spares within 356 um of their targets; touched nets routed to 0 markers, 5 antenna nets mended with 7 spare diodes; `equiv` proves A1 equal to the patched netlist, `frozen` passes with `base_layers` (0 cells added, moved or resized, `nets_rerouted` 202), `structure` passes; open: the router also moved 71 kept nets, the clock trunks among them, on mcon and met1 to met4 | A1-1, dc8f64b (`runs/a1_eco.rst`); own metal-only comparison failing, listed in `signoff/pending` |
-| whole A1 sign-off, own checks on A1, `make handoff-a1` | not run | |
+| A1 map and route, first form | 78 gates on spares within 356 um of their targets; routed clean, but the router also moved 71 kept nets, the clock trunks among them | A1-1, dc8f64b (`runs/a1_eco.rst`) |
+| A1 route, kept wiring held | kept wires FIXED while the change is routed (`flow/a1_wires.py`), one round a session; markers and a pin without access mended by routing the nets that they name; 10 spare diodes for 7 antenna nets; `make a1-compare` passes: 0 cells added, removed, moved or resized, 147 nets with new wires, all listed, no clock net among them, supply wiring unchanged; layers changed: mcon, met1 to met4 and via to via3 | A1-7 (A1-2 to A1-6 before it), 149b92f; rounds 1 to 3 resumed by hand on A1-6's round 0, so 17 kept nets moved where `make a1` moves one (`runs/a1_eco.rst`) |
+| A1 own checks | utilization 48.14%; clk 2.777 / 0.482 ns and axi_clk 2.414 / 0.256 ns at ss, gap 0.236 ns, both trees 0.619 ns; 8 of 8 chains shift; 9 of 9 outputs known; `make handoff-a1` built its views (SDC read clean: func +0.149 / +0.240 ns at ss) | A1-7, `make a1-measure` |
+| A stepping's worst setup path with the change | `u_output_queue.push_count[1]` to `skid_data[0][12]` at ss: +0.572 ns in A, +0.149 ns in A1 (`scripts/queue_path.tcl` on each hand-off); the level bit's driver `_74294_` (nand2_1) carries 37.5 fF in A1 against 18.0 fF in A, the tap buffer's input and its wire | A1-7 |
+| whole A1 sign-off | started on A1-7 at 621de2c; its result is not recorded at this commit | A1-7 |
 | clean `make signoff` for three revisions, `--release` runs | not run; planned for a session of their own, as in design review V5 | |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
@@ -180,8 +186,16 @@ Why the stage order did not help has not been traced.
   same today.
 * The touch-up's route of the changed nets alone, every other wire kept,
   did not converge (DRT-1231, then 323 markers); it routes every net again
-  from its guides instead, which costs about 35 minutes and moves the setup
-  slack at ss from +0.935 to +0.775 ns.
+  from its guides instead, which costs 35 to 98 minutes (E6, E8). The A1
+  route's remedies (kept wiring held FIXED, one round a session, the nets of
+  a pin without access routed again) have not been tried on the touch-up.
+* The A1 route stage takes about an hour: each round's session does the
+  router's pin access again (4 minutes), and round 0 spends 20 passes on a
+  marker that only the next round can clear. The nearest free `buf_4` for each
+  level tap stood 19 to 88 um from the level bit's driver (two to a
+  cluster), so the driver `_74294_` carries twice its load in A1 and the A
+  stepping's worst setup path loses 0.42 ns (+0.149 ns, met); the spare mix
+  has no more buffers at the counters.
 * `scripts/compare_metal.py` repeats the `check` and `load` helpers of
   `scripts/compare_frozen.py` and `scripts/check_floorplan.py` (about 20
   lines); the A1 route stage takes every pin of a touched net off and puts it
