@@ -214,7 +214,9 @@ Why the stage order did not help has not been traced.
   yosys step twice into the same files (`make -n -j 3 synth` in ORFS lists
   `do-yosys` twice). Synthesis now runs ORFS with `-j 1` (d4474ed), and
   `.ci/run` in a clean clone of d4474ed with an empty HOME passed in 50 min,
-  on a machine that was running two detailed routes beside it.
+  on a machine that was running two detailed routes beside it, and in a
+  clean clone of 621de2c in 47.5 min beside a whole sign-off run; neither
+  time says what CI's own machine takes.
 
 ## Using the repository
 
