@@ -26,8 +26,9 @@ from wire_codec import decode, encode, shapes, wire_type  # noqa: E402
 
 def retype(net, new_type):
     wire = net.getWire()
-    before = shapes(wire)
-    encode(wire, decode(wire), new_type)
+    ops = decode(wire)
+    before = shapes(wire, ops)
+    encode(wire, ops, new_type)
     net.setWireType(new_type)
     after = shapes(wire)
     if before != after:

@@ -2,29 +2,20 @@
 #
 # The A1 stepping's QUEUE_PEAK taps the queue level, whose cone holds the A stepping's worst setup
 # path at ss (u_output_queue.push_count to skid_data). This reads a revision's netlist, parasitics
-# and functional SDC at ss_100C_1v60, as a chip team would, and prints the worst setup path from the
+# and functional SDC at ss_100C_1v60 through scripts/check_handoff_sdc.tcl, and prints the worst setup path from the
 # push and pop counters to the skid buffer, so that the A and A1 steppings can be set side by side.
 #
 #   QUEUE_FOLDER=build/handoff/kutno_uwd-a1 sta -no_init -no_splash -exit scripts/queue_path.tcl
 
 set folder $::env(QUEUE_FOLDER)
 set corner ss_100C_1v60
-set build_dir build
-if {[info exists ::env(BUILD_DIR)]} {
-    set build_dir $::env(BUILD_DIR)
-}
 set from_pattern [expr {[info exists ::env(QUEUE_FROM)] ? $::env(QUEUE_FROM) : "u_output_queue.*_count*"}]
 set to_pattern [expr {[info exists ::env(QUEUE_TO)] ? $::env(QUEUE_TO) : "u_output_queue.skid_data*"}]
 
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach lib [lsort [glob $build_dir/views/*_TT_1p8V_25C.lib]] {
-    read_liberty $lib
-}
-read_verilog $folder/kutno_uwd.v
-link_design kutno_uwd
-read_spef $folder/kutno_uwd_$corner.spef
-set ::clock_tree_built 1
-read_sdc $folder/kutno_uwd_func.sdc
+# Load the views and read the SDC as the hand-off's own check does, which fails on any warning
+set ::env(CHECK_SDC) $folder/kutno_uwd_func.sdc
+set ::env(CHECK_CORNER) $corner
+source [file join [file dirname [info script]] check_handoff_sdc.tcl]
 
 set from [get_cells -quiet $from_pattern]
 set to [get_cells -quiet $to_pattern]

@@ -95,8 +95,9 @@ def encode(wire, ops, wire_type):
     encoder.end()
 
 
-def shapes(wire):
-    """The wire's shapes as a sorted list of (layer, or the two layers of a via, and box), patches included."""
+def shapes(wire, ops=None):
+    """The wire's shapes as a sorted list of (layer, or the two layers of a via, and box), patches
+    included; ops, where given, is the wire's decode() already read."""
     iterator = odb.dbWirePathItr()
     iterator.begin(wire)
     path = odb.dbWirePath()
@@ -111,16 +112,16 @@ def shapes(wire):
             else:
                 name = shape.getTechLayer().getName()
             found.append((name, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return sorted(found + patches(wire))
+    return sorted(found + patches(ops if ops is not None else decode(wire)))
 
 
-def patches(wire):
-    """The wire's RECT patches, which the path iterator leaves out, as (layer, box): each is an
-    offset box from the last point, on the layer that the path is on there."""
+def patches(ops):
+    """The RECT patches of a decoded wire, which the path iterator leaves out, as (layer, box): each
+    is an offset box from the last point, on the layer that the path is on there."""
     found = []
     layer = None
     x = y = None
-    for op in decode(wire):
+    for op in ops:
         kind = op[0]
         if kind == "path":
             layer = op[2]
