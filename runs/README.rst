@@ -400,5 +400,7 @@ Records
   metal-only route: the router's moves of kept clock trunks (A1-1), the kept
   wiring held as fixed metal (A1-2 to A1-5), one round a session (A1-6) and
   the clean route (A1-7); ``a1_1_routed.png`` and ``a1_7_routed.png`` are the
-  final databases of A1-1 and A1-7, ``a1_7_signoff_excerpts.txt`` the worst
-  paths of A1-7's sign-off.
+  final databases of A1-1 and A1-7, and ``a1_7_worst_paths.txt`` the output
+  queue's worst setup path on A's and A1's hand-off views
+  (``scripts/queue_path.tcl``); A1-7's whole sign-off did not finish in the
+  session, so it has no excerpts.

@@ -291,4 +291,19 @@ seen to fail on a pattern that names no cell).
 Sign-off
 --------
 
-The whole ``kutno_uwd-a1`` sign-off (``make a1-signoff``, with ``--record``) was started on A1-7 and had passed ``structure``, ``crossings``, ``frozen``, ``equiv`` and ``lvs`` when this was written.
+The whole ``kutno_uwd-a1`` sign-off (``make a1-signoff``, with ``--record``)
+was started on A1-7 and had passed ``lock``, ``design``, ``size``,
+``structure``, ``crossings``, ``frozen`` (with ``base_layers``), ``equiv``
+and ``lvs`` after 3,653 s; its gate-level compile was still running when the
+session ended, so the other checks did not run to an end and there is no
+SIGNOFF line for A1.
+
+After the records were written, ``make a1-compare`` was started once more to
+check a refactor of ``flow/a1_wires.py``. Since that script is an input of
+the route stage, make began the stage again; it was stopped within a minute,
+in round 0. It had rewritten ``a1_held.odb`` (from the same inputs) and the
+stage's logs, and removed the round reports, but not the final database,
+its DEF, netlist or GDS. ``scripts/compare_metal.py``, run directly on the
+final database afterwards, gave the same lines as above. The stage's stamp
+now names the refactored script, so the next ``make a1`` routes again from
+round 0.

@@ -144,9 +144,9 @@ Release 1.0 stays buildable from commit 1274ebd.
 | QUEUE_PEAK patch and bench | `kutno_uwd-a1 --only design,bench,coverage,mutants` passes: bench 16 of 16, mutants 27 of 30 and 19 of 20 (survivors 2, 13, 26, 108 proved equivalent); patched synthesis 59,657 cells | 8f47a65 |
 | A1 map and route, first form | 78 gates on spares within 356 um of their targets; routed clean, but the router also moved 71 kept nets, the clock trunks among them | A1-1, dc8f64b (`runs/a1_eco.rst`) |
 | A1 route, kept wiring held | kept wires FIXED while the change is routed (`flow/a1_wires.py`), one round a session; markers and a pin without access mended by routing the nets that they name; 10 spare diodes for 7 antenna nets; `make a1-compare` passes: 0 cells added, removed, moved or resized, 147 nets with new wires, all listed, no clock net among them, supply wiring unchanged; layers changed: mcon, met1 to met4 and via to via3 | A1-7 (A1-2 to A1-6 before it), 149b92f; rounds 1 to 3 resumed by hand on A1-6's round 0, so 17 kept nets moved where `make a1` moves one (`runs/a1_eco.rst`) |
-| A1 own checks | utilization 48.14%; clk 2.777 / 0.482 ns and axi_clk 2.414 / 0.256 ns at ss, gap 0.236 ns, both trees 0.619 ns; 8 of 8 chains shift; 9 of 9 outputs known; `make handoff-a1` built its views (SDC read clean: func +0.149 / +0.240 ns at ss) | A1-7, `make a1-measure` |
-| A stepping's worst setup path with the change | `u_output_queue.push_count[1]` to `skid_data[0][12]` at ss: +0.572 ns in A, +0.149 ns in A1 (`scripts/queue_path.tcl` on each hand-off); the level bit's driver `_74294_` (nand2_1) carries 37.5 fF in A1 against 18.0 fF in A, the tap buffer's input and its wire | A1-7 |
-| whole A1 sign-off | started on A1-7 at 621de2c; its result is not recorded at this commit | A1-7 |
+| A1 own checks | utilization 48.14%; clk 2.777 / 0.482 ns and axi_clk 2.414 / 0.256 ns at ss, gap 0.236 ns, both trees 0.619 ns; 8 of 8 chains shift; 9 of 9 outputs known; `make handoff-a1` built its views (SDC read clean: func +0.149 / +0.240 ns at ss) | A1-7, 149b92f (`make a1-measure` of 621de2c) |
+| A stepping's worst setup path with the change | `u_output_queue.push_count[1]` to `skid_data[0][12]` at ss: +0.572 ns in A, +0.149 ns in A1 (`scripts/queue_path.tcl` on each hand-off); the level bit's driver `_74294_` (nand2_1) carries 37.5 fF in A1 against 18.0 fF in A, the tap buffer's input and its wire (`runs/a1_7_worst_paths.txt`) | A1-7, 621de2c |
+| whole A1 sign-off | open: started on A1-7 (149b92f) and had passed lock, design, size, structure, crossings, frozen (with `base_layers`), equiv and lvs when the session ended; the rest did not run to an end, so no result stands | A1-7, 149b92f |
 | clean `make signoff` for three revisions, `--release` runs | not run; planned for a session of their own, as in design review V5 | |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
