@@ -227,7 +227,7 @@ SIGNOFF PASS.
        of a violating net and routes the net again.
      - A1 route stage (antenna rounds) and ``antenna`` and ``frozen`` in the
        ``kutno_uwd-a1`` sign-off
-     - passes in run A1-7: seven nets over the antenna ratio after the route took ten spare diodes in two rounds (one net needed a second diode, its nearest free one 103 um away), and ``frozen`` with ``base_layers`` passes; ``antenna`` in the whole A1 sign-off not yet read
+     - passes in run A1-7: seven nets over the antenna ratio after the route took ten spare diodes in two rounds (one net needed a second diode, its nearest free one 103 um away), and ``frozen`` with ``base_layers`` passes; ``antenna`` in the whole A1 sign-off did not run to an end
    * - V2
      - One spare of each type at drive 1 cannot carry QUEUE_PEAK at ss. Its
        gate list needs 16 two-input multiplexers and 16 buffers, and a _1
@@ -268,4 +268,4 @@ SIGNOFF PASS.
        and the A1 stage are built and tried first; the clean ``make signoff``
        runs early in a later session, and the ``--release`` runs after it.
      - The run table in ``runs/README.rst``
-     - split as planned: R7, E8 and A1-7 were built and signed off in a working build over two sessions; the clean run and the release runs follow
+     - split as planned: R7 and E8 were built and signed off and A1-7 built in a working build over two sessions (A1-7's whole sign-off did not finish); the clean run and the release runs follow

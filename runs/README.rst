@@ -317,7 +317,7 @@ again for the tree; the sign-off figures of the routed design are in
      - no cell added or moved
    * - A1-7
      - A1 route of 149b92f, rounds 1 to 3 resumed on A1-6's round 0
-     - clean route, ``make a1-compare`` passes (147 nets with new wires, all listed); own checks pass; whole A1 sign-off: started, result not recorded at this commit
+     - clean route, ``make a1-compare`` passes (147 nets with new wires, all listed); own checks pass; whole A1 sign-off started and did not finish (passed up to ``lvs``)
      - +0.149 (hand-off views, ss)
      - 0.000
      - within the clk figure

@@ -24,8 +24,8 @@ the central band coloured by unit, with the clock-tree buffers in black.
 way and not released:** in a working build, the A stepping rebuilt with
 spare cells (run R7) and the B stepping on it (run E8) each ended with
 SIGNOFF PASS, and the A1 stepping's metal-only ECO now routes only the
-nets of the change and passes the metal-only comparison (run A1-7), with
-its whole sign-off given in Release 1.1 below. The clean three-revision
+nets of the change and passes the metal-only comparison (run A1-7); its
+whole sign-off did not finish (Release 1.1 below). The clean three-revision
 `make signoff` and the `--release` runs are still to run. The tables in
 this section are Release 1.0's figures.
 
