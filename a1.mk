@@ -63,7 +63,8 @@ $(A1_GDS): $(STAMPS)/a1_gds.sum
 a1: $(A1_GDS)
 
 # A1 sign-off
-a1-signoff: $(A1_GDS) a1-synth
+# The configuration reads the patched copy's design file, which nothing else in make signoff builds.
+a1-signoff: $(A1_GDS) a1-synth $(A1_DESIGN)
 	$(SIGNOFF_LOCK) signoff run signoff/kutno_uwd-a1.toml -j 8 --record
 
 # Metal-only comparison with the A stepping
