@@ -268,4 +268,4 @@ SIGNOFF PASS.
        and the A1 stage are built and tried first; the clean ``make signoff``
        runs early in a later session, and the ``--release`` runs after it.
      - The run table in ``runs/README.rst``
-     - split as planned: R7 and E8 were built and signed off and A1-7 built in a working build over two sessions (A1-7's whole sign-off did not finish); the clean run and the release runs follow
+     - split as planned: R7 and E8 were built and signed off and A1-7 built in a working build over two sessions (A1-7's whole sign-off did not finish); the clean run R8 took a session of its own and its A1 sign-off failed for a missing make dependence (mended in 82f02c0); the release runs follow

@@ -325,6 +325,36 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 0 router markers, 0 antenna nets
      - no cell added or moved; 10 spare diodes connected
+   * - R8
+     - ``make signoff`` from a clean clone of commit cc47310 (Release 1.1, three revisions); the flow of R7
+     - GDS, hand-off views, own checks, whole base sign-off SIGNOFF PASS (29 passed, lock not applicable); figures equal to R7's; the A1 sign-off inside the command failed at once (no design file, mended in 82f02c0)
+     - +0.572 (sign-off, ss)
+     - 0.000
+     - within the clk figure
+     - +0.016 (ff)
+     - 0
+     - 0 by the kit deck and the router's check
+     - 0.714
+   * - A1-8
+     - R8's A1 stepping, route stage whole under ``make`` (flow of cc47310)
+     - clean route in four rounds (4,380 s), one kept net rerouted, 10 spare diodes; ``make a1-compare`` passes (131 nets with new wires, all listed); own checks pass; whole A1 sign-off run by ``make a1-signoff`` at 82f02c0 in R8's build
+     - +0.148 (hand-off views, ss)
+     - 0.000
+     - within the clk figure
+     - +0.240 (hand-off views, ss)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - no cell added or moved; 10 spare diodes connected
+   * - E9
+     - R8's B stepping, ECO and touch-up (flow of cc47310)
+     - ECO stage (6,422 s) and touch-up repair repeat E8's figures; touch-up route running when recorded
+     - +1.122 (flow, ss, ECO SDC)
+     - not read
+     - within the clk figure
+     - +0.009 (flow, 60 ps)
+     - 0
+     - not yet routed
+     - not yet compared
 
 Records
 -------
@@ -404,3 +434,7 @@ Records
   queue's worst setup path on A's and A1's hand-off views
   (``scripts/queue_path.tcl``); A1-7's whole sign-off did not finish in the
   session, so it has no excerpts.
+* ``r8_release.rst``: run R8, ``make signoff`` from a clean clone for three
+  revisions, with its B stepping E9 and A1 stepping A1-8, the A1 sign-off's
+  missing design file, and the stage times; ``a1_8_routed.png`` is A1-8's
+  final database.

@@ -21,13 +21,17 @@ the central band coloured by unit, with the clock-tree buffers in black.
 ## Status
 
 **Release 1.0 is signed off (both revisions, run R6). Release 1.1 is under
-way and not released:** in a working build, the A stepping rebuilt with
-spare cells (run R7) and the B stepping on it (run E8) each ended with
-SIGNOFF PASS, and the A1 stepping's metal-only ECO now routes only the
-nets of the change and passes the metal-only comparison (run A1-7); its
-whole sign-off did not finish (Release 1.1 below). The clean three-revision
-`make signoff` and the `--release` runs are still to run. The tables in
-this section are Release 1.0's figures.
+way and not released.** Run R8 is `make signoff` in a clean clone of commit
+cc47310 for all three revisions (`runs/r8_release.rst`). In it the A
+stepping with spare cells ended with SIGNOFF PASS and figures equal to those
+of the working build's run R7, and the A1 stepping's metal-only route ran
+whole under make and passes the metal-only comparison (run A1-8). The A1
+sign-off inside the command failed at once, since nothing that `make
+signoff` names built the patched copy's design file; 82f02c0 mends the
+dependence, and the A1 sign-off was started again in R8's build. The B
+stepping (run E9) was still in its touch-up when this was written. The
+`--release` runs are not run. The tables in this section are Release 1.0's
+figures.
 
 **Both revisions of Release 1.0 are signed off.** Run R6
 (`runs/r6_release.rst`) is `make signoff`, one command, in a clean clone of
@@ -147,7 +151,8 @@ Release 1.0 stays buildable from commit 1274ebd.
 | A1 own checks | utilization 48.14%; clk 2.777 / 0.482 ns and axi_clk 2.414 / 0.256 ns at ss, gap 0.236 ns, both trees 0.619 ns; 8 of 8 chains shift; 9 of 9 outputs known; `make handoff-a1` built its views (SDC read clean: func +0.149 / +0.240 ns at ss) | A1-7, 149b92f (`make a1-measure` of 621de2c) |
 | A stepping's worst setup path with the change | `u_output_queue.push_count[1]` to `skid_data[0][12]` at ss: +0.572 ns in A, +0.149 ns in A1 (`scripts/queue_path.tcl` on each hand-off); the level bit's driver `_74294_` (nand2_1) carries 37.5 fF in A1 against 18.0 fF in A, the tap buffer's input and its wire (`runs/a1_7_worst_paths.txt`) | A1-7, 621de2c |
 | whole A1 sign-off | open: started on A1-7 (149b92f) and had passed lock, design, size, structure, crossings, frozen (with `base_layers`), equiv and lvs when the session ended; the rest did not run to an end, so no result stands | A1-7, 149b92f |
-| clean `make signoff` for three revisions, `--release` runs | not run; planned for a session of their own, as in design review V5 | |
+| clean `make signoff` for three revisions | R8: A stepping SIGNOFF PASS (29 passed; `lock` not applicable in a clone without locked originals), figures equal to R7's; A1-8 routed clean and compared (131 nets with new wires, all listed; one kept net rerouted); A1's sign-off failed at once for a missing design file (make dependence, mended in 82f02c0) and was run again in R8's build; B stepping E9 in its touch-up when written | R8, cc47310 (`runs/r8_release.rst`) |
+| `--release` runs | not run | |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
