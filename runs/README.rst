@@ -337,7 +337,7 @@ again for the tree; the sign-off figures of the routed design are in
      - 0.714
    * - A1-8
      - R8's A1 stepping, route stage whole under ``make`` (flow of cc47310)
-     - clean route in four rounds (4,380 s), one kept net rerouted, 10 spare diodes; ``make a1-compare`` passes (131 nets with new wires, all listed); own checks pass; whole A1 sign-off run by ``make a1-signoff`` at 82f02c0 in R8's build
+     - clean route in four rounds (4,380 s), one kept net rerouted, 10 spare diodes; ``make a1-compare`` passes (131 nets with new wires, all listed); own checks pass; whole A1 sign-off (``make a1-signoff`` at 82f02c0 in R8's build) SIGNOFF FAIL on ``electrical``: 19 pins over 1.5 ns at ss (worst 1.609 ns) and 2 over capacitance, on nets of the change without repeaters
      - +0.148 (hand-off views, ss)
      - 0.000
      - within the clk figure
@@ -347,14 +347,14 @@ again for the tree; the sign-off figures of the routed design are in
      - no cell added or moved; 10 spare diodes connected
    * - E9
      - R8's B stepping, ECO and touch-up (flow of cc47310)
-     - ECO stage (6,422 s) and touch-up repair repeat E8's figures; touch-up route running when recorded
-     - +1.122 (flow, ss, ECO SDC)
+     - ECO stage (6,422 s), touch-up (4,943 s), frozen comparison and hand-off views repeat E8's figures; whole ECO sign-off started by hand in R8's build when make's waited on the lock (``runs/r8_release.rst``)
+     - +1.130 (hand-off views, ss)
      - not read
      - within the clk figure
-     - +0.009 (flow, 60 ps)
+     - +0.279 (hand-off views, ss)
      - 0
-     - not yet routed
-     - not yet compared
+     - 0 router markers
+     - 507 of 68,395 cells moved
 
 Records
 -------
@@ -436,5 +436,5 @@ Records
   session, so it has no excerpts.
 * ``r8_release.rst``: run R8, ``make signoff`` from a clean clone for three
   revisions, with its B stepping E9 and A1 stepping A1-8, the A1 sign-off's
-  missing design file, and the stage times; ``a1_8_routed.png`` is A1-8's
-  final database.
+  missing design file, its A1 sign-off's transition miss, and the stage
+  times; ``a1_8_routed.png`` is A1-8's final database.

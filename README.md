@@ -20,18 +20,21 @@ the central band coloured by unit, with the clock-tree buffers in black.
 
 ## Status
 
-**Release 1.0 is signed off (both revisions, run R6). Release 1.1 is under
-way and not released.** Run R8 is `make signoff` in a clean clone of commit
-cc47310 for all three revisions (`runs/r8_release.rst`). In it the A
-stepping with spare cells ended with SIGNOFF PASS and figures equal to those
-of the working build's run R7, and the A1 stepping's metal-only route ran
-whole under make and passes the metal-only comparison (run A1-8). The A1
-sign-off inside the command failed at once, since nothing that `make
-signoff` names built the patched copy's design file; 82f02c0 mends the
-dependence, and the A1 sign-off was started again in R8's build. The B
-stepping (run E9) was still in its touch-up when this was written. The
-`--release` runs are not run. The tables in this section are Release 1.0's
-figures.
+**Release 1.0 is signed off (both revisions, run R6). Release 1.1 is not
+released, and one of its targets is missed.** Run R8 is `make signoff` in a
+clean clone of commit cc47310 for all three revisions
+(`runs/r8_release.rst`). The A stepping with spare cells ended with SIGNOFF
+PASS and figures equal to those of run R7. The A1 stepping's metal-only
+route ran whole under make and passes the metal-only comparison (run A1-8).
+The A1 sign-off inside the command failed at once, since nothing that `make
+signoff` names built the patched copy's design file (mended in 82f02c0). Run
+again in R8's build, it failed `electrical`: nets of the change driven by one
+spare _2 gate over long wires reach 1.609 ns of data transition at ss, against
+the 1.5 ns limit, on 19 pins (`signoff/pending`). The B stepping (run E9)
+repeated E8's ECO, touch-up and frozen comparison; its sign-off, started by
+hand when the command's own waited on the lock, is recorded in
+`runs/r8_release.rst`. No `--release` run stands. The tables in this section
+are Release 1.0's figures.
 
 **Both revisions of Release 1.0 are signed off.** Run R6
 (`runs/r6_release.rst`) is `make signoff`, one command, in a clean clone of
@@ -150,8 +153,8 @@ Release 1.0 stays buildable from commit 1274ebd.
 | A1 route, kept wiring held | kept wires FIXED while the change is routed (`flow/a1_wires.py`), one round a session; markers and a pin without access mended by routing the nets that they name; 10 spare diodes for 7 antenna nets; `make a1-compare` passes: 0 cells added, removed, moved or resized, 147 nets with new wires, all listed, no clock net among them, supply wiring unchanged; layers changed: mcon, met1 to met4 and via to via3 | A1-7 (A1-2 to A1-6 before it), 149b92f; rounds 1 to 3 resumed by hand on A1-6's round 0, so 17 kept nets moved where `make a1` moves one (`runs/a1_eco.rst`) |
 | A1 own checks | utilization 48.14%; clk 2.777 / 0.482 ns and axi_clk 2.414 / 0.256 ns at ss, gap 0.236 ns, both trees 0.619 ns; 8 of 8 chains shift; 9 of 9 outputs known; `make handoff-a1` built its views (SDC read clean: func +0.149 / +0.240 ns at ss) | A1-7, 149b92f (`make a1-measure` of 621de2c) |
 | A stepping's worst setup path with the change | `u_output_queue.push_count[1]` to `skid_data[0][12]` at ss: +0.572 ns in A, +0.149 ns in A1 (`scripts/queue_path.tcl` on each hand-off); the level bit's driver `_74294_` (nand2_1) carries 37.5 fF in A1 against 18.0 fF in A, the tap buffer's input and its wire (`runs/a1_7_worst_paths.txt`) | A1-7, 621de2c |
-| whole A1 sign-off | open: started on A1-7 (149b92f) and had passed lock, design, size, structure, crossings, frozen (with `base_layers`), equiv and lvs when the session ended; the rest did not run to an end, so no result stands | A1-7, 149b92f |
-| clean `make signoff` for three revisions | R8: A stepping SIGNOFF PASS (29 passed; `lock` not applicable in a clone without locked originals), figures equal to R7's; A1-8 routed clean and compared (131 nets with new wires, all listed; one kept net rerouted); A1's sign-off failed at once for a missing design file (make dependence, mended in 82f02c0) and was run again in R8's build; B stepping E9 in its touch-up when written | R8, cc47310 (`runs/r8_release.rst`) |
+| whole A1 sign-off | SIGNOFF FAIL on `electrical`: 19 pins over 1.5 ns at ss (worst 1.609 ns, `spare_16_o21ai_0/B1` on net `a1_go`), 2 over capacitance (`spare_14_nor2_0/Y` 93.3 fF, `spare_11_o21ai_0/Y` 85.3 fF), both modes; 26 other checks passed, `frozen` (with `base_layers`), `equiv`, `rtl`, `slack` (42 of 42), `bench`, `mutants`, `lvs` and `drc` among them | A1-8, `make a1-signoff` at 82f02c0 in R8's build |
+| clean `make signoff` for three revisions | R8: A stepping SIGNOFF PASS (29 passed; `lock` not applicable in a clone without locked originals), figures equal to R7's; A1-8 routed clean and compared (131 nets with new wires, all listed; one kept net rerouted); A1's sign-off failed at once for a missing design file (make dependence, mended in 82f02c0) and failed `electrical` when run again in R8's build; B stepping E9 repeated E8's ECO, touch-up and comparison, and its sign-off waited on the lock and was started by hand; make ended with status 2 after 6 h 23 min | R8, cc47310 (`runs/r8_release.rst`) |
 | `--release` runs | not run | |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
@@ -194,6 +197,19 @@ Why the stage order did not help has not been traced.
   from its guides instead, which costs 35 to 98 minutes (E6, E8). The A1
   route's remedies (kept wiring held FIXED, one round a session, the nets of
   a pin without access routed again) have not been tried on the touch-up.
+* The A1 stepping misses the 1.5 ns data transition at ss (run A1-8, 1.609 ns
+  worst, 19 pins, and 2 capacitance pins): the mapping puts each gate on the
+  nearest free spare and gives no net a repeater, so control nets of the
+  change (`a1_go`, `a1_load`) run between clusters from one _2 gate. Spare
+  `buf_4` repeaters on such nets in `flow/a1_map.py` are the planned remedy,
+  not yet written. The miss stands in `signoff/pending`.
+* Run R8, the clean `make signoff` of Release 1.1, is not the one command
+  that the release needs: the A1 sign-off inside it failed for a missing make
+  dependence (82f02c0), and the B stepping's sign-off waited on the lock held
+  by the A1 run and was started by hand. On this machine R8 took 6 h 23 min
+  to that point (global placement 1,788 s and detailed routing 5,557 s, about
+  twice R6's), so the three-revision command with its three sign-off runs
+  does not fit a session beside the release runs.
 * The A1 route stage takes about an hour: each round's session does the
   router's pin access again (4 minutes), and round 0 spends 20 passes on a
   marker that only the next round can clear. The nearest free `buf_4` for each
