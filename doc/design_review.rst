@@ -240,7 +240,7 @@ SIGNOFF PASS.
        data, where the change's logic stands.
      - A1 map stage (spares used, distance of each gate from its logic) and
        ``slack`` and ``electrical`` in the ``kutno_uwd-a1`` sign-off
-     - open: run A1-1 put the 78 gates on spares within 356 um of their targets and routed them to 0 router markers; the A1 sign-off, which judges slack and transitions, has not run
+     - open, missed: in run A1-8's sign-off ``slack`` passes (42 of 42) and ``electrical`` fails, 19 pins over 1.5 ns at ss (worst 1.609 ns) and 2 over capacitance, on nets of the change that cross clusters from one drive-2 gate without a repeater (``a1_go``, ``a1_load``); listed in ``signoff/pending``
    * - V3
      - ``axi_clk`` spare flip-flops spread over the band give the one-center
        ``axi_clk`` tree leaves across 2.8 mm, the shape that gave 0.769 ns of
