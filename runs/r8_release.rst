@@ -180,3 +180,8 @@ fdba58e with the locked originals beside it and its build folder linked to
 R8's, at low priority; it passed lock, rebuilt, design, size, structure and
 equiv, and was stopped at 11:45 to leave memory to the two sign-off runs
 that the release needs first. No release run stands.
+
+At 12:50 UTC, when this was written, the ECO sign-off had passed design,
+size, structure, equiv, frozen, crossings, bench, placement, coverage, grid
+and antenna and had no verdict yet, and the A1 run's gatesim had not ended;
+the session's end stops both, so neither run's last line stands here.
