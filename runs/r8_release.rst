@@ -181,7 +181,15 @@ R8's, at low priority; it passed lock, rebuilt, design, size, structure and
 equiv, and was stopped at 11:45 to leave memory to the two sign-off runs
 that the release needs first. No release run stands.
 
-At 12:50 UTC, when this was written, the ECO sign-off had passed design,
-size, structure, equiv, frozen, crossings, bench, placement, coverage, grid
-and antenna and had no verdict yet, and the A1 run's gatesim had not ended;
-the session's end stops both, so neither run's last line stands here.
+The A1 run ended at 12:59 UTC (8,562 s) with::
+
+    SIGNOFF FAIL kutno_uwd-a1 (not signed off): 28 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults, record
+
+``gatesim`` passed 24 of 24. Its ``--record`` wrote 16 ``kutno_uwd-a1``
+figures into the clone's ``runs/signoff.csv``; they are not committed, since
+the run failed and the A1 stepping must change to mend the miss.
+
+At 13:03 UTC, when this was written, the ECO sign-off had passed design,
+size, structure, equiv, frozen, crossings, bench, placement, coverage, grid,
+antenna, macros, gatesim and lvs and had no verdict yet; the session's end
+stops it, so its last line does not stand here.
