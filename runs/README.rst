@@ -347,7 +347,7 @@ again for the tree; the sign-off figures of the routed design are in
      - no cell added or moved; 10 spare diodes connected
    * - E9
      - R8's B stepping, ECO and touch-up (flow of cc47310)
-     - ECO stage (6,422 s), touch-up (4,943 s), frozen comparison and hand-off views repeat E8's figures; whole ECO sign-off started by hand in R8's build when make's waited on the lock (``runs/r8_release.rst``)
+     - ECO stage (6,422 s), touch-up (4,943 s), frozen comparison and hand-off views repeat E8's figures; whole ECO sign-off started by hand in R8's build when make's waited on the lock; 27 checks passed, stopped at the session's end during ``drc``, no verdict (``runs/r8_release.rst``)
      - +1.130 (hand-off views, ss)
      - not read
      - within the clk figure
@@ -437,4 +437,5 @@ Records
 * ``r8_release.rst``: run R8, ``make signoff`` from a clean clone for three
   revisions, with its B stepping E9 and A1 stepping A1-8, the A1 sign-off's
   missing design file, its A1 sign-off's transition miss, and the stage
-  times; ``a1_8_routed.png`` is A1-8's final database.
+  times; ``a1_8_routed.png`` is A1-8's final database and
+  ``a1_8_signoff_excerpts.txt`` the worst paths and IR points of its sign-off.

@@ -189,7 +189,9 @@ The A1 run ended at 12:59 UTC (8,562 s) with::
 figures into the clone's ``runs/signoff.csv``; they are not committed, since
 the run failed and the A1 stepping must change to mend the miss.
 
-At 13:03 UTC, when this was written, the ECO sign-off had passed design,
-size, structure, equiv, frozen, crossings, bench, placement, coverage, grid,
-antenna, macros, gatesim and lvs and had no verdict yet; the session's end
-stops it, so its last line does not stand here.
+The ECO sign-off passed every check but ``drc`` (27 passed, slack,
+electrical, gatesim, lvs and mutants among them) and was stopped at 13:14 UTC,
+before the session's end, with ``drc`` still running: no verdict of it
+stands, and ``drc`` of E9 was not run to an end.
+``a1_8_signoff_excerpts.txt`` holds the worst paths and IR points of the A1
+run (``scripts/signoff_excerpts.py``).

@@ -32,8 +32,9 @@ again in R8's build, it failed `electrical`: nets of the change driven by one
 spare _2 gate over long wires reach 1.609 ns of data transition at ss, against
 the 1.5 ns limit, on 19 pins (`signoff/pending`). The B stepping (run E9)
 repeated E8's ECO, touch-up and frozen comparison; its sign-off, started by
-hand when the command's own waited on the lock, is recorded in
-`runs/r8_release.rst`. No `--release` run stands. The tables in this section
+hand when the command's own waited on the lock, passed every check but
+`drc` and was stopped at the session's end before `drc` ended, so no B
+verdict stands (`runs/r8_release.rst`). No `--release` run stands. The tables in this section
 are Release 1.0's figures.
 
 **Both revisions of Release 1.0 are signed off.** Run R6
@@ -153,7 +154,7 @@ Release 1.0 stays buildable from commit 1274ebd.
 | A1 route, kept wiring held | kept wires FIXED while the change is routed (`flow/a1_wires.py`), one round a session; markers and a pin without access mended by routing the nets that they name; 10 spare diodes for 7 antenna nets; `make a1-compare` passes: 0 cells added, removed, moved or resized, 147 nets with new wires, all listed, no clock net among them, supply wiring unchanged; layers changed: mcon, met1 to met4 and via to via3 | A1-7 (A1-2 to A1-6 before it), 149b92f; rounds 1 to 3 resumed by hand on A1-6's round 0, so 17 kept nets moved where `make a1` moves one (`runs/a1_eco.rst`) |
 | A1 own checks | utilization 48.14%; clk 2.777 / 0.482 ns and axi_clk 2.414 / 0.256 ns at ss, gap 0.236 ns, both trees 0.619 ns; 8 of 8 chains shift; 9 of 9 outputs known; `make handoff-a1` built its views (SDC read clean: func +0.149 / +0.240 ns at ss) | A1-7, 149b92f (`make a1-measure` of 621de2c) |
 | A stepping's worst setup path with the change | `u_output_queue.push_count[1]` to `skid_data[0][12]` at ss: +0.572 ns in A, +0.149 ns in A1 (`scripts/queue_path.tcl` on each hand-off); the level bit's driver `_74294_` (nand2_1) carries 37.5 fF in A1 against 18.0 fF in A, the tap buffer's input and its wire (`runs/a1_7_worst_paths.txt`) | A1-7, 621de2c |
-| whole A1 sign-off | `SIGNOFF FAIL kutno_uwd-a1: 28 passed; failed: electrical`: 19 pins over 1.5 ns at ss (worst 1.609 ns, `spare_16_o21ai_0/B1` on net `a1_go`), 2 over capacitance (`spare_14_nor2_0/Y` 93.3 fF, `spare_11_o21ai_0/Y` 85.3 fF), both modes; 26 other checks passed, `frozen` (with `base_layers`), `equiv`, `rtl`, `slack` (42 of 42), `bench`, `mutants`, `lvs` and `drc` among them | A1-8, `make a1-signoff` at 82f02c0 in R8's build |
+| whole A1 sign-off | `SIGNOFF FAIL kutno_uwd-a1: 28 passed; failed: electrical`: 19 pins over 1.5 ns at ss (worst 1.609 ns, `spare_16_o21ai_0/B1` on net `a1_go`), 2 over capacitance (`spare_14_nor2_0/Y` 93.3 fF, `spare_11_o21ai_0/Y` 85.3 fF), both modes; the 28 that passed include `frozen` (with `base_layers`), `equiv`, `rtl`, `slack` (42 of 42), `bench`, `mutants`, `lvs` and `drc` among them | A1-8, `make a1-signoff` at 82f02c0 in R8's build |
 | clean `make signoff` for three revisions | R8: A stepping SIGNOFF PASS (29 passed; `lock` not applicable in a clone without locked originals), figures equal to R7's; A1-8 routed clean and compared (131 nets with new wires, all listed; one kept net rerouted); A1's sign-off failed at once for a missing design file (make dependence, mended in 82f02c0) and failed `electrical` when run again in R8's build; B stepping E9 repeated E8's ECO, touch-up and comparison, and its sign-off waited on the lock and was started by hand; make ended with status 2 after 6 h 23 min | R8, cc47310 (`runs/r8_release.rst`) |
 | `--release` runs | not run | |
 
