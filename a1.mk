@@ -17,7 +17,7 @@ $(A1_MAPPED): $(STAMPS)/a1_map.sum
 	@mkdir -p $(LOGS)
 	@echo "stage a1 map"
 	openroad -python -exit flow/a1_map.py > $(LOGS)/a1_map.log 2>&1 || { tail -20 $(LOGS)/a1_map.log; exit 1; }
-	grep -E "^(queue level|spares used|worst distance|[0-9]+ nets touched|saved)" $(LOGS)/a1_map.log
+	grep -E "^(queue level|net a1_|repeaters added|heaviest|spares used|worst distance|[0-9]+ nets touched|saved)" $(LOGS)/a1_map.log
 
 # Route the touched nets
 # The kept nets' wiring is made FIXED first, so that the router cannot rip it up, and ROUTED again after.

@@ -1,6 +1,5 @@
 """QUEUE_PEAK on spare cells, A1 stepping"""
 
-import math
 import os
 import random
 import re
@@ -14,7 +13,6 @@ BASE_DB = Path(os.environ.get("BASE_DB", BUILD / "kutno_uwd" / "6_final.odb"))
 OUT_DIR = Path(os.environ.get("A1_DIR", BUILD / "kutno_uwd-a1"))
 LIBERTY = Path(os.environ["PDK_ROOT"]) / "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 WIDTH = 8
-SEGMENT_UM = 1000.0
 PATTERNS = 64
 MASK = (1 << PATTERNS) - 1
 
@@ -221,7 +219,6 @@ used = set()
 # A gate's target is the mean position of the gates mapped before it that drive it; the level taps,
 # the clear and the address decode also count the frozen cells that drive them, and the OR stage
 # stands at its read data flop. A gate with nothing placed yet goes beside the queue level's gates.
-# Every new net that runs further than SEGMENT_UM then gets repeaters on its straight line.
 placed = {}
 report = []
 queue_point = None
@@ -265,33 +262,184 @@ for entry in gates:
     entry["note"] = "from its logic"
     assigned.append(entry)
 
-# Add repeaters on long new nets
-for entry in list(assigned):
-    loads = [e for e in assigned if entry["output"] in e["inputs"].values()]
-    if len(loads) != 1:
+# Add repeaters where a new net is too heavy for its driver
+# A metal-only change cannot resize a driver, so a net whose estimated load is over its driver's
+# allowance gets a spare buf_4. The load is the Liberty input capacitance of its pins plus
+# WIRE_FF_PER_UM for each um of the minimum spanning tree (Manhattan) over its cells: on the 79 new
+# nets of run A1-8 the extracted wire gave 0.12 to 0.27 fF for each um of that tree (most on
+# a1_peak_send_7), so the estimate takes a little over the most. The allowance is the load at which the
+# driver's output transition at ss reaches TRANSITION_NS with an input of TRANSITION_NS, read from the
+# Liberty tables; it leaves 0.3 ns of the 1.5 ns limit for the wire's resistance and the estimate.
+# Each net over its allowance gets a free buf_4 as repeater, which splits it into two nets, driver to
+# repeater and repeater to the loads. Of the free buf_4 cells that leave both nets within their
+# allowances, the one with the least wire in the two is taken; where none does, the one that leaves
+# the heavier net lightest against its allowance, and a net still over is treated the same way, so
+# that a long net becomes a chain.
+WIRE_FF_PER_UM = 0.28
+TRANSITION_NS = 1.2
+
+
+def liberty_group(body, start):
+    first = body.index("{", start)
+    level = 0
+    for position in range(first, len(body)):
+        if body[position] == "{":
+            level += 1
+        elif body[position] == "}":
+            level -= 1
+            if level == 0:
+                return body[first + 1:position]
+    fail("unbalanced Liberty group")
+
+
+def liberty_pin(master, pin):
+    match = re.search(r'\n\s*cell \("?%s"?\)' % master, text)
+    if match is None:
+        fail(f"{master} is not in {LIBERTY.name}")
+    cell_body = liberty_group(text, match.end())
+    match = re.search(r'\n\s*pin \("?%s"?\)' % pin, cell_body)
+    if match is None:
+        fail(f"{master} has no pin {pin} in {LIBERTY.name}")
+    return liberty_group(cell_body, match.end())
+
+
+def pin_capacitance(master, pin):
+    return float(re.search(r"\n\s*capacitance : ([0-9.eE+-]+)", liberty_pin(master, pin)).group(1)) * 1000
+
+
+def interpolate(table, first, second):
+    index_1, index_2, values = table
+
+    def segment(index, x):
+        k = max(0, min(len(index) - 2, sum(1 for v in index if v <= x) - 1))
+        return k, (x - index[k]) / (index[k + 1] - index[k])
+
+    i, fi = segment(index_1, first)
+    j, fj = segment(index_2, second)
+    return (values[i][j] * (1 - fi) * (1 - fj) + values[i + 1][j] * fi * (1 - fj)
+            + values[i][j + 1] * (1 - fi) * fj + values[i + 1][j + 1] * fi * fj)
+
+
+allowances = {}
+
+
+def allowance(master, pin):
+    """Load in fF at which the output reaches TRANSITION_NS at ss, for an input of TRANSITION_NS."""
+    if (master, pin) not in allowances:
+        body = liberty_pin(master, pin)
+        tables = []
+        for match in re.finditer(r"\n\s*(rise|fall)_transition \(\"?\w+\"?\)", body):
+            group = liberty_group(body, match.end())
+            index_1 = [float(v) for v in re.search(r'index_1\("([^"]+)"\)', group).group(1).split(",")]
+            index_2 = [float(v) for v in re.search(r'index_2\("([^"]+)"\)', group).group(1).split(",")]
+            rows = re.findall(r'"([^"]+)"', re.search(r"values\((.*?)\)", group, re.S).group(1))
+            tables.append((index_1, index_2, [[float(v) for v in row.split(",")] for row in rows]))
+        if not tables:
+            fail(f"{master}/{pin} has no transition table")
+        low, high = 0.0, 1.0
+        for _ in range(40):
+            middle = (low + high) / 2
+            if max(interpolate(t, TRANSITION_NS, middle) for t in tables) > TRANSITION_NS:
+                high = middle
+            else:
+                low = middle
+        allowances[(master, pin)] = low * 1000
+    return allowances[(master, pin)]
+
+
+def output_pin(kind):
+    return "Q" if kind.startswith("ff") else "Y" if kind in ("nor2", "a21oi", "o21ai", "xnor2", "inv") else "X"
+
+
+def spanning_tree(points):
+    inside, outside, length = [points[0]], list(points[1:]), 0.0
+    while outside:
+        step, k = min((min(manhattan(a, b) for a in inside), k) for k, b in enumerate(outside))
+        length += step
+        inside.append(outside.pop(k))
+    return length
+
+
+# The read data flops' D pins are loads of the OR stage's nets, outside the change's gates.
+external = [{"inst": flop, "pin": "D", "net": f"a1_read_{i}"} for i, flop in enumerate(read_flops)]
+
+
+def net_loads(name):
+    """Pins on a new net: (position, master, pin, owner, owner's pin) for each."""
+    loads = []
+    for e in assigned:
+        for pin, reference in e["inputs"].items():
+            if reference == name:
+                loads.append((location(e["spare"]), e["spare"].getMaster().getName(), pin, e, pin))
+    for e in external:
+        if e["net"] == name:
+            loads.append((location(e["inst"]), e["inst"].getMaster().getName(), e["pin"], e, None))
+    return loads
+
+
+def wire_load(source, loads):
+    wire = spanning_tree([source] + [load[0] for load in loads]) * WIRE_FF_PER_UM
+    return wire + sum(pin_capacitance(load[1], load[2]) for load in loads)
+
+
+buffer_master = spares["buf"][0].getMaster().getName()
+repeaters = 0
+estimates = []
+work = list(assigned)
+while work:
+    entry = work.pop(0)
+    master = entry["spare"].getMaster().getName()
+    source = location(entry["spare"])
+    loads = net_loads(entry["output"])
+    load = wire_load(source, loads)
+    limit = allowance(master, output_pin(entry["kind"]))
+    if load <= limit:
+        estimates.append((entry["output"], master, len(loads), load, limit))
         continue
-    load = loads[0]
-    start = placed[entry["output"]]
-    end = location(load["spare"])
-    count = math.ceil(manhattan(start, end) / SEGMENT_UM) - 1
-    source = entry["output"]
-    for k in range(1, count + 1):
-        target = (start[0] + (end[0] - start[0]) * k / (count + 1), start[1] + (end[1] - start[1]) * k / (count + 1))
-        spare = take("buf", target)
-        name = f"{entry['output']}_{k}"
-        placed[name] = location(spare)
-        assigned.append({"name": f"{entry['name']}_repeater_{k}", "kind": "buf", "inputs": {"A": source},
-                         "output": name, "spare": spare, "target": target, "note": "from its point on the line"})
-        source = name
-    for pin, net in load["inputs"].items():
-        if net == entry["output"]:
-            load["inputs"][pin] = source
+    repeaters += 1
+    if repeaters > 40:
+        fail("more than 40 repeaters: the rule does not converge")
+    buffer_limit = allowance(buffer_master, "X")
+
+    def heavier(spare):
+        point = location(spare)
+        first = wire_load(source, [(point, buffer_master, "A")]) / limit
+        return max(first, wire_load(point, loads) / buffer_limit)
+
+    def choice(spare):
+        point = location(spare)
+        wire = manhattan(source, point) + spanning_tree([point] + [l[0] for l in loads])
+        ratio = heavier(spare)
+        return (0, wire, spare.getName()) if ratio <= 1 else (1, ratio, spare.getName())
+
+    free = [s for s in spares["buf"] if s.getName() not in used]
+    if not free:
+        fail("no free buf spare for a repeater")
+    spare = min(free, key=choice)
+    used.add(spare.getName())
+    name = f"{entry['output']}_r{repeaters}"
+    repeater = {"name": f"repeater[{repeaters}]", "kind": "buf", "inputs": {"A": entry["output"]},
+                "output": name, "spare": spare, "target": source, "repeater": True,
+                "note": f"from the driver of {entry['output']} ({load:.1f} fF estimated, {limit:.1f} allowed)"}
+    for _, _, _, owner, pin in loads:
+        if pin is None:
+            owner["net"] = name
+        else:
+            owner["inputs"][pin] = name
+    assigned.append(repeater)
+    print(f"net {entry['output']}: estimated {load:.1f} fF, allowed {limit:.1f} fF for {master};"
+          f" repeater {spare.getName()}, {manhattan(location(spare), source):.1f} um from the driver,"
+          f" the heavier net then at {heavier(spare):.2f} of its allowance")
+    work[:0] = [entry, repeater]
+print(f"repeaters added: {repeaters}")
+worst = max(estimates, key=lambda e: e[3] / e[4])
+print(f"heaviest new net against its allowance: {worst[0]}, {worst[3]:.1f} of {worst[4]:.1f} fF ({worst[1]}, {worst[2]} loads)")
 
 for entry in assigned:
     where = location(entry["spare"])
     distance = manhattan(where, entry["target"])
     entry["distance"] = distance
-    report.append(f"{entry['name']:26} {entry['kind']:7} {entry['spare'].getName():22} at ({where[0]:7.1f}, {where[1]:7.1f}) um,"
+    report.append(f"{entry['name']:18} {entry['kind']:7} {entry['spare'].getName():22} at ({where[0]:7.1f}, {where[1]:7.1f}) um,"
                   f" {distance:6.1f} um {entry['note']}")
 
 # Connect the spares
@@ -337,17 +485,17 @@ for entry in assigned:
         net = net_of(reference, spare)
         rewire(iterm, net)
         touched.add(net.getName())
-    output_pin = "Q" if entry["kind"].startswith("ff") else "Y" if entry["kind"] in ("nor2", "a21oi", "o21ai", "xnor2", "inv") else "X"
-    iterm = spare.findITerm(output_pin)
+    pin = output_pin(entry["kind"])
+    iterm = spare.findITerm(pin)
     if iterm.getNet() is not None:
-        fail(f"{spare.getName()}/{output_pin} already drives {iterm.getNet().getName()}")
+        fail(f"{spare.getName()}/{pin} already drives {iterm.getNet().getName()}")
     iterm.connect(net_of(entry["output"], spare))
     touched.add(entry["output"])
     spare.setDoNotTouch(marked)
-for i, flop in enumerate(read_flops):
-    iterm = flop.findITerm("D")
+for e in external:
+    iterm = e["inst"].findITerm(e["pin"])
     touched.add(iterm.getNet().getName())
-    rewire(iterm, nets[f"a1_read_{i}"])
+    rewire(iterm, nets[e["net"]])
 
 # Drop tie nets that no pin reads any more
 # A net with its driver alone gets no global route guide, and the detailed router then stops on the
@@ -374,6 +522,10 @@ for name, net in nets.items():
 OUT_DIR.mkdir(parents=True, exist_ok=True)
 (OUT_DIR / "reports").mkdir(exist_ok=True)
 (OUT_DIR / "reports" / "a1_map.txt").write_text("\n".join(report) + "\n")
+(OUT_DIR / "reports" / "a1_loads.txt").write_text(
+    f"estimated load of each new net at {WIRE_FF_PER_UM} fF/um of spanning tree, against the load at which its driver"
+    f" reaches {TRANSITION_NS} ns at ss\n"
+    + "".join(f"{n:22} {m:28} {k:2} loads {l:6.1f} of {a:6.1f} fF\n" for n, m, k, l, a in sorted(estimates)))
 (OUT_DIR / "touched_nets.txt").write_text("\n".join(sorted(touched)) + "\n")
 for line in report:
     print(line)
