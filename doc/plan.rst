@@ -1131,7 +1131,7 @@ multiplexer and long wires at ss.
    * - Next value
      - 8 ``mux2``
    * - Taps on the queue level, and the bits sent to the register block
-     - 16 ``buf_4``, and a repeater for every 1 mm of wire
+     - 16 ``buf_4``, and repeaters on nets too heavy for their drivers
    * - Read decode of word 0x010, and the OR into the read data
      - 6 ``nor2``, 4 ``o21ai``, 9 ``inv``, 8 ``a21oi``
 
@@ -1140,6 +1140,20 @@ is about one cluster pitch of wire, so the logic spares are drive-2 cells
 (``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``xnor2_2``, ``mux2_2``, ``inv_2``) and
 the buffers are ``buf_4``. A cluster holds two of each, two ``dfrtp_1`` on
 ``clk``, three ``diode_2`` and the tie cell.
+
+A metal-only change cannot resize a driver, so the mapping (``flow/a1_map.py``)
+gives a net a spare ``buf_4`` as repeater where its estimated load is over
+its driver's allowance. The load is the Liberty input capacitance of its pins
+plus 0.28 fF for each um of the minimum spanning tree over its cells: on the
+79 new nets of run A1-8 the extracted wire came to 0.12 to 0.27 fF per um of
+that tree. The allowance is the load at which the driver's output reaches
+1.2 ns at ss with a 1.2 ns input, from the Liberty tables (58 to 66 fF for the
+drive-2 logic gates, 89 fF for ``dfrtp_1``, 161 fF for ``inv_2``, 281 fF for
+``buf_4``), which leaves 0.3 ns of the 1.5 ns limit for the wire's resistance
+and the estimate's error. Of the free ``buf_4`` cells that leave both halves
+of the net within their allowances, the one with the least wire is taken.
+Run A1-8, mapped without this rule, missed the limit by 0.109 ns on three such
+nets.
 
 The clusters stand on a grid of 250 um over the rows that hold logic, so no
 gate of the band is more than one pitch (Manhattan) from a cluster, and a
