@@ -240,7 +240,7 @@ SIGNOFF PASS.
        data, where the change's logic stands.
      - A1 map stage (spares used, distance of each gate from its logic) and
        ``slack`` and ``electrical`` in the ``kutno_uwd-a1`` sign-off
-     - open, missed: in run A1-8's sign-off ``slack`` passes (42 of 42) and ``electrical`` fails, 19 pins over 1.5 ns at ss (worst 1.609 ns) and 2 over capacitance, on nets of the change that cross clusters from one drive-2 gate without a repeater (``a1_go``, ``a1_load``); listed in ``signoff/pending``
+     - run A1-8's sign-off: ``slack`` passes (42 of 42) and ``electrical`` fails, 19 pins over 1.5 ns at ss (worst 1.609 ns) and 2 over capacitance, on nets of the change that cross clusters from one drive-2 gate without a repeater (``a1_go``, ``a1_load``, ``a1_select``). The mapping now adds spare ``buf_4`` repeaters where a net's estimated load is over its driver's allowance (6e0df81). Run A1-9's first sign-off: ``electrical`` passes in both modes at every corner (worst 1.447 ns at ss) and ``slack`` 42 of 42; the transition miss is mended. Open: A1-9's second sign-off fails ``lvs`` on one met1 short between two new nets of the route (listed in ``signoff/pending``), so no A1 pass stands
    * - V3
      - ``axi_clk`` spare flip-flops spread over the band give the one-center
        ``axi_clk`` tree leaves across 2.8 mm, the shape that gave 0.769 ns of

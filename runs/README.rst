@@ -355,6 +355,16 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 0 router markers
      - 507 of 68,395 cells moved
+   * - A1-9
+     - A1 stepping mapped again with repeaters (6e0df81) on R8's A database, in R8's build
+     - six spare ``buf_4`` repeaters; clean route in five rounds (4,470 s), 17 kept nets rerouted, 15 spare diodes; ``make a1-compare`` passes (154 nets with new wires, all listed); own checks pass; first whole sign-off: ``electrical`` and ``slack`` pass, only the stale pending row failed; second whole sign-off fails ``lvs`` on one met1 short between ``a1_level_tap_4`` and ``a1_peak_5``, stopped after it
+     - +0.158 (hand-off views, ss)
+     - 0.000
+     - within the clk figure
+     - +0.240 (hand-off views, ss)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - no cell added or moved; 15 spare diodes connected
 
 Records
 -------
@@ -439,3 +449,7 @@ Records
   missing design file, its A1 sign-off's transition miss, and the stage
   times; ``a1_8_routed.png`` is A1-8's final database and
   ``a1_8_signoff_excerpts.txt`` the worst paths and IR points of its sign-off.
+* ``a1_9.rst``: run A1-9, the A1 stepping mapped with repeaters, its route,
+  comparison, own checks and sign-off, and the ``--release`` runs of the A
+  and B steppings on R8's build; ``a1_9_routed.png`` is A1-9's final
+  database.

@@ -21,21 +21,22 @@ the central band coloured by unit, with the clock-tree buffers in black.
 ## Status
 
 **Release 1.0 is signed off (both revisions, run R6). Release 1.1 is not
-released, and one of its targets is missed.** Run R8 is `make signoff` in a
-clean clone of commit cc47310 for all three revisions
-(`runs/r8_release.rst`). The A stepping with spare cells ended with SIGNOFF
-PASS and figures equal to those of run R7. The A1 stepping's metal-only
-route ran whole under make and passes the metal-only comparison (run A1-8).
-The A1 sign-off inside the command failed at once, since nothing that `make
-signoff` names built the patched copy's design file (mended in 82f02c0). Run
-again in R8's build, it failed `electrical`: nets of the change driven by one
-spare _2 gate over long wires reach 1.609 ns of data transition at ss, against
-the 1.5 ns limit, on 19 pins (`signoff/pending`). The B stepping (run E9)
-repeated E8's ECO, touch-up and frozen comparison; its sign-off, started by
-hand when the command's own waited on the lock, passed every check but
-`drc` and was stopped at the session's end before `drc` ended, so no B
-verdict stands (`runs/r8_release.rst`). No `--release` run stands. The tables in this section
-are Release 1.0's figures.
+released.** Run R8 is `make signoff` in a clean clone of commit cc47310 for
+all three revisions (`runs/r8_release.rst`): its A stepping with spare cells
+ended with SIGNOFF PASS and R7's figures, and its A1 stepping (run A1-8)
+missed the 1.5 ns data transition at ss on nets of the change that one
+drive-2 spare drove over long wires. The mapping now gives such nets spare
+`buf_4` repeaters (6e0df81). Run A1-9, the A1 stepping mapped and routed
+again on R8's A database (`runs/a1_9.rst`), passes the metal-only comparison
+and the own checks; its first whole sign-off passed `electrical` (worst data
+transition 1.447 ns at ss) and `slack` (42 of 42) and failed only on the
+pending row that nothing failed under any more, so the row was removed
+(0b2c94a). The second run, without the row, failed `lvs` on one short between two new nets (`a1_level_tap_4` and `a1_peak_5` cross on met1 near `spare_11_buf_0`), which the route stage's router did not report; it was stopped after that, and the short is listed in `signoff/pending`. On R8's build, the `--release` run of the A stepping
+ended with SIGNOFF PASS (31 passed), and the B stepping's with SIGNOFF FAIL on
+`rtl`, a check that the same netlist passed in E9's whole run; its cause is
+not traced. The one-command clean run of all three revisions and the B and A1
+release runs are still to do. The tables in this section are Release 1.0's
+figures.
 
 **Both revisions of Release 1.0 are signed off.** Run R6
 (`runs/r6_release.rst`) is `make signoff`, one command, in a clean clone of
@@ -154,9 +155,12 @@ Release 1.0 stays buildable from commit 1274ebd.
 | A1 route, kept wiring held | kept wires FIXED while the change is routed (`flow/a1_wires.py`), one round a session; markers and a pin without access mended by routing the nets that they name; 10 spare diodes for 7 antenna nets; `make a1-compare` passes: 0 cells added, removed, moved or resized, 147 nets with new wires, all listed, no clock net among them, supply wiring unchanged; layers changed: mcon, met1 to met4 and via to via3 | A1-7 (A1-2 to A1-6 before it), 149b92f; rounds 1 to 3 resumed by hand on A1-6's round 0, so 17 kept nets moved where `make a1` moves one (`runs/a1_eco.rst`) |
 | A1 own checks | utilization 48.14%; clk 2.777 / 0.482 ns and axi_clk 2.414 / 0.256 ns at ss, gap 0.236 ns, both trees 0.619 ns; 8 of 8 chains shift; 9 of 9 outputs known; `make handoff-a1` built its views (SDC read clean: func +0.149 / +0.240 ns at ss) | A1-7, 149b92f (`make a1-measure` of 621de2c) |
 | A stepping's worst setup path with the change | `u_output_queue.push_count[1]` to `skid_data[0][12]` at ss: +0.572 ns in A, +0.149 ns in A1 (`scripts/queue_path.tcl` on each hand-off); the level bit's driver `_74294_` (nand2_1) carries 37.5 fF in A1 against 18.0 fF in A, the tap buffer's input and its wire (`runs/a1_7_worst_paths.txt`) | A1-7, 621de2c |
-| whole A1 sign-off | `SIGNOFF FAIL kutno_uwd-a1: 28 passed; failed: electrical`: 19 pins over 1.5 ns at ss (worst 1.609 ns, `spare_16_o21ai_0/B1` on net `a1_go`), 2 over capacitance (`spare_14_nor2_0/Y` 93.3 fF, `spare_11_o21ai_0/Y` 85.3 fF), both modes; the 28 that passed include `frozen` (with `base_layers`), `equiv`, `rtl`, `slack` (42 of 42), `bench`, `mutants`, `lvs` and `drc` among them | A1-8, `make a1-signoff` at 82f02c0 in R8's build |
+| whole A1 sign-off, without repeaters | `SIGNOFF FAIL kutno_uwd-a1: 28 passed; failed: electrical`: 19 pins over 1.5 ns at ss (worst 1.609 ns, `spare_16_o21ai_0/B1` on net `a1_go`), 2 over capacitance (`spare_14_nor2_0/Y` 93.3 fF, `spare_11_o21ai_0/Y` 85.3 fF), both modes; the 28 that passed include `frozen` (with `base_layers`), `equiv`, `rtl`, `slack` (42 of 42), `bench`, `mutants`, `lvs` and `drc` among them | A1-8, `make a1-signoff` at 82f02c0 in R8's build |
+| A1 mapping with repeaters | each new net's load estimated (0.28 fF per um of spanning tree and the pins) against the load at which its driver reaches 1.2 ns at ss; 6 spare `buf_4` repeaters added (`a1_clear_n`, `a1_peak_3`, `a1_peak_4`, `a1_load`, `a1_go`, `a1_select`), 84 spares used, heaviest net `a1_select` at 145.5 of 160.9 fF; routed clean in five rounds (4,470 s), 15 spare diodes, 17 kept nets rerouted; `make a1-compare` passes (154 nets with new wires, all listed; 0 cells added, removed, moved or resized; layers li1-met1 via to met4) | A1-9, 6e0df81 (`runs/a1_9.rst`) |
+| A1-9 own checks | utilization 48.14%; clk 2.777 / 0.482 ns and axi_clk 2.418 / 0.260 ns at ss, gap 0.235 ns, both trees 0.620 ns; 8 of 8 chains shift; 9 of 9 outputs known; hand-off views func +0.158 / +0.240 ns at ss; queue path +0.1578 ns (A: +0.5718 ns) | A1-9, `make a1-measure` of 6e0df81 |
+| whole A1 sign-off with repeaters | first run: `electrical` passed in both modes at every corner (worst data transition 1.447 ns at ss), `slack` 42 of 42 and 11 other checks passed, and the only failure was the pending row left from A1-8 (stopped after `corners` once that was seen); second run without the row (0b2c94a): `frozen` and `equiv` passed, `lvs` failed 10 of 11 on one short between two new nets, `a1_level_tap_4` and `a1_peak_5`, on met1 near `spare_11_buf_0` (`a1_level_tap_4`'s met1 at y = 1179.63 um from x = 1104.23 to 1106.53 um crosses `a1_peak_5`'s met1 at x = 1104.69 um, read from the final DEF), which the route stage's router reported as 0 markers; stopped after `lvs`, no verdict | A1-9, 6e0df81 and 0b2c94a in R8's build |
 | clean `make signoff` for three revisions | R8: A stepping SIGNOFF PASS (29 passed; `lock` not applicable in a clone without locked originals), figures equal to R7's; A1-8 routed clean and compared (131 nets with new wires, all listed; one kept net rerouted); A1's sign-off failed at once for a missing design file (make dependence, mended in 82f02c0) and failed `electrical` when run again in R8's build; B stepping E9 repeated E8's ECO, touch-up and comparison, and its sign-off waited on the lock and was started by hand; make ended with status 2 after 6 h 23 min | R8, cc47310 (`runs/r8_release.rst`) |
-| `--release` runs | not run | |
+| `--release` runs | A stepping: `SIGNOFF PASS kutno_uwd: 31 passed` (7,350 s); B stepping: `SIGNOFF FAIL kutno_uwd-eco: 30 passed; failed: rtl` (405 registers' next states differ, through 200 RTL registers found without a partner, among them merged twins; the same netlist passed `rtl` 7 of 7 in E9's whole run, cause not traced); A1 stepping: not run | R8's build, clone of 257baa4 with the locked originals beside it (`runs/a1_9.rst`) |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
@@ -198,12 +202,23 @@ Why the stage order did not help has not been traced.
   from its guides instead, which costs 35 to 98 minutes (E6, E8). The A1
   route's remedies (kept wiring held FIXED, one round a session, the nets of
   a pin without access routed again) have not been tried on the touch-up.
-* The A1 stepping misses the 1.5 ns data transition at ss (run A1-8, 1.609 ns
-  worst, 19 pins, and 2 capacitance pins): the mapping puts each gate on the
-  nearest free spare and gives no net a repeater, so control nets of the
-  change (`a1_go`, `a1_load`) run between clusters from one _2 gate. Spare
-  `buf_4` repeaters on such nets in `flow/a1_map.py` are the planned remedy,
-  not yet written. The miss stands in `signoff/pending`.
+* The B stepping's `--release` run on R8's build failed `rtl`: 200 RTL
+  registers found no partner in the final netlist (among them
+  `u_threshold.clear_seen`, which synthesis merges with
+  `u_intake.clear_seen`), and 405 next states and 96 macro inputs differ
+  through them. The same netlist, RTL, configuration and tool passed `rtl`
+  (7 of 7) in E9's whole run; the release run took 6,584 s to the check on a
+  loaded machine. The cause is not traced, and no B release run stands.
+* The A1 stepping (run A1-9) fails `lvs` on one met1 short between two new
+  nets, `a1_level_tap_4` and `a1_peak_5`, beside `spare_11_buf_0`, which the
+  route stage's rounds did not report. Its cause in the round-by-round route
+  is not traced; it stands in `signoff/pending`, and the A1 route and
+  sign-off must run again once it is mended.
+* The A1 mapping's repeater for `a1_select` stands 511 um from its driver,
+  off the straight line, since no free `buf_4` lies between the read address
+  decode and the read data flops; two repeaters (`a1_peak_3`, `a1_peak_4`)
+  mend estimates over by 0.2 and 3.7 fF, which the 0.28 fF/um wire figure
+  overstates (A1-8 extracted those nets under the limit).
 * Run R8, the clean `make signoff` of Release 1.1, is not the one command
   that the release needs: the A1 sign-off inside it failed for a missing make
   dependence (82f02c0), and the B stepping's sign-off waited on the lock held
