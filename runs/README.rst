@@ -452,4 +452,6 @@ Records
 * ``a1_9.rst``: run A1-9, the A1 stepping mapped with repeaters, its route,
   comparison, own checks and sign-off, and the ``--release`` runs of the A
   and B steppings on R8's build; ``a1_9_routed.png`` is A1-9's final
-  database.
+  database, and ``a1_9_worst_paths.txt`` the output queue's worst setup path
+  on A's and A1-9's hand-off views (``scripts/queue_path.tcl``), in place of
+  sign-off excerpts, since no A1-9 sign-off ran to its end.

@@ -87,7 +87,8 @@ A stepping's figures (clk 2.777 ns insertion, 0.482 ns skew at ss; axi_clk
 through all eight chains; the four-state reset run passes 9 of 9 control
 outputs. The output queue's worst setup path (``scripts/queue_path.tcl``,
 ``push_count[1]`` to ``skid_data[0][12]``) has +0.5718 ns on A's views and
-+0.1578 ns on A1-9's (A1-8: +0.1482 ns).
++0.1578 ns on A1-9's (A1-8: +0.1482 ns); both paths are in
+``a1_9_worst_paths.txt``.
 
 Release runs on R8's build
 --------------------------

@@ -34,7 +34,7 @@ pending row that nothing failed under any more, so the row was removed
 (0b2c94a). The second run, without the row, failed `lvs` on one short between two new nets (`a1_level_tap_4` and `a1_peak_5` cross on met1 near `spare_11_buf_0`), which the route stage's router did not report; it was stopped after that, and the short is listed in `signoff/pending`. On R8's build, the `--release` run of the A stepping
 ended with SIGNOFF PASS (31 passed), and the B stepping's with SIGNOFF FAIL on
 `rtl`, a check that the same netlist passed in E9's whole run; its cause is
-not traced. The one-command clean run of all three revisions and the B and A1
+not traced (`signoff/pending`). The one-command clean run of all three revisions and the B and A1
 release runs are still to do. The tables in this section are Release 1.0's
 figures.
 
