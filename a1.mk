@@ -24,7 +24,7 @@ $(A1_MAPPED): $(STAMPS)/a1_map.sum
 # Each round of the route is a session of its own (flow/a1_route.tcl), at most six.
 A1_HELD := $(A1_STAGES)/a1_held.odb
 A1_ROUTED := $(A1_STAGES)/a1_routed.odb
-$(STAMPS)/a1_route.sum: flow/a1_route.tcl flow/a1_wires.py flow/setup.tcl constraints/kutno_uwd_func.sdc $(VIEWS) $(A1_MAPPED)
+$(STAMPS)/a1_route.sum: flow/a1_route.tcl flow/a1_markers.tcl flow/a1_wires.py flow/setup.tcl constraints/kutno_uwd_func.sdc $(VIEWS) $(A1_MAPPED)
 $(A1_DB): $(STAMPS)/a1_route.sum
 	@mkdir -p $(LOGS) $(A1_FINAL)
 	@echo "stage a1 route"
@@ -54,10 +54,25 @@ $(A1_DB): $(STAMPS)/a1_route.sum
 	    > $(LOGS)/a1_release.log 2>&1 || { tail -20 $(LOGS)/a1_release.log; exit 1; }; \
 	echo "stage a1 route done in $$(( $$(date +%s) - start )) s"
 	grep -E "^(hold|release):" $(LOGS)/a1_hold.log $(LOGS)/a1_release.log
-	grep -E "^(round [0-9]+: (kept net|net .* routed again|.* takes)|nets_rerouted)" $(LOGS)/a1_route.log
+	grep -E "^(round [0-9]+: (kept net|touched net|net .* routed again|.* takes)|nets_rerouted)" $(LOGS)/a1_route.log
+
+# Rule check of the final database
+# The router's own rule check over the whole die, in a session of its own, with every wire ROUTED
+# again (flow/a1_check.tcl): first on the A stepping's final database, whose markers it lists, then on
+# A1's, where a marker that the base does not have fails it. The GDS, the comparison and the
+# sign-off wait on it.
+A1_CHECKED := $(A1_STAGES)/reports/a1_check.txt
+$(STAMPS)/a1_check.sum: flow/a1_check.tcl flow/a1_markers.tcl flow/setup.tcl $(STAGES)/6_final.odb $(A1_DB)
+$(A1_CHECKED): $(STAMPS)/a1_check.sum
+	@mkdir -p $(LOGS) $(A1_STAGES)/reports
+	A1_CHECK_DB=$(STAGES)/6_final.odb A1_CHECK_REPORT=$(A1_STAGES)/reports/check_drc_base.rpt $(OPENROAD) flow/a1_check.tcl \
+	    > $(LOGS)/a1_check_base.log 2>&1 || { tail -20 $(LOGS)/a1_check_base.log; exit 1; }
+	A1_CHECK_DB=$(A1_DB) A1_CHECK_REPORT=$(A1_STAGES)/reports/check_drc.rpt A1_CHECK_BASE=$(A1_STAGES)/reports/check_drc_base.rpt \
+	    $(OPENROAD) flow/a1_check.tcl > $(LOGS)/a1_check.log 2>&1 || { grep "^a1 check\|ERROR" $(LOGS)/a1_check.log; exit 1; }
+	grep -h "^a1 check" $(LOGS)/a1_check_base.log $(LOGS)/a1_check.log | tee $@
 
 # A1 GDS, made as the base's
-$(STAMPS)/a1_gds.sum: $(A1_DB) $(VIEWS)
+$(STAMPS)/a1_gds.sum: $(A1_DB) $(A1_CHECKED) $(VIEWS)
 $(A1_GDS): $(STAMPS)/a1_gds.sum
 	$(call stream_gds,$(A1_FINAL),a1_gds)
 a1: $(A1_GDS)
@@ -68,7 +83,7 @@ a1-signoff: $(A1_GDS) a1-synth $(A1_DESIGN)
 	$(SIGNOFF_LOCK) signoff run signoff/kutno_uwd-a1.toml -j 8 --record
 
 # Metal-only comparison with the A stepping
-a1-compare: $(A1_DB)
+a1-compare: $(A1_DB) $(A1_CHECKED)
 	@mkdir -p $(LOGS)
 	A1_DB=$(A1_DB) openroad -python -exit scripts/compare_metal.py 2>&1 | tee $(LOGS)/compare_metal.log | grep -v "^\[\|^OpenROAD\|^Features\|^This\|^Components"
 

@@ -6,6 +6,7 @@ set final_dir $a1_dir/final
 set a1_reports $a1_dir/reports
 file mkdir $final_dir $a1_reports
 set started [clock seconds]
+source flow/a1_markers.tcl
 
 # One round of routing a session
 # Round 0 routes the touched nets; each later round mends what the round before it left: router
@@ -78,28 +79,6 @@ proc release_wire {net} {
         odb::dbWire_destroy [$net getWire]
     }
     $net setWireType ROUTED
-}
-
-# The markers of the detailed router's last report: their count, the nets that they name, and
-# their boxes in database units
-proc route_markers {report} {
-    global dbu
-    set f [open $report]
-    set text [read $f]
-    close $f
-    set names {}
-    foreach {whole name} [regexp -all -inline {net:(\S+)} $text] {
-        lappend names $name
-    }
-    set boxes {}
-    foreach {whole x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-        lappend boxes [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]
-    }
-    set count [regexp -all {violation type:} $text]
-    if {[llength $boxes] != $count} {
-        error "$report: $count markers but [llength $boxes] boxes read"
-    }
-    return [list $count [lsort -unique $names] $boxes]
 }
 
 # The kept nets with a wire segment or via within margin of a box; clock nets stay as they are
@@ -219,15 +198,26 @@ if {$round == 0} {
 } else {
     lassign [route_markers $a1_reports/route_drc_[expr {$round - 1}].rpt] markers names boxes
     if {$markers > 0} {
-        # Router markers: a kept net that a marker names is routed again too, and listed among the
-        # rerouted nets. Where the markers name touched nets only, the kept nets within 3 um of each
-        # marker, clock nets apart, are routed again (run A1-3 kept one such marker, a1_load against
-        # net6380 beside the output of spare_11_o21ai_0)
+        # Router markers: every signal net that a marker names is routed again, touched or kept,
+        # and a kept one is listed among the rerouted nets. The round before's nets are all FIXED in
+        # this database, and the router neither moves a FIXED wire nor reports a fault between two
+        # of them: in run A1-9 round 3 left one marker between two touched nets (a1_level_tap_4 and
+        # a1_peak_5), round 4 routed only the kept nets beside it, held both touched nets FIXED and
+        # reported no marker, and the short went on to the sign-off's lvs.
+        # Where the markers name touched nets only, the kept nets within 3 um of each marker, clock
+        # nets apart, are routed again too (run A1-3 kept one such marker, a1_load against net6380
+        # beside the output of spare_11_o21ai_0)
         set blockers {}
         foreach name $names {
             set net [find_net $name]
-            if {[lsearch -exact $touched [$net getName]] < 0 && ![$net isSpecial]} {
+            if {[$net isSpecial]} {
+                continue
+            }
+            if {[lsearch -exact $touched [$net getName]] < 0} {
                 lappend blockers $net
+            } else {
+                mark_for_route $net
+                puts "round $round: touched net [$net getName] is routed again"
             }
         }
         if {[llength $blockers] == 0} {
