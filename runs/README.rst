@@ -365,6 +365,26 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 0 router markers, 0 antenna nets
      - no cell added or moved; 15 spare diodes connected
+   * - R9
+     - ``make gds`` then ``make handoff`` in the working checkout at 621b84f (A-stepping files of cc47310) with an empty build folder, on a new machine; the flow of R7
+     - GDS and hand-off views (169 min to GDS); no sign-off run; the A1 mapping on it repeats A1-9's
+     - +0.572 (hand-off views, ss)
+     - 0.000
+     - within the clk figure
+     - +0.239 (hand-off views, ss)
+     - 0
+     - 104 li1 spacing markers inside cells by the router's stand-alone check, none from routing
+     - 0.714
+   * - A1-10
+     - A1 stepping routed with the route of 8fd2be2 (every net that a marker names routed again; end rule check against the base) on R9
+     - clean route in three rounds (1 kept net rerouted, 13 spare diodes); end check 0 new markers; ``make a1-compare`` passes (138 nets with new wires, all listed); own checks pass; whole sign-off ``SIGNOFF PASS kutno_uwd-a1: 30 passed`` with ``--record`` (``lvs`` 11 of 11)
+     - +0.158 (hand-off views, ss)
+     - 0.000
+     - within the clk figure
+     - +0.240 (hand-off views, ss)
+     - 0
+     - 0 router markers, 0 antenna nets; 0 new markers by the router's stand-alone check
+     - no cell added or moved; 13 spare diodes connected
 
 Records
 -------
@@ -455,3 +475,7 @@ Records
   database, and ``a1_9_worst_paths.txt`` the output queue's worst setup path
   on A's and A1-9's hand-off views (``scripts/queue_path.tcl``), in place of
   sign-off excerpts, since no A1-9 sign-off ran to its end.
+* ``a1_10.rst``: run R9, the A stepping built again on a new machine, the
+  cause of A1-9's short, the mended A1 route with its end rule check, and
+  run A1-10 with its sign-off; ``a1_10_routed.png`` is A1-10's final
+  database and ``a1_10_signoff_excerpts.txt`` its sign-off's worst paths.

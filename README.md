@@ -24,17 +24,20 @@ the central band coloured by unit, with the clock-tree buffers in black.
 released.** Run R8 is `make signoff` in a clean clone of commit cc47310 for
 all three revisions (`runs/r8_release.rst`): its A stepping with spare cells
 ended with SIGNOFF PASS and R7's figures, and its A1 stepping (run A1-8)
-missed the 1.5 ns data transition at ss on nets of the change that one
-drive-2 spare drove over long wires. The mapping now gives such nets spare
-`buf_4` repeaters (6e0df81). Run A1-9, the A1 stepping mapped and routed
-again on R8's A database (`runs/a1_9.rst`), passes the metal-only comparison
-and the own checks; its first whole sign-off passed `electrical` (worst data
-transition 1.447 ns at ss) and `slack` (42 of 42) and failed only on the
-pending row that nothing failed under any more, so the row was removed
-(0b2c94a). The second run, without the row, failed `lvs` on one short between two new nets (`a1_level_tap_4` and `a1_peak_5` cross on met1 near `spare_11_buf_0`), which the route stage's router did not report; it was stopped after that, and the short is listed in `signoff/pending`. On R8's build, the `--release` run of the A stepping
-ended with SIGNOFF PASS (31 passed), and the B stepping's with SIGNOFF FAIL on
-`rtl`, a check that the same netlist passed in E9's whole run; its cause is
-not traced (`signoff/pending`). The one-command clean run of all three revisions and the B and A1
+missed the 1.5 ns data transition at ss; the mapping now gives such nets
+spare `buf_4` repeaters (6e0df81). Run A1-9 (`runs/a1_9.rst`) mended the
+transition but failed `lvs` on one met1 short between two new nets that the
+route's marker rounds had held fixed. The route now routes again every net
+that a marker names and ends with the router's rule check against the A
+stepping's markers (8fd2be2). On the A stepping built again on a new machine
+(run R9, R8's figures), run A1-10 routed clean in three rounds, and its whole
+sign-off, with `--record`, ended with
+`SIGNOFF PASS kutno_uwd-a1: 30 passed` (`runs/a1_10.rst`), `lvs` 11 of 11.
+On R8's build, the `--release` run of the A stepping ended with SIGNOFF PASS
+(31 passed), and the B stepping's with SIGNOFF FAIL on `rtl`, a check that
+the same netlist passed in E9's whole run; its cause is not traced
+(`signoff/pending`). The one-command clean run of all three revisions, which
+on this kind of machine takes longer than one session, and the B and A1
 release runs are still to do. The tables in this section are Release 1.0's
 figures.
 
@@ -159,6 +162,9 @@ Release 1.0 stays buildable from commit 1274ebd.
 | A1 mapping with repeaters | each new net's load estimated (0.28 fF per um of spanning tree and the pins) against the load at which its driver reaches 1.2 ns at ss; 6 spare `buf_4` repeaters added (`a1_clear_n`, `a1_peak_3`, `a1_peak_4`, `a1_load`, `a1_go`, `a1_select`), 84 spares used, heaviest net `a1_select` at 145.5 of 160.9 fF; routed clean in five rounds (4,470 s), 15 spare diodes, 17 kept nets rerouted; `make a1-compare` passes (154 nets with new wires, all listed; 0 cells added, removed, moved or resized; layers li1-met1 via to met4) | A1-9, 6e0df81 (`runs/a1_9.rst`) |
 | A1-9 own checks | utilization 48.14%; clk 2.777 / 0.482 ns and axi_clk 2.418 / 0.260 ns at ss, gap 0.235 ns, both trees 0.620 ns; 8 of 8 chains shift; 9 of 9 outputs known; hand-off views func +0.158 / +0.240 ns at ss; queue path +0.1578 ns (A: +0.5718 ns) | A1-9, `make a1-measure` of 6e0df81 |
 | whole A1 sign-off with repeaters | first run: `electrical` passed in both modes at every corner (worst data transition 1.447 ns at ss), `slack` 42 of 42 and 11 other checks passed, and the only failure was the pending row left from A1-8 (stopped after `corners` once that was seen); second run without the row (0b2c94a): `frozen` and `equiv` passed, `lvs` failed 10 of 11 on one short between two new nets, `a1_level_tap_4` and `a1_peak_5`, on met1 near `spare_11_buf_0` (`a1_level_tap_4`'s met1 at y = 1179.63 um from x = 1104.23 to 1106.53 um crosses `a1_peak_5`'s met1 at x = 1104.69 um, read from the final DEF), which the route stage's router reported as 0 markers; stopped after `lvs`, no verdict | A1-9, 6e0df81 and 0b2c94a in R8's build |
+| A stepping built again | `make gds` and `make handoff` from an empty build folder on a new machine: 169 min to GDS; hand-off func +0.572 / +0.239 ns at ss, as R7 and R8; the A1 mapping on it repeats A1-9's | R9, 621b84f (`runs/a1_10.rst`) |
+| A1 route mended | a marker round routes again every net that a marker names; the router's rule check on A1's final database against A's (104 in-cell li1 markers in A), seen to fail on a drawn met1 short; clean in three rounds (2,549 s), 13 spare diodes, 1 kept net rerouted; end check 0 new markers; `make a1-compare` passes (138 nets with new wires, all listed; 0 cells added, removed, moved or resized; layers li1-met1 via to met4); own checks pass (48.14%; clk 2.777 / 0.482 ns, axi_clk 2.418 / 0.261 ns, both trees 0.620 ns; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.158 / +0.240 ns at ss; queue path +0.1579 ns (A +0.5718 ns) | A1-10, 8fd2be2 on R9 (`runs/a1_10.rst`) |
+| whole A1 sign-off, route mended | `SIGNOFF PASS kutno_uwd-a1: 30 passed` with `--record` (132 min): `lvs` 11 of 11, `frozen` 6 of 6 with `base_layers`, `equiv` 6 of 6 against the patched netlist, `rtl` 7 of 7 against the patched RTL, `drc`, `electrical` 19 of 19, `slack` 42 of 42; setup +0.158 ns (ss), hold +0.016 ns (ff), 142.37 mW (estimate); not a release run, and not inside the one-command clean run (`runs/a1_10_signoff_excerpts.txt`) | A1-10, 8fd2be2 in R9's build |
 | clean `make signoff` for three revisions | R8: A stepping SIGNOFF PASS (29 passed; `lock` not applicable in a clone without locked originals), figures equal to R7's; A1-8 routed clean and compared (131 nets with new wires, all listed; one kept net rerouted); A1's sign-off failed at once for a missing design file (make dependence, mended in 82f02c0) and failed `electrical` when run again in R8's build; B stepping E9 repeated E8's ECO, touch-up and comparison, and its sign-off waited on the lock and was started by hand; make ended with status 2 after 6 h 23 min | R8, cc47310 (`runs/r8_release.rst`) |
 | `--release` runs | A stepping: `SIGNOFF PASS kutno_uwd: 31 passed` (7,350 s); B stepping: `SIGNOFF FAIL kutno_uwd-eco: 30 passed; failed: rtl` (405 registers' next states differ, through 200 RTL registers found without a partner, among them merged twins; the same netlist passed `rtl` 7 of 7 in E9's whole run, cause not traced); A1 stepping: not run | R8's build, clone of 257baa4 with the locked originals beside it (`runs/a1_9.rst`) |
 
@@ -209,11 +215,19 @@ Why the stage order did not help has not been traced.
   through them. The same netlist, RTL, configuration and tool passed `rtl`
   (7 of 7) in E9's whole run; the release run took 6,584 s to the check on a
   loaded machine. The cause is not traced, and no B release run stands.
-* The A1 stepping (run A1-9) fails `lvs` on one met1 short between two new
-  nets, `a1_level_tap_4` and `a1_peak_5`, beside `spare_11_buf_0`, which the
-  route stage's rounds did not report. Its cause in the round-by-round route
-  is not traced; it stands in `signoff/pending`, and the A1 route and
-  sign-off must run again once it is mended.
+* A1-9's `lvs` short between `a1_level_tap_4` and `a1_peak_5` came, as
+  far as the record shows, from the route's marker rounds: a round held
+  every earlier net FIXED and routed again only the kept nets beside a
+  marker, so two touched nets that shorted could neither move nor be
+  reported by the router. A1-9's round reports were lost with its machine,
+  so this is reasoned, not read (`runs/a1_10.rst`). Since 8fd2be2 a marker
+  round routes again every net that a marker names, and the router's
+  stand-alone rule check runs on A1's final database against the A
+  stepping's markers. That check uses the router's rules, not the sign-off
+  deck's; the A stepping has 104 li1 spacing markers inside cells under it,
+  which it takes as the base's. Run A1-10, routed so on the A stepping
+  built again (R9), passes `lvs` in a whole sign-off that ends with
+  SIGNOFF PASS, and the pending row is removed.
 * The A1 mapping's repeater for `a1_select` stands 511 um from its driver,
   off the straight line, since no free `buf_4` lies between the read address
   decode and the read data flops; two repeaters (`a1_peak_3`, `a1_peak_4`)
@@ -222,13 +236,15 @@ Why the stage order did not help has not been traced.
 * Run R8, the clean `make signoff` of Release 1.1, is not the one command
   that the release needs: the A1 sign-off inside it failed for a missing make
   dependence (82f02c0), and the B stepping's sign-off waited on the lock held
-  by the A1 run and was started by hand. On this machine R8 took 6 h 23 min
-  to that point (global placement 1,788 s and detailed routing 5,557 s, about
-  twice R6's), so the three-revision command with its three sign-off runs
-  does not fit a session beside the release runs.
-* The A1 route stage takes about an hour: each round's session does the
-  router's pin access again (4 minutes), and round 0 spends 20 passes on a
-  marker that only the next round can clear. The nearest free `buf_4` for each
+  by the A1 run and was started by hand. On machines of this kind the command
+  does not fit one 8-hour session: the A stepping takes 169 min to its GDS
+  (R9), the B stepping's ECO and touch-up about 3 h 10 min after it (E9), and
+  each whole sign-off about 2 h, one after another through the lock, so the
+  three revisions need about 9 h before any release run.
+* The A1 route stage takes 40 to 75 minutes (A1-10: three rounds, 2,549 s;
+  A1-9: five): each round's session does the router's pin access again
+  (4 minutes), and round 0 spends 20 passes on a marker that only the next
+  round can clear. The nearest free `buf_4` for each
   level tap stood 19 to 88 um from the level bit's driver (two to a
   cluster), so the driver `_74294_` carries twice its load in A1 and the A
   stepping's worst setup path loses 0.42 ns (+0.149 ns, met); the spare mix
