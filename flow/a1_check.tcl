@@ -1,13 +1,14 @@
 # End check of the A1 route: the detailed router's own rule check on the final database
 #
-# The route's rounds count the router's markers with the wiring of earlier rounds held FIXED, and the
-# router reports no fault between two FIXED wires (run A1-9 ended its route with a short that no
-# round reported). This check reads a final database, in which every wire is ROUTED again, in a
-# session of its own, and runs the router's rule check over the whole die.
+# The route's rounds count the router's markers with the wiring of earlier rounds held FIXED, and run
+# A1-9 ended its route with a short that no round reported. This check reads a final database, in
+# which every wire is ROUTED again, in a session of its own, and runs the router's stand-alone rule
+# check over the whole die, which reports a short whether its wires are ROUTED or FIXED (seen on a
+# copy of run R9's final database with one short drawn in by scripts/short_injection.py).
 #
 # The A stepping's final database is checked first, in its own session, to list the markers that the
-# base already has: the router's checker marks li1 spacing inside some cells (104 markers in run
-# A1-10), which the layout check of the sign-off passes and which the A1 stepping does not touch.
+# base already has: the router's checker marks li1 spacing inside some cells (104 markers on run
+# R9's A stepping), which the layout check of the sign-off passes and which the A1 stepping does not touch.
 # A marker of the A1 stepping that is not in that list, by type, nets, box and layer, fails the
 # check, and the A1 GDS, comparison and sign-off wait on it (a1.mk).
 #

@@ -200,10 +200,11 @@ if {$round == 0} {
     if {$markers > 0} {
         # Router markers: every signal net that a marker names is routed again, touched or kept,
         # and a kept one is listed among the rerouted nets. The round before's nets are all FIXED in
-        # this database, and the router neither moves a FIXED wire nor reports a fault between two
-        # of them: in run A1-9 round 3 left one marker between two touched nets (a1_level_tap_4 and
-        # a1_peak_5), round 4 routed only the kept nets beside it, held both touched nets FIXED and
-        # reported no marker, and the short went on to the sign-off's lvs.
+        # this database, and the router does not move a FIXED wire. Run A1-9 routed only the kept
+        # nets beside a marker: its round 4 ended with no marker, yet the sign-off's lvs found a
+        # short between two touched nets (a1_level_tap_4 and a1_peak_5) where round 3's one marker
+        # had led round 4 to reroute kept nets; that round 3's marker was this short is reasoned
+        # from that record, whose round reports were lost, not read.
         # Where the markers name touched nets only, the kept nets within 3 um of each marker, clock
         # nets apart, are routed again too (run A1-3 kept one such marker, a1_load against net6380
         # beside the output of spare_11_o21ai_0)
