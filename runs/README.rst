@@ -375,6 +375,16 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 104 li1 spacing markers inside cells by the router's stand-alone check, none from routing
      - 0.714
+   * - E10
+     - ``make eco`` on R9 (B-stepping flow files unchanged since E8), beside A1-10 at a lower CPU priority
+     - ECO stage done in 5,995 s (295 cells added, 1,018 resized, 502 moved at most 21.0 um, as in E8 and E9); touch-up stopped after 33 minutes, so no final database, sign-off or ``rtl`` check
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
    * - A1-10
      - A1 stepping routed with the route of 8fd2be2 (every net that a marker names routed again; end rule check against the base) on R9
      - clean route in three rounds (1 kept net rerouted, 13 spare diodes); end check 0 new markers; ``make a1-compare`` passes (138 nets with new wires, all listed); own checks pass; whole sign-off ``SIGNOFF PASS kutno_uwd-a1: 30 passed`` with ``--record`` (``lvs`` 11 of 11)

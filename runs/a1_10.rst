@@ -111,7 +111,7 @@ The B stepping beside it
 ``make eco`` ran on R9 beside A1-10 at a lower CPU priority. Its ECO stage
 took 5,995 s and repeated E8's and E9's figures (295 cells added, 1,018
 resized, 502 of them moved in legalization, at most 21.0 um). The touch-up
-was stopped after 30 minutes so that the session could end with no run
+was stopped after 33 minutes (run E10 in the runs table) so that the session could end with no run
 going, so no B sign-off and no new ``rtl`` check of the B stepping ran.
 
 Whole sign-off
