@@ -306,6 +306,8 @@ addresses of 32-bit words.
 * The carrier registers exist for c < N. Above that they read 0 and ignore
   writes.
 * Only the plan and queue windows answer SLVERR, in the cases given below.
+* Bits that a register's table does not list read 0, and writes to them are
+  ignored.
 
 Register map
 ~~~~~~~~~~~~
@@ -518,7 +520,9 @@ STATUS (0x00C)
 COMMAND (0x010)
 ~~~~~~~~~~~~~~~
 
-Each bit written as 1 acts once. The register reads 0.
+Each bit written as 1 acts once. The register reads 0. A register write takes
+effect at the ``axi_clk`` edge at which BVALID rises. A COMMAND bit, and a W1C
+of IRQ_STATUS, acts at the next ``clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +613,9 @@ Counters (0x020 to 0x03C)
 
 These registers live in the ``clk`` domain, are cleared by a core reset, and
 read 0 in their unused upper bits. All but QUEUE_LEVEL are also cleared by
-``clear_counters``.
+``clear_counters``. A sequence error is counted, and sets STATUS.seq_error, at
+the ``clk`` edge after its sample is accepted, and sets IRQ_STATUS bit 3 at the
+edge after that.
 
 .. list-table::
    :header-rows: 1
@@ -709,7 +715,9 @@ Carrier registers (0x100 + 0x10*c)
      - 0
      - Smallest window power P at which the carrier can cross
 
-All these registers are RW and keep their value through a core reset.
+All these registers are RW and keep their value through a core reset. The
+estimator reads the pattern and u0q of the carrier when it starts a detection,
+so write them only while the carrier has no detection owed.
 
 Plan window (0x400 to 0x7FC)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

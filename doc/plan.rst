@@ -349,6 +349,8 @@ For the detection at first crossing m:
        q = 31, else q = floor(32*abs(num) / den). frac = sign(num) * q, 6-bit
        signed, in 1/64 sample. This places the peak at the vertex of the
        parabola through a, b and e.
+       When P-1 comes before the first valid correlation after an alignment,
+       frac is free.
    * - Coarse frequency
      - theta = vectoring angle of (C_I, C_Q) at the first crossing m.
    * - UW samples
@@ -1042,12 +1044,13 @@ Pins
      - 107
      - West of ``u_plan0``, about 2.5 um apart
    * - South
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
-     - 4
+     - ``clk``, ``axi_clk``
+     - 2
      - In the 60 um channel between ``u_hist2`` and ``u_hist3``
    * - South
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 18
+     - ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 20
      - West of ``u_hist2``
 
 The AXI pins cannot stand over the plan banks, because a signal from a pin
