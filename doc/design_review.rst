@@ -51,7 +51,7 @@ SIGNOFF PASS.
      - Medium
      - Start the 34-word UW read and the coarse vectoring at the flag, stream
        the de-rotation behind them, and budget the schedule as a function of
-       N. The plan works it at N = 6, 8 and 12 (97, 97 and 105 cycles).
+       N. The plan works it at N = 6, 8 and 12 (99, 99 and 104 cycles).
      - Bench run ``schedule``, figure ``estimate_cycles`` at most 160 over
        bursts whose first crossing is early and late
      - passes

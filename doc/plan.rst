@@ -482,17 +482,21 @@ the stream.
 
 The right neighbour of the peak is the next sample of the carrier, and when the
 first crossing is one sample early it is the sample after that. The record
-therefore arrives 2N cycles after the flag, and P is not known before. The
-estimator does not wait for it. At the flag it starts the UW read and the
-coarse vectoring. It reads the 34 words j(m)-32 to j(m)+1, which hold the UW
-samples for P = m and for P = m+1, and keeps them in a 34-word buffer until P
-is known. A history read that meets an intake write on the same macro waits a
-cycle, and a word is read only after the intake has written it. The newest word
-is written at the latest 3N-9 cycles after the flag, when sample m+3 of the
-carrier has been accepted (cycle 27 at N = 12), while its read comes at cycle
-34 or later. The de-rotation streams the 33 samples through the CORDIC one per
-cycle as soon as both theta and P are known, and the three closing vectorings
-follow the last rotation.
+therefore arrives 2N cycles after the estimator's ``flag_valid``, which leads
+``det_valid`` by two cycles, and P is not known before. The estimator does not
+wait for it. It takes the detection in cycle 0 and then starts the UW read and
+the coarse vectoring. It requests the words j(m)-32 to j(m) and, when P = m+1
+lies in the next word, also j(m)+1. The last one or two of these are requested
+only after the record is in. The words wait in a 16-word buffer that the
+rotations drain, and the reads pause while it is full. At N = 12 the word index
+is first reduced modulo the 170-symbol history, which delays the first request
+to cycle 11. A history read that meets an intake write on the same macro waits
+a cycle, and a word is read only after the intake has written it. The newest
+word is written at the latest in cycle 3N-9, when sample m+3 of the carrier has
+been accepted (cycle 27 at N = 12), while its read comes at cycle 39 or later.
+The de-rotation streams the 33 samples through the CORDIC one per cycle as soon
+as both theta and P are known, and the three closing vectorings follow the last
+rotation.
 
 The schedule rests on these latencies, which the RTL must not exceed:
 
@@ -513,13 +517,15 @@ The schedule rests on these latencies, which the RTL must not exceed:
      - 8
    * - Refinement multiply by 3855
      - 2
-   * - Output queue, from push to ``desc_valid`` (two word writes, two reads,
-       the read latency and the output register)
-     - 7
+   * - Output queue, from push to ``desc_valid`` with the queue empty (the
+       descriptor bypasses the macro into the output register)
+     - 1
 
 Each table below gives the cycle in which a step starts and the cycle in which
-its result is available. The lost read cycles are the worst case over all
-carriers and both sample phases of m.
+its result is available. A CORDIC step starts when its first operation is
+issued. The read starts with its first request and ends when its last word is
+returned, with the 34th word read and the lost read cycles taken in the worst
+case over all carriers and both sample phases of m.
 
 N = 6:
 
@@ -531,38 +537,38 @@ N = 6:
      - Starts
      - Result
    * - Detection taken from the queue, overwrite check
-     - 1
-     - 1
-   * - UW read of 34 words, 7 cycles lost to intake writes
-     - 1
-     - 44
+     - 0
+     - 2
+   * - UW read of 34 words, 8 cycles lost to intake writes
+     - 3
+     - 47
    * - Coarse vectoring of C
-     - 1
-     - 18
+     - 3
+     - 20
    * - Record with M(m+2) arrives, P chosen
+     - 10
      - 12
-     - 14
    * - Timing fraction (5 quotient bits)
-     - 14
-     - 22
+     - 12
+     - 20
    * - Strip and de-rotation, 33 rotations
-     - 18
-     - 67
+     - 22
+     - 71
    * - Sums (S1 first, then S2 and S)
-     - 51
-     - 68
+     - 39
+     - 72
    * - Vectoring of S1, S2 and S
-     - 51
-     - 86
+     - 73
+     - 92
    * - Refinement and phase
-     - 86
-     - 89
-   * - Descriptor pushed to the output queue
-     - 90
-     - 90
-   * - Word writes, read-out, output register
-     - 90
+     - 93
      - 97
+   * - Descriptor pushed to the output queue
+     - 98
+     - 98
+   * - Bypass to the output register
+     - 98
+     - 99
 
 N = 8:
 
@@ -574,38 +580,38 @@ N = 8:
      - Starts
      - Result
    * - Detection taken from the queue, overwrite check
-     - 1
-     - 1
+     - 0
+     - 2
    * - UW read of 34 words, 6 cycles lost to intake writes
-     - 1
-     - 43
+     - 3
+     - 45
    * - Coarse vectoring of C
-     - 1
-     - 18
+     - 3
+     - 20
    * - Record with M(m+2) arrives, P chosen
+     - 14
      - 16
-     - 18
    * - Timing fraction (5 quotient bits)
-     - 18
-     - 26
+     - 16
+     - 24
    * - Strip and de-rotation, 33 rotations
-     - 18
-     - 67
+     - 22
+     - 71
    * - Sums (S1 first, then S2 and S)
-     - 51
-     - 68
+     - 39
+     - 72
    * - Vectoring of S1, S2 and S
-     - 51
-     - 86
+     - 73
+     - 92
    * - Refinement and phase
-     - 86
-     - 89
-   * - Descriptor pushed to the output queue
-     - 90
-     - 90
-   * - Word writes, read-out, output register
-     - 90
+     - 93
      - 97
+   * - Descriptor pushed to the output queue
+     - 98
+     - 98
+   * - Bypass to the output register
+     - 98
+     - 99
 
 N = 12:
 
@@ -617,52 +623,53 @@ N = 12:
      - Starts
      - Result
    * - Detection taken from the queue, overwrite check
-     - 1
-     - 1
+     - 0
+     - 2
    * - UW read of 34 words, 6 cycles lost to intake writes
-     - 1
-     - 43
+     - 11
+     - 53
    * - Coarse vectoring of C
-     - 1
-     - 18
+     - 3
+     - 20
    * - Record with M(m+2) arrives, P chosen
+     - 22
      - 24
-     - 26
    * - Timing fraction (5 quotient bits)
-     - 26
-     - 34
+     - 24
+     - 32
    * - Strip and de-rotation, 33 rotations
-     - 26
-     - 75
-   * - Sums (S1 first, then S2 and S)
-     - 59
+     - 27
      - 76
+   * - Sums (S1 first, then S2 and S)
+     - 44
+     - 77
    * - Vectoring of S1, S2 and S
-     - 59
-     - 94
-   * - Refinement and phase
-     - 94
+     - 78
      - 97
+   * - Refinement and phase
+     - 98
+     - 102
    * - Descriptor pushed to the output queue
-     - 98
-     - 98
-   * - Word writes, read-out, output register
-     - 98
-     - 105
+     - 103
+     - 103
+   * - Bypass to the output register
+     - 103
+     - 104
 
-The de-rotation starts at max(18, 2N+2), and everything after it is fixed, so
-``desc_valid`` comes at max(18, 2N+2) + 79 cycles. That is 97 cycles for N up
-to 8 and 105 at N = 12, which leaves 55 cycles of the 160 at the worst N. The
-reads are not on the critical path, because their last word is back at cycle 44
-or earlier while the last rotation that needs it issues at cycle 50 or later.
-The bench figure ``estimate_cycles`` measures this count.
+The first rotation is issued in the cycle after both theta and P are known, at
+max(22, 2N+3), and everything after it is fixed, so ``desc_valid`` comes at
+max(22, 2N+3) + 77 cycles. That is 99 cycles at N = 6 and 8 and 104 at N = 12,
+which leaves 56 cycles of the 160 at the worst N. The reads are not on the
+critical path, because their last word is back by cycle 47, 45 and 53 at N = 6,
+8 and 12, while the last rotation issues at cycle 54, 54 and 59. The bench
+figure ``estimate_cycles`` measures this count.
 
-When detections queue, the next one starts as the previous descriptor is
-pushed. Its record is then already there, so each takes about 90 cycles. The
-estimator keeps up with all carriers at once as long as the bursts of each
-carrier start at least 45 symbols apart (N bursts in 2N*45 cycles). Shorter
-bursts on all carriers fill the detection queue, and the third detection of a
-carrier is refused and counted as an overrun.
+When detections queue, the next one is taken two cycles after the previous
+descriptor is pushed. Its record is then already there, so each takes 100
+cycles. The estimator keeps up with all carriers at once as long as the bursts
+of each carrier start at least 50 symbols apart (N bursts in 2N*50 cycles).
+Shorter bursts on all carriers fill the detection queue, and the third
+detection of a carrier is refused and counted as an overrun.
 
 Burst plan
 ----------
