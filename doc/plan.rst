@@ -128,9 +128,9 @@ specification states. That choice of N is then a listed departure.
 
 What the estimator needs is counted in symbols and does not depend on N. It
 reads 34 words for the UW. A detection waits in the detection queue behind at
-most 2N-1 others, and each takes about 90 cycles once detections queue, so the
-wait is below (2N-1) * 90 / (2N) < 90 symbols. With 8 symbols of margin for the
-read itself, the need is about 130 symbols, which fits in 170. A detection that
+most 2N-1 others, and each takes 100 cycles once detections queue, so the wait
+is below (2N-1) * 100 / (2N) < 100 symbols. With 8 symbols of margin for the
+read itself, the need is about 140 symbols, which fits in 170. A detection that
 starts more than D-40 symbols after its crossing gets status 2 (UW overwritten)
 instead of an estimate. At the planned schedule this can only happen when the
 lanes hold the output queue full for long.
