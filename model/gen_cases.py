@@ -999,6 +999,110 @@ def case_overrun(carriers, seed):
     return case
 
 
+def case_realign_history(carriers, seed):
+    case = Case("realign_history", carriers, seed,
+                "Two detections owed at a re-alignment whose records are complete. Carriers 0 and 1 "
+                "start a UW at their first samples after alignment, so both cross at sample 64 and "
+                "flag in consecutive cycles. Three rounds later a wrong tag breaks the stream, and "
+                "the intake re-aligns while carrier 1 still waits for the estimator. Its UW words "
+                "must not be written again, so both descriptors carry estimates.")
+    case.ctrl = 3
+    flagged = 2 * (model.UW_SYMBOLS - 1)
+
+    # Stream to the error three rounds after the flagged round, then re-align
+    case.strobe()
+    case.stream((flagged + 3) * carriers)
+    case.stream_until_tag(3)
+    error_line = case.line_count
+    case.tag(4)
+    case.resume(5)
+    case.stream(carriers - 5)
+    realign_line = case.line_count
+    case.stream_symbols(80)
+    case.freeze()
+
+    for _ in range(carriers):
+        case.add_carrier(case.rng.uniform(60.0, 90.0), 20.0)
+    for carrier in (0, 1):
+        case.add_burst(carrier, 0, end_sample=flagged + 1, preamble=0, tau=0.1, data=20,
+                       window=False, label="UW from the first sample after alignment")
+    case.notes.append(f"sequence error at line {error_line}, re-alignment at line {realign_line}")
+
+    def check(case):
+        problems = []
+        flags = case.result.flags
+        expected = [(0, flagged * carriers), (1, flagged * carriers + 1)]
+        if [(flag.carrier, flag.line) for flag in flags] != expected:
+            problems.append(f"flags {[(flag.carrier, flag.line) for flag in flags]}, expected {expected}")
+            return problems
+        if flags[1].start_cycle <= flags[1].flag_cycle:
+            problems.append("carrier 1 does not wait for the estimator")
+        if any(flag.status != 0 for flag in flags):
+            problems.append(f"statuses {[flag.status for flag in flags]}, expected estimates")
+        if case.result.counters["seq_err_count"] != 1:
+            problems.append(f"seq_err_count {case.result.counters['seq_err_count']}, expected 1")
+        return problems
+
+    case.checks.append(check)
+    return case
+
+
+def case_realign_order(carriers, seed):
+    case = Case("realign_order", carriers, seed,
+                "Two detections owed at a re-alignment whose records are cut. Carrier N-1 flags "
+                "with sequence number 5 at the last position of a round and carrier 0 with "
+                "sequence number 3 at the first position of the next, and the sample after that "
+                "breaks the stream. Each descriptor must carry its own sequence number and the "
+                "sym_count and phase of its flagged sample, with status 2.")
+    case.ctrl = 3
+    last = carriers - 1
+    final_symbol = 420
+    flagged = 2 * final_symbol
+
+    # Stream through carrier 0's flagged sample, then break the round
+    case.strobe()
+    case.stream((flagged + 1) * carriers + 1)
+    error_line = case.line_count
+    case.tag(2)
+    case.resume(3)
+    case.stream(carriers - 3)
+    realign_line = case.line_count
+    case.stream_symbols(60)
+    case.freeze()
+
+    for _ in range(carriers):
+        case.add_carrier(case.rng.uniform(60.0, 90.0), 20.0)
+
+    # Give carrier N-1 five earlier flags and carrier 0 three
+    for number in range(5):
+        case.add_burst(last, (100 + 50 * number) * case.symbol_lines, data=20, window=False,
+                       label="earlier flag")
+    for number in range(3):
+        case.add_burst(0, (125 + 50 * number) * case.symbol_lines, data=20, window=False,
+                       label="earlier flag")
+    case.add_burst(last, 0, end_sample=flagged, preamble=0, tau=0.9, data=0, window=False,
+                   label="flag at the last position of the round")
+    case.add_burst(0, 0, end_sample=flagged + 1, preamble=0, tau=0.9, data=0, window=False,
+                   label="flag at the first position of the next round")
+    case.notes.append(f"sequence error at line {error_line}, re-alignment at line {realign_line}")
+
+    def check(case):
+        problems = []
+        flags = case.result.flags
+        owed = [(flag.carrier, flag.line, flag.sequence, flag.status) for flag in flags[-2:]]
+        expected = [(last, flagged * carriers + last, 5, 2), (0, (flagged + 1) * carriers, 3, 2)]
+        if len(flags) != 10 or owed != expected:
+            problems.append(f"{len(flags)} flags ending in {owed}, expected 10 ending in {expected}")
+        if any(flag.status != 0 for flag in flags[:-2]):
+            problems.append("an earlier flag is not estimated")
+        if case.result.counters["seq_err_count"] != 1:
+            problems.append(f"seq_err_count {case.result.counters['seq_err_count']}, expected 1")
+        return problems
+
+    case.checks.append(check)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "offsets": case_offsets,
@@ -1007,6 +1111,8 @@ CASES = {
     "history": case_history,
     "sequence": case_sequence,
     "overrun": case_overrun,
+    "realign_history": case_realign_history,
+    "realign_order": case_realign_order,
 }
 
 

@@ -221,6 +221,37 @@ def test_stalled_lanes_hold_the_estimator():
     assert all(flag.push_cycle > len(case.stim[0]) for flag in never[model.QUEUE_CAPACITY:])
 
 
+def test_word_index_runs_on_across_realignment():
+    carriers = 6
+    for error_round, skipped in ((9, 1), (10, 0)):
+        # Break round error_round at carrier 3, then re-align
+        tags = list(range(carriers)) * error_round + [0, 1, 2, 4, 5] + list(range(carriers)) * 4
+        length = len(tags)
+        stim = (np.zeros(length, dtype=np.int64), np.ones(length, dtype=np.int64),
+                np.array(tags), np.zeros(length, dtype=np.int64), np.zeros(length, dtype=np.int64))
+        intake = model.run_intake(stim, carriers)
+        assert intake.seq_errors == 1
+        first = int(np.flatnonzero(intake.run == 1)[0])
+        assert int(intake.index[first]) == 0
+        assert int(intake.word[first - 1]) == error_round // 2
+        assert int(intake.word[first]) == error_round // 2 + skipped, (error_round, int(intake.word[first]))
+        after = intake.word[first:first + 2 * carriers].tolist()
+        assert after == [after[0]] * (2 * carriers), after
+
+
+def test_realignment_cuts_open_records():
+    case = gen_cases.case_realign_order(CARRIERS, 3)
+    case.render()
+    case.run(model.DEFAULT_SERVICE_CYCLES)
+    assert not case.errors(), case.errors()
+    for estimate in case.result.estimates[-2:]:
+        fields = model.unpack_descriptor(estimate.descriptor)
+        assert estimate.flag.cut and fields["status"] == 2
+        assert estimate.peak == estimate.first
+        assert fields["sym_count"] == int(case.result.intake.sym_count[estimate.first])
+        assert (fields["frac"], fields["freq"], fields["phase"]) == (0, 0, 0)
+    assert not any(estimate.flag.cut for estimate in case.result.estimates[:-2])
+
 def test_generated_cases_reproduce():
     assert CASES.is_dir(), CASES
     folders = sorted(path for path in CASES.iterdir() if (path / "stim.hex").exists())

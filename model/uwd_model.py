@@ -228,11 +228,13 @@ class IntakeResult:
     q: np.ndarray
     sym_count: np.ndarray
     sym_free: np.ndarray
+    word: np.ndarray
     index: np.ndarray
     position: np.ndarray
     run: np.ndarray
     line_sym_count: np.ndarray
     line_sym_free: np.ndarray
+    line_word: np.ndarray
     strobe_lines: list
     bank_after_strobe: list
     seq_errors: int
@@ -247,6 +249,7 @@ def run_intake(stim, carriers, registers=None):
     accepted = []
     line_sym_count = np.zeros(length, dtype=np.int64)
     line_sym_free = np.zeros(length, dtype=np.int64)
+    line_word = np.zeros(length, dtype=np.int64)
     strobe_lines = []
     bank_after_strobe = []
     error_lines = []
@@ -257,6 +260,9 @@ def run_intake(stim, carriers, registers=None):
     count_sym = 0
     free_sub = 0
     free_sym = 0
+    word = 0
+    word_phase = 0
+    last_word = 0
     run = -1
     position = 0
     per_carrier = [0] * carriers
@@ -284,6 +290,10 @@ def run_intake(stim, carriers, registers=None):
                 else:
                     aligned = False
                     error_lines.append(line)
+
+                    # Skip a word that the broken round may have written for some carriers
+                    word = (word + word_phase) & 0xFFFF
+                    word_phase = 0
             elif carrier == 0:
                 aligned = True
                 run += 1
@@ -292,11 +302,17 @@ def run_intake(stim, carriers, registers=None):
                 use = True
 
             if use:
-                accepted.append((line, carrier, count_sym, free_sym,
+                accepted.append((line, carrier, count_sym, free_sym, word,
                                  per_carrier[carrier], position, run))
                 per_carrier[carrier] += 1
                 position += 1
                 expected = (carrier + 1) % carriers
+                last_word = word
+
+                # Step the word index after the odd sample of the last carrier
+                if carrier == carriers - 1:
+                    word = (word + word_phase) & 0xFFFF
+                    word_phase ^= 1
 
                 # Advance both time bases
                 count_sub += 1
@@ -310,8 +326,9 @@ def run_intake(stim, carriers, registers=None):
 
         line_sym_count[line] = count_sym
         line_sym_free[line] = free_sym
+        line_word[line] = last_word
 
-    table = np.array(accepted, dtype=np.int64).reshape(-1, 7)
+    table = np.array(accepted, dtype=np.int64).reshape(-1, 8)
     lines = table[:, 0]
     return IntakeResult(
         line=lines,
@@ -320,11 +337,13 @@ def run_intake(stim, carriers, registers=None):
         q=sample_q[lines].astype(np.int64),
         sym_count=table[:, 2],
         sym_free=table[:, 3],
-        index=table[:, 4],
-        position=table[:, 5],
-        run=table[:, 6],
+        word=table[:, 4],
+        index=table[:, 5],
+        position=table[:, 6],
+        run=table[:, 7],
         line_sym_count=line_sym_count,
         line_sym_free=line_sym_free,
+        line_word=line_word,
         strobe_lines=strobe_lines,
         bank_after_strobe=bank_after_strobe,
         seq_errors=len(error_lines),
@@ -540,6 +559,16 @@ class Flag:
     end_cycle: int = 0
     push_cycle: int = 0
     status: int = 0
+    cut: bool = False
+
+
+def record_cut(intake, sample, carriers):
+    """Tell whether a re-alignment comes before the second sample after the flagged one."""
+    for offset in (1, 2):
+        neighbour = sample + offset * carriers
+        if neighbour < len(intake.line) and intake.run[neighbour] != intake.run[sample]:
+            return True
+    return False
 
 
 def raise_flags(candidates, intake, settings, registers, superframes, carriers,
@@ -604,10 +633,11 @@ def raise_flags(candidates, intake, settings, registers, superframes, carriers,
                 stalled_pushes += 1
         served_until = flag.push_cycle
 
-        # Mark a UW that the history may have lost
+        # Mark a UW that the history may have lost, or whose record a re-alignment cut
         start_line = min(flag.start_cycle, last_line)
-        age = (int(intake.line_sym_free[start_line]) - int(intake.sym_free[sample])) & 0xFFFF
-        flag.status = 2 if age > depth - 40 else 0
+        age = (int(intake.line_word[start_line]) - int(intake.word[sample])) & 0xFFFF
+        flag.cut = record_cut(intake, sample, carriers)
+        flag.status = 2 if age > depth - 40 or flag.cut else 0
 
         flags.append(flag)
         outstanding[carrier].append(flag.push_cycle)
@@ -663,6 +693,17 @@ def uw_phases(settings):
 
 def estimate(flag, intake, correlation, settings, carriers):
     first = flag.sample
+
+    # Take the flagged sample as the peak of a cut record
+    if flag.cut:
+        theta = cordic_vector(int(correlation.c_i[first]), int(correlation.c_q[first]))
+        peak_index = int(intake.index[first])
+        peak_sym_count = int(intake.sym_count[first])
+        descriptor = pack_descriptor(flag.carrier, flag.status, peak_sym_count, peak_index & 1,
+                                     0, 0, 0, flag.sequence)
+        return Estimate(flag, first, first, (), theta, 0, 0, 0,
+                        peak_index, peak_index & 1, peak_sym_count, descriptor)
+
     neighbours = [same_carrier_neighbour(intake, first, offset, carriers) for offset in (-1, 0, 1, 2)]
     metrics = tuple(int(correlation.metric[n]) for n in neighbours)
 

@@ -1252,3 +1252,14 @@
     expect_register(ADDR_SEQ_ERR_COUNT, 32'hFFFF, 32'h0, "SEQ_ERR_COUNT after the core reset in test mode");
     check_known("after test mode");
   endtask
+
+  // Replay the sequence case, then detections owed at a re-alignment
+  // realign_history re-aligns while carrier 1 waits for the estimator with a complete record, and
+  // realign_order re-aligns with two records open. Their descriptors come from the model as usual.
+  task automatic run_sequence();
+    run_case("sequence", 1);
+    note("re-alignment with a detection waiting for the estimator");
+    run_case("realign_history", 0);
+    note("re-alignment with the records of two detections open");
+    run_case("realign_order", 0);
+  endtask
