@@ -106,8 +106,9 @@ module kutno_uwd
     logic [10:0]                   flag_c_q;
     logic [15:0]                   flag_word;
     logic                          flag_phase;
-    logic [15:0]                   flag_sym_free;
     logic                          rec_valid;
+    logic [3:0]                    rec_carrier;
+    logic                          rec_cut;
     logic [20:0]                   rec_m0;
     logic [20:0]                   rec_m1;
     logic [20:0]                   rec_m2;
@@ -330,8 +331,9 @@ module kutno_uwd
         .flag_c_q           (flag_c_q),
         .flag_word          (flag_word),
         .flag_phase         (flag_phase),
-        .flag_sym_free      (flag_sym_free),
         .rec_valid          (rec_valid),
+        .rec_carrier        (rec_carrier),
+        .rec_cut            (rec_cut),
         .rec_m0             (rec_m0),
         .rec_m1             (rec_m1),
         .rec_m2             (rec_m2),
@@ -438,15 +440,16 @@ module kutno_uwd
         .rst_core_n       (rst_core_n),
         .rst_axi_n        (rst_axi_n),
         .smp_acc_valid    (smp_acc_valid),
-        .smp_acc_sym_free (smp_acc_sym_free),
+        .smp_acc_word     (smp_acc_word),
         .flag_valid       (flag_valid),
         .flag_carrier     (flag_carrier),
         .flag_c_i         (flag_c_i),
         .flag_c_q         (flag_c_q),
         .flag_word        (flag_word),
         .flag_phase       (flag_phase),
-        .flag_sym_free    (flag_sym_free),
         .rec_valid        (rec_valid),
+        .rec_carrier      (rec_carrier),
+        .rec_cut          (rec_cut),
         .rec_m0           (rec_m0),
         .rec_m1           (rec_m1),
         .rec_m2           (rec_m2),

@@ -8,7 +8,7 @@ module uwd_estimator
     input  logic                        rst_axi_n,
 
     input  logic                        smp_acc_valid,
-    input  logic [15:0]                 smp_acc_sym_free,
+    input  logic [15:0]                 smp_acc_word,
 
     input  logic                        flag_valid,
     input  logic [3:0]                  flag_carrier,
@@ -16,9 +16,10 @@ module uwd_estimator
     input  logic [CORR_WIDTH-1:0]       flag_c_q,
     input  logic [15:0]                 flag_word,
     input  logic                        flag_phase,
-    input  logic [15:0]                 flag_sym_free,
 
     input  logic                        rec_valid,
+    input  logic [3:0]                  rec_carrier,
+    input  logic                        rec_cut,
     input  logic [METRIC_WIDTH-1:0]     rec_m0,
     input  logic [METRIC_WIDTH-1:0]     rec_m1,
     input  logic [METRIC_WIDTH-1:0]     rec_m2,
@@ -80,17 +81,15 @@ module uwd_estimator
     logic [CORR_WIDTH-1:0]      entry_c_q       [DEPTH];
     logic [15:0]                entry_word      [DEPTH];
     logic                       entry_phase     [DEPTH];
-    logic [15:0]                entry_sym_free  [DEPTH];
     logic                       entry_fraction_ready [DEPTH];
     logic                       entry_late      [DEPTH];
+    logic                       entry_cut       [DEPTH];
     logic [5:0]                 entry_frac      [DEPTH];
     logic [15:0]                entry_sym_peak  [DEPTH];
     logic [2:0]                 entry_seq       [DEPTH];
 
     logic [POINTER_BITS-1:0]    flag_pointer;
-    logic [POINTER_BITS-1:0]    record_pointer;
     logic [POINTER_BITS-1:0]    head_pointer;
-    logic [POINTER_BITS-1:0]    fraction_pointer;
 
     logic                       head_valid;
     logic                       head_recorded;
@@ -100,18 +99,22 @@ module uwd_estimator
     logic [CORR_WIDTH-1:0]      head_c_q;
     logic [15:0]                head_word;
     logic                       head_phase;
-    logic [15:0]                head_sym_free;
     logic                       head_fraction_ready;
     logic                       head_late;
+    logic                       head_cut;
     logic [5:0]                 head_frac;
     logic [15:0]                head_sym_peak;
     logic [2:0]                 head_seq;
 
     logic                       axi_alive;
-    logic [15:0]                sym_free_now;
+    logic [15:0]                word_now;
     logic [1:0]                 outstanding [NUM_CARRIERS];
 
     logic                       record_valid_q;
+    logic [3:0]                 record_carrier_q;
+    logic                       record_cut_q;
+    logic [DEPTH-1:0]           record_match;
+    logic [POINTER_BITS-1:0]    record_entry;
     logic [METRIC_WIDTH-1:0]    record_m0_q;
     logic [METRIC_WIDTH-1:0]    record_m1_q;
     logic [METRIC_WIDTH-1:0]    record_m2_q;
@@ -125,7 +128,9 @@ module uwd_estimator
     logic [METRIC_WIDTH-1:0]    record_after;
 
     logic                       divide_valid        [0:DIVIDE_STEPS+2];
+    logic [POINTER_BITS-1:0]    divide_entry        [0:DIVIDE_STEPS+2];
     logic                       peak_late;
+    logic                       peak_cut;
     logic [15:0]                peak_sym_count;
     logic [2:0]                 peak_seq;
     logic [METRIC_WIDTH-1:0]    peak_before;
@@ -146,8 +151,8 @@ module uwd_estimator
     job_state_t                 job_state;
     logic                       pop;
     logic                       skip;
-    logic                       overwritten;
-    logic [15:0]                age_sym_free;
+    logic                       uw_lost;
+    logic [15:0]                age_word;
     logic [15:0]                age;
     logic [63:0]                pattern_shift;
     logic [1:0]                 strip_quadrant;
@@ -230,12 +235,14 @@ module uwd_estimator
         end
     end
 
-    // Follow the free-running symbol count
+    // Follow the word index of the intake
+    // Count ages in history words, because the word index runs on across re-alignments and so
+    // counts the words that the intake has used, whatever the alignment did.
     always_ff @(posedge clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            sym_free_now <= 16'd0;
+            word_now <= 16'd0;
         end else if (smp_acc_valid) begin
-            sym_free_now <= smp_acc_sym_free;
+            word_now <= smp_acc_word;
         end
     end
 
@@ -250,6 +257,8 @@ module uwd_estimator
 
     always_ff @(posedge clk) begin
         if (rec_valid) begin
+            record_carrier_q <= rec_carrier;
+            record_cut_q <= rec_cut;
             record_m0_q <= rec_m0;
             record_m1_q <= rec_m1;
             record_m2_q <= rec_m2;
@@ -264,6 +273,18 @@ module uwd_estimator
     assign record_before = record_late ? record_m1_q : record_m0_q;
     assign record_peak = record_late ? record_m2_q : record_m1_q;
     assign record_after = record_late ? record_m3_q : record_m2_q;
+
+    // Find the detection that owns the record
+    // Hold-off keeps the next flag of a carrier 65 samples away, and a record closes within two
+    // samples or at a re-alignment, so exactly one entry of the carrier waits for its record. The
+    // index is therefore formed with an OR of the matches instead of a priority chain.
+    always_comb begin
+        record_entry = '0;
+        for (int e = 0; e < DEPTH; e++) begin
+            record_match[e] = entry_valid[e] && !entry_recorded[e] && (entry_carrier[e] == record_carrier_q);
+            record_entry = record_entry | (record_match[e] ? POINTER_BITS'(e) : '0);
+        end
+    end
 
     // Divide for the timing fraction
     // Unroll the restoring division to one quotient bit per stage, because records of different
@@ -282,8 +303,16 @@ module uwd_estimator
     end
 
     always_ff @(posedge clk) begin
-        peak_late <= record_late;
-        peak_sym_count <= record_late ? record_sym_m1_q : record_sym_m_q;
+        divide_entry[0] <= record_entry;
+        for (int k = 1; k < DIVIDE_STEPS + 3; k++) begin
+            divide_entry[k] <= divide_entry[k-1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        peak_late <= record_late && !record_cut_q;
+        peak_cut <= record_cut_q;
+        peak_sym_count <= (record_late && !record_cut_q) ? record_sym_m1_q : record_sym_m_q;
         peak_seq <= record_seq_q;
         peak_before <= record_before;
         peak_center <= record_peak;
@@ -339,20 +368,10 @@ module uwd_estimator
     always_ff @(posedge clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             flag_pointer <= '0;
-            record_pointer <= '0;
-            fraction_pointer <= '0;
             head_pointer <= '0;
         end else begin
             if (flag_valid) begin
                 flag_pointer <= (flag_pointer == LAST_ENTRY) ? '0 : flag_pointer + 1'b1;
-            end
-
-            if (divide_valid[0]) begin
-                record_pointer <= (record_pointer == LAST_ENTRY) ? '0 : record_pointer + 1'b1;
-            end
-
-            if (divide_valid[DIVIDE_STEPS+2]) begin
-                fraction_pointer <= (fraction_pointer == LAST_ENTRY) ? '0 : fraction_pointer + 1'b1;
             end
 
             if (pop) begin
@@ -382,11 +401,11 @@ module uwd_estimator
                         entry_valid[e] <= 1'b0;
                     end
 
-                    if (divide_valid[0] && (record_pointer == POINTER_BITS'(e))) begin
+                    if (divide_valid[0] && (divide_entry[0] == POINTER_BITS'(e))) begin
                         entry_recorded[e] <= 1'b1;
                     end
 
-                    if (divide_valid[DIVIDE_STEPS+2] && (fraction_pointer == POINTER_BITS'(e))) begin
+                    if (divide_valid[DIVIDE_STEPS+2] && (divide_entry[DIVIDE_STEPS+2] == POINTER_BITS'(e))) begin
                         entry_fraction_ready[e] <= 1'b1;
                     end
 
@@ -407,16 +426,16 @@ module uwd_estimator
                 entry_c_q[e] <= flag_c_q;
                 entry_word[e] <= flag_word;
                 entry_phase[e] <= flag_phase;
-                entry_sym_free[e] <= flag_sym_free;
             end
 
-            if (divide_valid[0] && (record_pointer == POINTER_BITS'(e))) begin
+            if (divide_valid[0] && (divide_entry[0] == POINTER_BITS'(e))) begin
                 entry_late[e] <= peak_late;
+                entry_cut[e] <= peak_cut;
                 entry_sym_peak[e] <= peak_sym_count;
                 entry_seq[e] <= peak_seq;
             end
 
-            if (divide_valid[DIVIDE_STEPS+2] && (fraction_pointer == POINTER_BITS'(e))) begin
+            if (divide_valid[DIVIDE_STEPS+2] && (divide_entry[DIVIDE_STEPS+2] == POINTER_BITS'(e))) begin
                 entry_frac[e] <= fraction;
             end
         end
@@ -431,9 +450,9 @@ module uwd_estimator
     assign head_c_q = entry_c_q[head_pointer];
     assign head_word = entry_word[head_pointer];
     assign head_phase = entry_phase[head_pointer];
-    assign head_sym_free = entry_sym_free[head_pointer];
     assign head_fraction_ready = entry_fraction_ready[head_pointer];
     assign head_late = entry_late[head_pointer];
+    assign head_cut = entry_cut[head_pointer] && head_recorded;
     assign head_frac = entry_frac[head_pointer];
     assign head_sym_peak = entry_sym_peak[head_pointer];
     assign head_seq = entry_seq[head_pointer];
@@ -497,15 +516,19 @@ module uwd_estimator
     end
 
     // Latch the job context
-    // Register the head's symbol count before the age subtraction, because the head mux and a
+    // Register the head's word index before the age subtraction, because the head mux and a
     // 16-bit subtraction do not fit one cycle together at 24 entries.
+    // A record cut by a re-alignment can still come in while the job runs. The job then finishes
+    // as usual and only the status changes.
     always_ff @(posedge clk) begin
-        age_sym_free <= head_sym_free;
-        age <= sym_free_now - age_sym_free;
+        age_word <= head_word;
+        age <= word_now - age_word;
 
         if (job_state == JOB_BEGIN) begin
-            overwritten <= age > AGE_LIMIT;
-            skip <= head_abort || (age > AGE_LIMIT);
+            uw_lost <= (age > AGE_LIMIT) || head_cut;
+            skip <= head_abort || (age > AGE_LIMIT) || head_cut;
+        end else if ((job_state == JOB_RUN) && head_cut) begin
+            uw_lost <= 1'b1;
         end
 
         if (job_state == JOB_LOAD) begin
@@ -854,7 +877,7 @@ module uwd_estimator
     // Assemble the descriptor
     // Form the status at the push, because an AXI reset can still abort the entry while it waits
     // for room in the queue, up to the cycle of the push itself.
-    assign status = (head_abort || !axi_alive) ? 2'd1 : (overwritten ? 2'd2 : 2'd0);
+    assign status = (head_abort || !axi_alive) ? 2'd1 : (uw_lost ? 2'd2 : 2'd0);
     assign measured = (status == 2'd0);
     assign desc_push_valid = (job_state == JOB_HOLD);
     assign desc_push_data = {

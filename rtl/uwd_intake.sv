@@ -124,9 +124,9 @@ module uwd_intake
     assign accept = in_valid & (aligned ? tag_match : (in_carrier == '0));
     assign last_tag = (in_carrier == CARRIER_BITS'(LAST_TAG));
 
-    // Restart the sample numbering on re-alignment
-    assign current_phase = realign ? 1'b0 : phase_q;
-    assign current_word = realign ? '0 : word_q;
+    // Restart the refill on re-alignment
+    assign current_phase = phase_q;
+    assign current_word = word_q;
     assign current_refill = realign ? '0 : refill_count;
 
     // Restart the superframe count on the strobe
@@ -141,8 +141,13 @@ module uwd_intake
             word_q <= '0;
             refill_count <= '0;
         end else if (sequence_fault) begin
+            // Keep the word index running across the re-alignment, and step past a word that the
+            // broken odd round has written for some carriers, so that no word owed to a pending
+            // detection is written again.
             aligned <= 1'b0;
             expected_tag <= '0;
+            phase_q <= 1'b0;
+            word_q <= word_q + {15'd0, phase_q};
         end else if (accept) begin
             aligned <= 1'b1;
             expected_tag <= last_tag ? '0 : in_carrier + 1'b1;
@@ -223,18 +228,16 @@ module uwd_intake
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 index_q <= '0;
-            end else if (accept && current_phase && last_tag) begin
-                if (current_word == 16'hFFFF || current_index == HISTORY_INDEX_BITS'(LAST_INDEX)) begin
+            end else if (phase_q && ((accept && last_tag) || sequence_fault)) begin
+                if (word_q == 16'hFFFF || index_q == HISTORY_INDEX_BITS'(LAST_INDEX)) begin
                     index_q <= '0;
                 end else begin
-                    index_q <= current_index + 1'b1;
+                    index_q <= index_q + 1'b1;
                 end
-            end else if (realign) begin
-                index_q <= '0;
             end
         end
 
-        assign current_index = realign ? '0 : index_q;
+        assign current_index = index_q;
     end
 
     assign slot_base = HISTORY_ADDR_BITS'(in_carrier[CARRIER_BITS-1:2]) * HISTORY_ADDR_BITS'(HISTORY_DEPTH);

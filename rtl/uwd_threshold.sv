@@ -33,9 +33,10 @@ module uwd_threshold
     output logic [CORR_WIDTH-1:0]              flag_c_q,
     output logic [15:0]                        flag_word,
     output logic                               flag_phase,
-    output logic [15:0]                        flag_sym_free,
 
     output logic                               rec_valid,
+    output logic [CARRIER_BITS-1:0]            rec_carrier,
+    output logic                               rec_cut,
     output logic [METRIC_WIDTH-1:0]            rec_m0,
     output logic [METRIC_WIDTH-1:0]            rec_m1,
     output logic [METRIC_WIDTH-1:0]            rec_m2,
@@ -87,6 +88,7 @@ module uwd_threshold
     logic                            enable8;
     logic                            quiet8;
     logic                            last8;
+    logic                            open8;
     logic [CARRIER_INDEX_BITS-1:0]   index7;
 
     logic [METRIC_WIDTH-1:0]         metric_sum;
@@ -96,6 +98,7 @@ module uwd_threshold
     logic                            armed;
     logic                            raise;
     logic                            overrun;
+    logic                            cut;
     logic                            emit;
 
     logic [6:0]                      holdoff [NUM_CARRIERS];
@@ -158,6 +161,7 @@ module uwd_threshold
     always_ff @(posedge clk) begin
         quiet8 <= (holdoff[index7] == '0);
         last8 <= (record_state[index7] == RECORD_LAST);
+        open8 <= (record_state[index7] != RECORD_IDLE);
     end
 
     assign index7 = info7.carrier[CARRIER_INDEX_BITS-1:0];
@@ -179,7 +183,8 @@ module uwd_threshold
     assign armed = crossing & cfg_det_enable & enable8 & (win_open | cfg_window_bypass) & quiet8;
     assign raise = armed & ~carrier_busy[index8];
     assign overrun = armed & carrier_busy[index8];
-    assign emit = valid8 & last8;
+    assign cut = open8 & ~info8.refilled;
+    assign emit = valid8 & (last8 | cut);
 
     // Raise the flag
     always_ff @(posedge clk or negedge rst_n) begin
@@ -196,7 +201,6 @@ module uwd_threshold
         flag_c_q <= c_q8;
         flag_word <= info8.word;
         flag_phase <= info8.phase;
-        flag_sym_free <= info8.sym_free;
     end
 
     // Track hold-off, sequence numbers and open records
@@ -224,9 +228,9 @@ module uwd_threshold
 
                     if (raise) begin
                         record_state[c] <= RECORD_NEXT;
-                    end else if (record_state[c] == RECORD_NEXT) begin
+                    end else if (record_state[c] == RECORD_NEXT && info8.refilled) begin
                         record_state[c] <= RECORD_LAST;
-                    end else if (record_state[c] == RECORD_LAST) begin
+                    end else begin
                         record_state[c] <= RECORD_IDLE;
                     end
                 end
@@ -263,6 +267,8 @@ module uwd_threshold
     end
 
     // Complete the record on the second sample after the flag
+    // Cut an open record at the carrier's first sample after a re-alignment, which has refilled
+    // low, because the samples from there on belong to no burst.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rec_valid <= 1'b0;
@@ -276,6 +282,8 @@ module uwd_threshold
         rec_m1 <= metric_line[2*NUM_CARRIERS-1];
         rec_m2 <= metric_line[NUM_CARRIERS-1];
         rec_m3 <= metric8;
+        rec_carrier <= carrier8;
+        rec_cut <= cut;
         rec_sym_m <= saved_sym_m[index8];
         rec_sym_m1 <= saved_sym_m1[index8];
         rec_seq <= saved_seq[index8];
