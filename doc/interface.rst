@@ -269,6 +269,7 @@ nothing is dropped when it is full.
    * - 59:58
      - status
      - 0 estimated, 1 aborted by an AXI reset, 2 UW overwritten in the history
+       or its record cut by a re-alignment
    * - 57:42
      - sym_count
      - ``sym_count`` of the peak sample P
@@ -290,6 +291,13 @@ nothing is dropped when it is full.
 
 With status 1 or 2, frac, freq and the phase angle are 0. The arithmetic behind
 each field is given in the plan.
+
+A detection can be owed when a sequence error makes the block re-align, that
+is, flagged with its descriptor not yet written. Its descriptor still carries
+its own carrier and sequence number. If samples m+1 and m+2 of its carrier
+(m being the flagged sample) were accepted before the sequence error, the
+descriptor is estimated as usual. Otherwise its status is 2, and P is the
+flagged sample m, which gives sym_count and phase.
 
 AXI4-Lite slave
 ---------------

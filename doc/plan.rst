@@ -183,16 +183,22 @@ sticky sequence-error status, and leaves the intake unaligned until the next
 tag 0. Dropped samples are not written, correlated or counted in any time base.
 
 Samples of each carrier are numbered from the last alignment, m = 0, 1, 2, ...,
-and symbol word j holds samples 2j and 2j+1. The word is written to the history
-through two pipeline stages when sample 2j+1 is accepted. Alignment restarts j
-at 0 for all carriers.
+and a symbol word holds the two samples of one symbol, an even sample and the
+odd one after it. Sample m lies in word j(m). The word is written to the
+history through two pipeline stages when its odd sample is accepted, and the
+word index j steps after the odd sample of carrier N-1. An alignment
+restarts m at 0 for all carriers but does not restart j, so that a detection
+still owed at a sequence error finds its UW words unchanged. When the sequence
+error breaks an odd round, some carriers have already written word j, and j
+steps past it before the new alignment. After an even round nothing was
+written, and the new alignment starts at word j.
 
 A modulo-2N counter of accepted aligned samples steps the 16-bit ``sym_count``
 when it wraps, so ``sym_count`` counts symbols of the superframe. The
 superframe strobe clears both. A sample accepted in the same cycle as the
 strobe is sample 0 of symbol 0 of the new superframe. ``sym_free`` counts in
-the same way but is cleared only by reset, and measures ages. Each sample
-carries its carrier, ``sym_count``, ``sym_free``, sample phase (m mod 2) and
+the same way but is cleared only by reset. Each sample carries its carrier,
+``sym_count``, ``sym_free``, sample phase (m mod 2) and
 word index down the pipeline.
 
 Detection
@@ -325,7 +331,18 @@ For a flag at the first crossing m, the threshold stage sends the estimator C_I
 and C_Q of m at once, and later a record with M(m-1), M(m), M(m+1) and M(m+2).
 M(m+2) comes from the sample of the carrier 2N stream positions after m, so
 without bubbles the record reaches the estimator 2N cycles after the flag.
-Records leave in flag order.
+
+Each record carries its carrier, and the estimator gives it to the one
+detection of that carrier that still waits for a record. There is never more
+than one, because the hold-off keeps the next flag of the carrier at least 65
+samples after m, and the record closes two samples after m. Records of
+different carriers can therefore arrive out of flag order.
+
+A re-alignment cuts a record that is still open. The first sample of the
+carrier after the alignment has the refill incomplete, and the threshold stage
+sends the record with that sample, marked as cut, instead of taking M(m+1) or
+M(m+2) from samples that belong to no burst. The estimator then takes P = m,
+and the detection gets status 2.
 
 Estimator
 ---------
@@ -464,12 +481,26 @@ Status
 ~~~~~~
 
 A detection that was outstanding in any cycle in which the AXI domain was in
-reset gets status 1 (aborted). Otherwise, if ``sym_free`` minus the
-``sym_free`` of sample m exceeds D-40 when the estimator starts the detection,
-it gets status 2 (history overwritten). Status 1 takes precedence. With status
-1 or 2 the UW is not read and frac, freq and phase are 0. The descriptor still
-carries the carrier, ``sym_count`` and phase of P and the sequence number, so
-each flag keeps its one descriptor.
+reset gets status 1 (aborted). Otherwise it gets status 2 (UW not estimated)
+in two cases:
+
+* The word index of the newest accepted sample exceeds j(m) by more than D-40
+  when the estimator starts the detection, so the UW may be overwritten. The
+  word index steps once per symbol, as ``sym_free`` does, and also counts the
+  word skipped at a sequence error.
+* A re-alignment cut the record of the detection (see Peak capture).
+
+Status 1 takes precedence. The UW is not read for a detection whose status is
+known when the estimator starts it. A record can still be cut while the
+estimator works on the detection, and the work then goes on and only the
+status changes. With status 1 or 2, frac, freq and phase are 0. The descriptor
+still carries the carrier, ``sym_count`` and phase of P and the sequence number,
+so each flag keeps its one descriptor.
+
+A detection that is owed at a re-alignment (flagged, with its descriptor not
+yet written) whose samples m+1 and m+2 were accepted before the sequence error
+is estimated as usual, because its record is complete and its UW words are not
+written again.
 
 Schedule
 ~~~~~~~~
