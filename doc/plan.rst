@@ -196,10 +196,9 @@ written, and the new alignment starts at word j.
 A modulo-2N counter of accepted aligned samples steps the 16-bit ``sym_count``
 when it wraps, so ``sym_count`` counts symbols of the superframe. The
 superframe strobe clears both. A sample accepted in the same cycle as the
-strobe is sample 0 of symbol 0 of the new superframe. ``sym_free`` counts in
-the same way but is cleared only by reset. Each sample carries its carrier,
-``sym_count``, ``sym_free``, sample phase (m mod 2) and
-word index down the pipeline.
+strobe is sample 0 of symbol 0 of the new superframe. A realignment leaves the
+time base running. Each sample carries its carrier, ``sym_count``, sample phase
+(m mod 2) and word index down the pipeline.
 
 Detection
 ---------
@@ -309,7 +308,7 @@ descriptor, and the descriptors of a carrier leave in flag order.
 
 After a flag at sample m, crossings of the same carrier at samples m+1 to m+65
 are ignored and counted nowhere, so that the neighbours of one peak raise no
-second flag. Note that DET_OVERRUN counts crossings, so a
+second flag. A realignment ends the hold-off. Note that DET_OVERRUN counts crossings, so a
 refused UW whose peak spans several samples can count more than once.
 
 Refill
@@ -488,8 +487,8 @@ in two cases:
 
 * The word index of the newest accepted sample exceeds j(m) by more than D-40
   when the estimator starts the detection, so the UW may be overwritten. The
-  word index steps once per symbol, as ``sym_free`` does, and also counts the
-  word skipped at a sequence error.
+  word index steps once per symbol and also counts the word skipped at a
+  sequence error.
 * A re-alignment cut the record of the detection (see Peak capture).
 
 Status 1 takes precedence. The UW is not read for a detection whose status is

@@ -67,7 +67,6 @@ module kutno_uwd
     logic [7:0]                    smp_acc_i;
     logic [7:0]                    smp_acc_q;
     logic [15:0]                   smp_acc_sym_count;
-    logic [15:0]                   smp_acc_sym_free;
     logic                          smp_acc_phase;
     logic [15:0]                   smp_acc_word;
     logic                          smp_acc_first_symbol;
@@ -235,7 +234,6 @@ module kutno_uwd
         .smp_acc_i            (smp_acc_i),
         .smp_acc_q            (smp_acc_q),
         .smp_acc_sym_count    (smp_acc_sym_count),
-        .smp_acc_sym_free     (smp_acc_sym_free),
         .smp_acc_phase        (smp_acc_phase),
         .smp_acc_word         (smp_acc_word),
         .smp_acc_first_symbol (smp_acc_first_symbol),
@@ -255,7 +253,6 @@ module kutno_uwd
     // Pack the sample context
     assign smp_acc_info.carrier = smp_acc_carrier;
     assign smp_acc_info.sym_count = smp_acc_sym_count;
-    assign smp_acc_info.sym_free = smp_acc_sym_free;
     assign smp_acc_info.phase = smp_acc_phase;
     assign smp_acc_info.word = smp_acc_word;
     assign smp_acc_info.refilled = smp_acc_refilled;

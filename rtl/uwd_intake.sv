@@ -22,7 +22,6 @@ module uwd_intake
     output logic [SAMPLE_WIDTH-1:0]       smp_acc_i,
     output logic [SAMPLE_WIDTH-1:0]       smp_acc_q,
     output logic [15:0]                   smp_acc_sym_count,
-    output logic [15:0]                   smp_acc_sym_free,
     output logic                          smp_acc_phase,
     output logic [15:0]                   smp_acc_word,
     output logic                          smp_acc_first_symbol,
@@ -60,8 +59,6 @@ module uwd_intake
     logic [REFILL_BITS-1:0]    refill_count;
     logic [POSITION_BITS-1:0]  frame_position;
     logic [15:0]               sym_count_q;
-    logic [POSITION_BITS-1:0]  free_position;
-    logic [15:0]               sym_free_q;
 
     logic                      tag_match;
     logic                      realign;
@@ -180,28 +177,12 @@ module uwd_intake
         end
     end
 
-    // Count free-running symbols
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            free_position <= '0;
-            sym_free_q <= '0;
-        end else if (accept) begin
-            if (free_position == POSITION_BITS'(LAST_POSITION)) begin
-                free_position <= '0;
-                sym_free_q <= sym_free_q + 1'b1;
-            end else begin
-                free_position <= free_position + 1'b1;
-            end
-        end
-    end
-
     // Hand the accepted sample on
     assign smp_acc_valid = accept;
     assign smp_acc_carrier = in_carrier;
     assign smp_acc_i = in_i;
     assign smp_acc_q = in_q;
     assign smp_acc_sym_count = current_sym_count;
-    assign smp_acc_sym_free = sym_free_q;
     assign smp_acc_phase = current_phase;
     assign smp_acc_word = current_word;
     assign smp_acc_first_symbol = (current_refill < REFILL_BITS'(SYMBOL_SPAN));

@@ -47,7 +47,6 @@ package uwd_pkg;
     typedef struct packed {
         logic [CARRIER_BITS-1:0] carrier;
         logic [15:0]             sym_count;
-        logic [15:0]             sym_free;
         logic                    phase;
         logic [15:0]             word;
         logic                    refilled;
