@@ -1252,3 +1252,182 @@
     expect_register(ADDR_SEQ_ERR_COUNT, 32'hFFFF, 32'h0, "SEQ_ERR_COUNT after the core reset in test mode");
     check_known("after test mode");
   endtask
+
+  // Crossings in the last cycles before a strobe
+  // Each pair of superframes has a window superframe W and an empty one E, swapped at every strobe.
+  // W opens one window of the last carrier at its last symbol, and that carrier's UW, built on odd
+  // samples alone, first crosses on its odd sample of that symbol, k cycles before the strobe, with
+  // k - 1 bubbles between. Carrier 0 has a window over all of W and a UW that crosses on the strobe's
+  // own sample, which must not flag. Carrier 3 crosses on its odd sample of symbol 0 of E, whose
+  // window is in word 3 behind three skipped words, to hold the traversal to its load time.
+  localparam int STROBE_ROUNDS = 12;
+  localparam int STROBE_LAST_SYMBOL = 40;
+  localparam int STROBE_EMPTY_SYMBOLS = 8;
+  localparam int STROBE_LOAD_CARRIER = 3;
+  localparam int STROBE_LOAD_WORD = 3;
+
+  function automatic logic [23:0] strobe_line(input bit strobe, input int tag, input bit on);
+    return {2'b00, strobe, 1'b1, 4'(tag), on ? 8'd16 : 8'd0, 8'd0};
+  endfunction
+
+  task automatic strobe_fill_bank(input bit with_windows);
+    logic [25:0] data;
+    for (int w = 0; w < 256; w++) begin
+      data = plan_word(1'b0, 0, 0, 0);
+      if (with_windows && w == 0) begin
+        data = plan_word(1'b1, 0, 0, 63);
+      end else if (with_windows && w == 1) begin
+        data = plan_word(1'b1, carriers - 1, STROBE_LAST_SYMBOL, 1);
+      end else if (!with_windows && w < STROBE_LOAD_WORD) begin
+        data = plan_word(1'b1, 15, 0, 1);
+      end else if (!with_windows && w == STROBE_LOAD_WORD) begin
+        data = plan_word(1'b1, STROBE_LOAD_CARRIER, 0, 1);
+      end
+      plan_write(w, {6'h00, data}, OKAY, "strobe plan fill");
+    end
+  endtask
+
+  task automatic run_strobe_windows();
+    int last_carrier;
+    int index;
+    int stop;
+    int cross_line [STROBE_ROUNDS];
+    int load_line [STROBE_ROUNDS];
+    int strobe_lines [2 * STROBE_ROUNDS];
+    int lead;
+    int latency;
+    int found;
+    bit on;
+    note("crossings before a strobe");
+
+    // Let both resets act before reset_both judges the ports
+    monitors_on = 1'b0;
+    stream_on = 1'b0;
+    axi_idle();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    steps(8);
+    reset_both();
+    read_identity();
+    watchdog_cycles = cycle + 400000;
+    last_carrier = carriers - 1;
+    lane_stop_line = -1;
+    lane_resume_line = -1;
+    lane_mode = 0;
+
+    // Configure the three carriers
+    for (int n = 0; n < 3; n++) begin
+      int c;
+      c = (n == 0) ? last_carrier : ((n == 1) ? 0 : STROBE_LOAD_CARRIER);
+      write_register(ADDR_CARRIER + 12'(16 * c + 8), 32'h0001_04FF);
+      write_register(ADDR_CARRIER + 12'(16 * c + 12), 32'd4096);
+    end
+    write_register(ADDR_CTRL, 32'h1);
+
+    // Make W active and commit E behind it
+    strobe_fill_bank(1'b1);
+    write_register(ADDR_COMMAND, COMMAND_COMMIT);
+    strobe_request = 1'b1;
+    steps(8);
+    expect_register(ADDR_STATUS, 32'h3, 32'h1, "STATUS with W active");
+    strobe_fill_bank(1'b0);
+    write_register(ADDR_COMMAND, COMMAND_COMMIT);
+
+    // Build the superframe pairs
+    index = GENERATED_BASE;
+    for (int k = 1; k <= STROBE_ROUNDS; k++) begin
+      for (int s = 0; s <= STROBE_LAST_SYMBOL; s++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int c = 0; c < carriers; c++) begin
+            on = (c == last_carrier && phase == 1 && s >= STROBE_LAST_SYMBOL - 32)
+                 || (c == 0 && phase == 0 && s >= STROBE_LAST_SYMBOL - 31)
+                 || (c == STROBE_LOAD_CARRIER && phase == 1 && s >= STROBE_LAST_SYMBOL - 31);
+            if (k > 1 && s == 0 && phase == 0 && c == 0) begin
+              strobe_lines[2 * k - 3] = index;
+            end
+            if (c == last_carrier && phase == 1 && s == STROBE_LAST_SYMBOL) begin
+              cross_line[k - 1] = index;
+            end
+            stim[index] = strobe_line(k > 1 && s == 0 && phase == 0 && c == 0, c, on);
+            index++;
+          end
+        end
+      end
+      for (int b = 1; b < k; b++) begin
+        stim[index] = 24'h0;
+        index++;
+      end
+      for (int s = 0; s < STROBE_EMPTY_SYMBOLS; s++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int c = 0; c < carriers; c++) begin
+            on = s == 0 && ((c == 0 && phase == 0) || (c == STROBE_LOAD_CARRIER && phase == 1));
+            if (s == 0 && phase == 0 && c == 0) begin
+              strobe_lines[2 * k - 2] = index;
+            end
+            if (s == 0 && phase == 1 && c == STROBE_LOAD_CARRIER) begin
+              load_line[k - 1] = index;
+            end
+            stim[index] = strobe_line(s == 0 && phase == 0 && c == 0, c, on);
+            index++;
+          end
+        end
+      end
+    end
+    stim[index] = STIM_END;
+    stop = index;
+
+    // Stream, and commit again after every swap
+    start_stream(GENERATED_BASE, stop, 1'b1);
+    for (int n = 0; n < 2 * STROBE_ROUNDS - 1; n++) begin
+      while (stream_on && stream_index < strobe_lines[n] + 4 * carriers) begin
+        step();
+      end
+      expect_register(ADDR_STATUS, 32'h3, (n % 2 == 0) ? 32'h0 : 32'h1, $sformatf("STATUS after strobe %0d", n));
+      write_register(ADDR_COMMAND, COMMAND_COMMIT);
+    end
+    wait_stream("strobe rounds");
+    wait_descriptors(flags_seen, 20000, "strobe rounds");
+    steps(40);
+
+    // Judge each round
+    for (int k = 1; k <= STROBE_ROUNDS; k++) begin
+      lead = accept_edge[strobe_lines[2 * k - 2]] - accept_edge[cross_line[k - 1]];
+      if (lead != k) begin
+        fail($sformatf("k %0d: the crossing was accepted %0d cycles before the strobe", k, lead));
+      end
+      found = -1;
+      for (int f = 0; f < flags_seen && f < FLAG_DEPTH; f++) begin
+        latency = flag_edge[f] - accept_edge[cross_line[k - 1]];
+        if (flag_carrier_seen[f] == 4'(last_carrier) && latency >= 1 && latency <= FLAG_BUDGET) begin
+          found = latency;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("k %0d: no flag for carrier %0d at symbol %0d, accepted %0d cycles before the strobe", k,
+                       last_carrier, STROBE_LAST_SYMBOL, lead));
+      end else begin
+        note($sformatf("k %0d: flag on carrier %0d %0d edges after its sample", k, last_carrier, found));
+      end
+      found = -1;
+      for (int f = 0; f < flags_seen && f < FLAG_DEPTH; f++) begin
+        latency = flag_edge[f] - accept_edge[load_line[k - 1]];
+        if (flag_carrier_seen[f] == 4'(STROBE_LOAD_CARRIER) && latency >= 1 && latency <= FLAG_BUDGET) begin
+          found = latency;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("k %0d: no flag for carrier %0d in symbol 0, window in word %0d", k, STROBE_LOAD_CARRIER,
+                       STROBE_LOAD_WORD));
+      end
+    end
+    for (int f = 0; f < flags_seen && f < FLAG_DEPTH; f++) begin
+      if (flag_carrier_seen[f] == 4'd0) begin
+        fail($sformatf("flag %0d on carrier 0 from a window of the previous superframe", f));
+      end
+    end
+    if (flags_seen != 2 * STROBE_ROUNDS) begin
+      fail($sformatf("%0d flags in the strobe rounds, expected %0d", flags_seen, 2 * STROBE_ROUNDS));
+    end
+    expect_register(ADDR_DET_COUNT, 32'hFFFF, 32'(flags_seen), "DET_COUNT after the strobe rounds");
+    note($sformatf("%0d flags and %0d descriptors in the strobe rounds", flags_seen, desc_taken));
+  endtask

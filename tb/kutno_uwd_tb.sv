@@ -220,6 +220,7 @@ module kutno_uwd_tb;
   int flags_seen = 0;
   int flag_forbidden_from = -1;
   int flag_edge [FLAG_DEPTH];
+  logic [3:0] flag_carrier_seen [FLAG_DEPTH];
   int desc_taken_at_flag [FLAG_DEPTH];
   int flag_latency_reference = -1;
   int flag_latency_max = -1;
@@ -434,6 +435,7 @@ module kutno_uwd_tb;
     if (det_valid === 1'b1) begin
       if (flags_seen < FLAG_DEPTH) begin
         flag_edge[flags_seen] = cycle;
+        flag_carrier_seen[flags_seen] = det_carrier;
         desc_taken_at_flag[flags_seen] = desc_taken;
       end
       if (flag_forbidden_from >= 0 && cycle >= flag_forbidden_from) begin
@@ -1334,7 +1336,10 @@ module kutno_uwd_tb;
       "sequence": run_case("sequence", 1);
       "overrun": run_case("overrun", 1);
       "events": run_events();
-      "commit": run_commit();
+      "commit": begin
+        run_commit();
+        run_strobe_windows();
+      end
       "ecc": run_ecc();
       "axi_reset": run_axi_reset();
       "reset_first": run_reset_first();
