@@ -201,6 +201,16 @@ def test_hold_off_and_sequence_numbers():
     assert len(flags) >= 12, len(flags)
 
 
+def test_crossing_before_a_strobe_uses_its_own_superframe():
+    old = model.Superframe(0, 500, [model.Window(5, 40, 1, 1, load_line=10)])
+    new = model.Superframe(500, 600, [model.Window(0, 0, 64, 0, load_line=520)])
+    frames = [old, new]
+    for lead in range(1, 13):
+        assert model.window_open(frames, 5, 40, 500 - lead)
+    assert not model.window_open(frames, 0, 0, 499)
+    assert not model.window_open(frames, 5, 40, 540)
+
+
 def test_stalled_lanes_hold_the_estimator():
     case = gen_cases.case_overrun(CARRIERS, 11)
     case.render()

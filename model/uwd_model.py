@@ -489,7 +489,6 @@ class Superframe:
     first_line: int
     last_line: int
     windows: list
-    ends_at_strobe: bool
 
 
 def plan_superframes(registers, intake, carriers, stream_lines):
@@ -502,7 +501,7 @@ def plan_superframes(registers, intake, carriers, stream_lines):
         if registers.loaded[bank]:
             scan = scan_plan(registers.banks[bank], carriers)
             windows = load_windows(scan, carriers, intake, first_line, last_line)
-        superframes.append(Superframe(first_line, last_line, windows, last_line < stream_lines))
+        superframes.append(Superframe(first_line, last_line, windows))
     return superframes
 
 
@@ -513,10 +512,6 @@ def window_open(superframes, carrier, symbol, line):
             frame = candidate
     if frame is None:
         return False
-
-    # Refuse a query that lands this close to a slot change
-    if frame.ends_at_strobe and frame.last_line - line <= FLAG_DELAY:
-        raise ModelError(f"crossing at line {line} too close to the strobe at {frame.last_line}")
     for window in frame.windows:
         if window.carrier == carrier and window.covers(symbol):
             if window.load_line + WINDOW_MARGIN_CYCLES > line:

@@ -56,6 +56,7 @@ module uwd_plan_gate
 
     localparam int CARRIERS = NUM_CARRIERS;
     localparam int FIFO_DEPTH = 4;
+    localparam int QUERY_STAGE = 7;
 
     // Command edges
     logic commit_seen;
@@ -170,6 +171,9 @@ module uwd_plan_gate
     logic fifo_pop;
 
     // Window slots, two per carrier
+    logic [2:0] expire_count;
+    logic slot_expire;
+    logic slot_hold;
     logic [CARRIERS-1:0][1:0] slot_valid;
     logic [CARRIERS-1:0][1:0][14:0] slot_start;
     logic [CARRIERS-1:0][1:0][15:0] slot_end;
@@ -665,8 +669,8 @@ module uwd_plan_gate
     // Find a free slot for the head
     // A slot is free one symbol after its window closes, to cover samples still in the pipeline.
     // The test is registered with the slot it picks, and the pop follows a cycle later. Slots
-    // change only by a pop or a strobe, and both make the head test again, so the registered
-    // choice is never stale.
+    // change only by a pop or by the clear after a strobe. A pop makes the head test again, and
+    // no head is tested from the strobe until the clear, so the registered choice is never stale.
     assign head_carrier = fifo_carrier[0];
     assign head_free_0 = !slot_valid[head_carrier][0] || (sym_count > slot_end[head_carrier][0]);
     assign head_free_1 = !slot_valid[head_carrier][1] || (sym_count > slot_end[head_carrier][1]);
@@ -675,7 +679,7 @@ module uwd_plan_gate
         if (!rst_core_n) begin
             head_tested <= 1'b0;
         end else begin
-            head_tested <= (fifo_count != 3'd0) && !fifo_pop && !strobe_evt;
+            head_tested <= (fifo_count != 3'd0) && !fifo_pop && !slot_hold;
         end
     end
 
@@ -690,11 +694,29 @@ module uwd_plan_gate
 
     assign fifo_pop = head_tested && (|load_select) && !strobe_evt;
 
+    // Expire the old superframe's slots
+    // A sample reaches the window query QUERY_STAGE cycles after the intake accepts it, on a path
+    // without enables, so the last sample before a strobe is queried in cycle QUERY_STAGE - 1 after
+    // it. The slots are cleared at the end of that cycle, and no head is tested until then, so every
+    // query sees only the windows of its own sample's superframe.
+    always_ff @(posedge clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            expire_count <= '0;
+        end else if (strobe_evt) begin
+            expire_count <= 3'(QUERY_STAGE - 1);
+        end else if (expire_count != 3'd0) begin
+            expire_count <= expire_count - 3'd1;
+        end
+    end
+
+    assign slot_expire = (expire_count == 3'd1);
+    assign slot_hold = strobe_evt || (expire_count != 3'd0);
+
     // Load window slots
     always_ff @(posedge clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             slot_valid <= '0;
-        end else if (strobe_evt) begin
+        end else if (slot_expire) begin
             slot_valid <= '0;
         end else if (fifo_pop) begin
             slot_valid <= slot_valid | load_select;
