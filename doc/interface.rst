@@ -833,6 +833,9 @@ resource.
      - No effect, and the next strobe swaps once.
    * - Strobe and traversal reads in flight
      - The reads are discarded and the traversal restarts at word 0.
+   * - Crossing sample accepted in the last cycles before ``sf_strobe``
+     - It is judged by the windows of its own superframe, which stay in their
+       slots to the end of the sixth cycle after the strobe.
    * - Swap and pending write-backs or reads in flight
      - All pending write-backs are voided and all reads in flight are stale.
    * - Intake write and estimator read on one history macro

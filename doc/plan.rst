@@ -677,9 +677,12 @@ start + length``, in 17-bit arithmetic. Each carrier has two window slots. The
 gate is asked with the ``sym_count`` of the sample, carried down the pipeline,
 so the answer is exact.
 
-At each strobe the traversal restarts at word 0 of the active bank and all
-window slots are cleared. Traversal reads still in flight at the strobe are
-discarded. After a core reset the traversal waits for the first strobe, since
+At each strobe the traversal restarts at word 0 of the active bank, and
+traversal reads still in flight are discarded. A sample is queried seven
+cycles after it is accepted, so the window slots are kept until the end of the
+sixth cycle after the strobe and then cleared, and no window is loaded before
+that. Every decision is therefore judged by the windows of its own sample's
+superframe. After a core reset the traversal waits for the first strobe, since
 ``sym_count`` is not aligned to a superframe until then. The traversal reads
 the words in order, and only if the bank is loaded. It skips a word with a
 double error, stops at a word whose valid bit is 0, skips a carrier number of N
@@ -687,6 +690,14 @@ or more, and otherwise waits until the carrier has a free slot and loads the
 window into it. A slot is free when it is empty or when ``sym_count`` has
 reached start + length + 1. The extra symbol covers samples still in the
 pipeline.
+
+The window in plan word w is in its slot, provided the slot is free, by cycle
+2w + 9 after the strobe cycle, skipped words counted. It therefore answers
+every sample accepted 2w + 2 cycles or more after the strobe's sample. A
+write-back on the active bank takes the port for one cycle and delays the
+words behind it by as much. Windows at symbol 0 or 1 would load too late for
+many UWs, which began in the previous superframe anyway, so the software rules
+keep windows out of them.
 
 Two slots per carrier are enough when software keeps the descriptors sorted by
 start and consecutive windows of a carrier at least two symbols apart (each
