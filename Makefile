@@ -228,7 +228,7 @@ $(STAGES)/power_sources.toml: $(STAGES)/6_final.odb scripts/check_supply.tcl
 # The two ECOs and their sign-off runs are the longest chains, so they start first, side by side; four
 # targets run at a time, and the whole sign-off runs take turns through the lock.
 signoff: $(GDS)
-	$(MAKE) -k -j 4 eco a1 full-signoff handoff measure gate-checks eco-compare handoff-eco eco-signoff \
+	$(MAKE) -k -j 4 eco a1 full-signoff handoff measure gate-checks eco-compare handoff-eco eco-measure eco-signoff \
 	    a1-compare handoff-a1 a1-measure a1-signoff
 
 # Tests

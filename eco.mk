@@ -6,7 +6,7 @@
 ECO_PARASITICS := $(ECO_STAGES)/base_signoff/parasitics
 ECO_SPEF := $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
 
-.PHONY: eco eco-compare eco-signoff
+.PHONY: eco eco-compare eco-measure eco-signoff
 
 # Parasitics of the frozen base
 # The sign-off's own extraction is run alone into a folder of the ECO, so that a later sign-off
@@ -56,6 +56,18 @@ eco: $(ECO_GDS)
 eco-compare: $(ECO_DB)
 	@mkdir -p $(LOGS)
 	ECO_DB=$(ECO_DB) openroad -python -exit scripts/compare_frozen.py 2>&1 | tee $(LOGS)/compare_frozen.log | grep -v "^\[\|^OpenROAD\|^Features\|^This\|^Components"
+
+# Own measurements on the B database
+# The ECO and its touch-up route the clock nets again, so the clock report reads the B stepping's own
+# hand-off parasitics. It reads the A stepping's functional SDC, whose clocks the B stepping keeps. Scan
+# shift follows the A stepping's chain list, since the ECO moves no flop and restitches no chain.
+eco-measure: $(ECO_DB) $(HANDOFF)/kutno_uwd-eco/kutno_uwd_ff_n40C_1v95.lib
+	@mkdir -p $(LOGS) $(ECO_STAGES)/reports
+	CHECK_DB=$(ECO_DB) SPEF=$(HANDOFF)/kutno_uwd-eco/kutno_uwd_ ARRIVALS=$(ECO_STAGES)/reports/arrivals.csv \
+	    $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/eco_clock_report.log 2>&1 || { tail -30 $(LOGS)/eco_clock_report.log; exit 1; }
+	tail -1 $(LOGS)/eco_clock_report.log
+	python3 scripts/scan_shift.py --design $(ECO_DB) --chains $(STAGES)/scan_chains.txt --work $(BUILD)/gate/eco_scan_shift
+	python3 scripts/x_check.py --design $(ECO_DB) --work $(BUILD)/gate/eco_x_check
 
 # ECO sign-off
 eco-signoff: $(ECO_GDS)

@@ -20,10 +20,12 @@ the central band coloured by unit, with the clock-tree buffers in black.
 
 ## Status
 
-**Release 1.0 is signed off (both revisions, run R6). Release 1.1 is not
-released.** Run R8 is `make signoff` in a clean clone of commit cc47310 for
-all three revisions (`runs/r8_release.rst`): its A stepping with spare cells
-ended with SIGNOFF PASS and R7's figures, and its A1 stepping (run A1-8)
+**The A stepping of Release 1.0 is signed off (run R6). Its B stepping
+passed the sign-off command, but its clock trees, scan chains and outputs
+after reset are not yet measured. Release 1.1 is not released.** Run R8
+is `make signoff` in a clean clone of commit cc47310 for all three
+revisions (`runs/r8_release.rst`): its A stepping with spare cells ended
+with SIGNOFF PASS and R7's figures, and its A1 stepping (run A1-8)
 missed the 1.5 ns data transition at ss; the mapping now gives such nets
 spare `buf_4` repeaters (6e0df81). Run A1-9 (`runs/a1_9.rst`) mended the
 transition but failed `lvs` on one met1 short between two new nets that the
@@ -41,7 +43,7 @@ on this kind of machine takes longer than one session, and the B and A1
 release runs are still to do. The tables in this section are Release 1.0's
 figures.
 
-**Both revisions of Release 1.0 are signed off.** Run R6
+**Both revisions of Release 1.0 passed the sign-off command.** Run R6
 (`runs/r6_release.rst`) is `make signoff`, one command, in a clean clone of
 main at commit df174dd. It built both revisions to GDS, the ECO's touch-up
 included, and ended with status 0 after 3 h 54 min, its two whole sign-off
@@ -55,7 +57,10 @@ SIGNOFF PASS kutno_uwd-eco: 30 passed; not applicable: rebuilt, levels, faults, 
 The `--release` runs of both revisions then passed on R6's build at commit
 1274ebd, which adds only bench checks and documents to df174dd (see
 Release 1.0 below). The own checks pass on the base's final database, and
-the frozen-design comparison on the ECO's. The
+the frozen-design comparison on the ECO's. The ECO and its touch-up route
+every clock net again, but the clock report, the scan shift and the
+four-state reset run were never run on the ECO's final database, so the B
+stepping is not signed off until `make eco-measure` passes on it. The
 A stepping (`kutno_uwd`) is the standard grade, and the B stepping
 (`kutno_uwd-eco`) the extended-life grade, made by a scripted ECO and its
 touch-up on the A stepping's routed database (runs E7, and E6 before it).
@@ -108,6 +113,10 @@ R6's sign-off repeats past its title line.
 | routing, DRC, LVS, antenna | clean | clean | met | ECO sign-off run of E7, df174dd |
 | IR drop, power (estimates) | at most 3% per rail; none | 0.10% / 0.12%; 142.0 mW | met | ECO sign-off run of E7, df174dd |
 | hold buffers | at most 8% of cell area | 49 cells, 0.07%, none added by the ECO | met | `scripts/compare_frozen.py`, E7, df174dd |
+| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | not yet measured | open | `scripts/clock_report.tcl` in `make eco-measure`, on the next B layout |
+| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | not yet measured | open | `scripts/clock_report.tcl` in `make eco-measure`, on the next B layout |
+| scan chains | 8, balanced, shift clean | not yet measured | open | `scripts/scan_shift.py` in `make eco-measure`, on the next B layout |
+| control outputs after reset | known | not yet measured | open | `scripts/x_check.py` in `make eco-measure`, on the next B layout |
 | bench, gate-level, coverage, mutants | as the base | 16 of 16; 24 of 24; passed; 28 of 30 and 19 of 20 (E7's own run, bench of df174dd: 17 of 20) | met | release run of E7, 1274ebd |
 
 The B stepping's worst paths and IR points are in `runs/e6_signoff_excerpts.txt`,
@@ -130,8 +139,11 @@ SIGNOFF PASS kutno_uwd: 31 passed; not applicable: frozen, levels, faults
 SIGNOFF PASS kutno_uwd-eco: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-No miss stands. Every target of the specification is met for both
-revisions, `signoff/pending` was empty at Release 1.0, and the open items below are
+No miss stands. Every target of the specification is met for the A
+stepping. The B stepping meets every target that its sign-off run and the
+frozen-design comparison measure, and its insertion delay, skew, chains and
+outputs after reset are not yet measured (B table above).
+`signoff/pending` was empty at Release 1.0, and the open items below are
 weaknesses that fail no check. The tightest figures are hold at ff
 (+0.032 ns for the A stepping and +0.021 ns under the B stepping's 60 ps
 uncertainty), the clk skew of 0.490 ns against 0.6 ns, and the B stepping's
