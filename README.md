@@ -182,12 +182,24 @@ Release 1.0 stays buildable from commit 1274ebd.
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
-own sinks (Clocking in `doc/plan.rst`). The delay line's hold check at ff
-(R6: +0.032 ns on `stage[308]` to `stage[309]`, whose stages hung on
-different root buffers) is now clocked by stage order, leaves following
-the chain, but the figure did not improve: R7's worst hold at ff is +0.016 ns
-on `stage[303]` to `stage[304]`, still met and the tightest figure of R7.
-Why the stage order did not help has not been traced.
+own sinks (Clocking in `doc/plan.rst`).
+
+The delay line's flops hang on leaves in stage order, each leaf a run of
+one bit's consecutive stages, so that 3848 of its 4464 stage-to-stage hops
+share a leaf net. R6 and R7 were built before the tree script matched the
+database's escaped names (`stage\[303\]\[3\]`), so their delay line was
+clustered by place (2643 hops on one net) and R7's worst hold at ff,
++0.016 ns on `stage[303]` to `stage[304]`, comes from that tree. The stage
+order makes the clock tree worse. A run of 20 stages of one bit spans a
+median of 216 um of the placement, more than the 200 um leaf span, so most
+leaves are halved and the delay line's gate gets 113 copies in place of 57.
+A hop between two leaves then crosses between gate copies whose arrivals
+differ by up to 0.4 ns. On placement parasitics after `make cts`, clk
+insertion and skew at ss are 3.638 ns and 1.152 ns (3.170 ns and 0.360 ns
+clustered by place), over the 3.5 ns and 0.6 ns limits, the delay line's
+worst hold at ff before repair is -0.245 ns (+0.027 ns), and the repair
+inserts 423 hold buffers (39). No layout has been routed with the stage
+order.
 
 ## Open items
 
