@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 1b48130..dd7408e 100644
+index f07a9bd..6ea6d9b 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -369,6 +369,11 @@ Register map
+@@ -379,6 +379,11 @@ Register map
       - RO
       - 0
       - core reset
@@ -14,7 +14,7 @@ index 1b48130..dd7408e 100644
     * - 0x100 + 0x10*c
       - PATTERN_LO(c)
       - RW
-@@ -537,7 +542,8 @@ Each bit written as 1 acts once. The register reads 0.
+@@ -549,7 +554,8 @@ of IRQ_STATUS, acts at the next ``clk`` edge.
       - clear_counters
       - WO
       - Clears SEC_COUNT, DED_COUNT, DED_FIRST, the double-error marks,
@@ -24,7 +24,7 @@ index 1b48130..dd7408e 100644
     * - 2
       - clear_seq_error
       - WO
-@@ -604,12 +610,12 @@ INJECT_MASK (0x01C)
+@@ -616,12 +622,12 @@ INJECT_MASK (0x01C)
       - 0
       - Codeword bits flipped by the next plan write after ``inject_arm``
  
@@ -34,13 +34,13 @@ index 1b48130..dd7408e 100644
  
  These registers live in the ``clk`` domain, are cleared by a core reset, and
 -read 0 in their unused upper bits. All but QUEUE_LEVEL are also cleared by
--``clear_counters``.
+-``clear_counters``. A sequence error is counted, and sets STATUS.seq_error, at
 +read 0 in their unused upper bits. All but QUEUE_LEVEL and QUEUE_PEAK are also
-+cleared by ``clear_counters``.
++cleared by ``clear_counters``. A sequence error is counted, and sets STATUS.seq_error, at
+ the ``clk`` edge after its sample is accepted, and sets IRQ_STATUS bit 3 at the
+ edge after that.
  
- .. list-table::
-    :header-rows: 1
-@@ -660,6 +666,35 @@ read 0 in their unused upper bits. All but QUEUE_LEVEL are also cleared by
+@@ -674,6 +680,35 @@ edge after that.
       - 7:0
       - 0
       - Descriptors in the output queue, the output register included
@@ -76,7 +76,7 @@ index 1b48130..dd7408e 100644
  
  Carrier registers (0x100 + 0x10*c)
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -857,6 +892,26 @@ resource.
+@@ -876,6 +911,26 @@ resource.
         event.
     * - Counter event and ``clear_counters`` in the same cycle
       - The clear wins and the event is not counted.
@@ -104,13 +104,14 @@ index 1b48130..dd7408e 100644
       - The bit stays set.
     * - AXI write of any register and a core reset
 diff --git a/model/test_model.py b/model/test_model.py
-index 0fb5e74..45314ee 100644
+index 27c3069..1251945 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -221,6 +221,19 @@ def test_stalled_lanes_hold_the_estimator():
-     assert all(flag.push_cycle > len(case.stim[0]) for flag in never[model.QUEUE_CAPACITY:])
+@@ -262,6 +262,20 @@ def test_realignment_cuts_open_records():
+         assert (fields["frac"], fields["freq"], fields["phase"]) == (0, 0, 0)
+     assert not any(estimate.flag.cut for estimate in case.result.estimates[:-2])
  
- 
++
 +def test_queue_peak_follows_the_level():
 +    levels = [0, 1, 2, 3, 3, 2, 1, 2, 1, 1, 2, 3, 0]
 +    clears = [False] * len(levels)
@@ -128,7 +129,7 @@ index 0fb5e74..45314ee 100644
      assert CASES.is_dir(), CASES
      folders = sorted(path for path in CASES.iterdir() if (path / "stim.hex").exists())
 diff --git a/model/uwd_model.py b/model/uwd_model.py
-index 3ae5fcf..d251f58 100644
+index a6e8542..be7dd01 100644
 --- a/model/uwd_model.py
 +++ b/model/uwd_model.py
 @@ -35,6 +35,7 @@ ADDR_DET_COUNT = 0x030
@@ -164,7 +165,7 @@ index 3ae5fcf..d251f58 100644
  
  @dataclass
 diff --git a/rtl/kutno_uwd.sv b/rtl/kutno_uwd.sv
-index a96a97b..baf4587 100644
+index 0ea68e7..408a4aa 100644
 --- a/rtl/kutno_uwd.sv
 +++ b/rtl/kutno_uwd.sv
 @@ -150,6 +150,7 @@ module kutno_uwd
@@ -240,12 +241,12 @@ index e7ba993..c7d26e6 100644
 +
  endmodule
 diff --git a/tb/kutno_uwd_directed.svh b/tb/kutno_uwd_directed.svh
-index 3916d28..8d4376b 100644
+index eaebdf9..61208e3 100644
 --- a/tb/kutno_uwd_directed.svh
 +++ b/tb/kutno_uwd_directed.svh
-@@ -1252,3 +1252,294 @@
-     expect_register(ADDR_SEQ_ERR_COUNT, 32'hFFFF, 32'h0, "SEQ_ERR_COUNT after the core reset in test mode");
-     check_known("after test mode");
+@@ -1442,3 +1442,294 @@
+     expect_register(ADDR_DET_COUNT, 32'hFFFF, 32'(flags_seen), "DET_COUNT after the strobe rounds");
+     note($sformatf("%0d flags and %0d descriptors in the strobe rounds", flags_seen, desc_taken));
    endtask
 +
 +  // Read QUEUE_PEAK and compare it with the bench's register
@@ -539,7 +540,7 @@ index 3916d28..8d4376b 100644
 +    end
 +  endtask
 diff --git a/tb/kutno_uwd_tb.sv b/tb/kutno_uwd_tb.sv
-index 83e2e6a..aa02211 100644
+index 33afad2..284705d 100644
 --- a/tb/kutno_uwd_tb.sv
 +++ b/tb/kutno_uwd_tb.sv
 @@ -14,6 +14,7 @@ module kutno_uwd_tb;
@@ -558,7 +559,7 @@ index 83e2e6a..aa02211 100644
    localparam logic [11:0] ADDR_CARRIER = 12'h100;
    localparam logic [11:0] ADDR_PLAN = 12'h400;
    localparam logic [11:0] ADDR_QUEUE = 12'h800;
-@@ -248,6 +250,22 @@ module kutno_uwd_tb;
+@@ -249,6 +251,22 @@ module kutno_uwd_tb;
    int write_response_cycle = 0;
    int ready_delay = 0;
  
@@ -581,7 +582,7 @@ index 83e2e6a..aa02211 100644
    // Reporting
    task automatic finish_run();
      if (errors == 0) begin
-@@ -409,6 +427,10 @@ module kutno_uwd_tb;
+@@ -410,6 +428,10 @@ module kutno_uwd_tb;
      case (lane_mode)
        1: desc_ready = ((cycle >> 9) % 2 == 0) ? 1'b1 : lane_random[16];
        2: desc_ready = 1'b0;
@@ -592,7 +593,7 @@ index 83e2e6a..aa02211 100644
        default: desc_ready = 1'b1;
      endcase
    endtask
-@@ -581,6 +603,55 @@ module kutno_uwd_tb;
+@@ -583,6 +605,55 @@ module kutno_uwd_tb;
      desc_data_before = desc_data;
    endtask
  
@@ -648,7 +649,7 @@ index 83e2e6a..aa02211 100644
    // Drive and check at each falling clk edge
    always @(negedge clk) begin
      drive_stream();
-@@ -588,6 +659,7 @@ module kutno_uwd_tb;
+@@ -590,6 +661,7 @@ module kutno_uwd_tb;
      watch_flags();
      watch_descriptors();
      watch_desc_hold();
@@ -656,7 +657,7 @@ index 83e2e6a..aa02211 100644
      watch_ports();
      if (cycle > watchdog_cycles) begin
        fail($sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
-@@ -641,6 +713,7 @@ module kutno_uwd_tb;
+@@ -643,6 +715,7 @@ module kutno_uwd_tb;
      int held;
      logic [1:0] held_response;
      response = 2'bxx;
@@ -664,7 +665,7 @@ index 83e2e6a..aa02211 100644
      to_drive_point();
      s_axil_awaddr = address;
      s_axil_awvalid = 1'b1;
-@@ -1284,6 +1357,16 @@ module kutno_uwd_tb;
+@@ -1289,6 +1362,16 @@ module kutno_uwd_tb;
      end
    endtask
  
@@ -681,7 +682,7 @@ index 83e2e6a..aa02211 100644
    // Replay one generated case
    task automatic run_case(input string name, input int lanes);
      bit swapped;
-@@ -1306,6 +1389,7 @@ module kutno_uwd_tb;
+@@ -1311,6 +1394,7 @@ module kutno_uwd_tb;
      swapped = config_commit && stim_has_strobe(0, stim_count);
      check_case_end(name, {config_commit, 1'b0, 1'b0, config_commit && !swapped, swapped}, swapped);
      check_case_registers(name);
@@ -689,7 +690,7 @@ index 83e2e6a..aa02211 100644
      note($sformatf("%0d flags, %0d descriptors, flag latency %0d, longest estimate %0d over %0d idle bursts",
                     flags_seen, desc_taken, flag_latency_max, estimate_max, estimate_samples));
      if (name == "schedule" && estimate_max > ESTIMATE_BUDGET) begin
-@@ -1325,6 +1409,39 @@ module kutno_uwd_tb;
+@@ -1330,6 +1414,39 @@ module kutno_uwd_tb;
      lane_random = xorshift(32'(seed) ^ 32'h9E37_79B9);
      stimulus_random = xorshift(32'(seed) ^ 32'h85EB_CA6B);
      $display("%s: seed %0d, clk %0.3f ns", test_name, seed, period_ns);
@@ -729,7 +730,7 @@ index 83e2e6a..aa02211 100644
      case (test_name)
        "workload": run_case("workload", 1);
        "offsets": run_case("offsets", 1);
-@@ -1338,9 +1455,9 @@ module kutno_uwd_tb;
+@@ -1346,9 +1463,9 @@ module kutno_uwd_tb;
        "ecc": run_ecc();
        "axi_reset": run_axi_reset();
        "reset_first": run_reset_first();
