@@ -144,33 +144,6 @@ proc sink_items {net skip} {
     return $items
 }
 
-# Order a shift register's stages along the chain
-# Neighbouring delay-line stages hold each other's data, so their hold check has the least skew
-# when both hang on one leaf. Sinks named stage[N][B] are sorted by bit, then stage, so that a leaf
-# takes a run of one bit's consecutive stages; any other sink set gives an empty list and is
-# clustered by place. The database escapes the brackets (stage\[303\]\[3\]), so the backslashes
-# are dropped before the match.
-proc chain_order {items} {
-    set keyed {}
-    foreach item $items {
-        set name [string map {\\ {}} [[[lindex $item 3] getInst] getName]]
-        if {![regexp {\.stage\[(\d+)\]\[(\d+)\]} $name -> stage bit]} {
-            return ""
-        }
-        lappend keyed [list $stage $bit $item]
-    }
-    return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
-}
-
-# Cut a list into runs of at most a given length
-proc chunks {items size} {
-    set result {}
-    for {set start 0} {$start < [llength $items]} {incr start $size} {
-        lappend result [lrange $items $start [expr {$start + $size - 1}]]
-    }
-    return $result
-}
-
 # Find the clocks' ports and the clock gates on them
 # A gate is an sdlclkp cell on a clock port net.
 set clocks {}
@@ -207,17 +180,9 @@ foreach {clock_name port_net} $clocks {
         set gated_net [[$gate findITerm GCLK] getNet]
         set gated [sink_items $gated_net {}]
         set gate_name [$gate getName]
-        set chain [chain_order $gated]
-        set clustering [expr {$chain ne "" ? "stage order" : "place"}]
-        if {$chain ne ""} {
-            set groups [split_wide [chunks $chain $leaf_size] $leaf_span]
-            set gated_leaves [drive_groups $groups leaf ${gate_name}_leaf $leaf_master]
-            set groups [chunks $gated_leaves $gate_fanout]
-        } else {
-            set groups [split_wide [partition $gated [expr {([weight $gated] + $leaf_size - 1) / $leaf_size}]] $leaf_span]
-            set gated_leaves [drive_groups $groups leaf ${gate_name}_leaf $leaf_master]
-            set groups [partition $gated_leaves [expr {([llength $gated_leaves] + $gate_fanout - 1) / $gate_fanout}]]
-        }
+        set groups [split_wide [partition $gated [expr {([weight $gated] + $leaf_size - 1) / $leaf_size}]] $leaf_span]
+        set gated_leaves [drive_groups $groups leaf ${gate_name}_leaf $leaf_master]
+        set groups [partition $gated_leaves [expr {([llength $gated_leaves] + $gate_fanout - 1) / $gate_fanout}]]
         [$gate findITerm CLK] disconnect
         [$gate findITerm GCLK] disconnect
         odb::dbNet_destroy $gated_net
@@ -238,7 +203,7 @@ foreach {clock_name port_net} $clocks {
             lappend tree_levels(tap) $clone
             incr index
         }
-        puts "$clock_name: $gate_name serves [llength $gated] sinks through [llength $groups] copies and [llength $gated_leaves] leaf buffers, clustered by $clustering"
+        puts "$clock_name: $gate_name serves [llength $gated] sinks through [llength $groups] copies and [llength $gated_leaves] leaf buffers, clustered by place"
     }
 
     # Group the leaves under taps, the taps under branches

@@ -184,22 +184,28 @@ The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
 own sinks (Clocking in `doc/plan.rst`).
 
-The delay line's flops hang on leaves in stage order, each leaf a run of
-one bit's consecutive stages, so that 3848 of its 4464 stage-to-stage hops
-share a leaf net. R6 and R7 were built before the tree script matched the
-database's escaped names (`stage\[303\]\[3\]`), so their delay line was
-clustered by place (2643 hops on one net) and R7's worst hold at ff,
-+0.016 ns on `stage[303]` to `stage[304]`, comes from that tree. The stage
-order makes the clock tree worse. A run of 20 stages of one bit spans a
-median of 216 um of the placement, more than the 200 um leaf span, so most
-leaves are halved and the delay line's gate gets 113 copies in place of 57.
-A hop between two leaves then crosses between gate copies whose arrivals
-differ by up to 0.4 ns. On placement parasitics after `make cts`, clk
-insertion and skew at ss are 3.638 ns and 1.152 ns (3.170 ns and 0.360 ns
-clustered by place), over the 3.5 ns and 0.6 ns limits, the delay line's
-worst hold at ff before repair is -0.245 ns (+0.027 ns), and the repair
-inserts 423 hold buffers (39). No layout has been routed with the stage
-order.
+The delay line's flops are clustered into leaves by place, as every gated
+sink set is. Earlier text here said that they were clocked by stage order,
+but the tree script's name pattern never matched the database's escaped
+names (`stage\[303\]\[3\]`), so R6 and R7 were clustered by place too, and
+R7's worst hold at ff, +0.016 ns on `stage[303]` to `stage[304]`, comes from
+that tree. A stage order that matched, each leaf a run of one bit's
+consecutive stages, was built at 4724624 and judged after `make cts` on
+placement parasitics (`runs/delay_line_stage_order_excerpts.txt`). It put
+3848 of the 4464 stage-to-stage hops on one leaf net (2643 by place), but
+a run of 20 stages of one bit spans a median of 216 um of the placement, more
+than the 200 um leaf span, so the gate got 113 copies in place of 57, and a
+hop between leaves crossed copies whose arrivals differ by up to 0.4 ns.
+
+| after `make cts`, A stepping at aebc44a | by place (kept) | stage order (4724624) |
+|---|---|---|
+| delay line's worst hold at ff, before hold repair | +0.027 ns | -0.245 ns |
+| delay line's worst hold at ff, after hold repair | +0.045 ns | +0.040 ns |
+| hold buffers inserted | 39 | 423 |
+| clk insertion / skew at ss | 3.170 / 0.360 ns | 3.638 / 1.152 ns (over 3.5 and 0.6) |
+
+The tree therefore stays clustered by place, and the log names the
+clustering of each gate.
 
 ## Open items
 
