@@ -395,6 +395,36 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 0 router markers, 0 antenna nets; 0 new markers by the router's stand-alone check
      - no cell added or moved; 13 spare diodes connected
+   * - C14
+     - ``make cts`` on one placement of the A stepping (flow and RTL of aebc44a), delay line clustered by place
+     - tree and repair; delay line hold at ff +0.045 ns after repair; clk 3.170 / 0.360 ns at ss (placement parasitics)
+     - +0.704 (after repair, ss)
+     - not read
+     - within the clk figure
+     - +0.041 (ff)
+     - not routed
+     - not run
+     - not read
+   * - C15
+     - as C14, delay line in stage order, bit then stage (``flow/cts.tcl`` of 4724624)
+     - tree and repair; 423 hold buffers; clk 3.638 / 1.152 ns at ss, over the limits; stage order dropped
+     - +0.942 (after repair, ss)
+     - not read
+     - within the clk figure
+     - +0.040 (ff)
+     - not routed
+     - not run
+     - not read
+   * - C16
+     - as C15, gate copies grouped by place (not committed)
+     - tree and repair; 272 hold buffers; clk 3.370 / 0.835 ns at ss, over the skew limit
+     - +0.706 (after repair, ss)
+     - not read
+     - within the clk figure
+     - +0.038 (ff)
+     - not routed
+     - not run
+     - not read
 
 Records
 -------
@@ -489,3 +519,6 @@ Records
   cause of A1-9's short, the mended A1 route with its end rule check, and
   run A1-10 with its sign-off; ``a1_10_routed.png`` is A1-10's final
   database and ``a1_10_signoff_excerpts.txt`` its sign-off's worst paths.
+* ``c14_delay_line_order.rst``: runs C14 to C16, the delay line's clock tree
+  clustered by place and in stage order after ``make cts`` on one placement;
+  ``delay_line_stage_order_excerpts.txt`` holds their tree lines and figures.

@@ -191,7 +191,7 @@ names (`stage\[303\]\[3\]`), so R6 and R7 were clustered by place too, and
 R7's worst hold at ff, +0.016 ns on `stage[303]` to `stage[304]`, comes from
 that tree. A stage order that matched, each leaf a run of one bit's
 consecutive stages, was built at 4724624 and judged after `make cts` on
-placement parasitics (`runs/delay_line_stage_order_excerpts.txt`). It put
+placement parasitics (runs C14 to C16, `runs/c14_delay_line_order.rst`). It put
 3848 of the 4464 stage-to-stage hops on one leaf net (2643 by place), but
 a run of 20 stages of one bit spans a median of 216 um of the placement, more
 than the 200 um leaf span, so the gate got 113 copies in place of 57, and a
