@@ -308,8 +308,9 @@ descriptor, and the descriptors of a carrier leave in flag order.
 
 After a flag at sample m, crossings of the same carrier at samples m+1 to m+65
 are ignored and counted nowhere, so that the neighbours of one peak raise no
-second flag. A realignment ends the hold-off. Note that DET_OVERRUN counts crossings, so a
-refused UW whose peak spans several samples can count more than once.
+second flag. A realignment ends the hold-off. Note that DET_OVERRUN counts
+crossings, so a refused UW whose peak spans several samples can count more than
+once.
 
 Refill
 ~~~~~~
