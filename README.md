@@ -315,7 +315,7 @@ sign-off and is needed for the tests.
 | `make place` | the project's OpenROAD stages from floorplan to detailed placement, each saving a database in `build/kutno_uwd` |
 | `make cts`, `make route` | the clock trees and repair, then global and detailed routing, repair on extracted parasitics, and fill |
 | `make gds`, `make handoff` | the GDS, and the hand-off views (database, GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, insertion-delay table) in `build/handoff/kutno_uwd` |
-| `make eco`, `make handoff-eco`, `make eco-compare` | the B-stepping ECO on the routed base into `build/kutno_uwd-eco`, its touch-up on the sign-off's extraction into `build/kutno_uwd-eco/final`, its views in `build/handoff/kutno_uwd-eco`, and the frozen-design comparison |
+| `make eco`, `make handoff-eco`, `make eco-compare`, `make eco-measure` | the B-stepping ECO on the routed base into `build/kutno_uwd-eco`, its touch-up on the sign-off's extraction into `build/kutno_uwd-eco/final`, its views in `build/handoff/kutno_uwd-eco`, the frozen-design comparison, and the own checks on its final database (clock insertion and skew, scan shift, four-state reset run) |
 | `make a1`, `make a1-compare`, `make handoff-a1`, `make a1-measure`, `make a1-signoff` | the A1 stepping: QUEUE_PEAK mapped onto spares and its touched nets routed into `build/kutno_uwd-a1/final`, the metal-only comparison with the A stepping, its views, its own checks and its whole sign-off |
 | `make a1-source`, `make a1-synth` | the QUEUE_PEAK patch (`eco/queue_peak.patch`) applied to a copy in `build/kutno_uwd-a1/src`, and its synthesis |
 | `make signoff` | everything from a clean checkout to GDS for all three revisions, the hand-off views, the own checks and the whole sign-off runs of `kutno_uwd`, `kutno_uwd-eco` and `kutno_uwd-a1` with `--record`; four targets run at a time after the GDS, the two ECOs side by side, the whole sign-off runs one after another |
