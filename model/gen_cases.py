@@ -1103,6 +1103,66 @@ def case_realign_order(carriers, seed):
     return case
 
 
+def case_realign_late(carriers, seed):
+    case = Case("realign_late", carriers, seed,
+                "A detection owed at a re-alignment late in the word count. As in realign_history, "
+                "carriers 0 and 1 flag in consecutive cycles, a wrong tag three rounds later breaks "
+                "the stream, and the intake re-aligns while carrier 1 still waits for the estimator "
+                "with its record complete. Here the UWs start 130 symbols after alignment, so bit 7 "
+                "of the word index is set at the error. The index runs on across the re-alignment, "
+                "the age of carrier 1's UW stays a few words, and both descriptors carry estimates.")
+    case.ctrl = 3
+    uw_symbol = 130
+    flagged = 2 * (uw_symbol + model.UW_SYMBOLS - 1)
+
+    # Stream to the error three rounds after the flagged round, then re-align
+    case.strobe()
+    case.stream((flagged + 3) * carriers)
+    case.stream_until_tag(3)
+    error_line = case.line_count
+    case.tag(4)
+    case.resume(5)
+    case.stream(carriers - 5)
+    realign_line = case.line_count
+    case.stream_symbols(80)
+    case.freeze()
+
+    for _ in range(carriers):
+        case.add_carrier(case.rng.uniform(60.0, 90.0), 20.0)
+    for carrier in (0, 1):
+        case.add_burst(carrier, 0, end_sample=flagged + 1, preamble=0, tau=0.1, data=20,
+                       window=False, label=f"UW from symbol {uw_symbol} after alignment")
+
+    def check(case):
+        problems = []
+        flags = case.result.flags
+        intake = case.result.intake
+        expected = [(0, flagged * carriers), (1, flagged * carriers + 1)]
+        if [(flag.carrier, flag.line) for flag in flags] != expected:
+            problems.append(f"flags {[(flag.carrier, flag.line) for flag in flags]}, expected {expected}")
+            return problems
+        if flags[1].start_cycle <= realign_line:
+            problems.append("carrier 1 is started before the re-alignment")
+        if any(flag.status != 0 for flag in flags):
+            problems.append(f"statuses {[flag.status for flag in flags]}, expected estimates")
+        if case.result.counters["seq_err_count"] != 1:
+            problems.append(f"seq_err_count {case.result.counters['seq_err_count']}, expected 1")
+
+        # Show the word index on both sides of the error
+        first = int(np.flatnonzero(intake.run == 1)[0])
+        flag_word = int(intake.word[flags[1].sample])
+        resume_word = int(intake.word[first])
+        if not (flag_word >> 7 & 1 and resume_word >> 7 & 1):
+            problems.append(f"word index {flag_word} at the flag and {resume_word} after the "
+                            f"re-alignment, expected bit 7 set in both")
+        case.notes.append(f"sequence error at line {error_line}, re-alignment at line {realign_line}, "
+                          f"word index {flag_word} at the flags and {resume_word} after the re-alignment")
+        return problems
+
+    case.checks.append(check)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "offsets": case_offsets,
@@ -1113,6 +1173,7 @@ CASES = {
     "overrun": case_overrun,
     "realign_history": case_realign_history,
     "realign_order": case_realign_order,
+    "realign_late": case_realign_late,
 }
 
 

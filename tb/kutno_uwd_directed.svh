@@ -1255,13 +1255,16 @@
 
   // Replay the sequence case, then detections owed at a re-alignment
   // realign_history re-aligns while carrier 1 waits for the estimator with a complete record, and
-  // realign_order re-aligns with two records open. Their descriptors come from the model as usual.
+  // realign_order re-aligns with two records open, and realign_late is realign_history with bit 7
+  // of the word index set at the error. Their descriptors come from the model as usual.
   task automatic run_sequence();
     run_case("sequence", 1);
     note("re-alignment with a detection waiting for the estimator");
     run_case("realign_history", 0);
     note("re-alignment with the records of two detections open");
     run_case("realign_order", 0);
+    note("re-alignment with a detection waiting and bit 7 of the word index set");
+    run_case("realign_late", 0);
   endtask
 
   // Crossings in the last cycles before a strobe
