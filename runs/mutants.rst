@@ -32,7 +32,7 @@ same five survivors (2140 s with ``-j 2``).
 
 Mutants 90 and 91 then got tests of their own (see below). With that bench
 and unchanged RTL, ``--only coverage,mutants -j 6`` caught both, and only the
-three survivors that are proved equivalent remain::
+three survivors that were then proved equivalent remained::
 
     PASS  coverage     3 of 3 items passed, 548 s
     PASS  mutants      2 of 2 items passed, 826 s
@@ -59,7 +59,9 @@ Coverage reached 99.865 % of lines and 99.398 % of branches in that run.
        errors and checks SEC_COUNT exactly
    * - 2
      - Intake word index bit 7 inverted on a sequence fault
-     - Proved equivalent, in two parts (see below)
+     - Not equivalent, because the word index runs on across a
+       re-alignment. Caught by the realign_late case of the sequence run
+       (see below)
    * - 12 (first draw)
      - Early write block taken from the raw reset pin
      - Not observable at the ports. It only blocks a memory write at the
@@ -90,6 +92,59 @@ Coverage reached 99.865 % of lines and 99.398 % of branches in that run.
      - Estimator read address bit 0 stuck at 1 in the load state
      - Proved equivalent
 
+Mutant 2 and the running word index
+-----------------------------------
+
+The intake keeps the history word index j running across a re-alignment, and
+at a sequence error it steps past a word that a broken odd round has written.
+The survivor list of the tool's run on that RTL reads::
+
+    survivor 2 (all): rtl/uwd_intake.sv:140: bit 7 of 'word_q + {15'd0, phase_q}' inverted in 'end else if (sequence_fault) begin', in the logic of u_intake.word_q (Yosys's $mux, pin B, bit 7 of 16)
+
+The estimator takes the age of a waiting UW as the word index of the newest
+accepted sample minus that of the flagged one, and gives status 2 above
+D-40 = 216 words. With bit 7 of the new index inverted, the age of a
+detection owed at the error grows by 128 words, or, when bit 7 of j was set,
+goes negative and wraps to a large unsigned value. The mutant was proved
+equivalent while a re-alignment still restarted j at 0.
+
+The realign_history case flags at word 32 and re-aligns at word 34 while
+carrier 1 waits, so the mutant only raises that age to 130 and the detection
+is still estimated. The
+realign_late case sets up the same wait with the UWs of carriers 0 and 1
+starting 130 symbols after alignment. Both flag at word 162, and the intake
+re-aligns at word 164, where the mutant moves the index to 36 and carrier 1
+gets status 2. The reference model gives both detections status 0, and the
+sequence run replays the case after realign_order.
+
+The mutant was made by hand in a copy of ``rtl/`` (the new ``word_q``
+XOR ``16'h0080`` in the sequence-fault branch), and the bench was built with
+Verilator at ``-O0``. The sequence run (``+test=sequence +seed=3``) on that
+copy ends in::
+
+    ERROR cycle 44893: descriptor 1 is carrier 1 status 2 symbol 162 phase 1 frac 0 freq 0000 phase 0000 seq 0 (18028a0000000000)
+      expected carrier 1 status 0 symbol 162 phase 1 frac -12 freq 0ef6 phase 83d2 seq 0 (10028ba077b41e90)
+    BENCH FAIL (1 errors)
+
+The sequence, realign_history and realign_order cases pass on the mutant in
+that run. The same build on the unmutated RTL ends in BENCH PASS. The tool's
+own mutant run has not been made on this bench yet, so its verdict on
+mutant 2 is still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sequence run on the hand-mutated RTL
+     - Before
+     - After
+   * - Cases that fail
+     - none (sequence, realign_history and realign_order pass)
+     - realign_late, 1 error
+   * - Mutant 2
+     - survivor
+     - caught
+
 Proofs of the survivors
 -----------------------
 
@@ -112,8 +167,8 @@ with 1.
 The tool mutates the netlist that Yosys reads from the RTL, and names the
 source line, the cell and the pin in ``mutants/mutants.csv``. Each edit in
 the list makes the same change in the source. A stuck or inverted bit on
-pin B of a branch's mux becomes an assignment in that branch (for mutant 2,
-``word_q[7] <= ~word_q[7]`` where the fault branch holds ``word_q``). A
+pin B of a branch's mux becomes an assignment in that branch (for mutant 108,
+``read_addr[0] <= 1'b1`` in the load state). A
 register that is never reset moves to a process without reset, because the
 tool ties its reset input inactive. Mutant 13 sits in one of the four history
 wrappers, so its edit goes into a renamed copy of the wrapper that only
@@ -137,15 +192,7 @@ The check works on this model:
   proved equal by induction. ABC then searches 30 cycles for a difference and
   otherwise proves the remaining outputs with latch correspondence and PDR.
 
-Mutant 2 is proved in two parts. The first keeps the intake, product,
-correlator, threshold and history wrappers, and compares the estimator's
-``flag_word`` input only while ``flag_valid`` is high, because the flipped
-bit lives only in samples that are not accepted. The second shows on the
-original RTL, with one extra input for the free value, that the estimator and
-the history wrappers give the same outputs when ``flag_word`` is replaced by
-that value whenever ``flag_valid`` is low. Together they cover every path of the mutated bit.
-
-Mutant 26 is also proved with a lemma, which keeps only the estimator. The
+Mutant 26 is proved with a lemma, which keeps only the estimator. The
 mutated compare matches tag 40 and tag 8, and it is evaluated only while
 ``cordic_out_valid`` is high and ``cordic_out_rotate`` is low. Lemma
 ``26-tags`` adds to both copies a register ``tag_fault``, loaded with
@@ -183,19 +230,11 @@ path.
      - Units kept
      - Result
      - Evidence
-   * - 2
-     - intake, product, correlator, threshold, history wrappers
-     - equivalent
-     - PDR invariant of 1039 clauses over 1383 latches, 34 s
-   * - 2-estimator
+   * - 13
      - estimator, history wrappers
      - equivalent
      - latch correspondence merges every register, and the remaining
        combinational check holds
-   * - 13
-     - estimator, history wrappers
-     - equivalent
-     - as for 2-estimator
    * - 26
      - estimator
      - equivalent, with the guard in both copies
@@ -230,9 +269,10 @@ path.
      - ``scan_out`` differs in cycle 34, found by PDR because BMC stops at
        30 cycles
 
-The whole list takes 305 s with ``-j 2``, against about 5 minutes before
-entry 26 and about 30 minutes with its first version. Its output, one line
-per entry::
+The whole list, which then also held entries 2 and 2-estimator for the proof
+of mutant 2, took 305 s with ``-j 2``, against about 5 minutes before entry
+26 and about 30 minutes with its first version. Its output, one line per
+entry::
 
     python3 scripts/mutants/prove_equivalent.py --work /var/cache/kutno/mutant26c -j 2
 
@@ -312,9 +352,13 @@ ABC's lines for the lemma and for entry 26 in the run of the whole list::
    * - Survivor
      - Before
      - After
-   * - 2, 13, 108
+   * - 13, 108
      - argued equivalent
      - proved equivalent
+   * - 2
+     - argued equivalent
+     - proved equivalent, and no longer equivalent since the word index
+       runs on across a re-alignment
    * - 90, 91
      - argued unobservable
      - shown not equivalent, still survivors
@@ -323,7 +367,13 @@ ABC's lines for the lemma and for entry 26 in the run of the whole list::
      - proved equivalent, with a lemma and an argument
 
 The sign-off check does not read these proofs, so every survivor it draws
-stays in its list. Mutant 26 is among them again in the all draw.
+stays in its list. Mutant 26 is among them again in the all draw, where it
+is now numbered 25, while 13 and 108 keep their numbers::
+
+    survivor 25 (all): rtl/uwd_estimator.sv:821: u_estimator.cordic_out_tag[5] stuck at 1 in 'cordic_out_tag == TAG_THETA'
+
+The entries of ``scripts/mutants/mutants.toml`` still carry the earlier
+numbers.
 
 Tests for mutants 90 and 91
 ---------------------------
@@ -449,8 +499,7 @@ Open weaknesses
   on an instance name that contains ``outq``. A netlist that named the
   instance otherwise would count no reads and fail the runs rather than pass
   them.
-* The proof of mutant 26 ends in an argument, as that of mutant 2 does.
-  The tool proves the lemma and the guarded copies, but not the step from
+* The proof of mutant 26 ends in an argument. The tool proves the lemma and the guarded copies, but not the step from
   the guarded mutant to the mutant itself, which is the induction over
   cycles given above.
 * The difference of ``26-tags-visible`` lies beyond the 30 cycles of BMC
