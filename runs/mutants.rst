@@ -127,9 +127,15 @@ copy ends in::
     BENCH FAIL (1 errors)
 
 The sequence, realign_history and realign_order cases pass on the mutant in
-that run. The same build on the unmutated RTL ends in BENCH PASS. The tool's
-own mutant run has not been made on this bench yet, so its verdict on
-mutant 2 is still to come.
+that run. The same build on the unmutated RTL ends in BENCH PASS, and so do
+all twelve runs of ``signoff run signoff/kutno_uwd.toml --only design,bench
+-j 2``::
+
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        16 of 16 items passed, 2339 s
+
+The tool's own mutant run has not been made on this bench yet, so its
+verdict on mutant 2 is still to come.
 
 .. list-table::
    :header-rows: 1
