@@ -241,10 +241,10 @@ index e7ba993..c7d26e6 100644
 +
  endmodule
 diff --git a/tb/kutno_uwd_directed.svh b/tb/kutno_uwd_directed.svh
-index eaebdf9..61208e3 100644
+index eb86a89..bd97dad 100644
 --- a/tb/kutno_uwd_directed.svh
 +++ b/tb/kutno_uwd_directed.svh
-@@ -1442,3 +1442,294 @@
+@@ -1445,3 +1445,294 @@
      expect_register(ADDR_DET_COUNT, 32'hFFFF, 32'(flags_seen), "DET_COUNT after the strobe rounds");
      note($sformatf("%0d flags and %0d descriptors in the strobe rounds", flags_seen, desc_taken));
    endtask

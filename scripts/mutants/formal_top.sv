@@ -33,9 +33,6 @@ module uwd_formal_top (
     output logic [31:0] s_axil_rdata,
     output logic [1:0]  s_axil_rresp,
     output logic        irq,
-`ifdef FLAG_WORD_FREE
-    input  logic [15:0] flag_word_free,
-`endif
     output logic [7:0]  scan_out
 );
 
@@ -119,9 +116,6 @@ module uwd_formal_top (
         .s_axil_rdata   (s_axil_rdata),
         .s_axil_rresp   (s_axil_rresp),
         .irq            (irq),
-`ifdef FLAG_WORD_FREE
-        .flag_word_free (flag_word_free),
-`endif
         .scan_in        (8'h00),
         .scan_out       (scan_out)
     );

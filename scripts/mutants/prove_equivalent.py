@@ -72,14 +72,13 @@ def yosys(work, name, script, tag):
     return result.returncode
 
 
-def elaborate(tag, rtl, files, cut, defines, work):
+def elaborate(tag, rtl, files, cut, work):
     sources = " ".join(str(rtl / Path(f).name) for f in files)
     blackboxes = " ".join(f"--blackboxed-module {unit}" for unit in cut)
     cut_cells = " ".join(f"t:{unit}" for unit in cut)
-    flags = " ".join(f"-D{define}" for define in defines)
     return f"""
 read_verilog -lib {HERE / 'formal_ports.v'}
-read_slang --top uwd_formal_top --no-implicit-memories --single-unit --compat vcs --ignore-timing --ignore-assertions --unroll-limit 100000 {blackboxes} {flags} {sources} {HERE / 'formal_macros.sv'} {GATE_MODEL} {HERE / 'formal_top.sv'}
+read_slang --top uwd_formal_top --no-implicit-memories --single-unit --compat vcs --ignore-timing --ignore-assertions --unroll-limit 100000 {blackboxes} {sources} {HERE / 'formal_macros.sv'} {GATE_MODEL} {HERE / 'formal_top.sv'}
 hierarchy -top uwd_formal_top
 proc
 flatten
@@ -109,7 +108,7 @@ def rtlil_ports(path, module):
     return ports
 
 
-def proof_top(ports, qualify):
+def proof_top(ports):
     def name(text):
         return "\\" + text + " "
 
@@ -123,11 +122,10 @@ def proof_top(ports, qualify):
         lines.append(f"  {'input' if direction == 'input' else 'wire'} [{width - 1}:0] {name(port)};")
     lines.append("  eq u_eq (" + ", ".join(f".{name(p)}({name(p)})" for p, d, w in ports) + ");")
 
-    # Compare each output pair, a qualified one only while its valid is high
+    # Compare each output pair
     for k, (port, direction, width) in enumerate(pairs):
         base = port[:-5]
-        mask = f" & {{{width}{{{name(qualify[base] + '_gold')}}}}}" if base in qualify else ""
-        lines.append(f"  assign differ{k} = |(({name(port)} ^ {name(base + '_gate')}){mask});")
+        lines.append(f"  assign differ{k} = |({name(port)} ^ {name(base + '_gate')});")
     lines.append("endmodule")
     return "\n".join(lines) + "\n", [p[0][:-5] for p in pairs]
 
@@ -150,13 +148,12 @@ def prove(mutant, files, work, args):
     if unknown:
         raise Undecided(f"unknown units {unknown}")
     cut = [unit for unit in UNITS if unit not in keep]
-    defines = mutant.get("defines", [])
 
     # Build the original and the mutant
     log(tag, f"mutant: {mutant['change']}")
     make_rtl(work / "rtl_gold", mutant, "gold")
     make_rtl(work / "rtl_gate", mutant, "gate")
-    script = elaborate("gold", work / "rtl_gold", files, cut, defines, work) + elaborate("gate", work / "rtl_gate", files, cut, defines, work)
+    script = elaborate("gold", work / "rtl_gold", files, cut, work) + elaborate("gate", work / "rtl_gate", files, cut, work)
     if yosys(work, "elaborate", script, tag):
         raise Undecided("elaboration failed")
 
@@ -191,7 +188,7 @@ write_rtlil {work / 'eq.il'}
         raise Undecided("the copies outside the reach of the mutation were not proved equal")
 
     # Compare the outputs that the mutation reaches
-    text, compared = proof_top(rtlil_ports(work / "eq.il", "eq"), mutant.get("qualify", {}))
+    text, compared = proof_top(rtlil_ports(work / "eq.il", "eq"))
     (work / "proof_top.v").write_text(text)
     log(tag, f"compared: {', '.join(compared) if compared else 'none'}")
     if not compared:
