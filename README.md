@@ -216,10 +216,16 @@ clustering of each gate.
   legalization (at most 195 um): the side pins of the macros face the 60 um
   channels between them, which have no free rows. None of them fails a
   check, and the placement is not yet improved.
-* Mutant survivors 2, 13 and 108 of the sign-off draw, and 26 of an earlier
-  draw, are proved equivalent by `scripts/mutants/prove_equivalent.py`, 26
-  through a lemma on the CORDIC's tags with a written step that joins the two
-  proofs. Mutants 90 and 91 are caught by bench checks added at 1274ebd
+* At the head's RTL the mutant check (`make function`, 8ce4fc3's bench)
+  caught 27 of 30 and 19 of 20. Its survivors 13, 25 and 108 are proved
+  equivalent by `scripts/mutants/prove_equivalent.py` (25 is the theta tag
+  compare, recorded as 26 from an earlier draw, proved through a lemma on the
+  CORDIC's tags with a written step that joins the two proofs). Survivor 2,
+  bit 7 of the word index flipped at a sequence error, was equivalent while
+  a realignment restarted the word index and is not now; the `sequence`
+  run's case `realign_late` catches it in a run on hand-mutated RTL, and the
+  tool's own mutant run with that case had not finished when this landed.
+  Mutants 90 and 91 are caught by bench checks added at 1274ebd
   (`desc_data` holds while `desc_valid` is low; one queue SRAM read for each
   AXI read of a queue word). The second rests on the SRAM model finding the
   queue macro by an instance name that contains `outq`, and the first does
