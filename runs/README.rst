@@ -425,6 +425,16 @@ again for the tree; the sign-off figures of the routed design are in
      - not routed
      - not run
      - not read
+   * - R10
+     - the mended RTL (8ce4fc3 and later) with the flow of 93a03c0; ``make place``, ``make gds``, ``make handoff`` in the working checkout with an empty build folder on a new machine
+     - detailed route clean (6,199 s); the repair stage on extracted parasitics resized 1 cell, added 7 hold buffers and routed every net again, still running at the landing; no GDS
+     - +0.81 (extracted, ss, before repair)
+     - 0.000
+     - within the clk figure
+     - -0.041 (extracted, ff, before repair; +0.044 after)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - about 0.76 (2,473,525 um2 with the macros, less the macros' 1.71 mm2 of the synthesis report)
 
 Records
 -------
@@ -522,3 +532,7 @@ Records
 * ``c14_delay_line_order.rst``: runs C14 to C16, the delay line's clock tree
   clustered by place and in stage order after ``make cts`` on one placement;
   ``delay_line_stage_order_excerpts.txt`` holds their tree lines and figures.
+* ``r10_mended_rtl.rst``: run R10, the first layout of the RTL with the
+  realignment and strobe mends, the faults and their bench cases, and how
+  far the layout reached; ``r10_routed.png`` is its detailed route's
+  database before the repair stage.

@@ -20,6 +20,30 @@ the central band coloured by unit, with the clock-tree buffers in black.
 
 ## Status
 
+**The RTL at the head is newer than every layout in the tables below.**
+Three faults found after run R9 are mended in the RTL of every revision,
+the QUEUE_PEAK patch's copy included: a detection owed at a realignment was
+estimated from history that the new alignment had written again, two
+detections owed at a realignment could take each other's records, and a
+crossing accepted in the last cycles before a strobe found its window
+cleared. The word index now runs on across a realignment and ages are
+counted in history words, each record goes to its own detection by carrier
+and a record that a realignment cuts short gives status 2, and the window
+slots stay in place until every sample of the old superframe has been
+judged (`doc/plan.rst`: Intake and time base, Peak capture, Status, Windows
+and traversal). Each mend has a bench case that failed before it. At that
+RTL, `make function` passed (bench 16 of 16, coverage 99.866% of lines and
+99.387% of branches, mutants 27 of 30 and 19 of 20), `make mutant-proofs`
+passes 8 of 8, and the QUEUE_PEAK copy's bench 16 of 16. Run R10, the first
+layout of the mended RTL (`runs/r10_mended_rtl.rst`), routed clean
+(0 router violations, 0 antenna nets, setup +0.81 ns and hold -0.041 ns on
+extracted parasitics before the repair stage); its repair stage added seven
+hold buffers and was routing every net again when this landed, so R10 has
+no GDS, no sign-off and no own checks yet. The B and A1 steppings have not
+been built on the mended RTL. Until they are, the figures below are of runs
+R6 to A1-10, whose RTL lacks the mends, and no revision of the head's RTL is
+signed off.
+
 **The A stepping of Release 1.0 is signed off (run R6). Its B stepping
 passed the sign-off command, but its clock trees, scan chains and outputs
 after reset are not yet measured. Release 1.1 is not released.** Run R8
