@@ -999,15 +999,9 @@ def case_overrun(carriers, seed):
     return case
 
 
-def case_realign_history(carriers, seed):
-    case = Case("realign_history", carriers, seed,
-                "Two detections owed at a re-alignment whose records are complete. Carriers 0 and 1 "
-                "start a UW at their first samples after alignment, so both cross at sample 64 and "
-                "flag in consecutive cycles. Three rounds later a wrong tag breaks the stream, and "
-                "the intake re-aligns while carrier 1 still waits for the estimator. Its UW words "
-                "must not be written again, so both descriptors carry estimates.")
+def owed_at_realignment(case, carriers, uw_symbol, label):
     case.ctrl = 3
-    flagged = 2 * (model.UW_SYMBOLS - 1)
+    flagged = 2 * (uw_symbol + model.UW_SYMBOLS - 1)
 
     # Stream to the error three rounds after the flagged round, then re-align
     case.strobe()
@@ -1021,11 +1015,24 @@ def case_realign_history(carriers, seed):
     case.stream_symbols(80)
     case.freeze()
 
+    # Carriers 0 and 1 carry UWs that end in the same round
     for _ in range(carriers):
         case.add_carrier(case.rng.uniform(60.0, 90.0), 20.0)
     for carrier in (0, 1):
         case.add_burst(carrier, 0, end_sample=flagged + 1, preamble=0, tau=0.1, data=20,
-                       window=False, label="UW from the first sample after alignment")
+                       window=False, label=label)
+    return flagged, error_line, realign_line
+
+
+def case_realign_history(carriers, seed):
+    case = Case("realign_history", carriers, seed,
+                "Two detections owed at a re-alignment whose records are complete. Carriers 0 and 1 "
+                "start a UW at their first samples after alignment, so both cross at sample 64 and "
+                "flag in consecutive cycles. Three rounds later a wrong tag breaks the stream, and "
+                "the intake re-aligns while carrier 1 still waits for the estimator. Its UW words "
+                "must not be written again, so both descriptors carry estimates.")
+    flagged, error_line, realign_line = owed_at_realignment(case, carriers, 0,
+                                                            "UW from the first sample after alignment")
     case.notes.append(f"sequence error at line {error_line}, re-alignment at line {realign_line}")
 
     def check(case):
@@ -1111,27 +1118,9 @@ def case_realign_late(carriers, seed):
                 "with its record complete. Here the UWs start 130 symbols after alignment, so bit 7 "
                 "of the word index is set at the error. The index runs on across the re-alignment, "
                 "the age of carrier 1's UW stays a few words, and both descriptors carry estimates.")
-    case.ctrl = 3
     uw_symbol = 130
-    flagged = 2 * (uw_symbol + model.UW_SYMBOLS - 1)
-
-    # Stream to the error three rounds after the flagged round, then re-align
-    case.strobe()
-    case.stream((flagged + 3) * carriers)
-    case.stream_until_tag(3)
-    error_line = case.line_count
-    case.tag(4)
-    case.resume(5)
-    case.stream(carriers - 5)
-    realign_line = case.line_count
-    case.stream_symbols(80)
-    case.freeze()
-
-    for _ in range(carriers):
-        case.add_carrier(case.rng.uniform(60.0, 90.0), 20.0)
-    for carrier in (0, 1):
-        case.add_burst(carrier, 0, end_sample=flagged + 1, preamble=0, tau=0.1, data=20,
-                       window=False, label=f"UW from symbol {uw_symbol} after alignment")
+    flagged, error_line, realign_line = owed_at_realignment(case, carriers, uw_symbol,
+                                                            f"UW from symbol {uw_symbol} after alignment")
 
     def check(case):
         problems = []
