@@ -31,11 +31,27 @@ foreach inst [$block getInsts] {
 }
 puts "$turned fixed cells turned to their rows"
 
+# Hold the tie-off margins hard while legalizing
+# The legalizer ignores soft blockages, so repair buffers could land in a margin, where only the
+# macros' tie cells belong. The ties there are FIRM and stay put.
+set core [$block getCoreArea]
+set held {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && ([$box yMin] == [$core yMin] || [$box yMax] == [$core yMax])} {
+        lappend held [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+puts "[llength $held] tie-off margins held hard"
+
 # Legalize
 # conb_1 next to some cells breaks npc.2, so it keeps one site clear on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Cells that repair leaves in a macro halo may have to move far to the nearest free row.
 detailed_placement -max_displacement {800 500}
+foreach blockage $held {
+    odb::dbBlockage_destroy $blockage
+}
 optimize_mirroring
 check_placement -verbose
 report_design_area

@@ -115,6 +115,26 @@ running when this record was written, so R10 has no final database, GDS,
 hand-off views or own checks yet. ``r10_routed.png`` shows the detailed
 route's database (``5_2_route``), before the repair.
 
+Floorplan check
+---------------
+
+``make checks`` on R10's placement, run at the end of the session, failed
+the floorplan check::
+
+    FAIL  H2 keep-out clear (1 cells, e.g. wire8322)
+    FAIL  P0 keep-out clear (1 cells, e.g. place3998)
+    floorplan check: 2 failures
+
+Both cells are repair buffers (a ``buf_16`` at y = 19.0 um under ``u_hist2``
+and a ``buf_2`` at y = 1797.9 um above ``u_plan0``) that the legalizer put in
+the tie-off margins, which are soft blockages and so invisible to it. The
+detailed placement now covers each margin with a hard blockage while it
+legalizes; the margins' taps and decaps are LOCKED and their tie cells FIRM,
+so they stay. With that, the placement stage alone run again on R10's
+database gives ``floorplan check: 0 failures`` (maximum displacement
+238 um). R10's later stages were built on the placement before this change,
+so the next layout starts again from the placement.
+
 What was not run
 ----------------
 

@@ -39,7 +39,10 @@ layout of the mended RTL (`runs/r10_mended_rtl.rst`), routed clean
 (0 router violations, 0 antenna nets, setup +0.81 ns and hold -0.041 ns on
 extracted parasitics before the repair stage); its repair stage added seven
 hold buffers and was routing every net again when this landed, so R10 has
-no GDS, no sign-off and no own checks yet. The B and A1 steppings have not
+no GDS, no sign-off and no own checks yet. Its placement failed the
+floorplan check on two repair buffers in the tie-off margins, which the
+detailed placement now holds hard while it legalizes, so the next layout
+starts again from the placement. The B and A1 steppings have not
 been built on the mended RTL. Until they are, the figures below are of runs
 R6 to A1-10, whose RTL lacks the mends, and no revision of the head's RTL is
 signed off.
