@@ -132,7 +132,8 @@ detailed placement now covers each margin with a hard blockage while it
 legalizes; the margins' taps and decaps are LOCKED and their tie cells FIRM,
 so they stay. With that, the placement stage alone run again on R10's
 database gives ``floorplan check: 0 failures`` (maximum displacement
-238 um). R10's later stages were built on the placement before this change,
+238 um), ``make report`` gives clk WNS +1.038 ns at ss with placement
+parasitics, and ``signoff run --early`` on it passes 5 of 5. R10's later stages were built on the placement before this change,
 so the next layout starts again from the placement.
 
 What was not run
