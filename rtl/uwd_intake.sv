@@ -64,8 +64,6 @@ module uwd_intake
     logic                      realign;
     logic                      accept;
     logic                      sequence_fault;
-    logic                      current_phase;
-    logic [15:0]               current_word;
     logic [REFILL_BITS-1:0]    current_refill;
     logic [POSITION_BITS-1:0]  current_frame_position;
     logic [15:0]               current_sym_count;
@@ -122,8 +120,6 @@ module uwd_intake
     assign last_tag = (in_carrier == CARRIER_BITS'(LAST_TAG));
 
     // Restart the refill on re-alignment
-    assign current_phase = phase_q;
-    assign current_word = word_q;
     assign current_refill = realign ? '0 : refill_count;
 
     // Restart the superframe count on the strobe
@@ -148,8 +144,8 @@ module uwd_intake
         end else if (accept) begin
             aligned <= 1'b1;
             expected_tag <= last_tag ? '0 : in_carrier + 1'b1;
-            phase_q <= current_phase ^ last_tag;
-            word_q <= current_word + {15'd0, current_phase & last_tag};
+            phase_q <= phase_q ^ last_tag;
+            word_q <= word_q + {15'd0, phase_q & last_tag};
             if (current_refill != REFILL_BITS'(REFILL_DONE)) begin
                 refill_count <= current_refill + 1'b1;
             end else begin
@@ -183,8 +179,8 @@ module uwd_intake
     assign smp_acc_i = in_i;
     assign smp_acc_q = in_q;
     assign smp_acc_sym_count = current_sym_count;
-    assign smp_acc_phase = current_phase;
-    assign smp_acc_word = current_word;
+    assign smp_acc_phase = phase_q;
+    assign smp_acc_word = word_q;
     assign smp_acc_first_symbol = (current_refill < REFILL_BITS'(SYMBOL_SPAN));
     assign smp_acc_line_full = (current_refill >= REFILL_BITS'(LINE_FULL));
     assign smp_acc_refilled = (current_refill == REFILL_BITS'(REFILL_DONE));
@@ -201,7 +197,7 @@ module uwd_intake
 
     // Find the word index within the carrier's slot
     if (HISTORY_DEPTH == 256) begin : g_index_from_word
-        assign current_index = current_word[7:0];
+        assign current_index = word_q[7:0];
     end else begin : g_index_counter
         logic [HISTORY_INDEX_BITS-1:0] index_q;
 
@@ -229,7 +225,7 @@ module uwd_intake
             write1_valid <= 1'b0;
             hist_wr_valid <= 1'b0;
         end else begin
-            write1_valid <= accept & current_phase;
+            write1_valid <= accept & phase_q;
             hist_wr_valid <= write1_valid;
         end
     end
