@@ -427,7 +427,7 @@ again for the tree; the sign-off figures of the routed design are in
      - not read
    * - R10
      - the mended RTL (8ce4fc3 and later) with the flow of 93a03c0; ``make place``, ``make gds``, ``make handoff`` in the working checkout with an empty build folder on a new machine
-     - detailed route clean (6,199 s); the repair stage on extracted parasitics resized 1 cell, added 7 hold buffers and routed every net again, still running at the landing; no GDS
+     - detailed route clean (6,199 s); the repair stage on extracted parasitics resized 1 cell, added 7 hold buffers and routed every net again, still running at the landing and ended with the session; no GDS; the placement stage alone run again with the margins held hard (7a427d3) passes the floorplan check and ``signoff run --early``
      - +0.81 (extracted, ss, before repair)
      - 0.000
      - within the clk figure

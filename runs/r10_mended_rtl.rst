@@ -3,7 +3,8 @@ Run R10: the first layout of the mended RTL
 
 Run R10 is ``make place``, then ``make gds`` and ``make handoff``, in the
 working checkout on a new machine with an empty build folder. Its RTL is
-that of every commit from 8ce4fc3 on, and its flow files are those of
+that of 8ce4fc3 (4585285 later drops two alias names in the intake, proved
+equivalent by Yosys), and its flow files are those of
 93a03c0 and later (the clock-tree script's stage-order proc removed, runs
 C14 to C16). Nothing of R9's build was left on this machine.
 

@@ -32,7 +32,7 @@ and a record that a realignment cuts short gives status 2, and the window
 slots stay in place until every sample of the old superframe has been
 judged (`doc/plan.rst`: Intake and time base, Peak capture, Status, Windows
 and traversal). Each mend has a bench case that failed before it. At that
-RTL, `make function` passed (bench 16 of 16, coverage 99.866% of lines and
+RTL (8ce4fc3), `make function` passed (bench 16 of 16, coverage 99.866% of lines and
 99.387% of branches, mutants 27 of 30 and 19 of 20), `make mutant-proofs`
 passes 8 of 8, and the QUEUE_PEAK copy's bench 16 of 16. Run R10, the first
 layout of the mended RTL (`runs/r10_mended_rtl.rst`), routed clean
@@ -250,8 +250,9 @@ clustering of each gate.
   CORDIC's tags with a written step that joins the two proofs). Survivor 2,
   bit 7 of the word index flipped at a sequence error, was equivalent while
   a realignment restarted the word index and is not now; the `sequence`
-  run's case `realign_late` catches it in a run on hand-mutated RTL, and the
-  tool's own mutant run with that case had not finished when this landed.
+  run's case `realign_late` catches it in a run on hand-mutated RTL. The
+  tool's own mutant run with that case was stopped before it finished, so
+  it has not been run.
   Mutants 90 and 91 are caught by bench checks added at 1274ebd
   (`desc_data` holds while `desc_valid` is low; one queue SRAM read for each
   AXI read of a queue word). The second rests on the SRAM model finding the
