@@ -134,8 +134,19 @@ all twelve runs of ``signoff run signoff/kutno_uwd.toml --only design,bench
     PASS  design       14 of 14 items passed, 4 s
     PASS  bench        16 of 16 items passed, 2339 s
 
-The tool's own mutant run has not been made on this bench yet, so its
-verdict on mutant 2 is still to come.
+The tool's own mutant run on this bench and the RTL of 4585285,
+``signoff run signoff/kutno_uwd.toml --only mutants -j 4``, caught it in the
+sequence run (``mutants.csv``: ``2,all,caught,"test=sequence,seed=3"``)::
+
+    PASS  mutants      2 of 2 items passed, 2658 s
+      all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+      control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+      note: all: set aside by rule, without proof, and redrawn: 25
+      note: survivor 13 (all): rtl/uwd_sram_512x32.sv:40: u_hist2.rvalid is never reset
+      note: survivor 108 (control): rtl/uwd_estimator.sv:633: u_estimator.read_addr[0] stuck at 1
+
+The survivors are 13 and 108, both with proofs in the list below; 25, the
+entry that the list keeps as 26, was set aside by the tool's rule in this run.
 
 .. list-table::
    :header-rows: 1

@@ -250,9 +250,10 @@ clustering of each gate.
   CORDIC's tags with a written step that joins the two proofs). Survivor 2,
   bit 7 of the word index flipped at a sequence error, was equivalent while
   a realignment restarted the word index and is not now; the `sequence`
-  run's case `realign_late` catches it in a run on hand-mutated RTL. The
-  tool's own mutant run with that case was stopped before it finished, so
-  it has not been run.
+  run's case `realign_late` catches it. The tool's own mutant run on the
+  RTL of 4585285 with that case (`--only mutants -j 4`) caught 29 of 30
+  and 19 of 20, mutant 2 among them, with 13 and 108 surviving and 25 set
+  aside by the tool's rule (`runs/mutants.rst`).
   Mutants 90 and 91 are caught by bench checks added at 1274ebd
   (`desc_data` holds while `desc_valid` is low; one queue SRAM read for each
   AXI read of a queue word). The second rests on the SRAM model finding the
