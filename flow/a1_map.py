@@ -126,7 +126,10 @@ while pending:
                     depth[out.getId()] = depth[net.getId()] + 1
                     pending.append(out)
 
-# A bit found only inverted is tapped by an inverter in place of a buffer.
+# A bit found only inverted is tapped by an inverter in place of a buffer. Bit 1 may be carried by
+# no net, since synthesis can fold it into the gates that read it (the A stepping of run R11); it
+# is then built on spares from the counters and bit 0 (see below). Any other bit that no net
+# carries stops the stage.
 level_nets = []
 tap_kinds = []
 for index in range(WIDTH):
@@ -135,11 +138,40 @@ for index in range(WIDTH):
         if matches:
             break
     else:
+        if index == 1:
+            level_nets.append(None)
+            tap_kinds.append("inv")
+            print("queue level bit 1: no net carries it; built on spares")
+            continue
         fail(f"no net carries queue level bit {index}")
     level_nets.append(nets_by_id[min(matches)[2]])
     tap_kinds.append(kind)
     print(f"queue level bit {index}: net {level_nets[-1].getName()}{' inverted' if kind == 'inv' else ''},"
           f" {len(matches)} nets carry it")
+
+# Level bit 1 from the counters
+# level[1] = push[1] ^ pop[1] ^ borrow, where the borrow out of bit 0 is !push[0] & pop[0], which is
+# pop[0] & level[0]. Three spares give it inverted: an o21ai with both A inputs on pop[0] as a NAND
+# (!borrow), an xnor2 of push[1] and pop[1], and an xnor2 of the two, which is !level[1]; the level
+# tap is then an inverter. The gates are checked on the random counts before they are used.
+level_bit_gates = []
+if level_nets[1] is None:
+    if tap_kinds[0] != "buf":
+        fail("queue level bit 1 is built from bit 0, which no net carries in true polarity")
+    push_nets = [pin_net(find_flop(rf"u_output_queue\.push_count\[{index}\]\S*"), "Q") for index in (0, 1)]
+    pop_nets = [pin_net(find_flop(rf"u_output_queue\.pop_count\[{index}\]\S*"), "Q") for index in (0, 1)]
+    borrow_n = MASK ^ (values[pop_nets[0].getId()] & values[level_nets[0].getId()])
+    same_1 = MASK ^ (values[push_nets[1].getId()] ^ values[pop_nets[1].getId()])
+    if MASK ^ (same_1 ^ borrow_n) != MASK ^ level[1]:
+        fail("the spare gates for queue level bit 1 do not give it on the random counts")
+    level_bit_gates = [
+        ("level_borrow_n", "o21ai", {"A1": pop_nets[0], "A2": pop_nets[0], "B1": level_nets[0]}, "a1_level_borrow_n"),
+        ("level_same_1", "xnor2", {"A": push_nets[1], "B": pop_nets[1]}, "a1_level_same_1"),
+        ("level_1_n", "xnor2", {"A": "a1_level_same_1", "B": "a1_level_borrow_n"}, "a1_level_1_n"),
+    ]
+    level_nets[1] = "a1_level_1_n"
+    print("queue level bit 1: built as !level[1] on net a1_level_1_n from the counters' bits 0 and 1"
+          " and bit 0's net, checked on the random counts")
 
 # Find the other frozen nets
 clear_toggle = pin_net(find_flop(r"u_axil_regs\.cmd_clear_tgl\S*"), "Q")
@@ -169,6 +201,8 @@ def gate(name, kind, inputs, output, pull=False):
     gates.append({"name": name, "kind": kind, "inputs": inputs, "output": output, "pull": pull})
 
 
+for name, kind, inputs, output in level_bit_gates:
+    gate(name, kind, inputs, output, pull=True)
 for i in range(WIDTH):
     gate(f"level_tap[{i}]", tap_kinds[i], {"A": level_nets[i]}, f"a1_level_tap_{i}", pull=True)
 gate("clear_n", "xnor2", {"A": clear_toggle, "B": clear_seen}, "a1_clear_n", pull=True)
@@ -241,7 +275,7 @@ def manhattan(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-queue_point = centroid([location(driver(n)) for n in level_nets])
+queue_point = centroid([location(driver(n)) for n in level_nets if not isinstance(n, str)])
 read_points = [location(f) for f in read_flops]
 assigned = []
 for entry in gates:
