@@ -435,6 +435,16 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 0 router violations, 0 antenna nets
      - about 0.76 (2,473,525 um2 with the macros, less the macros' 1.71 mm2 of the synthesis report)
+   * - R11
+     - the RTL of 4585285 with the flow of 767de82; ``make synth``, ``make cts``, ``make gds``, ``make handoff``, ``make measure``, ``make gate-checks`` in the working checkout on R10's machine, every stage again from the floorplan
+     - GDS; no miss on extracted parasitics, so the routing was kept (repair stage 177 s); own checks pass; whole sign-off still running at the landing
+     - +0.43 (extracted, ss)
+     - 0.000
+     - within the clk figure
+     - +0.03 (extracted, ff)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 0.704 (``scripts/utilization.tcl``)
 
 Records
 -------
@@ -536,3 +546,7 @@ Records
   realignment and strobe mends, the faults and their bench cases, and how
   far the layout reached; ``r10_routed.png`` is its detailed route's
   database before the repair stage.
+* ``r11_layout.rst``: run R11, the A stepping of the head's RTL to GDS, the
+  global-route rule for reset pins with little removal margin, the stages,
+  the own checks and the sign-off; ``r11_routed.png`` is its final
+  database.

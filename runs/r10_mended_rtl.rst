@@ -90,7 +90,9 @@ of the mended RTL, so their times are longer than R9's.
        buffers); 11 hold buffers; setup +0.52 ns, hold +0.04 ns
    * - global route with antenna repair
      - 1,231 s
-     - 0 overflow on every layer; 49 diodes; setup +0.32 ns, hold +0.04 ns
+     - 0 overflow on every layer; setup +0.32 ns, hold +0.04 ns; the
+       detailed-route database holds 6,066 diodes outside the spare
+       clusters (counted on a copy of it during R11)
    * - detailed route with antenna rounds
      - 6,199 s
      - 37,576 violations after the first pass, 0 at the end; 0 antenna nets;

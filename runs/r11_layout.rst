@@ -1,0 +1,203 @@
+Run R11: the A stepping of the mended RTL to GDS
+================================================
+
+Run R11 is ``make synth``, ``make cts`` and then ``make gds``, ``make
+handoff``, ``make measure``, ``make gate-checks`` and ``make
+routed-image`` in the working checkout, on the machine of R10, whose build
+folder was kept. Its RTL is that of 4585285 (the mended RTL of 8ce4fc3
+without the intake's two alias names), and its flow is that of 767de82:
+the detailed placement that holds the tie-off margins hard (7a427d3) and
+the global-route rule below. The netlist of 4585285 differs from R10's
+(59,111 cells against 58,933), so every stage ran again from the
+floorplan.
+
+The global-route rule for reset pins
+------------------------------------
+
+R10's only hold miss on extracted parasitics was the removal check of
+``u_intake.expected_tag[3]`` (-0.041 ns), and one miss sends the repair
+stage into a route of every net. On R10's own global-route database (a copy,
+``BUILD_DIR`` set to a scratch folder) the 14 intake registers nearest the
+reset synchronizer read 0.078 to 0.088 ns of removal slack after hold
+repair, against -0.041 to 0.026 ns extracted after detailed routing, and
+every other register's removal check had over 0.16 ns extracted. The
+global-route stage now puts a ``dlygate4sd3_1`` ahead of each reset pin
+under 0.16 ns, one for the pins of each driving net. On R10's copy that was
+one cell for the 14 pins::
+
+    1 reset delay cells inserted
+    after: u_intake.expected_tag[3]$_DFFE_PN0P_/RESET_B removal 0.734 ns, recovery 8.400 ns
+
+On R11's own database no reset pin was under 0.16 ns, so none was inserted
+(``0 reset delay cells inserted``).
+
+A second slew repair after the antenna rounds, for R10's 1.51 ns at a net
+with two diodes, was tried on the same copy and left out: ``repair_design``
+refuses global-route parasitics after the antenna rounds (``EST-0104
+inconsistent parasitics state``), and on placement parasitics the
+legalization after it crashed (signal 11 in
+``grt::GlobalRouter::addDirtyNet``).
+
+Stages
+------
+
+The stages ran beside the tool's mutant run (``-j 4``) until detailed
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures (flow's own)
+   * - synthesis
+     - 5 min 41 s
+     - 59,111 cells, 2,261,155 um2
+   * - floorplan to power grid
+     - 124 s
+     -
+   * - global placement
+     - 2,271 s
+     - floorplan check 0 failures, 8 chains of 1,780 or 1,781 flops;
+       clk WNS +0.468 ns at ss on placement parasitics (``make report``)
+   * - clock trees and repair
+     - 452 s and 76 s
+     - every gate clustered by place (``u_line_gate``: 56 copies, 224 leaf
+       buffers); 11 buffers and 7 hold buffers; setup +0.08 ns, hold
+       +0.04 ns
+   * - global route with antenna repair
+     - 943 s
+     - 0 overflow; 8 hold buffers; diodes in five antenna rounds (3,601,
+       1,403, 609, 212 and 31); setup +0.08 ns, hold +0.05 ns
+   * - detailed route with antenna rounds
+     - 5,947 s
+     - 37,326 violations after the first pass, 0 at the end; 0 antenna
+       nets after the third round (102 and 21 more diodes); 525,045 vias;
+       48% utilization; 6,194 diodes in the final database outside the
+       spare clusters
+   * - repair on extracted parasitics
+     - 177 s
+     - ``worst slack max 0.43``, ``worst slack min 0.03``; no slew,
+       capacitance, setup or hold miss, so the routing was kept
+   * - fill and GDS
+     - 41 s and about 1 min
+     - ``kutno_uwd.gds`` written at 05:17 UTC, 3 h 17 min after the
+       session's first step
+
+``r11_routed.png`` shows the final database.
+
+Own checks on the final database
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - utilization (``scripts/utilization.tcl``)
+     - 47.95%, cell area 704,410.6 um2
+   * - hold buffers (``scripts/hold_buffers.tcl``)
+     - pass: 15 cells, 150.1 um2, 0.02% (limit 8%)
+   * - clock report on the hand-off SPEF (``scripts/clock_report.tcl``)
+     - pass: clk 2.808 ns insertion, 0.490 ns skew at ss (1.013 / 0.165 at
+       ff); axi_clk 2.555 / 0.309 ns at ss; both trees 0.562 ns; gap
+       between the means 0.071 ns; 0 unclocked
+   * - scan shift (``scripts/scan_shift.py``)
+     - 8 of 8 chains pass (1,780 or 1,781 flops, one lockup latch)
+   * - four-state reset run (``scripts/x_check.py``)
+     - 9 of 9 control outputs known after reset
+   * - supply check
+     - pass
+   * - hand-off SDC in plain OpenSTA at ss
+     - func +0.429 / +0.256 ns, shift +22.775 / +0.256 ns (setup / hold)
+
+Insertion delay by corner (``kutno_uwd_insertion.csv``, minimum, mean,
+maximum in ns)::
+
+    clk,ss_100C_1v60,registers,13561,2.142,2.399,2.632
+    clk,ss_100C_1v60,srams,7,2.294,2.375,2.481
+    axi_clk,ss_100C_1v60,registers,796,2.144,2.401,2.453
+    clk,ff_n40C_1v95,registers,13561,0.784,0.879,0.949
+    axi_clk,ff_n40C_1v95,registers,796,0.777,0.873,0.894
+
+A1 stepping on R11 (run A1-11)
+------------------------------
+
+``make a1``, ``make a1-compare``, ``make handoff-a1`` and ``make
+a1-measure`` on R11's final database, with the patched copy's synthesis
+of the same RTL. The mapping first stopped::
+
+    queue level bit 0: net _32158_, 2 nets carry it
+    error: no net carries queue level bit 1
+
+Synthesis of 4585285 folded bit 1 of ``push_count - pop_count`` into the
+gates that read it; bits 0 and 2 to 7 are each on a net. The mapping now
+builds that bit on three spares from the counters' bits 0 and 1 and bit 0's
+net, the bit inverted, tapped by an inverter, and checks the gates on its
+random counts before it uses them (b717a11). Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - mapping
+     - 86 spares (a21oi 8, buf 21, ff_clk 8, inv 10, mux2 16, nor2 6,
+       o21ai 6, xnor2 11), 140 nets touched; worst distance from its
+       target 681.2 um, the repeater of ``a1_select``
+   * - route (2,693 s)
+     - round 0: DRT-1231 at ``u_plan_gate.ded_seen[126]``'s ``RESET_B``, so
+       that pin's net was routed again; 0 router markers, 3 antenna nets;
+       round 1: 3 spare diodes, 0 markers, 0 antenna nets; 141 nets
+       rerouted
+   * - end rule check
+     - 120 router markers on A1, all 120 the base's, 0 new
+   * - ``make a1-compare``
+     - pass: 0 cells added, removed, moved, turned or resized of 443,399;
+       141 nets with new wires, all listed; 2 spare tie nets removed;
+       supply and special wiring unchanged
+   * - hand-off SDC at ss
+     - func +0.005 / +0.256 ns, shift +22.774 / +0.256 ns
+   * - own checks
+     - utilization 47.95%; clk 2.808 / 0.490 ns, axi_clk 2.560 / 0.309 ns
+       at ss, both trees 0.557 ns, gap 0.067 ns; 8 of 8 chains shift; 9 of
+       9 outputs known
+   * - output queue's worst setup path
+     - ``pop_count[1]`` to ``skid_data[1][9]``: +0.4718 ns in A, +0.0052 ns
+       in A1
+
+The A1 path loses 0.467 ns, 0.40 ns of it at ``_74272_`` (xor2_1,
++0.26 ns), whose net ``_31904_`` is level bit 6 and now also feeds its level
+tap ``spare_5_buf_1``, and at ``place5188`` after it (buf_2, +0.14 ns, from the
+slower edge); ``pop_count[1]``'s own output, which the bit-1 gates also
+load, is 0.027 ns later. R11's A path itself has 0.10 ns less than
+R9's (+0.572 ns), so level taps of the same form, which left +0.158 ns in
+A1-10, leave +0.005 ns here. It is met, with no margin.
+
+B stepping on R11 (run E10)
+---------------------------
+
+``make eco`` on R11's final database, after the sign-off's extraction of
+it (``--only parasitics``), with ``flow/eco.tcl`` unchanged. The ECO
+stage's own lines::
+
+    base: setup 0.429 ns, hold 0.005 ns, 0 hold endpoints failing, 2277 slew and 0 capacitance violations, 112 s
+    transition repair: setup 0.471 ns, hold 0.005 ns, 0 hold endpoints failing, 0 slew and 0 capacitance violations, 152 s
+    hold repair: setup 0.471 ns, hold 0.014 ns, 0 hold endpoints failing, 0 slew and 0 capacitance violations, 159 s
+    cells added 315, resized 1059, of which 523 moved in legalization, at most 23.3 um
+    global route: setup 0.471 ns, hold 0.014 ns, 0 hold endpoints failing, 0 slew and 0 capacitance violations, 172 s
+    ripped up 59502 nets
+
+The hold figures are under the B stepping's 60 ps uncertainty, and the slew
+misses are against its 1.0 ns limit. Its detailed route of every net
+reached 0 violations at 07:05 UTC, beside R11's whole sign-off and A1-11.
+
+What was not run
+----------------
+
+At this record's landing, R11's whole sign-off was still running (``lock``,
+``rebuilt``, ``design``, ``size``, ``structure``, ``equiv``, ``antenna``,
+``lvs``, ``crossings`` and ``placement`` had passed), and E10 was in its
+antenna rounds. E10's touch-up, GDS, frozen-design comparison, ``make
+eco-measure`` and sign-off, A1-11's sign-off, the ``--release`` runs and
+the one-command ``make signoff`` were not run.

@@ -32,20 +32,31 @@ and a record that a realignment cuts short gives status 2, and the window
 slots stay in place until every sample of the old superframe has been
 judged (`doc/plan.rst`: Intake and time base, Peak capture, Status, Windows
 and traversal). Each mend has a bench case that failed before it. At that
-RTL (8ce4fc3), `make function` passed (bench 16 of 16, coverage 99.866% of lines and
-99.387% of branches, mutants 27 of 30 and 19 of 20), `make mutant-proofs`
-passes 8 of 8, and the QUEUE_PEAK copy's bench 16 of 16. Run R10, the first
-layout of the mended RTL (`runs/r10_mended_rtl.rst`), routed clean
-(0 router violations, 0 antenna nets, setup +0.81 ns and hold -0.041 ns on
-extracted parasitics before the repair stage); its repair stage added seven
-hold buffers and was routing every net again when this landed, so R10 has
-no GDS, no sign-off and no own checks yet. Its placement failed the
-floorplan check on two repair buffers in the tie-off margins, which the
-detailed placement now holds hard while it legalizes, so the next layout
-starts again from the placement. The B and A1 steppings have not
-been built on the mended RTL. Until they are, the figures below are of runs
-R6 to A1-10, whose RTL lacks the mends, and no revision of the head's RTL is
-signed off.
+RTL (8ce4fc3), `make function` passed (bench 16 of 16, coverage 99.866% of
+lines and 99.387% of branches, mutants 27 of 30 and 19 of 20), `make
+mutant-proofs` passes 8 of 8, and the QUEUE_PEAK copy's bench 16 of 16; the
+tool's own mutant run on 4585285 caught 29 of 30 and 19 of 20. Run R10
+(`runs/r10_mended_rtl.rst`) routed the mended RTL but did not reach a GDS,
+and its placement failed the floorplan check, which the detailed placement
+now passes by holding the tie-off margins hard.
+
+**Run R11 is the A stepping of the head's RTL, built to GDS; its whole
+sign-off was still running when this landed** (`runs/r11_layout.rst`, RTL of 4585285, flow of
+767de82, every stage from the floorplan on R10's machine). Detailed routing
+ended with 0 violations and 0 antenna nets, and the extracted design had
+no slew, capacitance, setup or hold miss (flow's figures +0.43 ns and
++0.03 ns), so the repair stage kept the routing. The own checks pass on its
+final database: utilization 47.95%, clk 2.808 ns insertion and 0.490 ns
+skew and axi_clk 2.555 / 0.309 ns at ss, gap 0.071 ns, 15 hold buffers
+(0.02%), 8 of 8 chains shift, 9 of 9 control outputs known after reset;
+the hand-off SDC reads func +0.429 / +0.256 ns at ss. The A1 stepping on it
+(run A1-11) is mapped, routed and compared (0 cells added, moved or
+resized; 141 nets with new wires, all listed; 0 new router markers) and its
+own checks pass, but its worst setup path at ss has +0.005 ns on the
+hand-off views (+0.472 ns in A), and its whole sign-off has not run. The B
+stepping's ECO on R11 (run E10) had routed its ECO stage clean and was repairing antennas when this landed; its touch-up, comparison, own checks and sign-off are still to run. Until the three
+revisions are signed off, the tables below are of runs R6 to A1-10, whose
+RTL lacks the mends.
 
 **The A stepping of Release 1.0 is signed off (run R6). Its B stepping
 passed the sign-off command, but its clock trees, scan chains and outputs
@@ -206,6 +217,9 @@ Release 1.0 stays buildable from commit 1274ebd.
 | whole A1 sign-off, route mended | `SIGNOFF PASS kutno_uwd-a1: 30 passed` with `--record` (132 min): `lvs` 11 of 11, `frozen` 6 of 6 with `base_layers`, `equiv` 6 of 6 against the patched netlist, `rtl` 7 of 7 against the patched RTL, `drc`, `electrical` 19 of 19, `slack` 42 of 42; setup +0.158 ns (ss), hold +0.016 ns (ff), 142.37 mW (estimate); not a release run, and not inside the one-command clean run (`runs/a1_10_signoff_excerpts.txt`) | A1-10, 8fd2be2 in R9's build |
 | clean `make signoff` for three revisions | R8: A stepping SIGNOFF PASS (29 passed; `lock` not applicable in a clone without locked originals), figures equal to R7's; A1-8 routed clean and compared (131 nets with new wires, all listed; one kept net rerouted); A1's sign-off failed at once for a missing design file (make dependence, mended in 82f02c0) and failed `electrical` when run again in R8's build; B stepping E9 repeated E8's ECO, touch-up and comparison, and its sign-off waited on the lock and was started by hand; make ended with status 2 after 6 h 23 min | R8, cc47310 (`runs/r8_release.rst`) |
 | `--release` runs | A stepping: `SIGNOFF PASS kutno_uwd: 31 passed` (7,350 s); B stepping: `SIGNOFF FAIL kutno_uwd-eco: 30 passed; failed: rtl` (405 registers' next states differ, through 200 RTL registers found without a partner, among them merged twins; the same netlist passed `rtl` 7 of 7 in E9's whole run, cause not traced); A1 stepping: not run | R8's build, clone of 257baa4 with the locked originals beside it (`runs/a1_9.rst`) |
+| A stepping of the mended RTL | GDS from the floorplan; 0 router violations, 0 antenna nets, no miss on extracted parasitics; own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.555 / 0.309 ns at ss, gap 0.071 ns; 15 hold buffers; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.429 / +0.256 ns at ss; whole sign-off running at this landing: `lock`, `rebuilt`, `design`, `size`, `structure`, `equiv`, `antenna`, `lvs`, `crossings` and `placement` passed so far | R11, RTL of 4585285, flow of 767de82 (`runs/r11_layout.rst`) |
+| A1 stepping on R11 | level bit 1 built on three spares (b717a11); 86 spares, 140 nets touched; routed in two rounds (2,693 s), 3 spare diodes; end check 0 new markers; `make a1-compare` passes (141 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.560 / 0.309 ns; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.005 / +0.256 ns at ss; queue path +0.0052 ns (A +0.4718 ns); whole sign-off not run | A1-11, b717a11 on R11 (`runs/r11_layout.rst`) |
+| B stepping on R11 | ECO stage (`flow/eco.tcl`, unchanged) on R11, flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; 59,502 nets ripped up and routed again, 0 router violations; antenna rounds, touch-up, comparison and sign-off still to run | E10, flow of eco.tcl unchanged, on R11 |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
@@ -259,6 +273,20 @@ clustering of each gate.
   AXI read of a queue word). The second rests on the SRAM model finding the
   queue macro by an instance name that contains `outq`, and the first does
   not judge the first three edges of a core reset (`runs/mutants.rst`).
+* A1-11's worst setup path at ss, `pop_count[1]` to `skid_data[1][9]`, has
+  +0.005 ns on the hand-off views, against +0.472 ns in R11's A stepping: the
+  level tap on level bit 6 (`_31904_`) slows its xor2 by 0.26 ns and the
+  buffer after it by 0.14 ns. The mapping takes the nearest free spare for
+  each tap and has no isolation buffer at the level bits' drivers, and no
+  A1 sign-off has judged the path on its own extraction
+  (`runs/r11_layout.rst`).
+* The global-route stage delays a reset pin whose removal slack is under
+  0.16 ns, a figure taken from R10 alone (0.12 ns lost from the estimate to
+  extraction); R11 had no such pin. A slew repair after the antenna rounds,
+  for nets that the diodes load after the stage's own repair (R10: 1.51 ns at
+  a net with two diodes), could not be added: the estimator refuses it
+  (EST-0104), and on placement parasitics the legalization after it crashed.
+  Such a miss is left to the repair stage, which then routes every net again.
 * `rtl`: 4 of its 44,750 compare points (`u_plan_gate.fifo_carrier`) rest on
   random simulation, not on a proof.
 * The loop that rips up every signal wire stands three times, in
@@ -293,9 +321,9 @@ clustering of each gate.
   which it takes as the base's. Run A1-10, routed so on the A stepping
   built again (R9), passes `lvs` in a whole sign-off that ends with
   SIGNOFF PASS, and the pending row is removed.
-* The A1 mapping's repeater for `a1_select` stands 511 um from its driver,
-  off the straight line, since no free `buf_4` lies between the read address
-  decode and the read data flops; two repeaters (`a1_peak_3`, `a1_peak_4`)
+* The A1 mapping's repeater for `a1_select` stands 511 um from its driver
+  in A1-10 and 681 um in A1-11, off the straight line, since no free `buf_4`
+  lies between the read address decode and the read data flops; two repeaters (`a1_peak_3`, `a1_peak_4`)
   mend estimates over by 0.2 and 3.7 fF, which the 0.28 fF/um wire figure
   overstates (A1-8 extracted those nets under the limit).
 * Run R8, the clean `make signoff` of Release 1.1, is not the one command
