@@ -149,14 +149,17 @@ report_step "legalization"
 global_route -end_incremental -congestion_report_file $eco_reports/congestion.rpt
 report_step "global route"
 
-# Rip up every signal wire
+# Rip up every signal wire but the clock trees'
 # A detailed route of the changed nets alone, with all other wires kept, stalled at some 6,800
 # markers, most of them shorts between rerouted and kept nets that the router never resolved.
 # Every signal net is therefore routed again from its guides, which the base keeps for the
-# nets that did not change.
+# nets that did not change. The clock nets keep the base's wiring: their cells and pins are
+# frozen and their nets don't-touch, and on R11's database (run E10) a clock net routed again
+# broke the antenna rule, where the antenna repair then stopped on its don't-touch flag
+# (ODB-0373 at clk_tap_5_net).
 set ripped 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr ripped
     }

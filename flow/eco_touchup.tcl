@@ -149,16 +149,17 @@ if {[llength $changed] == 0} {
     error "the touch-up changed no cell"
 }
 
-# Rip up every signal wire
+# Rip up every signal wire but the clock trees'
 # A route of the changed cells' nets alone, every other wire kept, was tried in run E6: it stopped
 # on DRT-1231 (a pin without an access point among the kept wires), and with that cell's nets
 # ripped up too it stalled at 323 markers (shorts between rerouted and kept nets, and spacing on
 # the kept clock trunks), which stayed when the nets they named were ripped up as well. The ECO
 # stage's own such route stalled at some 6,800. Every signal net is therefore routed again from
-# its guides; only the changed nets have new ones.
+# its guides; only the changed nets have new ones. The clock nets keep their wiring, as in the ECO
+# stage, since a clock net routed again can break the antenna rule where no diode may be added.
 set ripped 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr ripped
     }
