@@ -174,8 +174,8 @@ load, is 0.027 ns later. R11's A path itself has 0.10 ns less than
 R9's (+0.572 ns), so level taps of the same form, which left +0.158 ns in
 A1-10, leave +0.005 ns here. It is met, with no margin.
 
-B stepping on R11 (run E10)
----------------------------
+B stepping on R11 (runs E10 and E11)
+------------------------------------
 
 ``make eco`` on R11's final database, after the sign-off's extraction of
 it (``--only parasitics``), with ``flow/eco.tcl`` unchanged. The ECO
@@ -190,14 +190,25 @@ stage's own lines::
 
 The hold figures are under the B stepping's 60 ps uncertainty, and the slew
 misses are against its 1.0 ns limit. Its detailed route of every net
-reached 0 violations at 07:05 UTC, beside R11's whole sign-off and A1-11.
+reached 0 violations after 1 h 29 min (8 threads, beside R11's whole
+sign-off and A1-11), and the antenna repair then stopped the stage::
+
+    [INFO ANT-0002] Found 39 net violations.
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net clk_tap_5_net
+    Error: eco.tcl, 176 ODB-0373
+
+The stage rips up every signal net, the clock nets too, and marks the
+frozen clock nets don't-touch, so a clock net that breaks the antenna rule
+after its new route cannot take a diode. No database was saved. The clock
+nets now keep the base's wiring in the ECO stage and in the touch-up
+(81457f5), and ``make eco`` was started again as run E11.
 
 What was not run
 ----------------
 
 At this record's landing, R11's whole sign-off was still running (``lock``,
 ``rebuilt``, ``design``, ``size``, ``structure``, ``equiv``, ``antenna``,
-``lvs``, ``crossings`` and ``placement`` had passed), and E10 was in its
-antenna rounds. E10's touch-up, GDS, frozen-design comparison, ``make
-eco-measure`` and sign-off, A1-11's sign-off, the ``--release`` runs and
-the one-command ``make signoff`` were not run.
+``lvs``, ``crossings`` and ``placement`` had passed), E10 had stopped, and
+E11 was in its ECO stage. The B stepping's touch-up, GDS, frozen-design
+comparison, ``make eco-measure`` and sign-off, A1-11's sign-off, the
+``--release`` runs and the one-command ``make signoff`` were not run.
