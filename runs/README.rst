@@ -437,11 +437,11 @@ again for the tree; the sign-off figures of the routed design are in
      - about 0.76 (2,473,525 um2 with the macros, less the macros' 1.71 mm2 of the synthesis report)
    * - R11
      - the RTL of 4585285 with the flow of 767de82; ``make synth``, ``make cts``, ``make gds``, ``make handoff``, ``make measure``, ``make gate-checks`` in the working checkout on R10's machine, every stage again from the floorplan
-     - GDS; no miss on extracted parasitics, so the routing was kept (repair stage 177 s); own checks pass; whole sign-off still running at the landing
-     - +0.43 (extracted, ss)
+     - GDS; no miss on extracted parasitics, so the routing was kept (repair stage 177 s); own checks pass; whole sign-off SIGNOFF FAIL on ``rtl`` alone (29 passed), and ``rtl`` alone on the same build passed 7 of 7
+     - +0.429 (sign-off, ss)
      - 0.000
      - within the clk figure
-     - +0.03 (extracted, ff)
+     - +0.025 (sign-off, ff)
      - 0
      - 0 router violations, 0 antenna nets
      - 0.704 (``scripts/utilization.tcl``)

@@ -120,6 +120,59 @@ maximum in ns)::
     clk,ff_n40C_1v95,registers,13561,0.784,0.879,0.949
     axi_clk,ff_n40C_1v95,registers,796,0.777,0.873,0.894
 
+Whole sign-off
+--------------
+
+``make full-signoff`` (``signoff run signoff/kutno_uwd.toml -j 8 --record``)
+on R11's build, started at 05:32 UTC beside A1-11 and the B ECO, ended
+after 7,855 s with::
+
+    SIGNOFF FAIL kutno_uwd (not signed off): 29 passed; failed: rtl; not applicable: frozen, levels, faults, record
+    FAIL  rtl          4 of 6 items passed, 7855 s
+            fail registers: 415 of 14244 registers' next states differ from the RTL: u_correlator.partial_power[0][0], ...
+            fail macros: 96 of 407 macro inputs differ from the RTL: u_hist3.u_macro/din0[0], ...
+            note: 205 registers of the RTL have no partner: u_hist3.wdata_q[31], u_intake.clear_seen, u_estimator.read_limit[4], ...
+            note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
+
+Every other check passed: ``equiv`` 6 of 6 against the synthesis netlist,
+``bench`` 16 of 16, ``coverage``, ``mutants``, ``gatesim``, ``lvs`` 11 of
+11, ``drc``, ``antenna``, ``routing``, ``slack`` 42 of 42, ``clocks``,
+``electrical`` 19 of 19, ``power``, ``ir``, ``crossings``, ``goals``.
+Setup +0.429 / +3.116 / +4.356 ns and hold +0.256 / +0.084 / +0.025 ns in
+func at ss / tt / ff; clock-pin slew 118.98 ps at tt; worst data slew
+1.369 ns at ss; power 140.6 mW (estimate); IR drop 0.098% (VPWR) and
+0.120% (VGND). ``r11_signoff_excerpts.txt`` holds the worst paths and IR
+points.
+
+The RTL and the netlist are those of the layout (4585285, synthesised at
+the start of R11). The 205 RTL registers without a partner are registers
+that synthesis merged with an equal one: the four history wrappers' write
+data (``u_hist0``, ``u_hist1`` and ``u_hist3.wdata_q`` are served by
+``u_hist2.wdata_q``), ``u_estimator.product_high``, which equals
+``product_low`` shifted by 8 (the flop ``u_estimator.product_low[2]``
+drives the net ``u_estimator.product_high[10]``), the three ``clear_seen``
+twins, the history write address and others. The RTL of the history
+wrappers and of the estimator's products is unchanged since d22e831, and
+the whole sign-off runs of R7 and R9 passed ``rtl`` 7 of 7; whether their
+netlists held the same merges was not checked, since their builds are gone.
+R8's B stepping failed ``rtl`` in the same way in a ``--release`` run, where
+E9's whole run of the same netlist had passed it.
+The check was then run alone on the same build, RTL and files, with
+nothing else from the sign-off beside it (``signoff run
+signoff/kutno_uwd.toml --only rtl -j 4 --out build/signoff/rtl_again``,
+started at 07:58 UTC beside E11's detailed route)::
+
+    PASS  rtl          7 of 7 items passed, 1664 s
+            note: not a full proof: 18 of 43838 compare points rest on 20000 random cycles (u_diff_product.imag_sum[10], ...)
+
+So the check's verdict on this netlist depends on the run, not on the
+design: it paired the merged registers when run alone, and in the whole run
+it reported them as registers without a partner and every register and
+macro input behind them as different. ``signoff/pending`` holds
+``kutno_uwd:rtl:registers`` and ``kutno_uwd:rtl:macros`` with reasons that
+start with ``tool:``, and the run alone is the stand-in; there is no own
+check of the netlist against the RTL.
+
 A1 stepping on R11 (run A1-11)
 ------------------------------
 
@@ -206,9 +259,9 @@ nets now keep the base's wiring in the ECO stage and in the touch-up
 What was not run
 ----------------
 
-At this record's landing, R11's whole sign-off was still running (``lock``,
-``rebuilt``, ``design``, ``size``, ``structure``, ``equiv``, ``antenna``,
-``lvs``, ``crossings`` and ``placement`` had passed), E10 had stopped, and
-E11 was in its ECO stage. The B stepping's touch-up, GDS, frozen-design
-comparison, ``make eco-measure`` and sign-off, A1-11's sign-off, the
-``--release`` runs and the one-command ``make signoff`` were not run.
+R11's whole sign-off ran to its end (above). At this record's last
+landing, E11 was still in its ECO stage. The B stepping's touch-up, GDS,
+frozen-design comparison, ``make eco-measure`` and sign-off, A1-11's
+sign-off (started behind the lock and stopped, since it could not end
+within the session), the ``--release`` runs and the one-command ``make
+signoff`` were not run.

@@ -40,8 +40,11 @@ tool's own mutant run on 4585285 caught 29 of 30 and 19 of 20. Run R10
 and its placement failed the floorplan check, which the detailed placement
 now passes by holding the tie-off margins hard.
 
-**Run R11 is the A stepping of the head's RTL, built to GDS; its whole
-sign-off was still running when this landed** (`runs/r11_layout.rst`, RTL of 4585285, flow of
+**Run R11 is the A stepping of the head's RTL, built to GDS. Its whole
+sign-off ended with `SIGNOFF FAIL kutno_uwd: 29 passed; failed: rtl`, and
+the `rtl` check alone on the same build passed 7 of 7, so the A stepping
+is not signed off and the failure stands in `signoff/pending` as a
+`tool:` row** (`runs/r11_layout.rst`, RTL of 4585285, flow of
 767de82, every stage from the floorplan on R10's machine). Detailed routing
 ended with 0 violations and 0 antenna nets, and the extracted design had
 no slew, capacitance, setup or hold miss (flow's figures +0.43 ns and
@@ -49,7 +52,11 @@ no slew, capacitance, setup or hold miss (flow's figures +0.43 ns and
 final database: utilization 47.95%, clk 2.808 ns insertion and 0.490 ns
 skew and axi_clk 2.555 / 0.309 ns at ss, gap 0.071 ns, 15 hold buffers
 (0.02%), 8 of 8 chains shift, 9 of 9 control outputs known after reset;
-the hand-off SDC reads func +0.429 / +0.256 ns at ss. The A1 stepping on it
+the hand-off SDC reads func +0.429 / +0.256 ns at ss. In the sign-off,
+every other check passed: setup +0.429 / +3.116 / +4.356 ns and hold
++0.256 / +0.084 / +0.025 ns in func at ss / tt / ff, bench 16 of 16,
+`lvs`, `drc`, `antenna`, `electrical` (worst data slew 1.369 ns), power
+140.6 mW and IR drop 0.10% / 0.12% (estimates). The A1 stepping on it
 (run A1-11) is mapped, routed and compared (0 cells added, moved or
 resized; 141 nets with new wires, all listed; 0 new router markers) and its
 own checks pass, but its worst setup path at ss has +0.005 ns on the
@@ -220,7 +227,7 @@ Release 1.0 stays buildable from commit 1274ebd.
 | whole A1 sign-off, route mended | `SIGNOFF PASS kutno_uwd-a1: 30 passed` with `--record` (132 min): `lvs` 11 of 11, `frozen` 6 of 6 with `base_layers`, `equiv` 6 of 6 against the patched netlist, `rtl` 7 of 7 against the patched RTL, `drc`, `electrical` 19 of 19, `slack` 42 of 42; setup +0.158 ns (ss), hold +0.016 ns (ff), 142.37 mW (estimate); not a release run, and not inside the one-command clean run (`runs/a1_10_signoff_excerpts.txt`) | A1-10, 8fd2be2 in R9's build |
 | clean `make signoff` for three revisions | R8: A stepping SIGNOFF PASS (29 passed; `lock` not applicable in a clone without locked originals), figures equal to R7's; A1-8 routed clean and compared (131 nets with new wires, all listed; one kept net rerouted); A1's sign-off failed at once for a missing design file (make dependence, mended in 82f02c0) and failed `electrical` when run again in R8's build; B stepping E9 repeated E8's ECO, touch-up and comparison, and its sign-off waited on the lock and was started by hand; make ended with status 2 after 6 h 23 min | R8, cc47310 (`runs/r8_release.rst`) |
 | `--release` runs | A stepping: `SIGNOFF PASS kutno_uwd: 31 passed` (7,350 s); B stepping: `SIGNOFF FAIL kutno_uwd-eco: 30 passed; failed: rtl` (405 registers' next states differ, through 200 RTL registers found without a partner, among them merged twins; the same netlist passed `rtl` 7 of 7 in E9's whole run, cause not traced); A1 stepping: not run | R8's build, clone of 257baa4 with the locked originals beside it (`runs/a1_9.rst`) |
-| A stepping of the mended RTL | GDS from the floorplan; 0 router violations, 0 antenna nets, no miss on extracted parasitics; own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.555 / 0.309 ns at ss, gap 0.071 ns; 15 hold buffers; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.429 / +0.256 ns at ss; whole sign-off running at this landing: `lock`, `rebuilt`, `design`, `size`, `structure`, `equiv`, `antenna`, `lvs`, `crossings` and `placement` passed so far | R11, RTL of 4585285, flow of 767de82 (`runs/r11_layout.rst`) |
+| A stepping of the mended RTL | GDS from the floorplan; 0 router violations, 0 antenna nets, no miss on extracted parasitics; own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.555 / 0.309 ns at ss, gap 0.071 ns; 15 hold buffers; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.429 / +0.256 ns at ss; whole sign-off `SIGNOFF FAIL kutno_uwd: 29 passed; failed: rtl` (7,855 s, `--record`): setup +0.429 / +3.116 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns (func ss / tt / ff), 140.6 mW (estimate); `rtl` found 205 merged RTL registers without a partner, and alone on the same build (`--only rtl`) passed 7 of 7 in 1,664 s; pending as `tool:` | R11, RTL of 4585285, flow of 767de82 (`runs/r11_layout.rst`) |
 | A1 stepping on R11 | level bit 1 built on three spares (b717a11); 86 spares, 140 nets touched; routed in two rounds (2,693 s), 3 spare diodes; end check 0 new markers; `make a1-compare` passes (141 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.560 / 0.309 ns; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.005 / +0.256 ns at ss; queue path +0.0052 ns (A +0.4718 ns); whole sign-off not run | A1-11, b717a11 on R11 (`runs/r11_layout.rst`) |
 | B stepping on R11 | ECO stage on R11 (E10, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E11, with the clock nets' wiring kept, was running at this landing | E10 and E11 on R11 (`runs/r11_layout.rst`) |
 
@@ -290,8 +297,9 @@ clustering of each gate.
   a net with two diodes), could not be added: the estimator refuses it
   (EST-0104), and on placement parasitics the legalization after it crashed.
   Such a miss is left to the repair stage, which then routes every net again.
-* `rtl`: 4 of its 44,750 compare points (`u_plan_gate.fifo_carrier`) rest on
-  random simulation, not on a proof.
+* `rtl`: in R6's run 4 of its 44,750 compare points (`u_plan_gate.fifo_carrier`)
+  rested on random simulation, not on a proof; in the run alone on R11's
+  build, 18 of 43,838 (`u_diff_product.imag_sum`).
 * The loop that rips up every signal wire stands three times, in
   `flow/route_repair.tcl`, `flow/eco.tcl` and `flow/eco_touchup.tcl`, and the
   touch-up repeats the ECO stage's cell snapshot and its closing lines.
@@ -304,13 +312,16 @@ clustering of each gate.
   from its guides instead, which costs 35 to 98 minutes (E6, E8). The A1
   route's remedies (kept wiring held FIXED, one round a session, the nets of
   a pin without access routed again) have not been tried on the touch-up.
-* The B stepping's `--release` run on R8's build failed `rtl`: 200 RTL
-  registers found no partner in the final netlist (among them
-  `u_threshold.clear_seen`, which synthesis merges with
-  `u_intake.clear_seen`), and 405 next states and 96 macro inputs differ
-  through them. The same netlist, RTL, configuration and tool passed `rtl`
-  (7 of 7) in E9's whole run; the release run took 6,584 s to the check on a
-  loaded machine. The cause is not traced, and no B release run stands.
+* The `rtl` check's verdict on one netlist depends on the run. R11's whole
+  sign-off failed it: 205 RTL registers that synthesis merged with equal
+  ones (the history wrappers' write data, `u_estimator.product_high` with
+  `product_low` shifted by 8, the `clear_seen` twins) found no partner, and
+  415 next states and 96 macro inputs differ through them. The same check
+  alone on the same build passed 7 of 7 (`runs/r11_layout.rst`). The B
+  stepping's `--release` run on R8's build failed in the same way on a
+  netlist that E9's whole run had passed. The rows in `signoff/pending`
+  start with `tool:`; the run alone stands in, and the project has no own
+  check of the netlist against the RTL. No B release run stands.
 * A1-9's `lvs` short between `a1_level_tap_4` and `a1_peak_5` came, as
   far as the record shows, from the route's marker rounds: a round held
   every earlier net FIXED and routed again only the kept nets beside a
