@@ -256,11 +256,31 @@ after its new route cannot take a diode. No database was saved. The clock
 nets now keep the base's wiring in the ECO stage and in the touch-up
 (81457f5), and ``make eco`` was started again as run E11.
 
+E11 repeated E10's repairs to the same figures, ripped up 58,588 nets (the
+914 clock nets kept), routed them to 0 violations, took the antenna rule in
+two rounds (32 nets, then 1, then 0) and saved the ECO stage's database
+after 5,223 s. The sign-off's extraction of that database, the input of the
+touch-up, then failed::
+
+    FAIL  parasitics   0 of 3 items passed, 307 s
+            fail ss_100C_1v60: 7 of 62660 loaded nets have no or partial parasitics (unrouted or open?): clk_center_0_net, clk_center_1_net, clk_center_2_net, clk_center_3_net, clk_root_0_net and 2 more
+
+Those are the clock trunk nets, which carry the tree's non-default rule
+``clock_trunk``. Their wiring was kept as ROUTED, and the router changed it
+while it cleared its markers: ``clk_root_0_net`` has 454 um of wire in R11
+and 574 um in E11, ``clk_center_3_net`` 838 and 1,019 um, while a leaf net
+such as ``clk_tap_5_net`` kept its 532 um. The router's own end state was 0
+violations and every net routed, so the opens that the extraction reads are
+not seen by it. Kept clock wiring therefore has to be held as FIXED metal
+while the ECO routes, as the A1 route holds its kept nets
+(``flow/a1_wires.py``); that is not yet done, and the touch-up did not run.
+
 What was not run
 ----------------
 
 R11's whole sign-off ran to its end (above). At this record's last
-landing, E11 was still in its ECO stage. The B stepping's touch-up, GDS,
+landing, E11 had stopped at the extraction after its ECO stage. The B
+stepping's touch-up, GDS,
 frozen-design comparison, ``make eco-measure`` and sign-off, A1-11's
 sign-off (started behind the lock and stopped, since it could not end
 within the session), the ``--release`` runs and the one-command ``make
