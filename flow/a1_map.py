@@ -88,10 +88,12 @@ def bits(words, index):
     return sum(((w >> index) & 1) << k for k, w in enumerate(words))
 
 
+push_nets = [pin_net(find_flop(rf"u_output_queue\.push_count\[{index}\]\S*"), "Q") for index in range(WIDTH)]
+pop_nets = [pin_net(find_flop(rf"u_output_queue\.pop_count\[{index}\]\S*"), "Q") for index in range(WIDTH)]
 values = {}
 for index in range(WIDTH):
-    values[pin_net(find_flop(rf"u_output_queue\.push_count\[{index}\]\S*"), "Q").getId()] = bits(push, index)
-    values[pin_net(find_flop(rf"u_output_queue\.pop_count\[{index}\]\S*"), "Q").getId()] = bits(pop, index)
+    values[push_nets[index].getId()] = bits(push, index)
+    values[pop_nets[index].getId()] = bits(pop, index)
 level = [bits([(p - n) & 0xFF for p, n in zip(push, pop)], index) for index in range(WIDTH)]
 
 nets_by_id = {net.getId(): net for net in block.getNets()}
@@ -158,8 +160,6 @@ level_bit_gates = []
 if level_nets[1] is None:
     if tap_kinds[0] != "buf":
         fail("queue level bit 1 is built from bit 0, which no net carries in true polarity")
-    push_nets = [pin_net(find_flop(rf"u_output_queue\.push_count\[{index}\]\S*"), "Q") for index in (0, 1)]
-    pop_nets = [pin_net(find_flop(rf"u_output_queue\.pop_count\[{index}\]\S*"), "Q") for index in (0, 1)]
     borrow_n = MASK ^ (values[pop_nets[0].getId()] & values[level_nets[0].getId()])
     same_1 = MASK ^ (values[push_nets[1].getId()] ^ values[pop_nets[1].getId()])
     if MASK ^ (same_1 ^ borrow_n) != MASK ^ level[1]:
