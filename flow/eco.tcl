@@ -154,9 +154,11 @@ report_step "global route"
 # markers, most of them shorts between rerouted and kept nets that the router never resolved.
 # Every signal net is therefore routed again from its guides, which the base keeps for the
 # nets that did not change. The clock nets keep the base's wiring: their cells and pins are
-# frozen and their nets don't-touch, and on R11's database (run E10) a clock net routed again
+# frozen and their nets don't-touch, and on R11's database (run E11) a clock net routed again
 # broke the antenna rule, where the antenna repair then stopped on its don't-touch flag
-# (ODB-0373 at clk_tap_5_net).
+# (ODB-0373 at clk_tap_5_net). Kept as ROUTED wiring, the clock trunks are still changed by the
+# router: in run E12 the sign-off's extraction read seven of them as unrouted or open, so this
+# stage does not yet give a usable B database; the trunks must be held as FIXED metal.
 set ripped 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {

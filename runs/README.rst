@@ -445,6 +445,36 @@ again for the tree; the sign-off figures of the routed design are in
      - 0
      - 0 router violations, 0 antenna nets
      - 0.704 (``scripts/utilization.tcl``)
+   * - A1-11
+     - A1 stepping on R11: mapping of b717a11 (level bit 1 built on three spares), route of 8fd2be2
+     - route clean in two rounds (2,693 s; one DRT-1231 retry, 3 spare diodes); end check 0 new markers; ``make a1-compare`` passes (141 nets with new wires, all listed); own checks pass; whole sign-off not run
+     - +0.005 (hand-off views, ss)
+     - 0.000
+     - within the clk figure
+     - +0.256 (hand-off views, ss)
+     - 0
+     - 0 router markers, 0 antenna nets; 0 new markers by the router's stand-alone check
+     - no cell added or moved; 86 spares used
+   * - E11
+     - ``make eco`` on R11 with ``flow/eco.tcl`` of b717a11 (every signal net ripped up, clock nets too)
+     - repairs as E12; detailed route of every net 0 violations in 1 h 29 min; antenna repair stopped on ODB-0373 (diode for the don't-touch clock net ``clk_tap_5_net``); no database saved
+     - +0.471 (ECO stage, sign-off extraction of R11 and estimates, ss)
+     - not read
+     - not read
+     - +0.014 with 60 ps (ECO stage, ff)
+     - not read
+     - 0 router violations; antenna repair stopped
+     - 315 cells added, 1,059 resized
+   * - E12
+     - ``make eco`` on R11 with ``flow/eco.tcl`` of 81457f5 (clock nets' wiring kept)
+     - ECO database saved after 5,223 s (0 violations, 0 antenna nets); the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open, whose kept wiring the router had changed; no touch-up, comparison or sign-off
+     - +0.471 (ECO stage, ss)
+     - not read
+     - not read
+     - +0.014 with 60 ps (ECO stage, ff)
+     - not read
+     - 0 router violations, 0 antenna nets
+     - 315 cells added, 1,059 resized
 
 Records
 -------
@@ -548,5 +578,7 @@ Records
   database before the repair stage.
 * ``r11_layout.rst``: run R11, the A stepping of the head's RTL to GDS, the
   global-route rule for reset pins with little removal margin, the stages,
-  the own checks and the sign-off; ``r11_routed.png`` is its final
-  database.
+  the own checks and the sign-off with its ``rtl`` run alone, and runs
+  A1-11, E11 and E12 on it; ``r11_routed.png`` is R11's final database and
+  ``r11_signoff_excerpts.txt`` the worst paths and IR points of its
+  sign-off.

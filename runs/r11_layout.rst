@@ -160,7 +160,7 @@ E9's whole run of the same netlist had passed it.
 The check was then run alone on the same build, RTL and files, with
 nothing else from the sign-off beside it (``signoff run
 signoff/kutno_uwd.toml --only rtl -j 4 --out build/signoff/rtl_again``,
-started at 07:58 UTC beside E11's detailed route)::
+started at 07:58 UTC beside E12's detailed route)::
 
     PASS  rtl          7 of 7 items passed, 1664 s
             note: not a full proof: 18 of 43838 compare points rest on 20000 random cycles (u_diff_product.imag_sum[10], ...)
@@ -227,7 +227,7 @@ load, is 0.027 ns later. R11's A path itself has 0.10 ns less than
 R9's (+0.572 ns), so level taps of the same form, which left +0.158 ns in
 A1-10, leave +0.005 ns here. It is met, with no margin.
 
-B stepping on R11 (runs E10 and E11)
+B stepping on R11 (runs E11 and E12)
 ------------------------------------
 
 ``make eco`` on R11's final database, after the sign-off's extraction of
@@ -254,9 +254,9 @@ The stage rips up every signal net, the clock nets too, and marks the
 frozen clock nets don't-touch, so a clock net that breaks the antenna rule
 after its new route cannot take a diode. No database was saved. The clock
 nets now keep the base's wiring in the ECO stage and in the touch-up
-(81457f5), and ``make eco`` was started again as run E11.
+(81457f5), and ``make eco`` was started again as run E12.
 
-E11 repeated E10's repairs to the same figures, ripped up 58,588 nets (the
+E12 repeated E11's repairs to the same figures, ripped up 58,588 nets (the
 914 clock nets kept), routed them to 0 violations, took the antenna rule in
 two rounds (32 nets, then 1, then 0) and saved the ECO stage's database
 after 5,223 s. The sign-off's extraction of that database, the input of the
@@ -268,7 +268,7 @@ touch-up, then failed::
 Those are the clock trunk nets, which carry the tree's non-default rule
 ``clock_trunk``. Their wiring was kept as ROUTED, and the router changed it
 while it cleared its markers: ``clk_root_0_net`` has 454 um of wire in R11
-and 574 um in E11, ``clk_center_3_net`` 838 and 1,019 um, while a leaf net
+and 574 um in E12, ``clk_center_3_net`` 838 and 1,019 um, while a leaf net
 such as ``clk_tap_5_net`` kept its 532 um. The router's own end state was 0
 violations and every net routed, so the opens that the extraction reads are
 not seen by it. Kept clock wiring therefore has to be held as FIXED metal
@@ -279,7 +279,7 @@ What was not run
 ----------------
 
 R11's whole sign-off ran to its end (above). At this record's last
-landing, E11 had stopped at the extraction after its ECO stage. The B
+landing, E12 had stopped at the extraction after its ECO stage. The B
 stepping's touch-up, GDS,
 frozen-design comparison, ``make eco-measure`` and sign-off, A1-11's
 sign-off (started behind the lock and stopped, since it could not end

@@ -61,9 +61,9 @@ every other check passed: setup +0.429 / +3.116 / +4.356 ns and hold
 resized; 141 nets with new wires, all listed; 0 new router markers) and its
 own checks pass, but its worst setup path at ss has +0.005 ns on the
 hand-off views (+0.472 ns in A), and its whole sign-off has not run. The B
-stepping's ECO on R11 (run E10) routed clean and then stopped in its
+stepping's ECO on R11 (run E11) routed clean and then stopped in its
 antenna repair on a rerouted clock net that may take no diode (ODB-0373);
-with the clock nets' wiring kept, run E11 routed clean, but the router
+with the clock nets' wiring kept, run E12 routed clean, but the router
 had changed the kept clock trunks' wiring, and the sign-off's extraction
 read 7 trunk nets as unrouted or open, so its touch-up did not run; the
 kept clock wiring has yet to be held as fixed metal while the ECO routes. Until the three
@@ -231,7 +231,7 @@ Release 1.0 stays buildable from commit 1274ebd.
 | `--release` runs | A stepping: `SIGNOFF PASS kutno_uwd: 31 passed` (7,350 s); B stepping: `SIGNOFF FAIL kutno_uwd-eco: 30 passed; failed: rtl` (405 registers' next states differ, through 200 RTL registers found without a partner, among them merged twins; the same netlist passed `rtl` 7 of 7 in E9's whole run, cause not traced); A1 stepping: not run | R8's build, clone of 257baa4 with the locked originals beside it (`runs/a1_9.rst`) |
 | A stepping of the mended RTL | GDS from the floorplan; 0 router violations, 0 antenna nets, no miss on extracted parasitics; own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.555 / 0.309 ns at ss, gap 0.071 ns; 15 hold buffers; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.429 / +0.256 ns at ss; whole sign-off `SIGNOFF FAIL kutno_uwd: 29 passed; failed: rtl` (7,855 s, `--record`): setup +0.429 / +3.116 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns (func ss / tt / ff), 140.6 mW (estimate); `rtl` found 205 merged RTL registers without a partner, and alone on the same build (`--only rtl`) passed 7 of 7 in 1,664 s; pending as `tool:` | R11, RTL of 4585285, flow of 767de82 (`runs/r11_layout.rst`) |
 | A1 stepping on R11 | level bit 1 built on three spares (b717a11); 86 spares, 140 nets touched; routed in two rounds (2,693 s), 3 spare diodes; end check 0 new markers; `make a1-compare` passes (141 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.560 / 0.309 ns; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.005 / +0.256 ns at ss; queue path +0.0052 ns (A +0.4718 ns); whole sign-off not run | A1-11, b717a11 on R11 (`runs/r11_layout.rst`) |
-| B stepping on R11 | ECO stage on R11 (E10, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E11, with the clock nets' wiring kept: routed to 0 violations and 0 antenna nets, ECO database saved after 5,223 s; the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open (`clk_root_0_net`, `clk_center_0_net` to `clk_center_3_net` and 2 more), whose kept wiring the router had changed (454 to 574 um on `clk_root_0_net`); touch-up, comparison, own checks and sign-off not run | E10 and E11 on R11 (`runs/r11_layout.rst`) |
+| B stepping on R11 | ECO stage on R11 (E11, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E12, with the clock nets' wiring kept: routed to 0 violations and 0 antenna nets, ECO database saved after 5,223 s; the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open (`clk_root_0_net`, `clk_center_0_net` to `clk_center_3_net` and 2 more), whose kept wiring the router had changed (454 to 574 um on `clk_root_0_net`); touch-up, comparison, own checks and sign-off not run | E11 and E12 on R11 (`runs/r11_layout.rst`) |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
@@ -303,7 +303,7 @@ clustering of each gate.
   rested on random simulation, not on a proof; in the run alone on R11's
   build, 18 of 43,838 (`u_diff_product.imag_sum`).
 * The B ECO keeps the clock nets' wiring (81457f5) but as ROUTED, so the
-  router can change it: in E11 it changed the seven clock trunk nets, which
+  router can change it: in E12 it changed the seven clock trunk nets, which
   the sign-off's extraction then read as unrouted or open. The trunks'
   wiring must be held FIXED during the ECO's route, as the A1 route does
   with its kept nets; until then no B stepping of the mended RTL exists.
