@@ -842,9 +842,10 @@ resource.
        Wait for the write response before reading if you need the new one.
    * - Plan write while a commit is pending
      - SLVERR, no effect.
-   * - Commit and strobe in the same ``clk`` cycle
-     - The strobe sees the commit bit as it was before that cycle, so the
-       swap happens at the next strobe.
+   * - Commit and strobe
+     - A strobe at the ``clk`` edge at which COMMAND.commit acts, or later,
+       swaps the banks. A strobe at an earlier edge does not, and the next
+       strobe swaps.
    * - Commit while a commit is pending
      - No effect, and the next strobe swaps once.
    * - Strobe and traversal reads in flight

@@ -128,8 +128,8 @@ specification states. That choice of N is then a listed departure.
 
 What the estimator needs is counted in symbols and does not depend on N. It
 reads 34 words for the UW. A detection waits in the detection queue behind at
-most 2N-1 others, and each takes 100 cycles once detections queue, so the wait
-is below (2N-1) * 100 / (2N) < 100 symbols. With 8 symbols of margin for the
+most 2N-1 others, and each takes 101 cycles once detections queue, so the wait
+is below (2N-1) * 101 / (2N) < 100 symbols. With 8 symbols of margin for the
 read itself, the need is about 140 symbols, which fits in 170. A detection that
 starts more than D-40 symbols after its crossing gets status 2 (UW overwritten)
 instead of an estimate. At the planned schedule this can only happen when the
@@ -189,9 +189,9 @@ history through two pipeline stages when its odd sample is accepted, and the
 word index j steps after the odd sample of carrier N-1. An alignment
 restarts m at 0 for all carriers but does not restart j, so that a detection
 still owed at a sequence error finds its UW words unchanged. When the sequence
-error breaks an odd round, some carriers have already written word j, and j
-steps past it before the new alignment. After an even round nothing was
-written, and the new alignment starts at word j.
+error comes in an odd round, at its tag 0 or later, j steps past word j before
+the new alignment. In an even round nothing was written, and the new alignment
+starts at word j.
 
 A modulo-2N counter of accepted aligned samples steps the 16-bit ``sym_count``
 when it wraps, so ``sym_count`` counts symbols of the superframe. The
@@ -699,8 +699,9 @@ figure ``estimate_cycles`` measures this count.
 
 When detections queue, the next one is taken two cycles after the previous
 descriptor is pushed. Its record is then already there, so each takes 100
-cycles. The estimator keeps up with all carriers at once as long as the bursts
-of each carrier start at least 50 symbols apart (N bursts in 2N*50 cycles).
+cycles, or 101 at N = 12 when an intake write delays a history read. The
+estimator keeps up with all carriers at once as long as the bursts of each
+carrier start at least 50 symbols apart, 51 at N = 12.
 Shorter bursts on all carriers fill the detection queue, and the third
 detection of a carrier is refused and counted as an overrun.
 
