@@ -18,7 +18,23 @@ $(ECO_SPEF) &: $(STAMPS)/eco_parasitics.sum
 	tail -1 $(LOGS)/eco_parasitics.log
 
 # ECO stage on the routed base
-$(STAMPS)/eco.sum: flow/eco.tcl flow/setup.tcl constraints/kutno_uwd_func_eco.sdc $(VIEWS) $(STAGES)/6_final.odb $(ECO_SPEF)
+# The stage repairs and rips up every signal net but the clock nets; their wiring is then held FIXED
+# for the route, in a session of its own, and set back to ROUTED, as in the A stepping, after it.
+ECO_ROUTE := flow/eco_route.tcl flow/a1_wires.py scripts/wire_codec.py
+define eco_route
+	openroad -python -exit flow/a1_wires.py hold $(1)_ripped.odb $(1)_held.odb - > $(LOGS)/$(2)_hold.log 2>&1 || { tail -20 $(LOGS)/$(2)_hold.log; exit 1; }
+	tail -2 $(LOGS)/$(2)_hold.log
+	@start=$$(date +%s); \
+	ECO_ROUTE_IN=$(1)_held.odb ECO_ROUTE_OUT=$(1)_routed_held.odb ECO_ROUTE_NAME=$(2) \
+	    $(OPENROAD) flow/eco_route.tcl > $(LOGS)/$(2)_route.log 2>&1 || { tail -20 $(LOGS)/$(2)_route.log; exit 1; }; \
+	echo "$(2) route done in $$(( $$(date +%s) - start )) s"
+	grep -E "^([0-9]+ nets held|saved)" $(LOGS)/$(2)_route.log
+	openroad -python -exit flow/a1_wires.py release $(1)_routed_held.odb $(3)/6_final.odb $(3)/kutno_uwd.def $(3)/kutno_uwd.v \
+	    > $(LOGS)/$(2)_release.log 2>&1 || { tail -20 $(LOGS)/$(2)_release.log; exit 1; }
+	tail -2 $(LOGS)/$(2)_release.log
+endef
+
+$(STAMPS)/eco.sum: flow/eco.tcl flow/setup.tcl constraints/kutno_uwd_func_eco.sdc $(VIEWS) $(STAGES)/6_final.odb $(ECO_SPEF) $(ECO_ROUTE)
 $(ECO_ROUTED): $(STAMPS)/eco.sum
 	@mkdir -p $(LOGS)
 	@echo "stage eco"
@@ -26,6 +42,7 @@ $(ECO_ROUTED): $(STAMPS)/eco.sum
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }; \
 	echo "stage eco done in $$(( $$(date +%s) - start )) s"
 	grep -E "^(base|transition repair|hold repair|setup repair|legalization|global route|cells added|ripped up|saved)" $(LOGS)/eco.log
+	$(call eco_route,$(ECO_STAGES)/eco,eco,$(ECO_STAGES))
 
 # Parasitics of the routed ECO
 # The sign-off's own extraction, of the ECO stage's database, into a folder of the touch-up.
@@ -37,14 +54,21 @@ $(ECO_ROUTED_SPEF) &: $(STAMPS)/eco_route_parasitics.sum
 	tail -1 $(LOGS)/eco_route_parasitics.log
 
 # Touch-up of the nets near the transition limit on those parasitics
-$(STAMPS)/eco_touchup.sum: flow/eco_touchup.tcl flow/setup.tcl constraints/kutno_uwd_func_eco.sdc $(VIEWS) $(ECO_ROUTED) $(ECO_ROUTED_SPEF)
+# When no pin is within 10% of the limit, the stage copies the routed ECO and routes nothing.
+$(STAMPS)/eco_touchup.sum: flow/eco_touchup.tcl flow/setup.tcl constraints/kutno_uwd_func_eco.sdc $(VIEWS) $(ECO_ROUTED) $(ECO_ROUTED_SPEF) $(ECO_ROUTE)
 $(ECO_DB): $(STAMPS)/eco_touchup.sum
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $(ECO_FINAL)
 	@echo "stage eco touch-up"
 	@start=$$(date +%s); \
 	$(OPENROAD) flow/eco_touchup.tcl > $(LOGS)/eco_touchup.log 2>&1 || { tail -20 $(LOGS)/eco_touchup.log; exit 1; }; \
 	echo "stage eco touch-up done in $$(( $$(date +%s) - start )) s"
-	grep -E "^(routed ECO|round|repair|[0-9]+ cells new|saved)" $(LOGS)/eco_touchup.log
+	grep -E "^(routed ECO|no pin|round|repair|[0-9]+ cells new|saved)" $(LOGS)/eco_touchup.log
+	if [ -f $(ECO_STAGES)/touchup_ripped.odb ]; then $(MAKE) --no-print-directory eco-touchup-route; fi
+
+# The touch-up's route, when it ripped up
+.PHONY: eco-touchup-route
+eco-touchup-route:
+	$(call eco_route,$(ECO_STAGES)/touchup,eco_touchup,$(ECO_FINAL))
 
 # ECO GDS, made as the base's
 $(STAMPS)/eco_gds.sum: $(ECO_DB) $(VIEWS)

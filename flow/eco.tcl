@@ -156,9 +156,10 @@ report_step "global route"
 # nets that did not change. The clock nets keep the base's wiring: their cells and pins are
 # frozen and their nets don't-touch, and on R11's database (run E11) a clock net routed again
 # broke the antenna rule, where the antenna repair then stopped on its don't-touch flag
-# (ODB-0373 at clk_tap_5_net). Kept as ROUTED wiring, the clock trunks are still changed by the
-# router: in run E12 the sign-off's extraction read seven of them as unrouted or open, so this
-# stage does not yet give a usable B database; the trunks must be held as FIXED metal.
+# (ODB-0373 at clk_tap_5_net). Kept as ROUTED wiring, the router still changed the clock trunks
+# (run E12: the sign-off's extraction read seven of them as unrouted or open). So this stage
+# ends here: flow/a1_wires.py marks the kept wiring FIXED, which the router reads as fixed metal,
+# and flow/eco_route.tcl routes the rest in a session of its own.
 set ripped 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
@@ -168,26 +169,6 @@ foreach net [$block getNets] {
 }
 puts "ripped up $ripped nets"
 
-# Route in detail
-# On 8 threads, fixed as in the base's routing stage, so that a rerun repeats exactly; on 4 the
-# full reroute took two hours on run R1's database.
-set_thread_count 8
-set route_args [list -output_drc $eco_reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
-
-# Repair antennas
-# Up to three rounds, as in the base: with one, the ECO of run R3's base left two nets over the
-# ratio (468 and 606 against 400). Each round is an incremental route of a few minutes.
-repair_route_antennas $route_args 3 $eco_reports/antenna.rpt
-
-# Fill the rows
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-report_design_area
-
-# Write the database, the DEF and the netlist
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/kutno_uwd.def
-write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*} $eco_dir/kutno_uwd.v
-puts "saved $eco_dir/6_final.odb in [expr {[clock seconds] - $started}] s"
+# Write the database with the clock wiring alone
+write_db $eco_dir/eco_ripped.odb
+puts "saved $eco_dir/eco_ripped.odb in [expr {[clock seconds] - $started}] s"

@@ -5,8 +5,9 @@
 # 535 um net whose reroute added a third to its wire capacitance (0.789 ns on the base, 1.017 ns
 # after), and a net whose load the repair upsized after the net itself had been judged (0.944 ns,
 # then 1.053 ns). This stage reads the sign-off's extraction of the ECO's routed database and
-# repairs only the nets within 10% of the limit, then routes every signal net again from its
-# guides, of which only the changed cells' nets have new ones.
+# repairs only the nets within 10% of the limit, then rips up every signal net but the clock nets,
+# which flow/eco_route.tcl routes again from their guides, of which only the changed cells' nets
+# have new ones. With no pin within 10% of the limit, the routed ECO is final as it stands.
 
 source flow/setup.tcl
 set eco_dir $build_dir/kutno_uwd-eco
@@ -79,6 +80,17 @@ foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
         lappend touch_nets $net
     }
+}
+
+# Keep the routed ECO when no pin is within 10% of the limit
+# It is then final as it stands: the database, DEF and netlist are copied, and nothing is routed again.
+file delete -force $eco_dir/touchup_ripped.odb
+if {[llength [slew_violators [expr {0.9 * $data_limit}] $eco_reports/touchup_candidates_0.rpt]] == 0} {
+    foreach {from to} [list 6_final.odb 6_final.odb kutno_uwd.def kutno_uwd.def kutno_uwd.v kutno_uwd.v] {
+        file copy -force $eco_dir/$from $final_dir/$to
+    }
+    puts "no pin within 10% of the limit: the routed ECO is final, copied to $final_dir"
+    exit
 }
 
 # Repair the nets within 10% of the limit, and nothing else
@@ -156,7 +168,7 @@ if {[llength $changed] == 0} {
 # the kept clock trunks), which stayed when the nets they named were ripped up as well. The ECO
 # stage's own such route stalled at some 6,800. Every signal net is therefore routed again from
 # its guides; only the changed nets have new ones. The clock nets keep their wiring, as in the ECO
-# stage, since a clock net routed again can break the antenna rule where no diode may be added.
+# stage, held FIXED by flow/a1_wires.py for flow/eco_route.tcl, which routes the rest.
 set ripped 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
@@ -166,29 +178,5 @@ foreach net [$block getNets] {
 }
 puts "[llength $changed] cells new, resized or moved; $ripped nets ripped up"
 
-# Route in detail, on 8 threads as the ECO stage
-set_thread_count 8
-set route_args [list -output_drc $eco_reports/touchup_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
-file delete -force {*}[glob -nocomplain $eco_reports/touchup_route_drc.rpt*]
-detailed_route {*}$route_args
-set f [open $eco_reports/touchup_route_drc.rpt]
-set markers [regexp -all {violation type:} [read $f]]
-close $f
-if {$markers > 0} {
-    error "detailed route left $markers markers"
-}
-
-# Repair antennas
-repair_route_antennas $route_args 3 $eco_reports/touchup_antenna.rpt
-
-# Fill the rows
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-report_design_area
-
-# Write the database, the DEF and the netlist
-write_db $final_dir/6_final.odb
-write_def $final_dir/kutno_uwd.def
-write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*} $final_dir/kutno_uwd.v
-puts "saved $final_dir/6_final.odb in [expr {[clock seconds] - $started}] s"
+write_db $eco_dir/touchup_ripped.odb
+puts "saved $eco_dir/touchup_ripped.odb in [expr {[clock seconds] - $started}] s"

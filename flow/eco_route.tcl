@@ -1,0 +1,70 @@
+# Detailed route of the B stepping's ECO stage and of its touch-up
+#
+# The database holds the clock nets' wiring alone, marked FIXED by flow/a1_wires.py, so the router
+# routes every other signal net from its guides round the clock trees and never rips them up.
+# The route runs in a session of its own, since the FIXED mark is read when the database is.
+#
+#     ECO_ROUTE_IN=DB ECO_ROUTE_OUT=DB ECO_ROUTE_NAME=NAME openroad flow/eco_route.tcl
+#         NAME prefixes the reports in the ECO's reports folder (route_drc, antenna)
+
+source flow/setup.tcl
+set eco_reports $build_dir/kutno_uwd-eco/reports
+file mkdir $eco_reports
+set name $::env(ECO_ROUTE_NAME)
+set started [clock seconds]
+
+read_db $::env(ECO_ROUTE_IN)
+set ::clock_tree_built 1
+read_sdc constraints/kutno_uwd_func_eco.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+set block [ord::get_db_block]
+
+# Count the held and the unrouted nets
+set held 0
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        incr held
+        if {[$net getWireType] ne "FIXED"} {
+            error "net [$net getName] has wiring that is not FIXED"
+        }
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+if {$held == 0} {
+    error "no held wiring in $::env(ECO_ROUTE_IN)"
+}
+puts "$held nets held FIXED, $unrouted to route"
+
+# Route in detail
+# On 8 threads, fixed as in the base's routing stage, so that a rerun repeats exactly.
+set_thread_count 8
+set drc_report $eco_reports/${name}_route_drc.rpt
+file delete -force {*}[glob -nocomplain $drc_report*]
+set route_args [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+set f [open $drc_report]
+set markers [regexp -all {violation type:} [read $f]]
+close $f
+if {$markers > 0} {
+    error "detailed route left $markers markers"
+}
+
+# Repair antennas
+# Up to three rounds, as in the base: with one, the ECO of run R3's base left two nets over the
+# ratio (468 and 606 against 400). Each round is an incremental route of a few minutes.
+repair_route_antennas $route_args 3 $eco_reports/${name}_antenna.rpt
+
+# Fill the rows
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+report_design_area
+
+write_db $::env(ECO_ROUTE_OUT)
+puts "saved $::env(ECO_ROUTE_OUT) in [expr {[clock seconds] - $started}] s"
