@@ -44,8 +44,10 @@ report_step "base"
 
 # Record the base cells
 set base_masters [dict create]
+set base_places [dict create]
 foreach inst [$block getInsts] {
     dict set base_masters [$inst getName] [[$inst getMaster] getName]
+    dict set base_places [$inst getName] [$inst getLocation]
 }
 
 # Fix the frozen cells
@@ -149,7 +151,7 @@ report_step "legalization"
 global_route -end_incremental -congestion_report_file $eco_reports/congestion.rpt
 report_step "global route"
 
-# Rip up every signal wire but the clock trees'
+# Rip up every signal wire, and the clock wires over changed cells
 # A detailed route of the changed nets alone, with all other wires kept, stalled at some 6,800
 # markers, most of them shorts between rerouted and kept nets that the router never resolved.
 # Every signal net is therefore routed again from its guides, which the base keeps for the
@@ -159,16 +161,19 @@ report_step "global route"
 # (ODB-0373 at clk_tap_5_net). Kept as ROUTED wiring, the router still changed the clock trunks
 # (run E12: the sign-off's extraction read seven of them as unrouted or open). So this stage
 # ends here: flow/a1_wires.py marks the kept wiring FIXED, which the router reads as fixed metal,
-# and flow/eco_route.tcl routes the rest in a session of its own.
-set ripped 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr ripped
+# and flow/eco_route.tcl routes the rest in a session of its own. A clock net whose low-layer
+# wiring lies over a changed cell is routed again too (flow/eco_clock_rip.tcl).
+source flow/eco_clock_rip.tcl
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_masters $name] || [dict get $base_masters $name] ne [[$inst getMaster] getName]
+            || [dict get $base_places $name] ne [$inst getLocation]} {
+        lappend changed_insts $inst
     }
 }
-puts "ripped up $ripped nets"
+rip_up_for_eco $block $changed_insts
 
-# Write the database with the clock wiring alone
+# Write the database with the kept clock wiring alone
 write_db $eco_dir/eco_ripped.odb
 puts "saved $eco_dir/eco_ripped.odb in [expr {[clock seconds] - $started}] s"

@@ -57,8 +57,46 @@ if {$markers > 0} {
 
 # Repair antennas
 # Up to three rounds, as in the base: with one, the ECO of run R3's base left two nets over the
-# ratio (468 and 606 against 400). Each round is an incremental route of a few minutes.
-repair_route_antennas $route_args 3 $eco_reports/${name}_antenna.rpt
+# ratio (468 and 606 against 400). Each round is an incremental route of a few minutes. A clock
+# net routed again is don't-touch, and a diode for it stopped run E11 (ODB-0373), so a clock net
+# over the ratio has the flag lifted for the repair, and the log names it.
+proc antenna_nets {report} {
+    set nets {}
+    set f [open $report]
+    foreach line [split [read $f] \n] {
+        if {[regexp {^\s*Net:\s*(\S+)} $line -> net_name]} {
+            lappend nets $net_name
+        }
+    }
+    close $f
+    return [lsort -unique $nets]
+}
+set antenna_report $eco_reports/${name}_antenna.rpt
+for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report] > 0} {incr round} {
+    set lifted {}
+    foreach net_name [antenna_nets $antenna_report] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend lifted $net
+        }
+    }
+    if {[llength $lifted] > 0} {
+        puts "antenna round $round: clock nets open to diodes: [lmap net $lifted {$net getName}]"
+    }
+    repair_antennas -ratio_margin 20
+    foreach net $lifted {
+        $net setDoNotTouch 1
+    }
+    detailed_route {*}$route_args
+}
+set left [check_antennas -report_file $antenna_report]
+if {$left > 0} {
+    error "$left nets over the antenna ratio after three rounds"
+}
+if {![design_is_routed]} {
+    error "unrouted nets remain"
+}
 
 # Fill the rows
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -161,22 +161,25 @@ if {[llength $changed] == 0} {
     error "the touch-up changed no cell"
 }
 
-# Rip up every signal wire but the clock trees'
+# Rip up every signal wire, and the clock wires over changed cells
 # A route of the changed cells' nets alone, every other wire kept, was tried in run E6: it stopped
 # on DRT-1231 (a pin without an access point among the kept wires), and with that cell's nets
 # ripped up too it stalled at 323 markers (shorts between rerouted and kept nets, and spacing on
 # the kept clock trunks), which stayed when the nets they named were ripped up as well. The ECO
 # stage's own such route stalled at some 6,800. Every signal net is therefore routed again from
 # its guides; only the changed nets have new ones. The clock nets keep their wiring, as in the ECO
-# stage, held FIXED by flow/a1_wires.py for flow/eco_route.tcl, which routes the rest.
-set ripped 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr ripped
+# stage, held FIXED by flow/a1_wires.py for flow/eco_route.tcl, which routes the rest, but for
+# those whose low-layer wiring lies over a changed cell (flow/eco_clock_rip.tcl).
+source flow/eco_clock_rip.tcl
+set changed_insts {}
+foreach name $changed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend changed_insts $inst
     }
 }
-puts "[llength $changed] cells new, resized or moved; $ripped nets ripped up"
+puts "[llength $changed] cells new, resized or moved"
+rip_up_for_eco $block $changed_insts
 
 write_db $eco_dir/touchup_ripped.odb
 puts "saved $eco_dir/touchup_ripped.odb in [expr {[clock seconds] - $started}] s"
