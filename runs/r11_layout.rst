@@ -173,6 +173,25 @@ macro input behind them as different. ``signoff/pending`` holds
 start with ``tool:``, and the run alone is the stand-in; there is no own
 check of the netlist against the RTL.
 
+Second whole sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+In the next session the two ``kutno_uwd:rtl`` rows were taken out of
+``signoff/pending`` and the whole sign-off was run again on the same build
+and files (``signoff run signoff/kutno_uwd.toml -j 8 --record``, started at
+11:33 UTC beside A1-11's whole sign-off and the B ECO's first route, with
+the machine swapping up to 20 GB). It ended after 8,666 s with::
+
+    PASS  rtl          7 of 7 items passed, 8666 s
+            note: not a full proof: 18 of 43838 compare points rest on 20000 random cycles (u_diff_product.imag_sum[10], u_diff_product.imag_sum[11], u_diff_product.imag_sum[12] and 15 more)
+    SIGNOFF PASS kutno_uwd: 30 passed; not applicable: frozen, levels, faults, record
+
+Every figure and excerpt equals the first run's (``r11_signoff_excerpts.txt``
+holds both, since they do not differ past the title line). So the A
+stepping of the mended RTL is signed off by this run, and the ``rtl``
+verdict on one netlist has now been seen to fail once and pass twice; what
+decides it is not known.
+
 A1 stepping on R11 (run A1-11)
 ------------------------------
 
