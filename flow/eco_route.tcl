@@ -55,7 +55,20 @@ if {$markers > 0} {
     error "detailed route left $markers markers"
 }
 
+# Save the route before the antenna repair
+write_db [file rootname $::env(ECO_ROUTE_OUT)]_before_antenna.odb
+
 # Repair antennas
+# The antenna repair takes a net whose flag is not ROUTED for a net without detailed routing and
+# builds its wire from the guides, which stopped run E13 on a held clock net (ANT-0016, cannot
+# create wire for clk_leaf_216_net). The held nets' flag is set to ROUTED for it; their wiring stays
+# encoded FIXED, and the router keeps its own copy of it for the rest of the session.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] eq "FIXED"} {
+        $net setWireType ROUTED
+    }
+}
+
 # Up to three rounds, as in the base: with one, the ECO of run R3's base left two nets over the
 # ratio (468 and 606 against 400). Each round is an incremental route of a few minutes. A clock
 # net routed again is don't-touch, and a diode for it stopped run E11 (ODB-0373), so a clock net
