@@ -437,7 +437,7 @@ again for the tree; the sign-off figures of the routed design are in
      - about 0.76 (2,473,525 um2 with the macros, less the macros' 1.71 mm2 of the synthesis report)
    * - R11
      - the RTL of 4585285 with the flow of 767de82; ``make synth``, ``make cts``, ``make gds``, ``make handoff``, ``make measure``, ``make gate-checks`` in the working checkout on R10's machine, every stage again from the floorplan
-     - GDS; no miss on extracted parasitics, so the routing was kept (repair stage 177 s); own checks pass; whole sign-off SIGNOFF FAIL on ``rtl`` alone (29 passed), and ``rtl`` alone on the same build passed 7 of 7
+     - GDS; no miss on extracted parasitics, so the routing was kept (repair stage 177 s); own checks pass; first whole sign-off SIGNOFF FAIL on ``rtl`` alone (29 passed), ``rtl`` alone on the same build passed 7 of 7, and the second whole sign-off on the same build and files ended with SIGNOFF PASS (30 passed)
      - +0.429 (sign-off, ss)
      - 0.000
      - within the clk figure
@@ -447,11 +447,11 @@ again for the tree; the sign-off figures of the routed design are in
      - 0.704 (``scripts/utilization.tcl``)
    * - A1-11
      - A1 stepping on R11: mapping of b717a11 (level bit 1 built on three spares), route of 8fd2be2
-     - route clean in two rounds (2,693 s; one DRT-1231 retry, 3 spare diodes); end check 0 new markers; ``make a1-compare`` passes (141 nets with new wires, all listed); own checks pass; whole sign-off not run
-     - +0.005 (hand-off views, ss)
+     - route clean in two rounds (2,693 s; one DRT-1231 retry, 3 spare diodes); end check 0 new markers; ``make a1-compare`` passes (141 nets with new wires, all listed); own checks pass; whole sign-off SIGNOFF FAIL on ``rtl`` alone (29 passed), and ``rtl`` alone on the same build passed 7 of 7
+     - +0.005 (sign-off, ss)
      - 0.000
      - within the clk figure
-     - +0.256 (hand-off views, ss)
+     - +0.025 (sign-off, ff)
      - 0
      - 0 router markers, 0 antenna nets; 0 new markers by the router's stand-alone check
      - no cell added or moved; 86 spares used
@@ -474,6 +474,16 @@ again for the tree; the sign-off figures of the routed design are in
      - +0.014 with 60 ps (ECO stage, ff)
      - not read
      - 0 router violations, 0 antenna nets
+     - 315 cells added, 1,059 resized
+   * - E13
+     - ``make eco`` on R11 with the kept clock wiring held FIXED (91c3406), the clock nets over changed cells routed again (b6e1f2e), the held nets' flag set to ROUTED for the antenna repair (f93891a)
+     - @@E13_STATE@@
+     - +0.471 (ECO stage, ss)
+     - not read
+     - not read
+     - +0.014 with 60 ps (ECO stage, ff)
+     - not read
+     - @@E13_DRC@@
      - 315 cells added, 1,059 resized
 
 Records

@@ -246,6 +246,49 @@ load, is 0.027 ns later. R11's A path itself has 0.10 ns less than
 R9's (+0.572 ns), so level taps of the same form, which left +0.158 ns in
 A1-10, leave +0.005 ns here. It is met, with no margin.
 
+A1-11's whole sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make a1-signoff`` (``signoff run signoff/kutno_uwd-a1.toml -j 8
+--record``) in the next session, on A1-11's database. ``make`` first ran
+the mapping again, since ``flow/a1_map.py`` had changed (d117c06); it
+printed A1-11's lines and its database left the route's stamp unchanged, so
+nothing was routed again. The run started at 11:31 UTC beside R11's second
+whole sign-off and the B ECO's routes, the machine swapping up to 20 GB, and
+ended after 16,094 s with::
+
+    FAIL  rtl          4 of 6 items passed, 16094 s
+            fail registers: 423 of 14244 registers' next states differ from the RTL: u_axil_regs.s_axil_rdata[0], ... and 418 more
+            fail macros: 96 of 407 macro inputs differ from the RTL: u_hist3.u_macro/din0[0], ... and 91 more
+            note: 213 registers of the RTL have no partner: queue_peak[0], u_hist3.wdata_q[30], u_hist3.wdata_q[29], ... and 208 more
+            note: 8 registers of the final netlist have no partner: spare_0_ff_clk_0, spare_0_ff_clk_1, spare_2_ff_clk_0, spare_2_ff_clk_1, spare_4_ff_clk_0 and 3 more
+    SIGNOFF FAIL kutno_uwd-a1 (not signed off): 29 passed; failed: rtl; not applicable: rebuilt, levels, faults, record
+
+The 213 are R11's 205 merged registers and the eight bits of
+``queue_peak``, which the A1 stepping holds in spare flops of other names
+(the 8 netlist registers without a partner). Every other check passed:
+``frozen`` 6 of 6 with ``base_layers``, ``equiv`` 6 of 6 against the
+patched netlist, ``lvs`` 11 of 11, ``drc``, ``routing``, ``electrical`` 19
+of 19, ``slack`` 42 of 42, ``bench`` 16 of 16, ``gatesim`` 24 of 24,
+``mutants`` (29 of 30, 19 of 20; survivors 25 and 108). Setup +0.005 /
++3.115 / +4.356 ns and hold +0.256 / +0.084 / +0.025 ns in func at ss / tt /
+ff, clock-pin slew 119.1 ps, power 140.6 mW (estimate);
+``a1_11_signoff_excerpts.txt`` holds the worst paths, the queue path
+first (+0.0052 ns).
+
+The check alone on the same build (``signoff run
+signoff/kutno_uwd-a1.toml --only rtl -j 4 --out
+build/signoff/a1_rtl_alone``, beside E13's third route) then passed::
+
+    PASS  rtl          7 of 7 items passed, 1878 s
+            note: not a full proof: 18 of 43862 compare points rest on 20000 random cycles (u_diff_product.imag_sum[10], ...)
+
+As with R11, the verdict on one netlist depends on the run.
+``signoff/pending`` holds ``kutno_uwd-a1:rtl:registers`` and
+``kutno_uwd-a1:rtl:macros`` as ``tool:`` rows, and the run alone stands in;
+A1-10's whole run had passed ``rtl`` with the same kind of mapping. So the
+A1 stepping is not signed off.
+
 B stepping on R11 (runs E11 and E12)
 ------------------------------------
 
@@ -294,13 +337,82 @@ not seen by it. Kept clock wiring therefore has to be held as FIXED metal
 while the ECO routes, as the A1 route holds its kept nets
 (``flow/a1_wires.py``); that is not yet done, and the touch-up did not run.
 
+B stepping on R11 (run E13)
+---------------------------
+
+E13 holds the kept clock wiring as fixed metal while the ECO routes. The
+ECO stage now ends at its rip-up and writes the database; ``make`` then
+marks every net that still has wiring (the clock nets) FIXED with
+``flow/a1_wires.py``, ``flow/eco_route.tcl`` routes, repairs antennas and
+fills in a session of its own, and ``a1_wires.py`` sets the wiring back to
+ROUTED and writes the DEF and netlist (91c3406). The touch-up does the same,
+and keeps the routed ECO as final when no pin is within 10% of the
+transition limit on the sign-off's extraction.
+
+First route (91c3406). The repairs gave E12's figures again, 914 clock nets
+were held FIXED, and the route of the 58,588 others came down from 37,523
+violations after the first pass to 44 after the 15th and stayed there
+(16th pass under way at 13:55 UTC, after 2 h 19 min, beside the two
+whole sign-off runs, with the machine swapping up to 20 GB; a second 16 GB
+swap file was added). The 10th pass's report
+(``eco_route_drc.rpt-10.rpt``) had 68 markers, 53 shorts and 15 spacing,
+all on met1, between nets of new or resized cells and 22 kept clock leaf
+nets, for example::
+
+    violation type: Short
+        srcs: net:clk_leaf_126_net net:_31481_
+        bbox = (1051.7200, 1241.4400) - (1051.8600, 1241.5800) on Layer met1
+
+The router cannot move FIXED wiring, and legalization had put cells, or
+resized them, under the clock leaves' met1, so those markers could not
+clear. The route was stopped (no database: the stage writes only a clean
+route).
+
+The stage now also rips up every clock net whose wiring on li1 to met2
+(vias included) lies within 0.2 um of a new, resized or moved cell
+(``flow/eco_clock_rip.tcl``, b6e1f2e). Tried first on E13's ripped
+database against the base: 1,374 changed cells, 253 of the 914 clock nets,
+two trunk nets (``clk_center_0_net``, ``clk_center_2_net``) among them,
+and all 22 nets of the markers (with li1 and met1 alone it found 171, and
+missed ``axi_clk_leaf_31_net``). A clock net over the antenna ratio after
+its new route has its don't-touch flag lifted for the diode repair, and the
+log names it.
+
+Second route (b6e1f2e), started at 13:59 UTC::
+
+    ripped up 58588 signal nets and 253 clock nets over 1374 changed cells (2 with the trunk rule: clk_center_0_net clk_center_2_net)
+    hold: 661 nets made FIXED, shapes unchanged, in 4 s
+    661 nets held FIXED, 61999 to route
+
+The route of all 61,999 came down from 41,189 violations after the first
+pass to 0 after 1 h 27 min (8 threads, beside A1-11's whole sign-off),
+and then the antenna repair stopped the stage::
+
+    [INFO ANT-0002] Found 30 net violations.
+    [INFO ANT-0001] Found 37 pin violations.
+    [ERROR ANT-0016] Cannot create wire for net clk_leaf_216_net.
+
+``clk_leaf_216_net`` is a held clock net, and no clock net was among the
+30 over the ratio. The global router's antenna repair takes a net whose
+flag is not ROUTED for a net without detailed routing and builds a wire
+for it from its guides, which fails where the net has one. On a copy of
+R11's final database with every net held FIXED, ``repair_antennas``
+stopped the same way (ANT-0016 on ``_00000_``), and with the nets' flag
+set back to ROUTED, their wiring still encoded FIXED, it ran and found 0
+violations. The route stage now sets that flag before the antenna rounds,
+and writes the routed database before them as well (f93891a). No database
+of the second route was kept.
+
+Third route (f93891a), started at 15:36 UTC:
+
+@@E13_ROUTE3@@
+
+
 What was not run
 ----------------
 
-R11's whole sign-off ran to its end (above). At this record's last
-landing, E12 had stopped at the extraction after its ECO stage. The B
-stepping's touch-up, GDS,
-frozen-design comparison, ``make eco-measure`` and sign-off, A1-11's
-sign-off (started behind the lock and stopped, since it could not end
-within the session), the ``--release`` runs and the one-command ``make
+R11's two whole sign-off runs and A1-11's ran to their end (above).
+@@E13_NOTRUN@@ The B stepping's extraction, touch-up, GDS, frozen-design
+comparison, hand-off views, ``make eco-measure`` and sign-off, any second
+whole sign-off of A1-11, the ``--release`` runs and the one-command ``make
 signoff`` were not run.

@@ -18,19 +18,19 @@ kutno_uwd,wire_length_um,2.74098e+06
 kutno_uwd-a1,bench_detect_latency_cycles,11
 kutno_uwd-a1,bench_estimate_cycles,99
 kutno_uwd-a1,bench_ingest_pct,100
-kutno_uwd-a1,cell_area_um2,714334
+kutno_uwd-a1,cell_area_um2,704411
 kutno_uwd-a1,core_area_um2,5.14761e+06
 kutno_uwd-a1,die_area_um2,5.24872e+06
 kutno_uwd-a1,excepted_endpoints,8
 kutno_uwd-a1,exceptions,5
-kutno_uwd-a1,hold_slack_ns,0.016302
+kutno_uwd-a1,hold_slack_ns,0.024896
 kutno_uwd-a1,max_delays_ns,5
 kutno_uwd-a1,period_ns,12.5
-kutno_uwd-a1,power_mw,142.372
-kutno_uwd-a1,setup_slack_ns,0.157862
-kutno_uwd-a1,synth_cells,59650
-kutno_uwd-a1,timed_endpoints,68548
-kutno_uwd-a1,wire_length_um,2.75328e+06
+kutno_uwd-a1,power_mw,140.647
+kutno_uwd-a1,setup_slack_ns,0.005151
+kutno_uwd-a1,synth_cells,59207
+kutno_uwd-a1,timed_endpoints,66931
+kutno_uwd-a1,wire_length_um,2.75808e+06
 kutno_uwd-eco,bench_detect_latency_cycles,11
 kutno_uwd-eco,bench_estimate_cycles,99
 kutno_uwd-eco,bench_ingest_pct,100
