@@ -477,13 +477,13 @@ again for the tree; the sign-off figures of the routed design are in
      - 315 cells added, 1,059 resized
    * - E13
      - ``make eco`` on R11 with the kept clock wiring held FIXED (91c3406), the clock nets over changed cells routed again (b6e1f2e), the held nets' flag set to ROUTED for the antenna repair (f93891a)
-     - @@E13_STATE@@
+     - first route 44 markers against held clock leaves, stopped; second 0 violations, then ANT-0016 on a held clock net; third 0 violations in about 64 min, antenna rounds 30, 4, 1 nets, one signal net (``_03695_``, met1 side ratio 680 against 400) left after three rounds; no final database
      - +0.471 (ECO stage, ss)
      - not read
      - not read
      - +0.014 with 60 ps (ECO stage, ff)
      - not read
-     - @@E13_DRC@@
+     - 0 router violations; 1 antenna net left
      - 315 cells added, 1,059 resized
 
 Records

@@ -405,14 +405,33 @@ of the second route was kept.
 
 Third route (f93891a), started at 15:36 UTC:
 
-@@E13_ROUTE3@@
+The ECO stage repeated its figures, the route of the 61,999 nets reached
+0 violations by 16:45 UTC (about 64 minutes, beside the A1 check alone) and
+the routed database was written. The antenna rounds then ran: 30 nets over
+the ratio (123 diodes), 4 (21 diodes), 1 (2 diodes), and 1 left after the
+third round, so the stage stopped::
+
+    Net: _03695_
+      Pin:   u_estimator.strip_quadrant\[0\]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_2)
+        Layer: met1
+          Partial area ratio:  679.79
+          Required ratio:  400.00 (Side area) (VIOLATED)
+    Error: eco_route.tcl, 109 1 nets over the antenna ratio after three rounds
+
+No clock net was over the ratio in any round, and no held net stopped the
+repair. The net is a signal net; the base's own route stage ended its three
+rounds at 0. No final ECO database exists; the route before the antenna
+repair is in the build folder (``eco_routed_held_before_antenna.odb``), and
+the stage writes nothing after it. Next: a fourth round or another remedy
+for the last net, then extraction, touch-up, GDS, comparison, own checks
+and sign-off.
 
 
 What was not run
 ----------------
 
 R11's two whole sign-off runs and A1-11's ran to their end (above).
-@@E13_NOTRUN@@ The B stepping's extraction, touch-up, GDS, frozen-design
+E13 stopped in its antenna repair (above). The B stepping's extraction, touch-up, GDS, frozen-design
 comparison, hand-off views, ``make eco-measure`` and sign-off, any second
 whole sign-off of A1-11, the ``--release`` runs and the one-command ``make
 signoff`` were not run.
