@@ -274,7 +274,9 @@ of 19, ``slack`` 42 of 42, ``bench`` 16 of 16, ``gatesim`` 24 of 24,
 +3.115 / +4.356 ns and hold +0.256 / +0.084 / +0.025 ns in func at ss / tt /
 ff, clock-pin slew 119.1 ps, power 140.6 mW (estimate);
 ``a1_11_signoff_excerpts.txt`` holds the worst paths, the queue path
-first (+0.0052 ns).
+first (+0.0052 ns). ``a1_11_routed.png`` shows A1-11's final
+database (``scripts/layout_image.py``, drawn in the next session from the
+same database).
 
 The check alone on the same build (``signoff run
 signoff/kutno_uwd-a1.toml --only rtl -j 4 --out

@@ -66,20 +66,20 @@ first run's but for `rtl`.
 | equivalence, RTL registers | proved | `equiv` 6 of 6; `rtl` 7 of 7, 18 of 43,838 compare points resting on random runs of 20,000 cycles (the first whole run failed it: see Open items) | met | second sign-off run of R11, ebbc0b0 |
 | standard cells | about 38,000 | 59,104 after synthesis; 69,041 placed, 704,411 um2 | open: over the plan's size | sign-off run of R11, ebbc0b0 |
 | outline | about 1.6:1, die at most 5,260,000 um2 | core 2871.8 x 1792.5 um (1.602:1), die 2891.9 x 1815.0 um, 5,248,723 um2 | met | sign-off run of R11, ebbc0b0 |
-| utilization | 44% at the start | 47.95% routed | met | `scripts/utilization.tcl`, R11 |
+| utilization | 44% at the start | 47.95% routed | met | `scripts/utilization.tcl`, R11, 767de82 |
 | setup slack, func (ss / tt / ff) | met | +0.429 / +3.116 / +4.356 ns | met | sign-off run of R11, ebbc0b0 |
 | hold slack, func (ss / tt / ff) | met | +0.256 / +0.084 / +0.025 ns | met | sign-off run of R11, ebbc0b0 |
 | setup / hold slack, shift (ss / tt / ff) | met | +22.775 / +23.604 / +23.820 ns; +0.256 / +0.084 / +0.025 ns | met | sign-off run of R11, ebbc0b0 |
-| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.808 ns, 0.490 ns over 13,561 registers and latches and 7 SRAM clock pins | met | `scripts/clock_report.tcl` on R11's hand-off SPEF |
-| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.555 ns, 0.309 ns; 0.071 ns | met | `scripts/clock_report.tcl`, R11 |
+| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.808 ns, 0.490 ns over 13,561 registers and latches and 7 SRAM clock pins | met | `scripts/clock_report.tcl` on R11's hand-off SPEF, 767de82 |
+| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.555 ns, 0.309 ns; 0.071 ns | met | `scripts/clock_report.tcl`, R11, 767de82 |
 | clock-pin slew at typical; clock nets | at most 150 ps; 0.6 ns | 119.0 ps worst; `clocks` 16 of 16 | met | sign-off run of R11, ebbc0b0 |
-| hold buffers | at most 8% of cell area | 15 cells, 0.02% | met | `scripts/hold_buffers.tcl`, R11 |
+| hold buffers | at most 8% of cell area | 15 cells, 0.02% | met | `scripts/hold_buffers.tcl`, R11, 767de82 |
 | data slew and capacitance | Liberty and 1.5 ns | worst 1.369 ns; `electrical` 19 of 19 | met | sign-off run of R11, ebbc0b0 |
 | power (estimate, typical SRAM views) | none | 140.6 mW | no limit | sign-off run of R11, ebbc0b0 |
 | IR drop | at most 3% per rail | 0.098% VPWR, 0.120% (2.15 mV) VGND, fed at the met5 crossings (estimate) | met | sign-off run of R11, ebbc0b0 |
 | DRC (kit deck), routing, LVS, antenna, power grid | clean, connected | clean (`drc` 3 of 3, `routing` 6 of 6, `lvs` 11 of 11, `antenna`), `grid` 7 of 7 | met | sign-off run of R11, ebbc0b0 |
-| scan chains | 8, balanced, shift clean | 8 chains of 1,780 or 1,781 flops, one lockup latch, all 8 shift through | met | `scripts/scan_shift.py`, R11 |
-| control outputs after reset | known | 9 of 9 known in a four-state run | met | `scripts/x_check.py`, R11 |
+| scan chains | 8, balanced, shift clean | 8 chains of 1,780 or 1,781 flops, one lockup latch, all 8 shift through | met | `scripts/scan_shift.py`, R11, 767de82 |
+| control outputs after reset | known | 9 of 9 known in a four-state run | met | `scripts/x_check.py`, R11, 767de82 |
 
 Power and IR figures rest on the SRAMs' typical Liberty views and are
 estimates, as are timing paths through the SRAMs. The worst paths of each
