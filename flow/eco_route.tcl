@@ -48,12 +48,15 @@ set drc_report $eco_reports/${name}_route_drc.rpt
 file delete -force {*}[glob -nocomplain $drc_report*]
 set route_args [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
-set f [open $drc_report]
-set markers [regexp -all {violation type:} [read $f]]
-close $f
-if {$markers > 0} {
-    error "detailed route left $markers markers"
+proc check_markers {report} {
+    set f [open $report]
+    set markers [regexp -all {violation type:} [read $f]]
+    close $f
+    if {$markers > 0} {
+        error "detailed route left $markers markers"
+    }
 }
+check_markers $drc_report
 
 # Save the route before the antenna repair
 write_db [file rootname $::env(ECO_ROUTE_OUT)]_before_antenna.odb
@@ -69,7 +72,7 @@ foreach net [$block getNets] {
     }
 }
 
-# Up to three rounds, as in the base: with one, the ECO of run R3's base left two nets over the
+# Rounds of diodes, as in the base: with one, the ECO of run R3's base left two nets over the
 # ratio (468 and 606 against 400). Each round is an incremental route of a few minutes. A clock
 # net routed again is don't-touch, and a diode for it stopped run E11 (ODB-0373), so a clock net
 # over the ratio has the flag lifted for the repair, and the log names it.
@@ -85,27 +88,118 @@ proc antenna_nets {report} {
     return [lsort -unique $nets]
 }
 set antenna_report $eco_reports/${name}_antenna.rpt
-for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report] > 0} {incr round} {
-    set lifted {}
-    foreach net_name [antenna_nets $antenna_report] {
-        set net [$block findNet $net_name]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net isDoNotTouch]} {
-            $net setDoNotTouch 0
-            lappend lifted $net
+proc diode_rounds {first last} {
+    global block antenna_report route_args drc_report
+    for {set round $first} {$round <= $last && [check_antennas -report_file $antenna_report] > 0} {incr round} {
+        set lifted {}
+        foreach net_name [antenna_nets $antenna_report] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                lappend lifted $net
+            }
+        }
+        if {[llength $lifted] > 0} {
+            puts "antenna round $round: clock nets open to diodes: [lmap net $lifted {$net getName}]"
+        }
+        repair_antennas -ratio_margin 20
+        foreach net $lifted {
+            $net setDoNotTouch 1
+        }
+        detailed_route {*}$route_args
+        check_markers $drc_report
+    }
+}
+diode_rounds 1 3
+
+# A signal net still over the ratio gets a buffer beside its violating inputs
+# In run E13's third route, _03695_ kept 680 against 400 on met1 after three rounds: its 150 um of
+# met1 reached the flop's D pin, the driver joined it only through a met2 jog, and each diode,
+# beside the flop, joined it through met2 too, so the pin's met1 never held a diffusion. A buf_8
+# beside the pins takes the long wire on an input of 0.7425 um2, 4.7 times the flop's D pin, and
+# the global router routes both nets again, the long one on met3 (tried on E13's routed database).
+# Its name starts with antenna_buffer; the log names each net.
+proc antenna_pins {report} {
+    set pins [dict create]
+    set net_name ""
+    set pin_name ""
+    set f [open $report]
+    foreach line [split [read $f] \n] {
+        if {[regexp {^\s*Net:\s*(\S+)} $line -> net_name]} {
+            set pin_name ""
+        } elseif {[regexp {^\s*Pin:\s*(\S+)} $line -> pin_name]} {
+        } elseif {[string match {*(VIOLATED)*} $line]} {
+            if {$pin_name eq ""} {
+                error "antenna report: a violation without a pin under net $net_name"
+            }
+            if {![dict exists $pins $net_name] || $pin_name ni [dict get $pins $net_name]} {
+                dict lappend pins $net_name $pin_name
+            }
         }
     }
-    if {[llength $lifted] > 0} {
-        puts "antenna round $round: clock nets open to diodes: [lmap net $lifted {$net getName}]"
+    close $f
+    return $pins
+}
+if {[check_antennas -report_file $antenna_report] > 0} {
+    set violating [antenna_pins $antenna_report]
+    if {[dict size $violating] == 0} {
+        error "antenna report names no violating pin"
     }
-    repair_antennas -ratio_margin 20
-    foreach net $lifted {
-        $net setDoNotTouch 1
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    global_route -start_incremental
+    dict for {net_name pin_names} $violating {
+        set net [$block findNet $net_name]
+        if {[$net getSigType] eq "CLOCK"} {
+            error "clock net $net_name over the antenna ratio after three rounds"
+        }
+        set loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach pin_name $pin_names {
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL"} {
+                error "antenna report names pin $pin_name, which is not in the database"
+            }
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            set sta_name [string map {"\\" ""} $pin_name]
+            foreach pin [get_pins -of_objects [get_nets $net_name]] {
+                if {[get_full_name $pin] eq $sta_name} {
+                    lappend loads $pin
+                }
+            }
+        }
+        if {[llength $loads] != [llength $pin_names]} {
+            error "net $net_name: found [llength $loads] of the [llength $pin_names] violating pins in the timer"
+        }
+        set units [$block getDbUnitsPerMicron]
+        set location [list [expr {$sum_x / double($units * [llength $pin_names])}] [expr {$sum_y / double($units * [llength $pin_names])}]]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] -load_pins $loads \
+            -location $location -buffer_name antenna_buffer -net_name antenna_net
+        puts "antenna buffer: net $net_name, [llength $pin_names] inputs: $pin_names"
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement -max_displacement {60 30}
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    check_placement -verbose
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
     detailed_route {*}$route_args
+    check_markers $drc_report
+    diode_rounds 4 5
 }
 set left [check_antennas -report_file $antenna_report]
 if {$left > 0} {
-    error "$left nets over the antenna ratio after three rounds"
+    error "$left nets over the antenna ratio after the buffers"
 }
 if {![design_is_routed]} {
     error "unrouted nets remain"
