@@ -201,8 +201,19 @@ set left [check_antennas -report_file $antenna_report]
 if {$left > 0} {
     error "$left nets over the antenna ratio after the buffers"
 }
-if {![design_is_routed]} {
-    error "unrouted nets remain"
+
+# Every net with two pins or more must have wiring
+# Run E14 stopped here after the buffer without naming the nets. The check now names each net
+# (ODB-0232), routes once more, and if a net is still without wiring, writes the database beside
+# the output before it stops.
+if {![design_is_routed -verbose]} {
+    detailed_route {*}$route_args
+    check_markers $drc_report
+    if {![design_is_routed -verbose]} {
+        write_db [file rootname $::env(ECO_ROUTE_OUT)]_unrouted.odb
+        error "unrouted nets remain"
+    }
+    puts "unrouted nets routed in one more detailed route"
 }
 
 # Fill the rows
