@@ -447,7 +447,7 @@ again for the tree; the sign-off figures of the routed design are in
      - 0.704 (``scripts/utilization.tcl``)
    * - A1-11
      - A1 stepping on R11: mapping of b717a11 (level bit 1 built on three spares), route of 8fd2be2
-     - route clean in two rounds (2,693 s; one DRT-1231 retry, 3 spare diodes); end check 0 new markers; ``make a1-compare`` passes (141 nets with new wires, all listed); own checks pass; whole sign-off SIGNOFF FAIL on ``rtl`` alone (29 passed), and ``rtl`` alone on the same build passed 7 of 7
+     - route clean in two rounds (2,693 s; one DRT-1231 retry, 3 spare diodes); end check 0 new markers; ``make a1-compare`` passes (141 nets with new wires, all listed); own checks pass; first whole sign-off SIGNOFF FAIL on ``rtl`` alone (29 passed), and ``rtl`` alone on the same build passed 7 of 7; second whole sign-off on the same build SIGNOFF PASS (30 passed), the same figures
      - +0.005 (sign-off, ss)
      - 0.000
      - within the clk figure

@@ -291,6 +291,28 @@ As with R11, the verdict on one netlist depends on the run.
 A1-10's whole run had passed ``rtl`` with the same kind of mapping. So the
 A1 stepping is not signed off.
 
+A1-11's second whole sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make a1-signoff`` again, in the session after, on the same database and
+build, with the two ``kutno_uwd-a1:rtl`` rows taken out of
+``signoff/pending`` first. ``make`` copied and patched the sources again
+(its stamp had changed with the documents of 49e6509) and routed nothing.
+The run started at 18:48 UTC beside the B stepping's route (E14), the
+machine not swapping, and ended after 14,526 s with::
+
+    PASS  rtl          7 of 7 items passed, 14526 s
+            note: not a full proof: 18 of 43862 compare points rest on 20000 random cycles (u_diff_product.imag_sum[10], ...)
+    SIGNOFF PASS kutno_uwd-a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every figure equals the first run's: setup +0.005 / +3.115 / +4.356 ns and
+hold +0.256 / +0.084 / +0.025 ns in func at ss / tt / ff, 140.65 mW
+(estimate), mutants 29 of 30 and 19 of 20 (survivors 25 and 108), and the
+worst paths in ``a1_11_signoff_excerpts.txt`` are the same paths with the
+same slacks. The A1 stepping is signed off. ``rtl`` has now failed twice
+and passed four times on these netlists (R11 and A1-11), with the same
+tool, files and build; the cause is not known.
+
 B stepping on R11 (runs E11 and E12)
 ------------------------------------
 

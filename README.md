@@ -21,10 +21,11 @@ clock-tree buffers in black.
 ## Status
 
 **The A stepping of the head's RTL is signed off: run R11's second whole
-sign-off ended with `SIGNOFF PASS kutno_uwd: 30 passed`.** The A1 stepping on it (run A1-11) passed every
-check of its whole sign-off but `rtl`, which failed as R11's first run had
-and passed alone on the same build; it is not signed off, and its worst
-setup path has +0.005 ns at ss.
+sign-off ended with `SIGNOFF PASS kutno_uwd: 30 passed`. The A1 stepping
+on it is signed off: run A1-11's second whole sign-off ended with `SIGNOFF
+PASS kutno_uwd-a1: 30 passed`.** Both first whole runs failed `rtl` alone
+and passed everything else (see Open items). A1's worst setup path has
++0.005 ns at ss.
 No B stepping of this RTL has a final
 database yet: its ECO now holds the kept clock wiring as fixed metal while
 it routes (run E13), and its third route reached 0 violations but left one
@@ -210,7 +211,7 @@ Release 1.0 stays buildable from commit 1274ebd.
 | clean `make signoff` for three revisions | R8: A stepping SIGNOFF PASS (29 passed; `lock` not applicable in a clone without locked originals), figures equal to R7's; A1-8 routed clean and compared (131 nets with new wires, all listed; one kept net rerouted); A1's sign-off failed at once for a missing design file (make dependence, mended in 82f02c0) and failed `electrical` when run again in R8's build; B stepping E9 repeated E8's ECO, touch-up and comparison, and its sign-off waited on the lock and was started by hand; make ended with status 2 after 6 h 23 min | R8, cc47310 (`runs/r8_release.rst`) |
 | `--release` runs | A stepping: `SIGNOFF PASS kutno_uwd: 31 passed` (7,350 s); B stepping: `SIGNOFF FAIL kutno_uwd-eco: 30 passed; failed: rtl` (405 registers' next states differ, through 200 RTL registers found without a partner, among them merged twins; the same netlist passed `rtl` 7 of 7 in E9's whole run, cause not traced); A1 stepping: not run | R8's build, clone of 257baa4 with the locked originals beside it (`runs/a1_9.rst`) |
 | A stepping of the mended RTL | GDS from the floorplan; 0 router violations, 0 antenna nets, no miss on extracted parasitics; own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.555 / 0.309 ns at ss, gap 0.071 ns; 15 hold buffers; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.429 / +0.256 ns at ss; first whole sign-off `SIGNOFF FAIL kutno_uwd: 29 passed; failed: rtl` (7,855 s, `--record`): setup +0.429 / +3.116 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns (func ss / tt / ff), 140.6 mW (estimate); `rtl` found 205 merged RTL registers without a partner, and alone on the same build (`--only rtl`) passed 7 of 7 in 1,664 s; second whole sign-off on the same build and files, with `--record`: `SIGNOFF PASS kutno_uwd: 30 passed` (8,666 s), the same figures | R11, RTL of 4585285, flow of 767de82 (`runs/r11_layout.rst`); second sign-off at ebbc0b0 |
-| A1 stepping on R11 | level bit 1 built on three spares (b717a11); 86 spares, 140 nets touched; routed in two rounds (2,693 s), 3 spare diodes; end check 0 new markers; `make a1-compare` passes (141 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.560 / 0.309 ns; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.005 / +0.256 ns at ss; queue path +0.0052 ns (A +0.4718 ns); whole sign-off with `--record` (16,094 s, beside two other runs): `SIGNOFF FAIL kutno_uwd-a1: 29 passed; failed: rtl` (213 RTL registers without a partner: R11's merged ones and `queue_peak` on spare flops), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6, `lvs` 11 of 11, `slack` 42 of 42: setup +0.005 / +3.115 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns); `rtl` alone on the same build passed 7 of 7; pending as `tool:` | A1-11, b717a11 on R11 (`runs/r11_layout.rst`); sign-off at 1c060c4 |
+| A1 stepping on R11 | level bit 1 built on three spares (b717a11); 86 spares, 140 nets touched; routed in two rounds (2,693 s), 3 spare diodes; end check 0 new markers; `make a1-compare` passes (141 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.560 / 0.309 ns; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.005 / +0.256 ns at ss; queue path +0.0052 ns (A +0.4718 ns); first whole sign-off with `--record` (16,094 s, beside two other runs): `SIGNOFF FAIL kutno_uwd-a1: 29 passed; failed: rtl` (213 RTL registers without a partner: R11's merged ones and `queue_peak` on spare flops), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6, `lvs` 11 of 11, `slack` 42 of 42: setup +0.005 / +3.115 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns); `rtl` alone on the same build passed 7 of 7; second whole sign-off on the same build and files, with `--record` (14,526 s): `SIGNOFF PASS kutno_uwd-a1: 30 passed`, the same figures (`runs/a1_11_signoff_excerpts.txt`) | A1-11, b717a11 on R11 (`runs/r11_layout.rst`); first sign-off at 1c060c4, second at 04b1bf5 with the two `rtl` rows out of `signoff/pending` |
 | B stepping on R11 | ECO stage on R11 (E11, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E12, with the clock nets' wiring kept: routed to 0 violations and 0 antenna nets, ECO database saved after 5,223 s; the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open (`clk_root_0_net`, `clk_center_0_net` to `clk_center_3_net` and 2 more), whose kept wiring the router had changed (454 to 574 um on `clk_root_0_net`); touch-up, comparison, own checks and sign-off not run. E13, with the kept clock wiring held FIXED (91c3406): the first route stalled at 44 markers, met1 shorts between new or resized cells' nets and 22 kept clock leaf nets, and was stopped; with the clock nets over changed cells routed again (b6e1f2e, 253 of 914), the second reached 0 violations after 1 h 27 min and stopped in the antenna repair (ANT-0016 on a held clock net, whose flag was not ROUTED); the third (f93891a) reached 0 violations in about 64 min, and its antenna rounds (30, 4, 1 nets) left one signal net, `_03695_`, at a met1 side ratio of 680 against 400, so no database was written | E11 to E13 on R11 (`runs/r11_layout.rst`) |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
@@ -309,11 +310,13 @@ clustering of each gate.
   partner, and 415 next states and 96 macro inputs differ through them. The
   same check alone on the same build passed 7 of 7, and so did the second
   whole run on the same build and files, which ended with SIGNOFF PASS
-  (`runs/r11_layout.rst`). The B stepping's `--release` run on R8's build
-  failed in the same way on a netlist that E9's whole run had passed; its
-  rows in `signoff/pending` start with `tool:`. What decides the verdict is
-  not known, and the project has no own check of the netlist against the
-  RTL.
+  (`runs/r11_layout.rst`). A1-11's first whole run failed it the same way
+  (213 registers, `queue_peak` on spare flops among them) and its second
+  passed, on the same build and files. The B stepping's `--release` run on
+  R8's build failed in the same way on a netlist that E9's whole run had
+  passed; its rows in `signoff/pending` start with `tool:`. What decides
+  the verdict is not known, and the project has no own check of the
+  netlist against the RTL.
 * A1-9's `lvs` short between `a1_level_tap_4` and `a1_peak_5` came, as
   far as the record shows, from the route's marker rounds: a round held
   every earlier net FIXED and routed again only the kept nets beside a
