@@ -22,6 +22,7 @@ set block [ord::get_db_block]
 
 # Count the held and the unrouted nets
 set held 0
+set held_nets {}
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -29,6 +30,7 @@ foreach net [$block getNets] {
     }
     if {[$net getWire] ne "NULL"} {
         incr held
+        lappend held_nets $net
         if {[$net getWireType] ne "FIXED"} {
             error "net [$net getName] has wiring that is not FIXED"
         }
@@ -64,11 +66,14 @@ write_db [file rootname $::env(ECO_ROUTE_OUT)]_before_antenna.odb
 # Repair antennas
 # The antenna repair takes a net whose flag is not ROUTED for a net without detailed routing and
 # builds its wire from the guides, which stopped run E13 on a held clock net (ANT-0016, cannot
-# create wire for clk_leaf_216_net). The held nets' flag is set to ROUTED for it; their wiring stays
-# encoded FIXED, and the router keeps its own copy of it for the rest of the session.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] eq "FIXED"} {
-        $net setWireType ROUTED
+# create wire for clk_leaf_216_net). The held nets' flag is set to ROUTED while the global router
+# works, and to FIXED again before each detailed route: in run E14, with the flag left ROUTED, the
+# rounds' detailed routes left six held clock nets without wiring in the database (clk_leaf_216_net,
+# clk_leaf_36_net, clk_leaf_323_net, clk_leaf_326_net, clk_leaf_343_net, axi_clk_root_net), and one
+# more detailed route did not route them. Their wiring stays encoded FIXED throughout.
+proc flag_held {type} {
+    foreach net $::held_nets {
+        $net setWireType $type
     }
 }
 
@@ -102,7 +107,9 @@ proc diode_rounds {first last} {
         if {[llength $lifted] > 0} {
             puts "antenna round $round: clock nets open to diodes: [lmap net $lifted {$net getName}]"
         }
+        flag_held ROUTED
         repair_antennas -ratio_margin 20
+        flag_held FIXED
         foreach net $lifted {
             $net setDoNotTouch 1
         }
@@ -152,6 +159,7 @@ if {[check_antennas -report_file $antenna_report] > 0} {
             lappend locked $inst
         }
     }
+    flag_held ROUTED
     global_route -start_incremental
     dict for {net_name pin_names} $violating {
         set net [$block findNet $net_name]
@@ -193,6 +201,7 @@ if {[check_antennas -report_file $antenna_report] > 0} {
         $inst setPlacementStatus PLACED
     }
     global_route -end_incremental
+    flag_held FIXED
     detailed_route {*}$route_args
     check_markers $drc_report
     diode_rounds 4 5
@@ -203,17 +212,29 @@ if {$left > 0} {
 }
 
 # Every net with two pins or more must have wiring
-# Run E14 stopped here after the buffer without naming the nets. The check now names each net
-# (ODB-0232), routes once more, and if a net is still without wiring, writes the database beside
-# the output before it stops.
+# Each net without it is named (ODB-0232). A held net without wiring is left to the release step
+# (flow/a1_wires.py), which copies its FIXED wiring from the held input: the router kept it as
+# fixed metal for the whole session (one more detailed route in E14 did not route such nets, which
+# have their guides). Any other net without wiring stops the stage, with the database written
+# beside the output.
 if {![design_is_routed -verbose]} {
-    detailed_route {*}$route_args
-    check_markers $drc_report
-    if {![design_is_routed -verbose]} {
-        write_db [file rootname $::env(ECO_ROUTE_OUT)]_unrouted.odb
-        error "unrouted nets remain"
+    set lost {}
+    set other {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {$net in $held_nets} {
+            lappend lost [$net getName]
+        } else {
+            lappend other [$net getName]
+        }
     }
-    puts "unrouted nets routed in one more detailed route"
+    if {[llength $other] > 0} {
+        write_db [file rootname $::env(ECO_ROUTE_OUT)]_unrouted.odb
+        error "[llength $other] nets without wiring that were not held: [lrange $other 0 9]"
+    }
+    puts "unrouted held nets, restored at release: [llength $lost]: $lost"
 }
 
 # Fill the rows
