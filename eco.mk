@@ -20,7 +20,7 @@ $(ECO_SPEF) &: $(STAMPS)/eco_parasitics.sum
 # ECO stage on the routed base
 # The stage repairs and rips up every signal net but the clock nets; their wiring is then held FIXED
 # for the route, in a session of its own, and set back to ROUTED, as in the A stepping, after it.
-ECO_ROUTE := flow/eco_route.tcl flow/eco_clock_rip.tcl flow/a1_wires.py flow/eco_restore.py scripts/wire_codec.py
+ECO_ROUTE := flow/eco_route.tcl flow/eco_clock_rip.tcl flow/a1_wires.py scripts/wire_codec.py
 define eco_route
 	openroad -python -exit flow/a1_wires.py hold $(1)_ripped.odb $(1)_held.odb - > $(LOGS)/$(2)_hold.log 2>&1 || { tail -20 $(LOGS)/$(2)_hold.log; exit 1; }
 	tail -2 $(LOGS)/$(2)_hold.log
@@ -28,11 +28,8 @@ define eco_route
 	ECO_ROUTE_IN=$(1)_held.odb ECO_ROUTE_OUT=$(1)_routed_held.odb ECO_ROUTE_NAME=$(2) \
 	    $(OPENROAD) flow/eco_route.tcl > $(LOGS)/$(2)_route.log 2>&1 || { tail -20 $(LOGS)/$(2)_route.log; exit 1; }; \
 	echo "$(2) route done in $$(( $$(date +%s) - start )) s"
-	grep -E "^([0-9]+ nets held|antenna round|antenna buffer|unrouted held|saved)" $(LOGS)/$(2)_route.log
-	openroad -python -exit flow/eco_restore.py $(1)_routed_held.odb $(1)_held.odb $(1)_restored_held.odb \
-	    > $(LOGS)/$(2)_restore.log 2>&1 || { tail -20 $(LOGS)/$(2)_restore.log; exit 1; }
-	grep -E "^(restore|saved)" $(LOGS)/$(2)_restore.log
-	openroad -python -exit flow/a1_wires.py release $(1)_restored_held.odb $(3)/6_final.odb $(3)/kutno_uwd.def $(3)/kutno_uwd.v \
+	grep -E "^([0-9]+ nets held|antenna round|antenna buffer|saved)" $(LOGS)/$(2)_route.log
+	openroad -python -exit flow/a1_wires.py release $(1)_routed_held.odb $(3)/6_final.odb $(3)/kutno_uwd.def $(3)/kutno_uwd.v \
 	    > $(LOGS)/$(2)_release.log 2>&1 || { tail -20 $(LOGS)/$(2)_release.log; exit 1; }
 	tail -2 $(LOGS)/$(2)_release.log
 endef

@@ -67,10 +67,13 @@ write_db [file rootname $::env(ECO_ROUTE_OUT)]_before_antenna.odb
 # The antenna repair takes a net whose flag is not ROUTED for a net without detailed routing and
 # builds its wire from the guides, which stopped run E13 on a held clock net (ANT-0016, cannot
 # create wire for clk_leaf_216_net). The held nets' flag is set to ROUTED while the global router
-# works, and to FIXED again before each detailed route: in run E14, with the flag left ROUTED, the
-# rounds' detailed routes left six held clock nets without wiring in the database (clk_leaf_216_net,
-# clk_leaf_36_net, clk_leaf_323_net, clk_leaf_326_net, clk_leaf_343_net, axi_clk_root_net), and one
-# more detailed route did not route them. Their wiring stays encoded FIXED throughout.
+# works, and to FIXED again before each detailed route, as in the main route: in run E14, with the
+# flag left ROUTED, the antenna rounds left six held clock nets without wiring in the database
+# (clk_leaf_216_net, clk_leaf_36_net, clk_leaf_323_net, clk_leaf_326_net, clk_leaf_343_net,
+# axi_clk_root_net), and one more detailed route did not route them. Replayed from the route before
+# the rounds, the first round's global repair kept every held wire, so which later step lost them is
+# not known; run E15 is the first with the flag FIXED for the detailed routes. The wiring stays
+# encoded FIXED throughout.
 proc flag_held {type} {
     foreach net $::held_nets {
         $net setWireType $type
@@ -212,29 +215,20 @@ if {$left > 0} {
 }
 
 # Every net with two pins or more must have wiring
-# Each net without it is named (ODB-0232). A held net without wiring is left to the release step
-# (flow/a1_wires.py), which copies its FIXED wiring from the held input: the router kept it as
-# fixed metal for the whole session (one more detailed route in E14 did not route such nets, which
-# have their guides). Any other net without wiring stops the stage, with the database written
-# beside the output.
+# Each net without it is named (ODB-0232), held or not, and the stage stops with the database
+# written beside the output. In run E14 six held clock nets lost their wiring in the database during
+# the antenna rounds. Their held wiring, copied back from the held input, drew 43 router markers
+# against 11 other nets (40 shorts on met1, met2 and via, by the router's rule check), so the
+# router had routed through their space, and a copy does not mend such a net.
 if {![design_is_routed -verbose]} {
     set lost {}
-    set other {}
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-            continue
-        }
-        if {$net in $held_nets} {
-            lappend lost [$net getName]
-        } else {
-            lappend other [$net getName]
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend lost [expr {$net in $held_nets ? "[$net getName] (held)" : [$net getName]}]
         }
     }
-    if {[llength $other] > 0} {
-        write_db [file rootname $::env(ECO_ROUTE_OUT)]_unrouted.odb
-        error "[llength $other] nets without wiring that were not held: [lrange $other 0 9]"
-    }
-    puts "unrouted held nets, restored at release: [llength $lost]: $lost"
+    write_db [file rootname $::env(ECO_ROUTE_OUT)]_unrouted.odb
+    error "[llength $lost] nets without wiring: [lrange $lost 0 9]"
 }
 
 # Fill the rows

@@ -485,6 +485,16 @@ again for the tree; the sign-off figures of the routed design are in
      - not read
      - 0 router violations; 1 antenna net left
      - 315 cells added, 1,059 resized
+   * - E14
+     - ``make eco`` on R11 with a buffer for a signal net still over the antenna ratio after three rounds (6e37dea), then with the routed check naming its nets (c48f7c1)
+     - both routes 0 violations and 0 antenna nets (``_03695_`` buffered); the first stopped on unrouted nets unnamed; the second named six held clock nets without wiring in the database (``axi_clk_root_net`` and five leaves), with their guides, which one more detailed route did not route; their held wiring copied back shorted with other nets (43 router markers); database kept, no final database
+     - +0.471 (ECO stage, ss)
+     - not read
+     - not read
+     - +0.014 with 60 ps (ECO stage, ff)
+     - not read
+     - 0 router violations, 0 antenna nets; 6 held nets without wiring
+     - 315 cells added by the ECO stage, then 146 diodes and one antenna buffer; 1,059 resized
 
 Records
 -------

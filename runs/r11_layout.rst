@@ -446,16 +446,82 @@ No clock net was over the ratio in any round, and no held net stopped the
 repair. The net is a signal net; the base's own route stage ended its three
 rounds at 0. No final ECO database exists; the route before the antenna
 repair is in the build folder (``eco_routed_held_before_antenna.odb``), and
-the stage writes nothing after it. Next: a fourth round or another remedy
-for the last net, then extraction, touch-up, GDS, comparison, own checks
-and sign-off.
+the stage writes nothing after it.
 
+B stepping on R11 (run E14)
+---------------------------
+
+Why more rounds would not serve. On E13's database before the antenna
+repair, the net's wire is 150 um of met1 from the driver ``_66830_``
+(a21oi_4) to the flop's D pin; the driver joins it only through a short
+met2 jog, so the pin's met1 holds no diffusion. The global router's guide
+for the repaired net was met1 all along, with the first round's diode
+``ANTENNA_5980`` beside the flop's far side; the diodes of each round were
+joined to the net through met2, so the pin's met1 never took them in. A
+fresh session from that database could not replay the rounds: its first
+detailed route stopped on DRT-1231 (``u_plan_gate.ded_seen[317]`` RESET_B
+without an access point), so each idea was tried with the global router
+alone, or in the flow itself.
+
+The route stage now buffers a signal net that is still over the ratio
+after three rounds (6e37dea): a ``buf_8`` at its violating inputs (input
+gate 0.7425 um2, 4.7 times the flop's D pin) takes the long wire, the
+global router routes both nets again, and two more diode rounds follow if
+needed; a clock net over the ratio stops the stage. Tried on the same
+database with the global router alone: the buffer went in beside the flop
+(6.2 um in legalization), and the long net's guide moved to met3. The whole
+path (the report's pins read, 30 nets buffered, legalized and routed
+globally) was also run once with the detailed router stubbed.
+
+First route (6e37dea), started at 19:37 UTC, beside A1-11's second whole
+sign-off: the ECO stage gave E13's figures, the route reached 0 violations,
+the rounds took 30, 4, 1 and 1 nets, and the buffer took ``_03695_``::
+
+    antenna buffer: net _03695_, 1 inputs: {u_estimator.strip_quadrant\[0\]$_DFFE_PP_/D}
+    [INFO ANT-0002] Found 0 net violations.
+    Error: eco_route.tcl, 206 unrouted nets remain
+
+The check did not name the nets, and no database was written. It now
+names them, routes once more, and keeps the database if it stops (c48f7c1).
+
+Second route (c48f7c1), started at 21:28 UTC: the same to the buffer
+(0 antenna nets), then::
+
+    [WARNING ODB-0232] Net clk_leaf_216_net is not routed.
+    [WARNING ODB-0232] Net clk_leaf_36_net is not routed.
+    [WARNING ODB-0232] Net clk_leaf_323_net is not routed.
+    [WARNING ODB-0232] Net clk_leaf_326_net is not routed.
+    [WARNING ODB-0232] Net clk_leaf_343_net is not routed.
+    [WARNING ODB-0232] Net axi_clk_root_net is not routed.
+
+Six held clock nets, the trunk of ``axi_clk`` among them, had no wiring in
+the database, and one more detailed route (0 violations) did not route
+them, though their guides were there (53, 55, 48, 45, 52 and 43 boxes).
+Replayed from the pre-antenna database with the global router alone, the
+first round's ``repair_antennas`` left every held wire in place; which
+later step lost them is not known. The stage wrote
+``eco_routed_held_unrouted.odb``.
+
+A step that copied each such net's held wiring back from the held input
+(92f9adb, ``flow/eco_restore.py``) restored the six nets shape for shape on
+that database, and the release then found every net routed. The router's
+stand-alone rule check (``flow/a1_check.tcl``) on the result, against R11's
+own markers, then found 62 new markers, 43 of them on the restored nets
+against 11 other nets: 27 shorts on met1, 13 on met2, 2 via cut shorts and
+one met1 spacing, 32 of them on ``clk_leaf_36_net``. The router had routed
+other nets through the lost nets' space, so a copy does not mend them, and
+the step was taken out again; the stage now stops on any net without
+wiring, held or not, and keeps the database. The other 19 new markers are
+li1 spacing inside cells, of the kind of R11's own 120 markers. The route
+stage also now sets the held nets' flag to ROUTED only while the global
+router works, and to FIXED again before each detailed route, as in the
+main route; run E15 is the first with it.
 
 What was not run
 ----------------
 
-R11's two whole sign-off runs and A1-11's ran to their end (above).
-E13 stopped in its antenna repair (above). The B stepping's extraction, touch-up, GDS, frozen-design
-comparison, hand-off views, ``make eco-measure`` and sign-off, any second
-whole sign-off of A1-11, the ``--release`` runs and the one-command ``make
-signoff`` were not run.
+R11's two whole sign-off runs and A1-11's two ran to their end (above).
+E13 stopped in its antenna repair and E14 in its routed check (above). The
+B stepping's extraction, touch-up, GDS, frozen-design comparison, hand-off
+views, ``make eco-measure`` and sign-off, the ``--release`` runs and the
+one-command ``make signoff`` were not run.
