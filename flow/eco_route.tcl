@@ -80,6 +80,38 @@ proc flag_held {type} {
     }
 }
 
+# Each step of the antenna repair names the held nets that have no wiring after it, so that a run
+# shows which step loses them (E14 and E15 lost the same six, and do not show where).
+proc lost_held {step} {
+    set lost {}
+    foreach net $::held_nets {
+        if {[$net getWire] eq "NULL"} {
+            lappend lost [$net getName]
+        }
+    }
+    puts "held nets without wiring after $step: [llength $lost] $lost"
+}
+
+# The clock nets are don't-touch, which the ECO stage sets so that no repair resizes or rewires
+# them. The six held nets that E14 and E15 lost, and the seven trunk nets that E12's extraction read
+# as unrouted or open, were all don't-touch clock nets that a later route left without wiring, while
+# the clock nets routed in the main route, don't-touch as well, kept theirs. The flag is lifted from
+# every clock net for the antenna repair and set again before the database is written; nothing in
+# this stage resizes a cell, and a diode for a clock net over the ratio was already allowed.
+set dnt_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend dnt_nets $net
+    }
+}
+puts "don't-touch lifted from [llength $dnt_nets] clock nets for the antenna repair"
+proc restore_dont_touch {} {
+    foreach net $::dnt_nets {
+        $net setDoNotTouch 1
+    }
+}
+
 # Rounds of diodes, as in the base: with one, the ECO of run R3's base left two nets over the
 # ratio (468 and 606 against 400). Each round is an incremental route of a few minutes. A clock
 # net routed again is don't-touch, and a diode for it stopped run E11 (ODB-0373), so a clock net
@@ -113,11 +145,13 @@ proc diode_rounds {first last} {
         flag_held ROUTED
         repair_antennas -ratio_margin 20
         flag_held FIXED
+        lost_held "round $round's global repair"
         foreach net $lifted {
             $net setDoNotTouch 1
         }
         detailed_route {*}$route_args
         check_markers $drc_report
+        lost_held "round $round's detailed route"
     }
 }
 diode_rounds 1 3
@@ -205,8 +239,10 @@ if {[check_antennas -report_file $antenna_report] > 0} {
     }
     global_route -end_incremental
     flag_held FIXED
+    lost_held "the buffers' global route"
     detailed_route {*}$route_args
     check_markers $drc_report
+    lost_held "the buffers' detailed route"
     diode_rounds 4 5
 }
 set left [check_antennas -report_file $antenna_report]
@@ -227,6 +263,7 @@ if {![design_is_routed -verbose]} {
             lappend lost [expr {$net in $held_nets ? "[$net getName] (held)" : [$net getName]}]
         }
     }
+    restore_dont_touch
     write_db [file rootname $::env(ECO_ROUTE_OUT)]_unrouted.odb
     error "[llength $lost] nets without wiring: [lrange $lost 0 9]"
 }
@@ -237,5 +274,6 @@ global_connect
 check_placement -verbose
 report_design_area
 
+restore_dont_touch
 write_db $::env(ECO_ROUTE_OUT)
 puts "saved $::env(ECO_ROUTE_OUT) in [expr {[clock seconds] - $started}] s"

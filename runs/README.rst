@@ -495,6 +495,16 @@ again for the tree; the sign-off figures of the routed design are in
      - not read
      - 0 router violations, 0 antenna nets; 6 held nets without wiring
      - 315 cells added by the ECO stage, then 146 diodes and one antenna buffer; 1,059 resized
+   * - E15
+     - ``make eco`` on R11 at 5bfc2ae (held nets' flag FIXED for every detailed route)
+     - E14's figures again, and the same six held clock nets without wiring; stopped, database kept
+     - +0.471 (ECO stage, ss)
+     - not read
+     - not read
+     - +0.014 with 60 ps (ECO stage, ff)
+     - not read
+     - 0 router violations, 0 antenna nets; 6 held nets without wiring
+     - as E14
 
 Records
 -------

@@ -517,11 +517,36 @@ stage also now sets the held nets' flag to ROUTED only while the global
 router works, and to FIXED again before each detailed route, as in the
 main route; run E15 is the first with it.
 
+B stepping on R11 (run E15)
+---------------------------
+
+``make eco`` at 5bfc2ae, started at 23:26 UTC, alone on the machine: the
+held nets' flag FIXED for every detailed route and ROUTED only while the
+global router works. The ECO stage, the route (0 violations) and the
+antenna repair gave E14's figures again (30, 4, 1 and 1 nets; 123, 21 and 2
+diodes; the buffer for ``_03695_``; 0 antenna nets), and the stage then
+stopped on the same six nets::
+
+    Error: eco_route.tcl, 232 6 nets without wiring: {clk_leaf_216_net (held)} {clk_leaf_36_net (held)} {clk_leaf_323_net (held)} {clk_leaf_326_net (held)} {clk_leaf_343_net (held)} {axi_clk_root_net (held)}
+
+So the flag that the detailed router sees does not decide it. Replayed
+from the pre-antenna database with the global router alone, neither the
+first round's repair nor the buffer's insertion, legalization and
+incremental global route left a held net without wiring; the detailed
+routes of the rounds could not be replayed in a fresh session (DRT-1231).
+The six, like the seven trunk nets that E12's extraction read as unrouted
+or open, are don't-touch clock nets that a later route left without
+wiring, while the clock nets that the main route routed, don't-touch as
+well, kept theirs. The route stage now lifts don't-touch from every clock
+net for the antenna repair, sets it again before it writes the database,
+and names the held nets without wiring after each step of the repair; the
+next run shows whether the flag decides it, and where the wiring goes.
+
 What was not run
 ----------------
 
 R11's two whole sign-off runs and A1-11's two ran to their end (above).
-E13 stopped in its antenna repair and E14 in its routed check (above). The
+E13 stopped in its antenna repair, E14 and E15 in their routed check (above). The
 B stepping's extraction, touch-up, GDS, frozen-design comparison, hand-off
 views, ``make eco-measure`` and sign-off, the ``--release`` runs and the
 one-command ``make signoff`` were not run.
