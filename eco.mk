@@ -28,7 +28,7 @@ define eco_route
 	ECO_ROUTE_IN=$(1)_held.odb ECO_ROUTE_OUT=$(1)_routed_held.odb ECO_ROUTE_NAME=$(2) \
 	    $(OPENROAD) flow/eco_route.tcl > $(LOGS)/$(2)_route.log 2>&1 || { tail -20 $(LOGS)/$(2)_route.log; exit 1; }; \
 	echo "$(2) route done in $$(( $$(date +%s) - start )) s"
-	grep -E "^([0-9]+ nets held|don.t-touch lifted|held nets without|antenna round|antenna buffer|saved)" $(LOGS)/$(2)_route.log
+	grep -E "^([0-9]+ nets held|held wiring attached|antenna round|antenna buffer|saved)" $(LOGS)/$(2)_route.log
 	openroad -python -exit flow/a1_wires.py release $(1)_routed_held.odb $(3)/6_final.odb $(3)/kutno_uwd.def $(3)/kutno_uwd.v \
 	    > $(LOGS)/$(2)_release.log 2>&1 || { tail -20 $(LOGS)/$(2)_release.log; exit 1; }
 	tail -2 $(LOGS)/$(2)_release.log

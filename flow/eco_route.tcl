@@ -67,48 +67,71 @@ write_db [file rootname $::env(ECO_ROUTE_OUT)]_before_antenna.odb
 # The antenna repair takes a net whose flag is not ROUTED for a net without detailed routing and
 # builds its wire from the guides, which stopped run E13 on a held clock net (ANT-0016, cannot
 # create wire for clk_leaf_216_net). The held nets' flag is set to ROUTED while the global router
-# works, and to FIXED again before each detailed route, as in the main route: in run E14, with the
-# flag left ROUTED, the antenna rounds left six held clock nets without wiring in the database
-# (clk_leaf_216_net, clk_leaf_36_net, clk_leaf_323_net, clk_leaf_326_net, clk_leaf_343_net,
-# axi_clk_root_net), and one more detailed route did not route them. Replayed from the route before
-# the rounds, the first round's global repair kept every held wire, so which later step lost them is
-# not known; run E15 is the first with the flag FIXED for the detailed routes. The wiring stays
-# encoded FIXED throughout.
+# works, and to FIXED again before each detailed route. The wiring stays encoded FIXED throughout.
 proc flag_held {type} {
     foreach net $::held_nets {
         $net setWireType $type
     }
 }
 
-# Each step of the antenna repair names the held nets that have no wiring after it, so that a run
-# shows which step loses them (E14 and E15 lost the same six, and do not show where).
-proc lost_held {step} {
+# Keep the held wiring across each global-router step
+# The global router destroys the wire of every net that it marks dirty in an incremental route (a
+# net with a new pin, a moved cell or changed pin access), held nets among them, and the detailed
+# router never writes back, in the same session, a net that it first read as FIXED: so runs E14 and
+# E15 lost six held clock nets. Each held wire is copied before a global-router step and attached
+# again after it when the net's pins and their cells' places are unchanged. The detailed router
+# still holds the same shapes for the net and keeps them.
+proc held_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+proc copy_held {} {
+    set copies {}
+    foreach net $::held_nets {
+        set copy [odb::dbWire_create $::block]
+        $copy append [$net getWire]
+        dict set copies $net [list $copy [held_pins $net]]
+    }
+    return $copies
+}
+proc restore_held {copies step} {
+    set restored {}
+    dict for {net entry} $copies {
+        lassign $entry copy pins
+        if {[$net getWire] ne "NULL"} {
+            # A copy that is not attached warns when destroyed (ODB-0062, wire has no net)
+            suppress_message ODB 62
+            odb::dbWire_destroy $copy
+            unsuppress_message ODB 62
+            continue
+        }
+        if {[held_pins $net] ne $pins} {
+            error "held net [$net getName] lost its wiring in $step, and its pins or their places changed"
+        }
+        $copy attach $net
+        lappend restored [$net getName]
+    }
+    puts "held wiring attached again after $step: [llength $restored] $restored"
+}
+
+# Stop when a detailed route leaves a held net without wiring
+proc check_held {step} {
     set lost {}
     foreach net $::held_nets {
         if {[$net getWire] eq "NULL"} {
             lappend lost [$net getName]
         }
     }
-    puts "held nets without wiring after $step: [llength $lost] $lost"
-}
-
-# The clock nets are don't-touch, which the ECO stage sets so that no repair resizes or rewires
-# them. The six held nets that E14 and E15 lost, and the seven trunk nets that E12's extraction read
-# as unrouted or open, were all don't-touch clock nets that a later route left without wiring, while
-# the clock nets routed in the main route, don't-touch as well, kept theirs. The flag is lifted from
-# every clock net for the antenna repair and set again before the database is written; nothing in
-# this stage resizes a cell, and a diode for a clock net over the ratio was already allowed.
-set dnt_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend dnt_nets $net
-    }
-}
-puts "don't-touch lifted from [llength $dnt_nets] clock nets for the antenna repair"
-proc restore_dont_touch {} {
-    foreach net $::dnt_nets {
-        $net setDoNotTouch 1
+    if {[llength $lost] > 0} {
+        write_db [file rootname $::env(ECO_ROUTE_OUT)]_unrouted.odb
+        error "held nets without wiring after $step: [llength $lost] $lost"
     }
 }
 
@@ -142,16 +165,17 @@ proc diode_rounds {first last} {
         if {[llength $lifted] > 0} {
             puts "antenna round $round: clock nets open to diodes: [lmap net $lifted {$net getName}]"
         }
+        set copies [copy_held]
         flag_held ROUTED
         repair_antennas -ratio_margin 20
         flag_held FIXED
-        lost_held "round $round's global repair"
+        restore_held $copies "round $round's global repair"
         foreach net $lifted {
             $net setDoNotTouch 1
         }
         detailed_route {*}$route_args
         check_markers $drc_report
-        lost_held "round $round's detailed route"
+        check_held "round $round's detailed route"
     }
 }
 diode_rounds 1 3
@@ -196,6 +220,7 @@ if {[check_antennas -report_file $antenna_report] > 0} {
             lappend locked $inst
         }
     }
+    set copies [copy_held]
     flag_held ROUTED
     global_route -start_incremental
     dict for {net_name pin_names} $violating {
@@ -239,10 +264,10 @@ if {[check_antennas -report_file $antenna_report] > 0} {
     }
     global_route -end_incremental
     flag_held FIXED
-    lost_held "the buffers' global route"
+    restore_held $copies "the buffers' global route"
     detailed_route {*}$route_args
     check_markers $drc_report
-    lost_held "the buffers' detailed route"
+    check_held "the buffers' detailed route"
     diode_rounds 4 5
 }
 set left [check_antennas -report_file $antenna_report]
@@ -263,7 +288,6 @@ if {![design_is_routed -verbose]} {
             lappend lost [expr {$net in $held_nets ? "[$net getName] (held)" : [$net getName]}]
         }
     }
-    restore_dont_touch
     write_db [file rootname $::env(ECO_ROUTE_OUT)]_unrouted.odb
     error "[llength $lost] nets without wiring: [lrange $lost 0 9]"
 }
@@ -274,6 +298,5 @@ global_connect
 check_placement -verbose
 report_design_area
 
-restore_dont_touch
 write_db $::env(ECO_ROUTE_OUT)
 puts "saved $::env(ECO_ROUTE_OUT) in [expr {[clock seconds] - $started}] s"

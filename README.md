@@ -291,15 +291,19 @@ clustering of each gate.
   among them. The margin and the layers come from one run's markers (E13's
   first route, 22 clock nets, all within the rule); a clock net that the
   rule misses would show as markers that the route cannot clear, and the
-  stage stops on any marker left. In E14 six held clock nets lost their
-  wiring in the database during the antenna rounds, and the router had
-  routed other nets through their space; which step lost them is not known
-  (the first round's global repair and the buffer's global route,
-  replayed, kept them). E15, with the held nets' flag FIXED for every
-  detailed route, lost the same six. The route stage now lifts don't-touch
-  from the clock nets for the antenna repair and names the held nets
-  without wiring after each step; no run has tried it yet. The stage stops
-  on any net without wiring.
+  stage stops on any marker left. In E14 and E15 six held clock nets lost
+  their wiring in the database during the antenna rounds, and the router
+  had routed other nets through their space. On a small routed probe
+  design, a held net whose wire is destroyed between two detailed routes of
+  one session stays without wiring after the second route, and a copy of
+  its wire attached again before the second route stays in place; in the
+  router's and global router's public source, the incremental global route
+  destroys the wire of every net that it marks dirty. The route stage now
+  copies the held wiring before each global-router step and attaches it
+  again after it when the net's pins and their cells' places are
+  unchanged, and stops when a detailed route leaves a held net without
+  wiring. Whether the six nets were marked dirty, and why, is not known,
+  and no B run has tried the copy yet.
 * A signal net still over the antenna ratio after three diode rounds gets
   a `buf_8` at its violating inputs (6e37dea): a new cell and net in the B
   stepping that no repair asked for, made for the antenna rule alone; in
