@@ -505,6 +505,16 @@ again for the tree; the sign-off figures of the routed design are in
      - not read
      - 0 router violations, 0 antenna nets; 6 held nets without wiring
      - as E14
+   * - E16
+     - ``make eco`` on R11, rebuilt on a new machine, at 693f116 (held wiring copied across each global-router step)
+     - routed database; round 1's global repair destroyed the six held nets' wire and the copies were attached again (one more in round 2); extraction and touch-up started
+     - +0.471 (ECO stage, ss)
+     - not read
+     - not read
+     - +0.014 with 60 ps (ECO stage, ff)
+     - not read
+     - 0 router violations, 0 antenna nets, every net wired
+     - as E14
 
 Records
 -------

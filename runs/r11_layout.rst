@@ -542,11 +542,69 @@ net for the antenna repair, sets it again before it writes the database,
 and names the held nets without wiring after each step of the repair; the
 next run shows whether the flag decides it, and where the wiring goes.
 
+R11 built again on a new machine
+--------------------------------
+
+The build folder of E11 to E15 was lost with its machine, so ``make eco``
+at 693f116 rebuilt R11 from the committed files before its ECO, on 4
+threads for every stage and 8 for detailed routing. Every figure read
+matched R11's record: 2,261,155 um2 after synthesis, 56 copies of
+``u_line_gate`` with 224 leaf buffers, 3,601, 1,403, 609, 212 and 31
+diodes in the global route's antenna rounds, 102 and 21 in the detailed
+route's, 525,045 vias, and ``worst slack max 0.43``, ``worst slack min
+0.03`` after the repair stage. The stage times were 1,969 s for global
+placement, 499 s for the clock trees, 1,158 s for the global route and
+5,867 s for the detailed route. The base's extraction for the ECO ran
+again (``make`` does it before the ECO stage), and the ECO stage gave
+E11's figures again (below).
+
+B stepping on R11 (run E16)
+---------------------------
+
+``make eco`` at 693f116, on the rebuilt R11, alone on the machine. The
+route stage now copies every held wire before each global-router step and
+attaches the copy again to a held net that has lost its wire, when its pins
+and their cells' places are unchanged. The ECO stage gave E11's figures
+(base setup +0.429 ns, hold +0.005 ns, 2,277 slew misses; after repair
+setup +0.471 ns, hold +0.014 ns, 0 slew misses; 315 cells added, 1,059
+resized), ripped 58,588 signal nets and 253 clock nets, and held 661. The
+route reached 0 violations, and the antenna rounds then showed where the
+wiring had gone::
+
+    [INFO GRT-0015] Inserted 123 diodes.
+    held wiring attached again after round 1's global repair: 6 clk_leaf_216_net clk_leaf_36_net clk_leaf_323_net clk_leaf_326_net clk_leaf_343_net axi_clk_root_net
+    [INFO GRT-0015] Inserted 20 diodes.
+    held wiring attached again after round 2's global repair: 1 clk_leaf_326_net
+    [INFO GRT-0015] Inserted 2 diodes.
+    held wiring attached again after round 3's global repair: 0
+
+The global repair of round 1 destroyed the wire of E14's and E15's six
+nets, none of which gained a pin or had a cell moved, and the detailed
+route of the same session kept the attached copies (the stage checks every
+held net after each detailed route). The earlier replay of round 1 in a
+fresh session had not lost them, so the loss depends on the global
+router's state within the session, which was not examined further. Round 2
+took 20 diodes where E14's took 21. As in E14, ``_03695_`` was the one net
+left after three rounds and got its buffer, whose incremental global route
+destroyed no held wire. The stage then found every net wired and wrote the
+routed database after 8,804 s::
+
+    antenna buffer: net _03695_, 1 inputs: {u_estimator.strip_quadrant\[0\]$_DFFE_PP_/D}
+    held wiring attached again after the buffers' global route: 0
+    [INFO ANT-0002] Found 0 net violations.
+    saved build/kutno_uwd-eco/eco_routed_held.odb in 8804 s
+    release: 661 nets made ROUTED, shapes unchanged, in 7 s
+
+This is the first B route of the mended RTL to end with a database. Its
+extraction and touch-up started after it, in the same ``make eco``.
+
 What was not run
 ----------------
 
 R11's two whole sign-off runs and A1-11's two ran to their end (above).
-E13 stopped in its antenna repair, E14 and E15 in their routed check (above). The
-B stepping's extraction, touch-up, GDS, frozen-design comparison, hand-off
-views, ``make eco-measure`` and sign-off, the ``--release`` runs and the
-one-command ``make signoff`` were not run.
+E13 stopped in its antenna repair, E14 and E15 in their routed check (above).
+E16's extraction and touch-up had not ended when this record was written.
+The B stepping's GDS, frozen-design comparison, hand-off views, ``make
+eco-measure`` and sign-off, the ``--release`` runs and the one-command
+``make signoff`` were not run, and R11's own checks were not run again on
+the rebuilt database.
