@@ -556,7 +556,15 @@ route's, 525,045 vias, and ``worst slack max 0.43``, ``worst slack min
 placement, 499 s for the clock trees, 1,158 s for the global route and
 5,867 s for the detailed route. The base's extraction for the ECO ran
 again (``make`` does it before the ECO stage), and the ECO stage gave
-E11's figures again (below).
+E11's figures again (below). ``make handoff measure gate-checks`` on the
+rebuilt database, beside the B stepping's touch-up, gave R11's own figures
+again::
+
+    utilization: utilization_pct 47.95 free_utilization_pct 21.44 cell_area_um2 704410.6 ...
+    hold buffers: pass hold_count 15 hold_area_um2 150.1 cell_area_um2 704410.6 hold_share_pct 0.02 limit_pct 8.00
+    clock report: pass clk_slow_insertion_ns 2.808 clk_slow_skew_ns 0.490 ... axi_clk_slow_insertion_ns 2.555 axi_clk_slow_skew_ns 0.309 ... mean_gap_slow_ns 0.071 unclocked 0 tied 7
+    scan shift: 8 of 8 chains pass
+    x check: 9 of 9 control outputs pass
 
 B stepping on R11 (run E16)
 ---------------------------
@@ -595,16 +603,25 @@ routed database after 8,804 s::
     saved build/kutno_uwd-eco/eco_routed_held.odb in 8804 s
     release: 661 nets made ROUTED, shapes unchanged, in 7 s
 
-This is the first B route of the mended RTL to end with a database. Its
-extraction and touch-up started after it, in the same ``make eco``.
+This is the first B route of the mended RTL to end with a database. The
+touch-up then read the sign-off's extraction of it, found 21 pins over the
+1.0 ns transition limit, and repaired them in three rounds::
+
+    routed ECO: setup 0.532 ns, hold 0.013 ns, 21 pins over 1.0 ns, 0 capacitance violations, 84 s
+    repair: setup 0.532 ns, hold 0.013 ns, 0 pins over 1.0 ns, 0 capacitance violations, 113 s
+    29 cells new, resized or moved
+    ripped up 61689 signal nets and 6 clock nets over 29 changed cells (0 with the trunk rule: )
+
+Its route, with 908 nets held, started at 08:08 UTC and needs about as long
+as E16's.
 
 What was not run
 ----------------
 
 R11's two whole sign-off runs and A1-11's two ran to their end (above).
 E13 stopped in its antenna repair, E14 and E15 in their routed check (above).
-E16's extraction and touch-up had not ended when this record was written.
+E16's touch-up route had not ended when this record was written.
 The B stepping's GDS, frozen-design comparison, hand-off views, ``make
 eco-measure`` and sign-off, the ``--release`` runs and the one-command
-``make signoff`` were not run, and R11's own checks were not run again on
-the rebuilt database.
+``make signoff`` were not run. The rebuilt R11 had no sign-off run of its
+own.
