@@ -507,11 +507,11 @@ again for the tree; the sign-off figures of the routed design are in
      - as E14
    * - E16
      - ``make eco`` on R11, rebuilt on a new machine, at 693f116 (held wiring copied across each global-router step)
-     - routed database; round 1's global repair destroyed the six held nets' wire and the copies were attached again (one more in round 2); extraction and touch-up started
-     - +0.471 (ECO stage, ss)
+     - final database and GDS; round 1's global repair destroyed the six held nets' wire and the copies were attached again (one more in round 2); touch-up cleared 21 transition pins and routed again; ``make eco-compare`` and ``make eco-measure`` pass; sign-off not run
+     - +0.525 (hand-off views, func, ss)
      - not read
      - not read
-     - +0.014 with 60 ps (ECO stage, ff)
+     - +0.264 (hand-off views, func, ss)
      - not read
      - 0 router violations, 0 antenna nets, every net wired
      - as E14
@@ -621,4 +621,5 @@ Records
   the own checks and the sign-off with its ``rtl`` run alone, and runs
   A1-11, E11 and E12 on it; ``r11_routed.png`` is R11's final database and
   ``r11_signoff_excerpts.txt`` the worst paths and IR points of its
-  sign-off.
+  sign-off; ``e16_routed.png`` is the final database of E16, the B
+  stepping on R11.

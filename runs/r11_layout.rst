@@ -612,16 +612,27 @@ touch-up then read the sign-off's extraction of it, found 21 pins over the
     29 cells new, resized or moved
     ripped up 61689 signal nets and 6 clock nets over 29 changed cells (0 with the trunk rule: )
 
-Its route, with 908 nets held, started at 08:08 UTC and needs about as long
-as E16's.
+Its route, with 908 nets held, reached 0 violations and 0 antenna nets
+without a diode round and wrote its database after 6,093 s, and the release
+made 908 nets ROUTED. ``make eco`` then wrote the B stepping's GDS. On the
+final database::
+
+    frozen design: pass cells_added 490 cells_resized 1081 cells_moved 532 moved_pct 0.770 hold_pct 0.02
+    kutno_uwd_func.sdc at ss_100C_1v60: worst setup slack +0.525 ns, worst hold slack +0.264 ns
+    clock report: pass clk_slow_insertion_ns 2.809 clk_slow_skew_ns 0.495 ... axi_clk_slow_insertion_ns 2.538 axi_clk_slow_skew_ns 0.298 ... both_slow_skew_ns 0.569 mean_gap_slow_ns 0.086 unclocked 0 tied 7
+    scan shift: 8 of 8 chains pass
+    x check: 9 of 9 control outputs pass
+
+``make eco-compare`` passed every item (clock trees: 914 nets, 0 changed;
+0 flops moved or resized; 532 of 69,048 cells moved). ``e16_routed.png``
+pictures the final database. The B sign-off did not run: it takes 2.5 to 4
+hours, more than the session had left.
 
 What was not run
 ----------------
 
 R11's two whole sign-off runs and A1-11's two ran to their end (above).
 E13 stopped in its antenna repair, E14 and E15 in their routed check (above).
-E16's touch-up route had not ended when this record was written.
-The B stepping's GDS, frozen-design comparison, hand-off views, ``make
-eco-measure`` and sign-off, the ``--release`` runs and the one-command
-``make signoff`` were not run. The rebuilt R11 had no sign-off run of its
+E16's sign-off, the ``--release`` runs and the one-command ``make
+signoff`` were not run. The rebuilt R11 had no sign-off run of its
 own.

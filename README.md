@@ -26,13 +26,13 @@ on it is signed off: run A1-11's second whole sign-off ended with `SIGNOFF
 PASS kutno_uwd-a1: 30 passed`.** Both first whole runs failed `rtl` alone
 and passed everything else (see Open items). A1's worst setup path has
 +0.005 ns at ss.
-The B stepping of this RTL is routed but not
-signed off. Its ECO holds the kept clock wiring as fixed metal while it
-routes; run E16 (693f116, on R11 rebuilt on a new machine) reached 0
-router violations and 0 antenna nets with every net wired, after copying
-back the held clock wiring that the antenna rounds' global repair had
-destroyed (`runs/r11_layout.rst`). Its touch-up, GDS, own checks and
-sign-off have not run to their end. Release 1.1 is not released: no `--release` run and no
+The B stepping of this RTL has a final
+database and GDS but is not signed off. Its ECO holds the kept clock wiring
+as fixed metal while it routes; run E16 (693f116, on R11 rebuilt on a new
+machine) routed with every net wired, after copying back the held clock
+wiring that the antenna rounds' global repair had destroyed, and its
+frozen-design comparison and own checks pass (`runs/r11_layout.rst`). Its
+sign-off has not run. Release 1.1 is not released: no `--release` run and no
 one-command clean `make signoff` of the three revisions has been made at
 this RTL.
 
@@ -215,7 +215,7 @@ Release 1.0 stays buildable from commit 1274ebd.
 | `--release` runs | A stepping: `SIGNOFF PASS kutno_uwd: 31 passed` (7,350 s); B stepping: `SIGNOFF FAIL kutno_uwd-eco: 30 passed; failed: rtl` (405 registers' next states differ, through 200 RTL registers found without a partner, among them merged twins; the same netlist passed `rtl` 7 of 7 in E9's whole run, cause not traced); A1 stepping: not run | R8's build, clone of 257baa4 with the locked originals beside it (`runs/a1_9.rst`) |
 | A stepping of the mended RTL | GDS from the floorplan; 0 router violations, 0 antenna nets, no miss on extracted parasitics; own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.555 / 0.309 ns at ss, gap 0.071 ns; 15 hold buffers; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.429 / +0.256 ns at ss; first whole sign-off `SIGNOFF FAIL kutno_uwd: 29 passed; failed: rtl` (7,855 s, `--record`): setup +0.429 / +3.116 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns (func ss / tt / ff), 140.6 mW (estimate); `rtl` found 205 merged RTL registers without a partner, and alone on the same build (`--only rtl`) passed 7 of 7 in 1,664 s; second whole sign-off on the same build and files, with `--record`: `SIGNOFF PASS kutno_uwd: 30 passed` (8,666 s), the same figures | R11, RTL of 4585285, flow of 767de82 (`runs/r11_layout.rst`); second sign-off at ebbc0b0 |
 | A1 stepping on R11 | level bit 1 built on three spares (b717a11); 86 spares, 140 nets touched; routed in two rounds (2,693 s), 3 spare diodes; end check 0 new markers; `make a1-compare` passes (141 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.560 / 0.309 ns; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.005 / +0.256 ns at ss; queue path +0.0052 ns (A +0.4718 ns); first whole sign-off with `--record` (16,094 s, beside two other runs): `SIGNOFF FAIL kutno_uwd-a1: 29 passed; failed: rtl` (213 RTL registers without a partner: R11's merged ones and `queue_peak` on spare flops), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6, `lvs` 11 of 11, `slack` 42 of 42: setup +0.005 / +3.115 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns); `rtl` alone on the same build passed 7 of 7; second whole sign-off on the same build and files, with `--record` (14,526 s): `SIGNOFF PASS kutno_uwd-a1: 30 passed`, the same figures (`runs/a1_11_signoff_excerpts.txt`) | A1-11, b717a11 on R11 (`runs/r11_layout.rst`); first sign-off at 1c060c4, second at 04b1bf5 with the two `rtl` rows out of `signoff/pending` |
-| B stepping on R11 | ECO stage on R11 (E11, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E12, with the clock nets' wiring kept: routed to 0 violations and 0 antenna nets, ECO database saved after 5,223 s; the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open (`clk_root_0_net`, `clk_center_0_net` to `clk_center_3_net` and 2 more), whose kept wiring the router had changed (454 to 574 um on `clk_root_0_net`); touch-up, comparison, own checks and sign-off not run. E13, with the kept clock wiring held FIXED (91c3406): the first route stalled at 44 markers, met1 shorts between new or resized cells' nets and 22 kept clock leaf nets, and was stopped; with the clock nets over changed cells routed again (b6e1f2e, 253 of 914), the second reached 0 violations after 1 h 27 min and stopped in the antenna repair (ANT-0016 on a held clock net, whose flag was not ROUTED); the third (f93891a) reached 0 violations in about 64 min, and its antenna rounds (30, 4, 1 nets) left one signal net, `_03695_`, at a met1 side ratio of 680 against 400, so no database was written. E14, with a `buf_8` for a signal net still over the ratio after three rounds (6e37dea): 0 violations and 0 antenna nets, then six held clock nets (`axi_clk_root_net` and five leaves) without wiring in the database, which one more detailed route did not route; their held wiring copied back drew 43 router markers against other nets (shorts), so the stage now stops on any net without wiring (5bfc2ae), and keeps the held nets' flag FIXED for detailed routes; E15 with that lost the same six. E16, with the held wiring copied before each global-router step and attached again after it (693f116): round 1's global repair destroyed the six nets' wire and the copies were attached again, and the route ended with 0 violations, 0 antenna nets and every net wired (8,804 s); touch-up, GDS, comparison, own checks and sign-off not run to their end | E11 to E16 on R11 (`runs/r11_layout.rst`) |
+| B stepping on R11 | ECO stage on R11 (E11, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E12, with the clock nets' wiring kept: routed to 0 violations and 0 antenna nets, ECO database saved after 5,223 s; the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open (`clk_root_0_net`, `clk_center_0_net` to `clk_center_3_net` and 2 more), whose kept wiring the router had changed (454 to 574 um on `clk_root_0_net`); touch-up, comparison, own checks and sign-off not run. E13, with the kept clock wiring held FIXED (91c3406): the first route stalled at 44 markers, met1 shorts between new or resized cells' nets and 22 kept clock leaf nets, and was stopped; with the clock nets over changed cells routed again (b6e1f2e, 253 of 914), the second reached 0 violations after 1 h 27 min and stopped in the antenna repair (ANT-0016 on a held clock net, whose flag was not ROUTED); the third (f93891a) reached 0 violations in about 64 min, and its antenna rounds (30, 4, 1 nets) left one signal net, `_03695_`, at a met1 side ratio of 680 against 400, so no database was written. E14, with a `buf_8` for a signal net still over the ratio after three rounds (6e37dea): 0 violations and 0 antenna nets, then six held clock nets (`axi_clk_root_net` and five leaves) without wiring in the database, which one more detailed route did not route; their held wiring copied back drew 43 router markers against other nets (shorts), so the stage now stops on any net without wiring (5bfc2ae), and keeps the held nets' flag FIXED for detailed routes; E15 with that lost the same six. E16, with the held wiring copied before each global-router step and attached again after it (693f116): round 1's global repair destroyed the six nets' wire and the copies were attached again, and the route ended with 0 violations, 0 antenna nets and every net wired (8,804 s); the touch-up cleared 21 pins over 1.0 ns (29 cells) and routed again (6,093 s); GDS written; `make eco-compare` passes (490 cells added, 1,081 resized, 532 of 69,048 moved, 0.770%; clock trees unchanged); hand-off views func +0.525 / +0.264 ns at ss; `make eco-measure`: clk 2.809 ns insertion, 0.495 ns skew, axi_clk 2.538 / 0.298 ns, gap 0.086 ns at ss, 8 of 8 chains, 9 of 9 control outputs known after reset; sign-off not run | E11 to E16 on R11 (`runs/r11_layout.rst`) |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
