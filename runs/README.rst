@@ -505,6 +505,16 @@ again for the tree; the sign-off figures of the routed design are in
      - not read
      - 0 router violations, 0 antenna nets; 6 held nets without wiring
      - as E14
+   * - R11 again
+     - ``make eco`` on a new machine at 693f116: R11 rebuilt from committed files before E16
+     - routed, GDS; ``make handoff measure gate-checks`` pass with R11's figures; no sign-off of its own
+     - +0.43 (repair stage)
+     - not read
+     - not read
+     - +0.03 (repair stage)
+     - 0
+     - 0 router violations
+     - as R11
    * - E16
      - ``make eco`` on R11, rebuilt on a new machine, at 693f116 (held wiring copied across each global-router step)
      - final database and GDS; round 1's global repair destroyed the six held nets' wire and the copies were attached again (one more in round 2); touch-up cleared 21 transition pins and routed again; ``make eco-compare`` and ``make eco-measure`` pass; sign-off not run
@@ -618,8 +628,8 @@ Records
   database before the repair stage.
 * ``r11_layout.rst``: run R11, the A stepping of the head's RTL to GDS, the
   global-route rule for reset pins with little removal margin, the stages,
-  the own checks and the sign-off with its ``rtl`` run alone, and runs
-  A1-11, E11 and E12 on it; ``r11_routed.png`` is R11's final database and
+  the own checks and the sign-off with its ``rtl`` run alone, its rebuild on
+  a new machine, and runs A1-11 and E11 to E16 on it; ``r11_routed.png`` is R11's final database and
   ``r11_signoff_excerpts.txt`` the worst paths and IR points of its
   sign-off; ``e16_routed.png`` is the final database of E16, the B
   stepping on R11.
