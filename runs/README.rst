@@ -517,11 +517,11 @@ again for the tree; the sign-off figures of the routed design are in
      - as R11
    * - E16
      - ``make eco`` on R11, rebuilt on a new machine, at 693f116 (held wiring copied across each global-router step)
-     - final database and GDS; round 1's global repair destroyed the six held nets' wire and the copies were attached again (one more in round 2); touch-up cleared 21 transition pins and routed again; ``make eco-compare`` and ``make eco-measure`` pass; sign-off not run
-     - +0.525 (hand-off views, func, ss)
+     - final database and GDS; round 1's global repair destroyed the six held nets' wire and the copies were attached again (one more in round 2); touch-up cleared 21 transition pins and routed again; ``make eco-compare`` and ``make eco-measure`` pass; two whole sign-offs at 28ba42f each ``SIGNOFF FAIL kutno_uwd-eco: 29 passed; failed: rtl`` (the same 205 merged RTL registers without a partner), every other check passed
+     - +0.525 (sign-off, func, ss)
      - not read
      - not read
-     - +0.264 (hand-off views, func, ss)
+     - +0.013 (sign-off, func, ff, 60 ps uncertainty)
      - not read
      - 0 router violations, 0 antenna nets, every net wired
      - as E14
@@ -632,4 +632,5 @@ Records
   a new machine, and runs A1-11 and E11 to E16 on it; ``r11_routed.png`` is R11's final database and
   ``r11_signoff_excerpts.txt`` the worst paths and IR points of its
   sign-off; ``e16_routed.png`` is the final database of E16, the B
-  stepping on R11.
+  stepping on R11, and ``e16_signoff_excerpts.txt`` the worst paths and
+  IR points of its sign-off.

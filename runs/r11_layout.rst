@@ -625,14 +625,74 @@ final database::
 
 ``make eco-compare`` passed every item (clock trees: 914 nets, 0 changed;
 0 flops moved or resized; 532 of 69,048 cells moved). ``e16_routed.png``
-pictures the final database. The B sign-off did not run: it takes 2.5 to 4
-hours, more than the session had left.
+pictures the final database.
+
+E16's sign-off
+~~~~~~~~~~~~~~
+
+The two ``kutno_uwd-eco:rtl`` rows, which came from R8's ``--release``
+run on the earlier RTL, were taken out of ``signoff/pending`` (28ba42f),
+and ``make eco-signoff`` ran the whole sign-off on E16's final database
+with ``--record``, alone on the machine (started at 11:51 UTC). It ended
+after 7,565 s with::
+
+    FAIL  rtl          4 of 6 items passed, 7565 s
+            fail registers: 415 of 14244 registers' next states differ from the RTL: u_correlator.partial_power[0][0], ... and 410 more
+            fail macros: 96 of 407 macro inputs differ from the RTL: u_hist3.u_macro/din0[0], ... and 91 more
+            note: 205 registers of the RTL have no partner: u_hist3.wdata_q[31], u_intake.clear_seen, u_estimator.read_limit[4], ... and 200 more
+    SIGNOFF FAIL kutno_uwd-eco (not signed off): 29 passed; failed: rtl; not applicable: rebuilt, levels, faults, record
+
+Every other check passed: ``frozen`` 6 of 6 (outline, pins, pin order,
+ports, clock tree and logic unchanged), ``equiv`` 6 of 6 (14,357 registers
+and 407 macro inputs proved equal to R11's final netlist), ``lvs`` 11 of
+11, ``drc`` 3 of 3, ``routing`` 6 of 6, ``antenna``, ``slack`` 42 of 42,
+``electrical`` 19 of 19, ``clocks`` 16 of 16, ``bench`` 16 of 16,
+``gatesim`` 24 of 24, ``coverage``, ``mutants`` (28 of 30, 19 of 20),
+``power``, ``ir``. Setup +0.525 / +3.153 / +4.375 ns and hold +0.264 /
++0.072 / +0.013 ns (under the 60 ps uncertainty) in func at ss / tt / ff;
+worst data transition 0.904 ns at ss against 1.0 ns; clock-pin slew
+118.7 ps at tt; power 140.9 mW (estimate); IR drop 0.098% (VPWR) and
+0.120% (VGND).
+
+The ``rtl`` failure is R11's first one: the same 205 merged RTL registers
+(``u_hist0``, ``u_hist1`` and ``u_hist3.wdata_q``, ``u_estimator.product_high``
+and ``product_low``, the ``clear_seen`` twins, the history write address and
+others), and 415 next states and 96 macro inputs behind them. The whole
+run was made again at once on the same build and files (started at 14:06
+UTC, 6,797 s), and ended with the same verdict; its list of points that
+are not proved is the same file, line for line, and every figure but the
+mutant count (29 of 30: mutant 25 caught this time) is the same.
+``e16_signoff_excerpts.txt`` holds the worst paths and IR points, which
+are the same in both runs.
+
+The check was then run alone on the same build and files, beside the same
+check on the rebuilt R11 (``signoff run signoff/kutno_uwd-eco.toml --only
+rtl -j 6 --out build/signoff/eco_rtl_final_s16`` and ``signoff run
+signoff/kutno_uwd.toml --only rtl -j 4 --out build/signoff/a_rtl_s16``)::
+
+    kutno_uwd-eco:  PASS  rtl          7 of 7 items passed, 2230 s
+    kutno_uwd:      PASS  rtl          7 of 7 items passed, 1665 s
+            note: not a full proof: 18 of 43838 compare points rest on 20000 random cycles (u_diff_product.imag_sum[10], ...)
+
+A first run alone, started by mistake with ``-D eco_dir=build/kutno_uwd-eco``
+(the ECO stage's database, before the touch-up), was stopped unfinished.
+The check's folders show where the runs part: in the runs alone it read
+the RTL once (``read_slang-written``) and passed; in both whole runs it
+read it a second time, optimised (``read_slang-optimised``, at 13:44 and
+15:48 UTC, late in each run), and then reported the 205 registers. What
+makes it take the second read in a whole run was not traced: the sign-off
+command's own code was not read.
+
+``signoff/pending`` now holds ``kutno_uwd-eco:rtl:registers`` and
+``kutno_uwd-eco:rtl:macros``, with reasons that start with ``tool:``: E16's
+netlist is proved equal to R11's final netlist by ``equiv`` in the same
+runs, and that netlist passed ``rtl`` against the same RTL.
 
 What was not run
 ----------------
 
-R11's two whole sign-off runs and A1-11's two ran to their end (above).
-E13 stopped in its antenna repair, E14 and E15 in their routed check (above).
-E16's sign-off, the ``--release`` runs and the one-command ``make
-signoff`` were not run. The rebuilt R11 had no sign-off run of its
-own.
+R11's two whole sign-off runs, A1-11's two and E16's two ran to their end
+(above). E13 stopped in its antenna repair, E14 and E15 in their routed
+check (above). The ``--release`` runs and the one-command ``make signoff``
+were not run. The rebuilt R11 had no whole sign-off run of its own; its
+``rtl`` check alone passed (above).

@@ -34,16 +34,16 @@ kutno_uwd-a1,wire_length_um,2.75808e+06
 kutno_uwd-eco,bench_detect_latency_cycles,11
 kutno_uwd-eco,bench_estimate_cycles,99
 kutno_uwd-eco,bench_ingest_pct,100
-kutno_uwd-eco,cell_area_um2,722400
+kutno_uwd-eco,cell_area_um2,712867
 kutno_uwd-eco,core_area_um2,5.14761e+06
 kutno_uwd-eco,die_area_um2,5.24872e+06
 kutno_uwd-eco,excepted_endpoints,8
 kutno_uwd-eco,exceptions,5
-kutno_uwd-eco,hold_slack_ns,0.012963
+kutno_uwd-eco,hold_slack_ns,0.013088
 kutno_uwd-eco,max_delays_ns,5
 kutno_uwd-eco,period_ns,12.5
-kutno_uwd-eco,power_mw,142.666
-kutno_uwd-eco,setup_slack_ns,1.12955
-kutno_uwd-eco,synth_cells,63122
-kutno_uwd-eco,timed_endpoints,68524
-kutno_uwd-eco,wire_length_um,2.73369e+06
+kutno_uwd-eco,power_mw,140.858
+kutno_uwd-eco,setup_slack_ns,0.525069
+kutno_uwd-eco,synth_cells,62715
+kutno_uwd-eco,timed_endpoints,66907
+kutno_uwd-eco,wire_length_um,2.73387e+06

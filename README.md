@@ -26,15 +26,21 @@ on it is signed off: run A1-11's second whole sign-off ended with `SIGNOFF
 PASS kutno_uwd-a1: 30 passed`.** Both first whole runs failed `rtl` alone
 and passed everything else (see Open items). A1's worst setup path has
 +0.005 ns at ss.
-The B stepping of this RTL has a final
-database and GDS but is not signed off. Its ECO holds the kept clock wiring
-as fixed metal while it routes; run E16 (693f116, on R11 rebuilt on a new
-machine) routed with every net wired, after copying back the held clock
-wiring that the antenna rounds' global repair had destroyed, and its
-frozen-design comparison and own checks pass (`runs/r11_layout.rst`). Its
-sign-off has not run. Release 1.1 is not released: no `--release` run and no
-one-command clean `make signoff` of the three revisions has been made at
-this RTL.
+The B stepping of this RTL, run E16, is not signed off: its two whole
+sign-off runs on the same build and files each ended with `SIGNOFF FAIL
+kutno_uwd-eco: 29 passed; failed: rtl`. Both found the same 205 RTL
+registers that synthesis merged with equal ones without a partner, as
+R11's first whole run had, and every other check passed, `frozen` and
+`equiv` among them: `equiv` proves E16's netlist equal to R11's final
+netlist, and the `rtl` check alone passed 7 of 7 on both netlists on this
+build. The two failing `rtl` items stand in `signoff/pending` as rows
+whose reason starts with `tool:` (see Open items); no whole run has been
+made with them. Its ECO holds the kept clock wiring as fixed metal while
+it routes; run E16 (693f116, on R11 rebuilt on a new machine) routed with
+every net wired, after copying back the held clock wiring that the antenna
+rounds' global repair had destroyed (`runs/r11_layout.rst`). Release 1.1 is
+not released: no `--release` run and no one-command clean `make signoff` of
+the three revisions has been made at this RTL.
 
 The RTL is that of 4585285. Three faults found after run R9 are mended in
 the RTL of every revision, the QUEUE_PEAK patch's copy included: a
@@ -92,8 +98,35 @@ final database is pictured in `runs/r11_routed.png`. The own checks' rows
 come from `make measure` and `make gate-checks` on R11's final database, at
 the flow of 767de82.
 
-No B stepping of this RTL has been measured or signed off; Release 1.0's B
-stepping and its figures are under Release 1.0 below.
+The B stepping of this RTL is run E16: `make eco` at 693f116 on R11
+rebuilt on a new machine, whose final database and GDS the table measures.
+The sign-off figures are those of its whole sign-off runs (`make
+eco-signoff` at 28ba42f, with `--record`); the own checks' rows come from
+`make eco-compare` and `make eco-measure` on its final database.
+
+| B-stepping target | specification | measured | status | run, commit |
+|---|---|---|---|---|
+| frozen design | outline, pins, tree, flops kept; at most 2% moved | all kept (clock trees: 914 nets, 0 changed); 532 of 69,048 cells moved (0.770%); 490 cells added, 1,081 resized; `frozen` 6 of 6 | met | `make eco-compare`, E16, 693f116; sign-off runs of E16, 28ba42f |
+| equivalence to the frozen netlist | proved | `equiv` 6 of 6 against the base's final netlist | met | sign-off runs of E16, 28ba42f |
+| equivalence, RTL registers | proved | `rtl` failed 4 of 6 in both whole runs: 205 merged RTL registers without a partner, and 415 next states and 96 macro inputs differing through them; alone on the same build it passed 7 of 7 (2,230 s), as did R11's netlist (1,665 s); `equiv` proves the netlist equal to R11's | open: `tool:` rows in `signoff/pending` | sign-off runs of E16 and `--only rtl` runs, 28ba42f |
+| setup, func (ss / tt / ff) | met | +0.525 / +3.153 / +4.375 ns | met | sign-off runs of E16, 28ba42f |
+| hold with 60 ps uncertainty, func (ss / tt / ff) | met | +0.264 / +0.072 / +0.013 ns | met | sign-off runs of E16, 28ba42f |
+| setup / hold, shift (ss / tt / ff) | met | +22.765 / +23.612 / +23.823 ns; +0.264 / +0.072 / +0.013 ns | met | sign-off runs of E16, 28ba42f |
+| data transition | at most 1.0 ns | worst 0.904 ns at ss; `electrical` 19 of 19 | met | sign-off runs of E16, 28ba42f |
+| clock nets; clock-pin slew at typical | 0.6 ns; at most 150 ps | `clocks` 16 of 16; 118.7 ps worst | met | sign-off runs of E16, 28ba42f |
+| routing, DRC, LVS, antenna, power grid | clean, connected | clean (`routing` 6 of 6, `drc` 3 of 3, `lvs` 11 of 11, `antenna`), `grid` 7 of 7 | met | sign-off runs of E16, 28ba42f |
+| IR drop, power (estimates) | at most 3% per rail; none | 0.098% VPWR, 0.120% VGND; 140.9 mW | met | sign-off runs of E16, 28ba42f |
+| hold buffers | at most 8% of cell area | 17 cells, 170.2 um2 (20.0 um2 added by the ECO), 0.02% | met | `scripts/compare_frozen.py`, E16, 693f116 |
+| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.809 ns, 0.495 ns | met | `scripts/clock_report.tcl` on E16's hand-off SPEF, 693f116 |
+| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.538 ns, 0.298 ns; 0.086 ns | met | `scripts/clock_report.tcl`, E16, 693f116 |
+| scan chains | 8, balanced, shift clean | all 8 shift through (the ECO moves no flop and restitches no chain, so the chains are R11's: 1,780 or 1,781 flops, one lockup latch) | met | `scripts/scan_shift.py`, E16, 693f116 |
+| control outputs after reset | known | 9 of 9 known in a four-state run | met | `scripts/x_check.py`, E16, 693f116 |
+| bench, gate-level, coverage, mutants | as the base | 16 of 16; 24 of 24; 99.87% / 99.39%; 28 of 30 in the first run (13 and 25 surviving) and 29 of 30 in the second (13), 19 of 20 in both (108); each survivor is proved equivalent by `make mutant-proofs` | met | sign-off runs of E16, 28ba42f |
+
+The B stepping's worst paths and IR points are in
+`runs/e16_signoff_excerpts.txt`, and its final database is pictured in
+`runs/e16_routed.png`. Release 1.0's B stepping and its figures are under
+Release 1.0 below.
 
 ## Release 1.0
 
@@ -215,7 +248,7 @@ Release 1.0 stays buildable from commit 1274ebd.
 | `--release` runs | A stepping: `SIGNOFF PASS kutno_uwd: 31 passed` (7,350 s); B stepping: `SIGNOFF FAIL kutno_uwd-eco: 30 passed; failed: rtl` (405 registers' next states differ, through 200 RTL registers found without a partner, among them merged twins; the same netlist passed `rtl` 7 of 7 in E9's whole run, cause not traced); A1 stepping: not run | R8's build, clone of 257baa4 with the locked originals beside it (`runs/a1_9.rst`) |
 | A stepping of the mended RTL | GDS from the floorplan; 0 router violations, 0 antenna nets, no miss on extracted parasitics; own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.555 / 0.309 ns at ss, gap 0.071 ns; 15 hold buffers; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.429 / +0.256 ns at ss; first whole sign-off `SIGNOFF FAIL kutno_uwd: 29 passed; failed: rtl` (7,855 s, `--record`): setup +0.429 / +3.116 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns (func ss / tt / ff), 140.6 mW (estimate); `rtl` found 205 merged RTL registers without a partner, and alone on the same build (`--only rtl`) passed 7 of 7 in 1,664 s; second whole sign-off on the same build and files, with `--record`: `SIGNOFF PASS kutno_uwd: 30 passed` (8,666 s), the same figures | R11, RTL of 4585285, flow of 767de82 (`runs/r11_layout.rst`); second sign-off at ebbc0b0 |
 | A1 stepping on R11 | level bit 1 built on three spares (b717a11); 86 spares, 140 nets touched; routed in two rounds (2,693 s), 3 spare diodes; end check 0 new markers; `make a1-compare` passes (141 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.560 / 0.309 ns; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.005 / +0.256 ns at ss; queue path +0.0052 ns (A +0.4718 ns); first whole sign-off with `--record` (16,094 s, beside two other runs): `SIGNOFF FAIL kutno_uwd-a1: 29 passed; failed: rtl` (213 RTL registers without a partner: R11's merged ones and `queue_peak` on spare flops), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6, `lvs` 11 of 11, `slack` 42 of 42: setup +0.005 / +3.115 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns); `rtl` alone on the same build passed 7 of 7; second whole sign-off on the same build and files, with `--record` (14,526 s): `SIGNOFF PASS kutno_uwd-a1: 30 passed`, the same figures (`runs/a1_11_signoff_excerpts.txt`) | A1-11, b717a11 on R11 (`runs/r11_layout.rst`); first sign-off at 1c060c4, second at 04b1bf5 with the two `rtl` rows out of `signoff/pending` |
-| B stepping on R11 | ECO stage on R11 (E11, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E12, with the clock nets' wiring kept: routed to 0 violations and 0 antenna nets, ECO database saved after 5,223 s; the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open (`clk_root_0_net`, `clk_center_0_net` to `clk_center_3_net` and 2 more), whose kept wiring the router had changed (454 to 574 um on `clk_root_0_net`); touch-up, comparison, own checks and sign-off not run. E13, with the kept clock wiring held FIXED (91c3406): the first route stalled at 44 markers, met1 shorts between new or resized cells' nets and 22 kept clock leaf nets, and was stopped; with the clock nets over changed cells routed again (b6e1f2e, 253 of 914), the second reached 0 violations after 1 h 27 min and stopped in the antenna repair (ANT-0016 on a held clock net, whose flag was not ROUTED); the third (f93891a) reached 0 violations in about 64 min, and its antenna rounds (30, 4, 1 nets) left one signal net, `_03695_`, at a met1 side ratio of 680 against 400, so no database was written. E14, with a `buf_8` for a signal net still over the ratio after three rounds (6e37dea): 0 violations and 0 antenna nets, then six held clock nets (`axi_clk_root_net` and five leaves) without wiring in the database, which one more detailed route did not route; their held wiring copied back drew 43 router markers against other nets (shorts), so the stage now stops on any net without wiring (5bfc2ae), and keeps the held nets' flag FIXED for detailed routes; E15 with that lost the same six. E16, with the held wiring copied before each global-router step and attached again after it (693f116): round 1's global repair destroyed the six nets' wire and the copies were attached again, and the route ended with 0 violations, 0 antenna nets and every net wired (8,804 s); the touch-up cleared 21 pins over 1.0 ns (29 cells) and routed again (6,093 s); GDS written; `make eco-compare` passes (490 cells added, 1,081 resized, 532 of 69,048 moved, 0.770%; clock trees unchanged); hand-off views func +0.525 / +0.264 ns at ss; `make eco-measure`: clk 2.809 ns insertion, 0.495 ns skew, axi_clk 2.538 / 0.298 ns, gap 0.086 ns at ss, 8 of 8 chains, 9 of 9 control outputs known after reset; sign-off not run | E11 to E16 on R11 (`runs/r11_layout.rst`) |
+| B stepping on R11 | ECO stage on R11 (E11, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E12, with the clock nets' wiring kept: routed to 0 violations and 0 antenna nets, ECO database saved after 5,223 s; the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open (`clk_root_0_net`, `clk_center_0_net` to `clk_center_3_net` and 2 more), whose kept wiring the router had changed (454 to 574 um on `clk_root_0_net`); touch-up, comparison, own checks and sign-off not run. E13, with the kept clock wiring held FIXED (91c3406): the first route stalled at 44 markers, met1 shorts between new or resized cells' nets and 22 kept clock leaf nets, and was stopped; with the clock nets over changed cells routed again (b6e1f2e, 253 of 914), the second reached 0 violations after 1 h 27 min and stopped in the antenna repair (ANT-0016 on a held clock net, whose flag was not ROUTED); the third (f93891a) reached 0 violations in about 64 min, and its antenna rounds (30, 4, 1 nets) left one signal net, `_03695_`, at a met1 side ratio of 680 against 400, so no database was written. E14, with a `buf_8` for a signal net still over the ratio after three rounds (6e37dea): 0 violations and 0 antenna nets, then six held clock nets (`axi_clk_root_net` and five leaves) without wiring in the database, which one more detailed route did not route; their held wiring copied back drew 43 router markers against other nets (shorts), so the stage now stops on any net without wiring (5bfc2ae), and keeps the held nets' flag FIXED for detailed routes; E15 with that lost the same six. E16, with the held wiring copied before each global-router step and attached again after it (693f116): round 1's global repair destroyed the six nets' wire and the copies were attached again, and the route ended with 0 violations, 0 antenna nets and every net wired (8,804 s); the touch-up cleared 21 pins over 1.0 ns (29 cells) and routed again (6,093 s); GDS written; `make eco-compare` passes (490 cells added, 1,081 resized, 532 of 69,048 moved, 0.770%; clock trees unchanged); hand-off views func +0.525 / +0.264 ns at ss; `make eco-measure`: clk 2.809 ns insertion, 0.495 ns skew, axi_clk 2.538 / 0.298 ns, gap 0.086 ns at ss, 8 of 8 chains, 9 of 9 control outputs known after reset; first whole sign-off with `--record` (7,565 s): `SIGNOFF FAIL kutno_uwd-eco: 29 passed; failed: rtl` (205 merged RTL registers without a partner, 415 next states and 96 macro inputs differing through them), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6 against R11's final netlist, `lvs` 11 of 11, `slack` 42 of 42: setup +0.525 / +3.153 / +4.375 ns, hold +0.264 / +0.072 / +0.013 ns with 60 ps; worst data transition 0.904 ns; 140.9 mW); second whole sign-off on the same build and files, with `--record` (6,797 s): the same verdict, the same 205 registers and the same figures; the two `rtl` items then listed in `signoff/pending` as `tool:` rows (`runs/e16_signoff_excerpts.txt`) | E11 to E16 on R11 (`runs/r11_layout.rst`); both sign-off runs at 28ba42f, with no `rtl` row in `signoff/pending` |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
@@ -336,9 +369,15 @@ clustering of each gate.
   (213 registers, `queue_peak` on spare flops among them) and its second
   passed, on the same build and files. The B stepping's `--release` run on
   R8's build failed in the same way on a netlist that E9's whole run had
-  passed; its rows in `signoff/pending` start with `tool:`. What decides
-  the verdict is not known, and the project has no own check of the
-  netlist against the RTL.
+  passed. E16's two whole runs, on the same build and files, both failed
+  it with the same 205 registers, and the check alone on the same build
+  passed 7 of 7, as did R11's netlist alone on this build; `equiv` in the
+  same whole runs proves E16's netlist equal to R11's. The rows
+  `kutno_uwd-eco:rtl:registers` and `kutno_uwd-eco:rtl:macros` in
+  `signoff/pending` start with `tool:`, and those runs alone stand in. In
+  the whole runs the check read the RTL a second time, optimised, late in
+  the run, and in the runs alone it did not; what decides that is not
+  known, and the project has no own check of the netlist against the RTL.
 * A1-9's `lvs` short between `a1_level_tap_4` and `a1_peak_5` came, as
   far as the record shows, from the route's marker rounds: a round held
   every earlier net FIXED and routed again only the kept nets beside a
@@ -396,7 +435,8 @@ clustering of each gate.
   `.ci/run` in a clean clone of d4474ed with an empty HOME passed in 50 min,
   on a machine that was running two detailed routes beside it, and in a
   clean clone of 621de2c in 47.5 min beside a whole sign-off run; neither
-  time says what CI's own machine takes.
+  time says what CI's own machine takes. CI's own run of 88bd037 passed in
+  72 min (4,338 s), more than three times the aim.
 
 ## Using the repository
 
