@@ -70,7 +70,26 @@ $(eval $(call stage,4_1_cts,cts,$(STAGES)/3_4_place.odb))
 $(eval $(call stage,4_2_repair,cts_repair,$(STAGES)/4_1_cts.odb))
 $(eval $(call stage,5_1_grt,global_route,$(STAGES)/4_2_repair.odb))
 $(eval $(call stage,5_2_route,detail_route,$(STAGES)/5_1_grt.odb))
-$(eval $(call stage,5_3_repair,route_repair,$(STAGES)/5_2_route.odb))
+
+# Antenna buffers on the routed design
+# When the router stops on DRT-1231, the pin that it names goes into the stage's access file and the
+# stage runs again, up to five tries in all (flow/route_access.tcl).
+$(STAMPS)/5_2_antenna.sum: flow/route_antenna.tcl flow/antenna_buffers.tcl flow/route_access.tcl flow/setup.tcl $(SDC) $(VIEWS) $(STAGES)/5_2_route.odb
+$(STAGES)/5_2_antenna.odb: $(STAMPS)/5_2_antenna.sum
+	@mkdir -p $(LOGS) $(STAGES)/reports
+	@echo "stage 5_2_antenna"
+	@start=$$(date +%s); \
+	rm -f $(STAGES)/reports/access_antenna.txt; \
+	for attempt in 1 2 3 4 5; do \
+	    if $(OPENROAD) flow/route_antenna.tcl > $(LOGS)/5_2_antenna.log 2>&1; then break; fi; \
+	    pin=$$(sed -n 's/.*ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_2_antenna.log); \
+	    if [ -z "$$pin" ] || [ $$attempt = 5 ]; then tail -20 $(LOGS)/5_2_antenna.log; exit 1; fi; \
+	    echo "$$pin" >> $(STAGES)/reports/access_antenna.txt; \
+	    echo "5_2_antenna: DRT-1231 at $$pin; the stage runs again with that pin's net"; \
+	done; \
+	echo "stage 5_2_antenna done in $$(( $$(date +%s) - start )) s"
+
+$(eval $(call stage,5_3_repair,route_repair,$(STAGES)/5_2_antenna.odb))
 $(eval $(call stage,6_final,finish,$(STAGES)/5_3_repair.odb))
 
 floorplan: $(STAGES)/2_6_pdn.odb
@@ -160,6 +179,8 @@ ECO_FINAL := $(ECO_STAGES)/final
 ECO_DB := $(ECO_FINAL)/6_final.odb
 ECO_NETLIST := $(ECO_FINAL)/kutno_uwd.v
 ECO_GDS := $(ECO_FINAL)/kutno_uwd.gds
+ECO_PARASITICS := $(ECO_STAGES)/base_signoff/parasitics
+ECO_SPEF := $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
 
 define handoff
 $(STAMPS)/handoff_$(1).sum: flow/handoff.tcl scripts/insertion_table.tcl scripts/check_handoff_sdc.tcl $(2) $(5) $(6) $(VIEWS)
@@ -190,8 +211,9 @@ handoff-eco: $(HANDOFF)/kutno_uwd-eco/kutno_uwd_ff_n40C_1v95.lib
 
 # Own measurements on the final database
 # Utilization, clock insertion and skew over every sink (SRAM clock pins included) and the hold
-# buffers' share of the cell area; the clock report and the hold share fail on the specification's limits.
-measure: $(STAGES)/6_final.odb $(HANDOFF)/kutno_uwd/kutno_uwd_ff_n40C_1v95.lib
+# buffers' share of the cell area; the clock report and the hold share fail on the specification's limits,
+# and the transition check on the SDC's.
+measure: $(STAGES)/6_final.odb $(HANDOFF)/kutno_uwd/kutno_uwd_ff_n40C_1v95.lib $(ECO_SPEF)
 	@mkdir -p $(LOGS)
 	CHECK_DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization.log 2>&1 || { tail -20 $(LOGS)/utilization.log; exit 1; }
 	tail -1 $(LOGS)/utilization.log
@@ -200,8 +222,25 @@ measure: $(STAGES)/6_final.odb $(HANDOFF)/kutno_uwd/kutno_uwd_ff_n40C_1v95.lib
 	CHECK_DB=$(STAGES)/6_final.odb SPEF=$(HANDOFF)/kutno_uwd/kutno_uwd_ ARRIVALS=$(STAGES)/reports/arrivals.csv \
 	    $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -30 $(LOGS)/clock_report.log; exit 1; }
 	tail -1 $(LOGS)/clock_report.log
+	$(call transition_check,kutno_uwd,$(STAGES)/6_final.odb,$(ECO_PARASITICS)/,constraints/kutno_uwd_func.sdc,constraints/kutno_uwd_shift.sdc)
 	IMAGE_DB=$(STAGES)/6_final.odb IMAGE_PNG=$(STAGES)/reports/clock_tree.png ARRIVALS=$(STAGES)/reports/arrivals.csv \
 	    openroad -python -exit scripts/clock_image.py > $(LOGS)/clock_image.log 2>&1 || { tail -20 $(LOGS)/clock_image.log; exit 1; }
+
+# Transitions on the sign-off's extraction against each mode's SDC limits
+# The clock-path limit of the SDC binds the clock trees, which the sign-off's electrical check does not
+# judge. $(1) names the log, $(2) is the database, $(3) the extraction's path prefix, and $(4) and $(5)
+# the functional and shift SDC. Both modes run even when the first fails.
+define transition_check
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	for mode in func shift; do \
+	    sdc=$$$$([ $$$$mode = func ] && echo $(4) || echo $(5)); \
+	    CHECK_DB=$(2) SPEF=$(3) CHECK_SDC=$$$$sdc CHECK_MODE=$$$$mode $(OPENROAD) scripts/transition_check.tcl \
+	        > $(LOGS)/$(1)_transition_$$$$mode.log 2>&1 || { grep "^FAIL" $(LOGS)/$(1)_transition_$$$$mode.log | head -10; failed=1; }; \
+	    tail -1 $(LOGS)/$(1)_transition_$$$$mode.log; \
+	done; \
+	exit $$$$failed
+endef
 
 # Gate-level checks on the final netlist
 # A pattern is shifted through every scan chain, and a four-state run checks that no control output is

@@ -24,7 +24,7 @@ $(A1_MAPPED): $(STAMPS)/a1_map.sum
 # Each round of the route is a session of its own (flow/a1_route.tcl), at most six.
 A1_HELD := $(A1_STAGES)/a1_held.odb
 A1_ROUTED := $(A1_STAGES)/a1_routed.odb
-$(STAMPS)/a1_route.sum: flow/a1_route.tcl flow/a1_markers.tcl flow/a1_wires.py flow/setup.tcl constraints/kutno_uwd_func.sdc $(VIEWS) $(A1_MAPPED)
+$(STAMPS)/a1_route.sum: flow/a1_route.tcl flow/route_access.tcl flow/a1_markers.tcl flow/a1_wires.py flow/setup.tcl constraints/kutno_uwd_func.sdc $(VIEWS) $(A1_MAPPED)
 $(A1_DB): $(STAMPS)/a1_route.sum
 	@mkdir -p $(LOGS) $(A1_FINAL)
 	@echo "stage a1 route"
@@ -91,17 +91,28 @@ a1-compare: $(A1_DB) $(A1_CHECKED)
 $(eval $(call handoff,kutno_uwd-a1,$(A1_DB),$(A1_NETLIST),$(A1_GDS),constraints/kutno_uwd_func.sdc,constraints/kutno_uwd_shift.sdc))
 handoff-a1: $(HANDOFF)/kutno_uwd-a1/kutno_uwd_ff_n40C_1v95.lib
 
+# The sign-off's own extraction of the A1 database, run alone into a folder of its own, for the
+# transition check
+A1_PARASITICS := $(A1_STAGES)/final_signoff/parasitics
+A1_SPEF := $(A1_PARASITICS)/ss_100C_1v60.spef $(A1_PARASITICS)/ff_n40C_1v95.spef
+$(STAMPS)/a1_parasitics.sum: $(A1_DB) signoff/kutno_uwd-a1.toml
+$(A1_SPEF) &: $(STAMPS)/a1_parasitics.sum $(A1_DESIGN)
+	@mkdir -p $(LOGS)
+	signoff run signoff/kutno_uwd-a1.toml --only parasitics -j 4 --out $(A1_STAGES)/final_signoff > $(LOGS)/a1_parasitics.log 2>&1 || { tail -20 $(LOGS)/a1_parasitics.log; exit 1; }
+	tail -1 $(LOGS)/a1_parasitics.log
+
 # Own measurements on the A1 database
 # Utilization, the clock report on A1's hand-off parasitics, scan shift through every chain and the
-# four-state reset run, as for the A stepping; and the output queue's worst setup path on A's and on
-# A1's hand-off views, before and after the change's taps on the queue level.
-a1-measure: $(A1_DB) $(HANDOFF)/kutno_uwd-a1/kutno_uwd_ff_n40C_1v95.lib $(HANDOFF)/kutno_uwd/kutno_uwd_ff_n40C_1v95.lib
+# four-state reset run and the transition check, as for the A stepping; and the output queue's worst
+# setup path on A's and on A1's hand-off views, before and after the change's taps on the queue level.
+a1-measure: $(A1_DB) $(HANDOFF)/kutno_uwd-a1/kutno_uwd_ff_n40C_1v95.lib $(HANDOFF)/kutno_uwd/kutno_uwd_ff_n40C_1v95.lib $(A1_SPEF)
 	@mkdir -p $(LOGS) $(A1_STAGES)/reports
 	CHECK_DB=$(A1_DB) $(OPENROAD) scripts/utilization.tcl > $(LOGS)/a1_utilization.log 2>&1 || { tail -20 $(LOGS)/a1_utilization.log; exit 1; }
 	tail -1 $(LOGS)/a1_utilization.log
 	CHECK_DB=$(A1_DB) SPEF=$(HANDOFF)/kutno_uwd-a1/kutno_uwd_ ARRIVALS=$(A1_STAGES)/reports/arrivals.csv \
 	    $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/a1_clock_report.log 2>&1 || { tail -30 $(LOGS)/a1_clock_report.log; exit 1; }
 	tail -1 $(LOGS)/a1_clock_report.log
+	$(call transition_check,kutno_uwd-a1,$(A1_DB),$(A1_PARASITICS)/,constraints/kutno_uwd_func.sdc,constraints/kutno_uwd_shift.sdc)
 	python3 scripts/scan_shift.py --design $(A1_DB) --chains $(STAGES)/scan_chains.txt --work $(BUILD)/gate/a1_scan_shift
 	python3 scripts/x_check.py --design $(A1_DB) --work $(BUILD)/gate/a1_x_check
 	@for rev in kutno_uwd kutno_uwd-a1; do \

@@ -1,10 +1,8 @@
 # Kutno-UWD hold and transition ECO, B stepping
 
-# ECO_STAGES, ECO_ROUTED, ECO_FINAL, ECO_DB and ECO_GDS come from the Makefile, whose hand-off rules
-# use them first. The ECO stage writes ECO_ROUTED; the touch-up writes the final database, DEF,
-# netlist and GDS into ECO_FINAL.
-ECO_PARASITICS := $(ECO_STAGES)/base_signoff/parasitics
-ECO_SPEF := $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
+# ECO_STAGES, ECO_ROUTED, ECO_FINAL, ECO_DB, ECO_GDS and the base's ECO_SPEF come from the Makefile,
+# whose hand-off and measurement rules use them first. The ECO stage writes ECO_ROUTED; the touch-up
+# writes the final database, DEF, netlist and GDS into ECO_FINAL.
 
 .PHONY: eco eco-compare eco-measure eco-signoff
 
@@ -20,7 +18,7 @@ $(ECO_SPEF) &: $(STAMPS)/eco_parasitics.sum
 # ECO stage on the routed base
 # The stage repairs and rips up every signal net but the clock nets; their wiring is then held FIXED
 # for the route, in a session of its own, and set back to ROUTED, as in the A stepping, after it.
-ECO_ROUTE := flow/eco_route.tcl flow/eco_clock_rip.tcl flow/a1_wires.py scripts/wire_codec.py
+ECO_ROUTE := flow/eco_route.tcl flow/antenna_buffers.tcl flow/eco_clock_rip.tcl flow/a1_wires.py scripts/wire_codec.py
 define eco_route
 	openroad -python -exit flow/a1_wires.py hold $(1)_ripped.odb $(1)_held.odb - > $(LOGS)/$(2)_hold.log 2>&1 || { tail -20 $(LOGS)/$(2)_hold.log; exit 1; }
 	tail -2 $(LOGS)/$(2)_hold.log
@@ -81,15 +79,27 @@ eco-compare: $(ECO_DB)
 	@mkdir -p $(LOGS)
 	ECO_DB=$(ECO_DB) openroad -python -exit scripts/compare_frozen.py 2>&1 | tee $(LOGS)/compare_frozen.log | grep -v "^\[\|^OpenROAD\|^Features\|^This\|^Components"
 
+# The sign-off's own extraction of the B database, run alone into a folder of its own, for the
+# transition check
+ECO_FINAL_PARASITICS := $(ECO_STAGES)/final_signoff/parasitics
+ECO_FINAL_SPEF := $(ECO_FINAL_PARASITICS)/ss_100C_1v60.spef $(ECO_FINAL_PARASITICS)/ff_n40C_1v95.spef
+$(STAMPS)/eco_final_parasitics.sum: $(ECO_DB) signoff/kutno_uwd-eco.toml
+$(ECO_FINAL_SPEF) &: $(STAMPS)/eco_final_parasitics.sum
+	@mkdir -p $(LOGS)
+	signoff run signoff/kutno_uwd-eco.toml --only parasitics -j 4 --out $(ECO_STAGES)/final_signoff > $(LOGS)/eco_final_parasitics.log 2>&1 || { tail -20 $(LOGS)/eco_final_parasitics.log; exit 1; }
+	tail -1 $(LOGS)/eco_final_parasitics.log
+
 # Own measurements on the B database
 # The ECO and its touch-up route the clock nets again, so the clock report reads the B stepping's own
 # hand-off parasitics. It reads the A stepping's functional SDC, whose clocks the B stepping keeps. Scan
-# shift follows the A stepping's chain list, since the ECO moves no flop and restitches no chain.
-eco-measure: $(ECO_DB) $(HANDOFF)/kutno_uwd-eco/kutno_uwd_ff_n40C_1v95.lib
+# shift follows the A stepping's chain list, since the ECO moves no flop and restitches no chain. The
+# transition check reads the B stepping's own SDC.
+eco-measure: $(ECO_DB) $(HANDOFF)/kutno_uwd-eco/kutno_uwd_ff_n40C_1v95.lib $(ECO_FINAL_SPEF)
 	@mkdir -p $(LOGS) $(ECO_STAGES)/reports
 	CHECK_DB=$(ECO_DB) SPEF=$(HANDOFF)/kutno_uwd-eco/kutno_uwd_ ARRIVALS=$(ECO_STAGES)/reports/arrivals.csv \
 	    $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/eco_clock_report.log 2>&1 || { tail -30 $(LOGS)/eco_clock_report.log; exit 1; }
 	tail -1 $(LOGS)/eco_clock_report.log
+	$(call transition_check,kutno_uwd-eco,$(ECO_DB),$(ECO_FINAL_PARASITICS)/,constraints/kutno_uwd_func_eco.sdc,constraints/kutno_uwd_shift_eco.sdc)
 	python3 scripts/scan_shift.py --design $(ECO_DB) --chains $(STAGES)/scan_chains.txt --work $(BUILD)/gate/eco_scan_shift
 	python3 scripts/x_check.py --design $(ECO_DB) --work $(BUILD)/gate/eco_x_check
 

@@ -289,32 +289,16 @@ if {$round == 0} {
 # writes them from the router's DRT-1231 and runs the round again, at most three times): their nets
 # are routed again too. In runs A1-6 and A1-7 the antenna round stopped on DRT-1231 at
 # u_plan_gate.slot_valid[4]/RESET_B, of the reset net net6287 that round 0 had routed, whether the
-# round held that net FIXED or not.
+# round held that net FIXED or not (flow/route_access.tcl).
+source flow/route_access.tcl
 set access_file $a1_reports/access_$round.txt
-if {[file exists $access_file]} {
-    set f [open $access_file]
-    set pins [split [string trim [read $f]] \n]
-    close $f
-    foreach pin $pins {
-        set slash [string last / $pin]
-        set inst_name [string range $pin 0 [expr {$slash - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ ""} $inst_name]]
-        }
-        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"} {
-            error "pin $pin is not in the database"
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            error "pin $pin has no signal net"
-        }
-        if {[$net getWire] ne "NULL"} {
-            mark_for_route $net
-        }
-        lappend touched [$net getName]
-        puts "round $round: net [$net getName] is routed again, since pin $pin had no access point"
+foreach entry [access_nets $block $access_file] {
+    lassign $entry net pin
+    if {[$net getWire] ne "NULL"} {
+        mark_for_route $net
     }
+    lappend touched [$net getName]
+    puts "round $round: net [$net getName] is routed again, since pin $pin had no access point"
 }
 global_route -end_incremental -congestion_report_file $a1_reports/congestion_$round.rpt
 detailed_route {*}$route_args

@@ -265,13 +265,46 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {800 500}
 check_placement -verbose
 
-# Balance each level by downsizing its early drivers
-# Top down, every driver is brought as close as it can come to the level's latest output arrival at
-# the slow corner, over both clocks, without passing it. The ss slew limits are margins under the
-# 0.6 ns clock limit, and for leaves under the 150 ps limit at the clock pins at tt.
+# Slew limits at the slow corner on placement estimates
+# Those of the buffer levels are margins under the SDC's 0.6 ns clock-path limit, which the tap
+# inputs at the end of a long branch net exceed once routed: there the estimates read low by about
+# 0.07 ns. The leaves' limit keeps the clock pins under the 150 ps limit at tt.
 set ::clock_tree_built 1
 read_sdc constraints/kutno_uwd_flow.sdc
 estimate_parasitics -placement
+set slew_limits {center 0.5 branch 0.5 tap 0.5 leaf 0.17}
+
+proc output_pin {inst} {
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+    return [get_pins [$inst getName]/$output]
+}
+
+# The worst slew at the slow corner over a driver's load pins
+proc load_slew {inst} {
+    set worst 0.0
+    foreach pin [[[$inst findITerm X] getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            continue
+        }
+        set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $sta_pin slew_max])}]
+    }
+    return $worst
+}
+
+# The slew that a driver's level limit applies to
+# For a tap, branch or center buffer it is the worst over its load pins, which lie at the ends of long
+# nets; for a gate copy and a leaf buffer, the output pin's.
+proc driver_slew {inst level} {
+    if {$level eq "leaf" || [$inst findITerm X] eq "NULL"} {
+        return [get_property [output_pin $inst] slew_max]
+    }
+    return [load_slew $inst]
+}
+
+# Balance each level by downsizing its early drivers
+# Top down, every driver is brought as close as it can come to the level's latest output arrival at
+# the slow corner, over both clocks, without passing it and without passing its level's slew limit.
 set ladders {
     sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12
     sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8
@@ -283,50 +316,144 @@ set ladders {
     sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2
     sky130_fd_sc_hd__sdlclkp_2 {}
 }
-set slew_limits {center 0.5 branch 0.5 tap 0.5 leaf 0.17}
 
-proc output_pin {inst} {
-    set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
-    return [get_pins [$inst getName]/$output]
-}
-
-foreach level {center branch tap leaf} {
-    set target 0
-    foreach inst $tree_levels($level) {
-        set target [expr {max($target, [get_property [output_pin $inst] arrival_max_rise])}]
-    }
-    set limit [dict get $slew_limits $level]
-    set open $tree_levels($level)
-    set resized 0
-    while {[llength $open] > 0} {
-        set tried {}
-        foreach inst $open {
-            set next [lindex [dict get $ladders [[$inst getMaster] getName]] 0]
-            if {$next ne "" && [get_property [output_pin $inst] arrival_max_rise] < $target - 0.02} {
-                lappend tried [list $inst [$inst getMaster]]
-                $inst swapMaster [$db findMaster $next]
-            }
+proc balance {pass} {
+    global tree_levels slew_limits ladders db
+    foreach level {center branch tap leaf} {
+        set target 0
+        foreach inst $tree_levels($level) {
+            set target [expr {max($target, [get_property [output_pin $inst] arrival_max_rise])}]
         }
-        estimate_parasitics -placement
-        set open {}
-        set undone 0
-        foreach entry $tried {
-            lassign $entry inst master
-            set pin [output_pin $inst]
-            if {[get_property $pin arrival_max_rise] > $target || [get_property $pin slew_max] > $limit} {
-                $inst swapMaster $master
-                incr undone
-            } else {
-                lappend open $inst
-                incr resized
+        set limit [dict get $slew_limits $level]
+        set open $tree_levels($level)
+        set resized 0
+        while {[llength $open] > 0} {
+            set tried {}
+            foreach inst $open {
+                set next [lindex [dict get $ladders [[$inst getMaster] getName]] 0]
+                if {$next ne "" && [get_property [output_pin $inst] arrival_max_rise] < $target - 0.02} {
+                    lappend tried [list $inst [$inst getMaster]]
+                    $inst swapMaster [$db findMaster $next]
+                }
             }
-        }
-        if {$undone > 0} {
             estimate_parasitics -placement
+            set open {}
+            set undone 0
+            foreach entry $tried {
+                lassign $entry inst master
+                if {[get_property [output_pin $inst] arrival_max_rise] > $target || [driver_slew $inst $level] > $limit} {
+                    $inst swapMaster $master
+                    incr undone
+                } else {
+                    lappend open $inst
+                    incr resized
+                }
+            }
+            if {$undone > 0} {
+                estimate_parasitics -placement
+            }
+        }
+        puts [format "balance %d, %s: %d steps down on %d drivers, toward %.3f ns" $pass $level $resized \
+            [llength $tree_levels($level)] $target]
+    }
+}
+
+# The worst slew of each buffer level against its limit
+proc level_slews {label} {
+    global tree_levels slew_limits
+    set over 0
+    foreach level {center branch tap} {
+        set worst 0.0
+        set worst_inst ""
+        foreach inst $tree_levels($level) {
+            set slew [driver_slew $inst $level]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_inst [$inst getName]
+            }
+        }
+        set limit [dict get $slew_limits $level]
+        puts [format "%s, %s: %d drivers, worst slew %.3f ns at ss under %s (limit %.2f)" $label $level \
+            [llength $tree_levels($level)] $worst $worst_inst $limit]
+        if {$worst > $limit} {
+            incr over
         }
     }
-    puts [format "%s: %d steps down on %d drivers, toward %.3f ns" $level $resized [llength $tree_levels($level)] $target]
+    return $over
 }
+
+balance 1
+
+# Split each buffer that the balancing left over its level's limit
+# Such a buffer was never downsized, so it stands at its first size, buf_16, the largest; one that a
+# split below has since loaded more goes back to buf_16 first. A buf_16 over the limit has its loads
+# halved by place: the buffer moves to the first half's centroid, and a new buf_16 on the same input
+# net serves the second half. Rounds, bottom up, repeat until none is over, at most four; the levels
+# are then balanced again. Clock-gate copies are left as they are.
+set splits 0
+for {set round 1} {$round <= 4} {incr round} {
+    set split 0
+    foreach level {tap branch center} {
+        set limit [dict get $slew_limits $level]
+        foreach inst $tree_levels($level) {
+            if {[$inst findITerm X] eq "NULL" || [load_slew $inst] <= $limit} {
+                continue
+            }
+            set items {}
+            foreach pin [[[$inst findITerm X] getNet] getITerms] {
+                if {![$pin isOutputSignal]} {
+                    lappend items [pin_item $pin 1]
+                }
+            }
+            if {[$inst getMaster] ne $buffer_master} {
+                puts [format "round %d: %s (%s) back to %s" $round [$inst getName] [[$inst getMaster] getName] \
+                    [$buffer_master getName]]
+                $inst swapMaster $buffer_master
+                incr split
+                continue
+            }
+            if {[llength $items] < 2} {
+                continue
+            }
+            regexp {^(.*)_\d+$} [$inst getName] -> prefix
+            set index 0
+            while {[$block findInst ${prefix}_$index] ne "NULL"} {
+                incr index
+            }
+            lassign [partition $items 2] kept moved
+            lassign [centroid $kept] x y
+            $inst setLocation [expr {int($x)}] [expr {int($y)}]
+            set buffer [place_driver "" $buffer_master ${prefix}_$index [centroid $moved] X]
+            [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+            set net [[$buffer findITerm X] getNet]
+            set ndr [[[$inst findITerm X] getNet] getNonDefaultRule]
+            if {$ndr ne "NULL"} {
+                $net setNonDefaultRule $ndr
+            }
+            foreach item $moved {
+                [lindex $item 3] disconnect
+                [lindex $item 3] connect $net
+            }
+            lappend tree_levels($level) $buffer
+            puts [format "round %d: %s (%s) split, %d of its %d loads to %s" $round [$inst getName] \
+                [[$inst getMaster] getName] [llength $moved] [llength $items] [$buffer getName]]
+            incr split
+        }
+    }
+    incr splits $split
+    if {$split == 0} {
+        break
+    }
+    detailed_placement -max_displacement {800 500}
+    estimate_parasitics -placement
+}
+if {[level_slews "after $splits splits"] > 0} {
+    error "tree buffers over their slew limit after splitting"
+}
+if {$splits > 0} {
+    balance 2
+}
+level_slews "balanced"
 foreach {clock_name port_net} $clocks {
     foreach root $tree_roots($clock_name) {
         set pin [output_pin $root]

@@ -186,28 +186,8 @@ diode_rounds 1 3
 # beside the flop, joined it through met2 too, so the pin's met1 never held a diffusion. A buf_8
 # beside the pins takes the long wire on an input of 0.7425 um2, 4.7 times the flop's D pin, and
 # the global router routes both nets again, the long one on met3 (tried on E13's routed database).
-# Its name starts with antenna_buffer; the log names each net.
-proc antenna_pins {report} {
-    set pins [dict create]
-    set net_name ""
-    set pin_name ""
-    set f [open $report]
-    foreach line [split [read $f] \n] {
-        if {[regexp {^\s*Net:\s*(\S+)} $line -> net_name]} {
-            set pin_name ""
-        } elseif {[regexp {^\s*Pin:\s*(\S+)} $line -> pin_name]} {
-        } elseif {[string match {*(VIOLATED)*} $line]} {
-            if {$pin_name eq ""} {
-                error "antenna report: a violation without a pin under net $net_name"
-            }
-            if {![dict exists $pins $net_name] || $pin_name ni [dict get $pins $net_name]} {
-                dict lappend pins $net_name $pin_name
-            }
-        }
-    }
-    close $f
-    return $pins
-}
+# Its name starts with antenna_buffer; the log names each net (flow/antenna_buffers.tcl).
+source flow/antenna_buffers.tcl
 if {[check_antennas -report_file $antenna_report] > 0} {
     set violating [antenna_pins $antenna_report]
     if {[dict size $violating] == 0} {
@@ -223,38 +203,7 @@ if {[check_antennas -report_file $antenna_report] > 0} {
     set copies [copy_held]
     flag_held ROUTED
     global_route -start_incremental
-    dict for {net_name pin_names} $violating {
-        set net [$block findNet $net_name]
-        if {[$net getSigType] eq "CLOCK"} {
-            error "clock net $net_name over the antenna ratio after three rounds"
-        }
-        set loads {}
-        set sum_x 0
-        set sum_y 0
-        foreach pin_name $pin_names {
-            set iterm [$block findITerm $pin_name]
-            if {$iterm eq "NULL"} {
-                error "antenna report names pin $pin_name, which is not in the database"
-            }
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
-            set sta_name [string map {"\\" ""} $pin_name]
-            foreach pin [get_pins -of_objects [get_nets $net_name]] {
-                if {[get_full_name $pin] eq $sta_name} {
-                    lappend loads $pin
-                }
-            }
-        }
-        if {[llength $loads] != [llength $pin_names]} {
-            error "net $net_name: found [llength $loads] of the [llength $pin_names] violating pins in the timer"
-        }
-        set units [$block getDbUnitsPerMicron]
-        set location [list [expr {$sum_x / double($units * [llength $pin_names])}] [expr {$sum_y / double($units * [llength $pin_names])}]]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] -load_pins $loads \
-            -location $location -buffer_name antenna_buffer -net_name antenna_net
-        puts "antenna buffer: net $net_name, [llength $pin_names] inputs: $pin_names"
-    }
+    insert_antenna_buffers $block $violating
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement -max_displacement {60 30}
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0

@@ -1,7 +1,7 @@
 # Repair on extracted parasitics
 
 source flow/setup.tcl
-open_stage 5_2_route
+open_stage 5_2_antenna
 set_thread_count 8
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
@@ -52,7 +52,7 @@ set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
     [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
 if {$misses == 0} {
     puts "no slew, capacitance, setup or hold miss on extracted parasitics; routing kept"
-    file copy -force $stage_dir/5_2_route.odb $stage_dir/5_3_repair.odb
+    file copy -force $stage_dir/5_2_antenna.odb $stage_dir/5_3_repair.odb
     # The copy keeps the routed stage's date, which make would read as older than this stage's stamp
     file mtime $stage_dir/5_3_repair.odb [clock seconds]
     exit
