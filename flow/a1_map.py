@@ -174,12 +174,21 @@ if level_nets[1] is None:
           " and bit 0's net, checked on the random counts")
 
 # Find the other frozen nets
+# The clear_seen flop samples the toggle directly or through the hold buffers that repair put on the
+# crossing (dlygate or buf cells, one after another).
 clear_toggle = pin_net(find_flop(r"u_axil_regs\.cmd_clear_tgl\S*"), "Q")
 clear_seen = None
-for iterm in clear_toggle.getITerms():
-    inst = iterm.getInst()
-    if re.search(r"clear_seen", inst.getName()) and iterm.getMTerm().getName() == "D":
-        clear_seen = pin_net(inst, "Q")
+front = [clear_toggle]
+while front and clear_seen is None:
+    net = front.pop()
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isOutputSignal():
+            continue
+        if re.search(r"clear_seen", inst.getName()) and iterm.getMTerm().getName() == "D":
+            clear_seen = pin_net(inst, "Q")
+        elif re.fullmatch(r"sky130_fd_sc_hd__(dlygate4sd\d|buf)_\d+", inst.getMaster().getName()):
+            front.append(pin_net(inst, "X"))
 if clear_seen is None:
     fail("no clear_seen flop samples cmd_clear_tgl")
 print(f"counter clear: {clear_toggle.getName()} against {clear_seen.getName()}")
