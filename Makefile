@@ -234,12 +234,12 @@ define transition_check
 	@mkdir -p $(LOGS)
 	@failed=0; \
 	for mode in func shift; do \
-	    sdc=$$$$([ $$$$mode = func ] && echo $(4) || echo $(5)); \
-	    CHECK_DB=$(2) SPEF=$(3) CHECK_SDC=$$$$sdc CHECK_MODE=$$$$mode $(OPENROAD) scripts/transition_check.tcl \
-	        > $(LOGS)/$(1)_transition_$$$$mode.log 2>&1 || { grep "^FAIL" $(LOGS)/$(1)_transition_$$$$mode.log | head -10; failed=1; }; \
-	    tail -1 $(LOGS)/$(1)_transition_$$$$mode.log; \
+	    sdc=$$([ $$mode = func ] && echo $(4) || echo $(5)); \
+	    CHECK_DB=$(2) SPEF=$(3) CHECK_SDC=$$sdc CHECK_MODE=$$mode $(OPENROAD) scripts/transition_check.tcl \
+	        > $(LOGS)/$(1)_transition_$$mode.log 2>&1 || { grep "^FAIL" $(LOGS)/$(1)_transition_$$mode.log | head -10; failed=1; }; \
+	    tail -1 $(LOGS)/$(1)_transition_$$mode.log; \
 	done; \
-	exit $$$$failed
+	exit $$failed
 endef
 
 # Gate-level checks on the final netlist

@@ -38,10 +38,10 @@ $(A1_DB): $(STAMPS)/a1_route.sum
 	            $(A1_STAGES)/a1_round_$$((round - 1))_held.odb - >> $(LOGS)/a1_hold.log 2>&1 \
 	            || { tail -20 $(LOGS)/a1_hold.log; exit 1; }; \
 	    fi; \
-	    for attempt in 1 2 3; do \
+	    for attempt in 1 2 3 4 5; do \
 	        if A1_ROUND=$$round $(OPENROAD) flow/a1_route.tcl > $(LOGS)/a1_route_$$round.log 2>&1; then break; fi; \
 	        pin=$$(sed -n 's/.*ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/a1_route_$$round.log); \
-	        if [ -z "$$pin" ] || [ $$attempt = 3 ]; then tail -20 $(LOGS)/a1_route_$$round.log; exit 1; fi; \
+	        if [ -z "$$pin" ] || [ $$attempt = 5 ]; then tail -20 $(LOGS)/a1_route_$$round.log; exit 1; fi; \
 	        echo "$$pin" >> $(A1_STAGES)/reports/access_$$round.txt; \
 	        echo "round $$round: DRT-1231 at $$pin; the round runs again with that pin's net"; \
 	    done; \

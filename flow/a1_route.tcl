@@ -286,7 +286,7 @@ if {$round == 0} {
     }
 }
 # Pins that the router found without an access point when this round was tried before (a1.mk
-# writes them from the router's DRT-1231 and runs the round again, at most three times): their nets
+# writes them from the router's DRT-1231 and runs the round again, up to five tries in all): their nets
 # are routed again too. In runs A1-6 and A1-7 the antenna round stopped on DRT-1231 at
 # u_plan_gate.slot_valid[4]/RESET_B, of the reset net net6287 that round 0 had routed, whether the
 # round held that net FIXED or not (flow/route_access.tcl).
@@ -300,7 +300,10 @@ foreach entry [access_nets $block $access_file] {
     lappend touched [$net getName]
     puts "round $round: net [$net getName] is routed again, since pin $pin had no access point"
 }
-global_route -end_incremental -congestion_report_file $a1_reports/congestion_$round.rpt
+# The incremental global route may end over capacity, and the detailed router then has the last
+# word: on R12, round 0's 86 rerouted nets left one met2 gcell edge over (GRT-0232 without this).
+# The marker rounds and the end rule check judge what the detailed router leaves.
+global_route -end_incremental -allow_congestion -congestion_report_file $a1_reports/congestion_$round.rpt
 detailed_route {*}$route_args
 set touched [lsort -unique $touched]
 set f [open $rerouted_file w]
