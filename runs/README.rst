@@ -525,6 +525,16 @@ again for the tree; the sign-off figures of the routed design are in
      - not read
      - 0 router violations, 0 antenna nets, every net wired
      - as E14
+   * - R12
+     - the RTL of 4585285 with the flow of 7cc54ff: tree stage splitting a buffer over its level's slew limit, antenna-buffer stage; ``make place``, ``make gds``, ``make handoff``, ``make measure``, ``make gate-checks`` from an empty build folder on a new machine
+     - GDS; ``axi_clk_branch_0`` split in the tree stage; one antenna net buffered (two DRT-1231 retries); repair stage hold -0.01 ns at 5 endpoints, 6 hold buffers and every net routed again; own checks pass, the transition check with every clock pin at most 0.4878 ns against 0.6 ns (``runs/r12_layout.rst``)
+     - +0.471 (hand-off views, ss)
+     - 0.000
+     - within the clk figure
+     - +0.03 (repair stage, after its route)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 0.705 (``scripts/utilization.tcl``)
 
 Records
 -------
@@ -634,3 +644,7 @@ Records
   sign-off; ``e16_routed.png`` is the final database of E16, the B
   stepping on R11, and ``e16_signoff_excerpts.txt`` the worst paths and
   IR points of its sign-off.
+* ``r12_layout.rst``: run R12, the A stepping rebuilt with clock trees
+  under the SDC's 0.6 ns clock-path limit, the transition check that reads
+  that limit, the antenna-buffer stage, the stages and the own checks, and
+  run A1-12 on it; ``r12_routed.png`` is R12's final database.

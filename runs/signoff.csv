@@ -2,19 +2,19 @@ name,figure,value
 kutno_uwd,bench_detect_latency_cycles,11
 kutno_uwd,bench_estimate_cycles,99
 kutno_uwd,bench_ingest_pct,100
-kutno_uwd,cell_area_um2,704411
+kutno_uwd,cell_area_um2,704676
 kutno_uwd,core_area_um2,5.14761e+06
 kutno_uwd,die_area_um2,5.24872e+06
 kutno_uwd,excepted_endpoints,8
 kutno_uwd,exceptions,5
-kutno_uwd,hold_slack_ns,0.024874
+kutno_uwd,hold_slack_ns,0.026577
 kutno_uwd,max_delays_ns,5
 kutno_uwd,period_ns,12.5
-kutno_uwd,power_mw,140.638
-kutno_uwd,setup_slack_ns,0.429389
+kutno_uwd,power_mw,140.529
+kutno_uwd,setup_slack_ns,0.471103
 kutno_uwd,synth_cells,59104
 kutno_uwd,timed_endpoints,66907
-kutno_uwd,wire_length_um,2.74098e+06
+kutno_uwd,wire_length_um,2.74195e+06
 kutno_uwd-a1,bench_detect_latency_cycles,11
 kutno_uwd-a1,bench_estimate_cycles,99
 kutno_uwd-a1,bench_ingest_pct,100

@@ -10,37 +10,47 @@ banks under a Hsiao (32,26) SEC-DED code with scrubbing. The block is one flat
 level, `kutno_uwd`, in sky130hd with seven OpenRAM macros, at 80 MHz, built for
 N = 6 carrier contexts.
 
-<img src="runs/r11_routed.png" width="480" alt="routed kutno_uwd">
+<img src="runs/r12_routed.png" width="480" alt="routed kutno_uwd">
 
-The picture shows the final database of run R11, the A stepping of the
-head's RTL (`runs/r11_layout.rst`): the plan banks and two history macros
-along the north edge, two history macros and the output queue along the
-south edge, and the logic in the central band coloured by unit, with the
+The picture shows the final database of run R12, the A stepping of the
+head's RTL and flow (`runs/r12_layout.rst`): the plan banks and two history
+macros along the north edge, two history macros and the output queue along
+the south edge, and the logic in the central band coloured by unit, with the
 clock-tree buffers in black.
 
 ## Status
 
-**The A stepping of the head's RTL is signed off: run R11's second whole
-sign-off ended with `SIGNOFF PASS kutno_uwd: 30 passed`. The A1 stepping
-on it is signed off: run A1-11's second whole sign-off ended with `SIGNOFF
-PASS kutno_uwd-a1: 30 passed`.** Both first whole runs failed `rtl` alone
-and passed everything else (see Open items). A1's worst setup path has
-+0.005 ns at ss.
-The B stepping of this RTL, run E16, is not signed off: its two whole
-sign-off runs on the same build and files each ended with `SIGNOFF FAIL
-kutno_uwd-eco: 29 passed; failed: rtl`. Both found the same 205 RTL
-registers that synthesis merged with equal ones without a partner, as
-R11's first whole run had, and every other check passed, `frozen` and
-`equiv` among them: `equiv` proves E16's netlist equal to R11's final
-netlist, and the `rtl` check alone passed 7 of 7 on both netlists on this
-build. The two failing `rtl` items stand in `signoff/pending` as rows
-whose reason starts with `tool:` (see Open items); no whole run has been
-made with them. Its ECO holds the kept clock wiring as fixed metal while
-it routes; run E16 (693f116, on R11 rebuilt on a new machine) routed with
-every net wired, after copying back the held clock wiring that the antenna
-rounds' global repair had destroyed (`runs/r11_layout.rst`). Release 1.1 is
-not released: no `--release` run and no one-command clean `make signoff` of
-the three revisions has been made at this RTL.
+**The A stepping of the head's RTL and flow is signed off: run R12's whole
+sign-off ended with `SIGNOFF PASS kutno_uwd: 30 passed`.** Its clock trees
+meet the SDC's 0.6 ns limit on clock paths (the specification's limit for
+clock nets) in both modes: the worst clock pin reads 0.4878 ns at ss on the
+sign-off's extraction, by the project's own transition check, since the
+sign-off's `electrical` check does not judge clock pins against that limit
+(see Open items). The A1 stepping on it is run A1-12: routed clean, compared metal-only
+with R12, and its own checks pass, the transition check among them (worst
+clock pin 0.4878 ns); its whole sign-off has not ended at this commit, so
+A1-12 is not signed off.
+
+The runs before R12 are of the flow before 7cc54ff, whose tree stage left
+the axi_clk branch buffer unjudged. A clean build of e8ccb0d, whose RTL and
+flow are R11's and A1-11's, read four clock pins over 0.6 ns at ss in both
+modes in each stepping (worst `axi_clk_tap_2/A`, 0.612 ns in A and
+0.613 ns in A1), so R11 and A1-11, whose whole sign-offs passed, do not meet
+the specification, and their figures are no longer this table's.
+
+The B stepping's last build is run E16, the ECO on R11, and it is not
+signed off: its two whole sign-off runs on the same build and files each
+ended with `SIGNOFF FAIL kutno_uwd-eco: 29 passed; failed: rtl`. Both found
+the same 205 RTL registers that synthesis merged with equal ones without a
+partner, and every other check passed, `frozen` and `equiv` among them:
+`equiv` proves E16's netlist equal to R11's final netlist, and the `rtl`
+check alone passed 7 of 7 on both netlists on that build. The two failing
+`rtl` items stand in `signoff/pending` as rows whose reason starts with
+`tool:` (see Open items). E16 keeps R11's clock trees, so by reasoning its
+clock pins are over 0.6 ns too; they were not measured. A B stepping on R12
+has not been built: `make eco` at the head builds it. Release 1.1 is not
+released: no `--release` run and no one-command clean `make signoff` of the
+three revisions has been made at this RTL.
 
 The RTL is that of 4585285. Three faults found after run R9 are mended in
 the RTL of every revision, the QUEUE_PEAK patch's copy included: a
@@ -55,51 +65,52 @@ superframe has been judged (`doc/plan.rst`: Intake and time base, Peak
 capture, Status, Windows and traversal). Each mend has a bench case that
 failed before it.
 
-Run R11 (`runs/r11_layout.rst`, RTL of 4585285, flow of 767de82) built the
-A stepping from synthesis to GDS: 0 router violations and 0 antenna nets,
-and no slew, capacitance, setup or hold miss on the extracted design, so the
-repair stage kept the routing. Its first whole sign-off failed `rtl` alone
-(205 registers that synthesis merged with equal ones found without a
-partner); the same check alone on the same build passed, and the second
-whole run, on the same build and files, passed every check. The table gives
-R11's figures: the sign-off's from its second whole run, which equal the
-first run's but for `rtl`.
+Run R12 (`runs/r12_layout.rst`, RTL of 4585285, flow of 7cc54ff) built the
+A stepping from synthesis to GDS on a new machine, from an empty build
+folder. Its tree stage split the axi_clk branch buffer, the antenna-buffer
+stage buffered one net, and the repair stage, after a hold miss of
+-0.01 ns at five endpoints on extracted parasitics, added six hold buffers
+and routed every net again: 0 router violations and 0 antenna nets. Its
+whole sign-off (`make full-signoff` at 7cc54ff, with `--record`, 71 min)
+passed at the first run. The table gives R12's figures.
 
 | target | specification | measured | status | run, commit |
 |---|---|---|---|---|
-| throughput (`ingest_pct`) | 100 | 100 | met | sign-off run of R11, ebbc0b0 |
-| flag latency (`detect_latency_cycles`) | at most 12 | 11 | met | sign-off run of R11, ebbc0b0 |
-| estimate time (`estimate_cycles`) | at most 160 | 99 (at most 109) | met | sign-off run of R11, ebbc0b0 |
-| bench runs, RTL and both netlists | all pass | 16 of 16 on the RTL; 24 of 24 gate-level runs | met | sign-off run of R11, ebbc0b0 |
-| coverage (lines / branches) | 90% / 90% | 99.87% / 99.39%, no exclusion | met | sign-off run of R11, ebbc0b0 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20; survivors 13 and 108 proved equivalent, 25 set aside by the tool's rule | met | sign-off run of R11, ebbc0b0; `make mutant-proofs` |
-| equivalence, RTL registers | proved | `equiv` 6 of 6; `rtl` 7 of 7, 18 of 43,838 compare points resting on random runs of 20,000 cycles (the first whole run failed it: see Open items) | met | second sign-off run of R11, ebbc0b0 |
-| standard cells | about 38,000 | 59,104 after synthesis; 69,041 placed, 704,411 um2 | open: over the plan's size | sign-off run of R11, ebbc0b0 |
-| outline | about 1.6:1, die at most 5,260,000 um2 | core 2871.8 x 1792.5 um (1.602:1), die 2891.9 x 1815.0 um, 5,248,723 um2 | met | sign-off run of R11, ebbc0b0 |
-| utilization | 44% at the start | 47.95% routed | met | `scripts/utilization.tcl`, R11, 767de82 |
-| setup slack, func (ss / tt / ff) | met | +0.429 / +3.116 / +4.356 ns | met | sign-off run of R11, ebbc0b0 |
-| hold slack, func (ss / tt / ff) | met | +0.256 / +0.084 / +0.025 ns | met | sign-off run of R11, ebbc0b0 |
-| setup / hold slack, shift (ss / tt / ff) | met | +22.775 / +23.604 / +23.820 ns; +0.256 / +0.084 / +0.025 ns | met | sign-off run of R11, ebbc0b0 |
-| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.808 ns, 0.490 ns over 13,561 registers and latches and 7 SRAM clock pins | met | `scripts/clock_report.tcl` on R11's hand-off SPEF, 767de82 |
-| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.555 ns, 0.309 ns; 0.071 ns | met | `scripts/clock_report.tcl`, R11, 767de82 |
-| clock-pin slew at typical; clock nets | at most 150 ps; 0.6 ns | 119.0 ps worst; `clocks` 16 of 16 | met | sign-off run of R11, ebbc0b0 |
-| hold buffers | at most 8% of cell area | 15 cells, 0.02% | met | `scripts/hold_buffers.tcl`, R11, 767de82 |
-| data slew and capacitance | Liberty and 1.5 ns | worst 1.369 ns; `electrical` 19 of 19 | met | sign-off run of R11, ebbc0b0 |
-| power (estimate, typical SRAM views) | none | 140.6 mW | no limit | sign-off run of R11, ebbc0b0 |
-| IR drop | at most 3% per rail | 0.098% VPWR, 0.120% (2.15 mV) VGND, fed at the met5 crossings (estimate) | met | sign-off run of R11, ebbc0b0 |
-| DRC (kit deck), routing, LVS, antenna, power grid | clean, connected | clean (`drc` 3 of 3, `routing` 6 of 6, `lvs` 11 of 11, `antenna`), `grid` 7 of 7 | met | sign-off run of R11, ebbc0b0 |
-| scan chains | 8, balanced, shift clean | 8 chains of 1,780 or 1,781 flops, one lockup latch, all 8 shift through | met | `scripts/scan_shift.py`, R11, 767de82 |
-| control outputs after reset | known | 9 of 9 known in a four-state run | met | `scripts/x_check.py`, R11, 767de82 |
+| throughput (`ingest_pct`) | 100 | 100 | met | sign-off run of R12, 7cc54ff |
+| flag latency (`detect_latency_cycles`) | at most 12 | 11 | met | sign-off run of R12, 7cc54ff |
+| estimate time (`estimate_cycles`) | at most 160 | 99 (at most 109) | met | sign-off run of R12, 7cc54ff |
+| bench runs, RTL and both netlists | all pass | 16 of 16 on the RTL; 24 of 24 gate-level runs | met | sign-off run of R12, 7cc54ff |
+| coverage (lines / branches) | 90% / 90% | 99.87% / 99.39%, no exclusion | met | sign-off run of R12, 7cc54ff |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | the tool's figures: 30 of 30 caught, one other proved equivalent and one set aside; 19 of 20 control mutants caught, one other proved equivalent | met | sign-off run of R12, 7cc54ff; `make mutant-proofs` |
+| equivalence, RTL registers | proved | `equiv` 6 of 6; `rtl` 7 of 7, 18 of 14,458 registers' next states resting on 64 random runs of 20,000 cycles | met | sign-off run of R12, 7cc54ff |
+| standard cells | about 38,000 | 59,104 after synthesis; 69,147 cells in the final netlist, 704,676 um2 | open: over the plan's size | sign-off run of R12, 7cc54ff; `scripts/scan_shift.py`'s netlist, R12, 7cc54ff |
+| outline | about 1.6:1, die at most 5,260,000 um2 | core 2871.8 x 1792.5 um (1.602:1), die 2891.9 x 1815.0 um, 5,248,723 um2 | met | sign-off run of R12, 7cc54ff |
+| utilization | 44% at the start | 47.95% routed | met | `scripts/utilization.tcl`, R12, 7cc54ff |
+| setup slack, func (ss / tt / ff) | met | +0.471 / +3.165 / +4.383 ns | met | sign-off run of R12, 7cc54ff |
+| hold slack, func (ss / tt / ff) | met | +0.276 / +0.085 / +0.027 ns | met | sign-off run of R12, 7cc54ff |
+| setup / hold slack, shift (ss / tt / ff) | met | +22.843 / +23.633 / +23.837 ns; +0.276 / +0.085 / +0.027 ns | met | sign-off run of R12, 7cc54ff |
+| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.826 ns, 0.504 ns over 13,561 registers and latches and 7 SRAM clock pins | met | `scripts/clock_report.tcl` on R12's hand-off SPEF, 7cc54ff |
+| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.659 ns, 0.434 ns; 0.180 ns | met | `scripts/clock_report.tcl`, R12, 7cc54ff |
+| clock-pin slew at typical | at most 150 ps | 119.99 ps worst; `clocks` 16 of 16 | met | sign-off run of R12, 7cc54ff |
+| clock nets, ss (func and shift) | 0.6 ns | 0 of 16,232 clock-network pins over; worst 0.4878 ns at `clk_leaf_300/A`; `axi_clk_tap_2/A` 0.3816 ns, `axi_clk_tap_4/A` 0.1332 ns | met | `scripts/transition_check.tcl` on the sign-off's extraction, R12, 7cc54ff |
+| hold buffers | at most 8% of cell area | 23 cells, 230.2 um2, 0.03% | met | `scripts/hold_buffers.tcl`, R12, 7cc54ff |
+| data slew and capacitance | Liberty and 1.5 ns | worst 1.442 ns (`ANTENNA_4021/DIODE`, ss); `electrical` 19 of 19 | met | sign-off run of R12, 7cc54ff |
+| power (estimate, typical SRAM views) | none | 140.5 mW | no limit | sign-off run of R12, 7cc54ff |
+| IR drop | at most 3% per rail | 0.098% VPWR, 0.120% (2.15 mV) VGND, fed at the met5 crossings (estimate) | met | sign-off run of R12, 7cc54ff |
+| DRC (kit deck), routing, LVS, antenna, power grid | clean, connected | clean (`drc` 3 of 3, `routing` 6 of 6, `lvs` 11 of 11, `antenna`), `grid` 7 of 7 | met | sign-off run of R12, 7cc54ff |
+| scan chains | 8, balanced, shift clean | 8 chains of 1,780 or 1,781 flops, one lockup latch, all 8 shift through | met | `scripts/scan_shift.py`, R12, 7cc54ff |
+| control outputs after reset | known | 9 of 9 known in a four-state run | met | `scripts/x_check.py`, R12, 7cc54ff |
 
 Power and IR figures rest on the SRAMs' typical Liberty views and are
 estimates, as are timing paths through the SRAMs. The worst paths of each
-mode and the worst IR points are in `runs/r11_signoff_excerpts.txt`, and the
-final database is pictured in `runs/r11_routed.png`. The own checks' rows
-come from `make measure` and `make gate-checks` on R11's final database, at
-the flow of 767de82.
+mode and the worst IR points are in `runs/r12_signoff_excerpts.txt`, and the
+final database is pictured in `runs/r12_routed.png`. The own checks' rows
+come from `make measure` and `make gate-checks` on R12's final database, at
+the flow of 7cc54ff (the transition check's own recipe at 3393dd3).
 
-The B stepping of this RTL is run E16: `make eco` at 693f116 on R11
+The B stepping's last build is run E16: `make eco` at 693f116 on R11
 rebuilt on a new machine, whose final database and GDS the table measures.
+E16 is not built from the head's flow, which builds the B stepping on R12.
 The sign-off figures are those of its whole sign-off runs (`make
 eco-signoff` at 28ba42f, with `--record`); the own checks' rows come from
 `make eco-compare` and `make eco-measure` on its final database.
@@ -113,7 +124,8 @@ eco-signoff` at 28ba42f, with `--record`); the own checks' rows come from
 | hold with 60 ps uncertainty, func (ss / tt / ff) | met | +0.264 / +0.072 / +0.013 ns | met | sign-off runs of E16, 28ba42f |
 | setup / hold, shift (ss / tt / ff) | met | +22.765 / +23.612 / +23.823 ns; +0.264 / +0.072 / +0.013 ns | met | sign-off runs of E16, 28ba42f |
 | data transition | at most 1.0 ns | worst 0.904 ns at ss; `electrical` 19 of 19 | met | sign-off runs of E16, 28ba42f |
-| clock nets; clock-pin slew at typical | 0.6 ns; at most 150 ps | `clocks` 16 of 16; 118.7 ps worst | met | sign-off runs of E16, 28ba42f |
+| clock-pin slew at typical | at most 150 ps | `clocks` 16 of 16; 118.7 ps worst | met | sign-off runs of E16, 28ba42f |
+| clock nets, ss | 0.6 ns | not measured (the transition check came after E16); E16 keeps R11's trees, whose axi_clk taps read up to 0.612 ns in a clean build of e8ccb0d | open: likely over | none |
 | routing, DRC, LVS, antenna, power grid | clean, connected | clean (`routing` 6 of 6, `drc` 3 of 3, `lvs` 11 of 11, `antenna`), `grid` 7 of 7 | met | sign-off runs of E16, 28ba42f |
 | IR drop, power (estimates) | at most 3% per rail; none | 0.098% VPWR, 0.120% VGND; 140.9 mW | met | sign-off runs of E16, 28ba42f |
 | hold buffers | at most 8% of cell area | 17 cells, 170.2 um2 (20.0 um2 added by the ECO), 0.02% | met | `scripts/compare_frozen.py`, E16, 693f116 |
@@ -249,6 +261,8 @@ Release 1.0 stays buildable from commit 1274ebd.
 | A stepping of the mended RTL | GDS from the floorplan; 0 router violations, 0 antenna nets, no miss on extracted parasitics; own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.555 / 0.309 ns at ss, gap 0.071 ns; 15 hold buffers; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.429 / +0.256 ns at ss; first whole sign-off `SIGNOFF FAIL kutno_uwd: 29 passed; failed: rtl` (7,855 s, `--record`): setup +0.429 / +3.116 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns (func ss / tt / ff), 140.6 mW (estimate); `rtl` found 205 merged RTL registers without a partner, and alone on the same build (`--only rtl`) passed 7 of 7 in 1,664 s; second whole sign-off on the same build and files, with `--record`: `SIGNOFF PASS kutno_uwd: 30 passed` (8,666 s), the same figures | R11, RTL of 4585285, flow of 767de82 (`runs/r11_layout.rst`); second sign-off at ebbc0b0 |
 | A1 stepping on R11 | level bit 1 built on three spares (b717a11); 86 spares, 140 nets touched; routed in two rounds (2,693 s), 3 spare diodes; end check 0 new markers; `make a1-compare` passes (141 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.560 / 0.309 ns; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.005 / +0.256 ns at ss; queue path +0.0052 ns (A +0.4718 ns); first whole sign-off with `--record` (16,094 s, beside two other runs): `SIGNOFF FAIL kutno_uwd-a1: 29 passed; failed: rtl` (213 RTL registers without a partner: R11's merged ones and `queue_peak` on spare flops), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6, `lvs` 11 of 11, `slack` 42 of 42: setup +0.005 / +3.115 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns); `rtl` alone on the same build passed 7 of 7; second whole sign-off on the same build and files, with `--record` (14,526 s): `SIGNOFF PASS kutno_uwd-a1: 30 passed`, the same figures (`runs/a1_11_signoff_excerpts.txt`) | A1-11, b717a11 on R11 (`runs/r11_layout.rst`); first sign-off at 1c060c4, second at 04b1bf5 with the two `rtl` rows out of `signoff/pending` |
 | B stepping on R11 | ECO stage on R11 (E11, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E12, with the clock nets' wiring kept: routed to 0 violations and 0 antenna nets, ECO database saved after 5,223 s; the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open (`clk_root_0_net`, `clk_center_0_net` to `clk_center_3_net` and 2 more), whose kept wiring the router had changed (454 to 574 um on `clk_root_0_net`); touch-up, comparison, own checks and sign-off not run. E13, with the kept clock wiring held FIXED (91c3406): the first route stalled at 44 markers, met1 shorts between new or resized cells' nets and 22 kept clock leaf nets, and was stopped; with the clock nets over changed cells routed again (b6e1f2e, 253 of 914), the second reached 0 violations after 1 h 27 min and stopped in the antenna repair (ANT-0016 on a held clock net, whose flag was not ROUTED); the third (f93891a) reached 0 violations in about 64 min, and its antenna rounds (30, 4, 1 nets) left one signal net, `_03695_`, at a met1 side ratio of 680 against 400, so no database was written. E14, with a `buf_8` for a signal net still over the ratio after three rounds (6e37dea): 0 violations and 0 antenna nets, then six held clock nets (`axi_clk_root_net` and five leaves) without wiring in the database, which one more detailed route did not route; their held wiring copied back drew 43 router markers against other nets (shorts), so the stage now stops on any net without wiring (5bfc2ae), and keeps the held nets' flag FIXED for detailed routes; E15 with that lost the same six. E16, with the held wiring copied before each global-router step and attached again after it (693f116): round 1's global repair destroyed the six nets' wire and the copies were attached again, and the route ended with 0 violations, 0 antenna nets and every net wired (8,804 s); the touch-up cleared 21 pins over 1.0 ns (29 cells) and routed again (6,093 s); GDS written; `make eco-compare` passes (490 cells added, 1,081 resized, 532 of 69,048 moved, 0.770%; clock trees unchanged); hand-off views func +0.525 / +0.264 ns at ss; `make eco-measure`: clk 2.809 ns insertion, 0.495 ns skew, axi_clk 2.538 / 0.298 ns, gap 0.086 ns at ss, 8 of 8 chains, 9 of 9 control outputs known after reset; first whole sign-off with `--record` (7,565 s): `SIGNOFF FAIL kutno_uwd-eco: 29 passed; failed: rtl` (205 merged RTL registers without a partner, 415 next states and 96 macro inputs differing through them), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6 against R11's final netlist, `lvs` 11 of 11, `slack` 42 of 42: setup +0.525 / +3.153 / +4.375 ns, hold +0.264 / +0.072 / +0.013 ns with 60 ps; worst data transition 0.904 ns; 140.9 mW); second whole sign-off on the same build and files, with `--record` (6,797 s): the same verdict, the same 205 registers and the same figures; the two `rtl` items then listed in `signoff/pending` as `tool:` rows (`runs/e16_signoff_excerpts.txt`) | E11 to E16 on R11 (`runs/r11_layout.rst`); both sign-off runs at 28ba42f, with no `rtl` row in `signoff/pending` |
+| A stepping with the clock-path limit met | tree stage splits a buffer over its level's slew limit (`axi_clk_branch_0`); antenna-buffer stage (one net, two DRT-1231 retries); repair stage's hold miss (-0.01 ns, five endpoints) sent every net to a new route; GDS from an empty build folder; own checks pass (47.95%; clk 2.826 / 0.504 ns, axi_clk 2.659 / 0.434 ns at ss, gap 0.180 ns; 23 hold buffers, 0.03%; 8 of 8 chains; 9 of 9 outputs; transition check: 0 of 16,232 clock pins over 0.6 ns, worst 0.4878 ns, in func and shift); hand-off func +0.471 / +0.276 ns at ss; whole sign-off with `--record` (71 min): `SIGNOFF PASS kutno_uwd: 30 passed`, setup +0.471 / +3.165 / +4.383 ns, hold +0.276 / +0.085 / +0.027 ns (func ss / tt / ff), 140.5 mW (estimate) (`runs/r12_signoff_excerpts.txt`) | R12, RTL of 4585285, flow of 7cc54ff (`runs/r12_layout.rst`) |
+| A1 stepping on R12 | mapping as A1-11's (86 spares, 140 nets touched, five repeaters), the clear_seen flop found through a hold buffer (6214701); routed clean in four rounds (2,355 s; two DRT-1231 retries, one met2 gcell edge over at global route allowed, 5 spare diodes); end check 0 new markers; `make a1-compare` passes (168 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.839 / 0.517 ns, axi_clk 2.661 / 0.432 ns at ss, gap 0.179 ns; 8 of 8 chains; 9 of 9 outputs; transition check: 0 clock pins over 0.6 ns, worst 0.4878 ns, in func and shift); hand-off func +0.020 / +0.277 ns at ss; queue path +0.0199 ns (A +0.5114 ns); whole sign-off not ended at this commit | A1-12, 3393dd3 on R12 (`runs/r12_layout.rst`) |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
@@ -279,6 +293,38 @@ clustering of each gate.
 
 ## Open items
 
+* Clock-path transitions: the SDC holds clock paths to 0.6 ns
+  (`set_max_transition -clock_path`), the specification's limit for clock
+  nets, but the timer applies the design limit (1.5 ns, 1.0 ns in the B
+  stepping) to clock pins and not that one, so neither the flow's repair
+  stage nor the sign-off's `electrical` check judges clock pins against
+  0.6 ns. `scripts/transition_check.tcl` does, on the sign-off's own
+  extraction at both corners and in both modes, and `make measure`, `make
+  a1-measure` and `make eco-measure` run it; it stands in for the sign-off
+  there. The tree stage holds its buffer levels to 0.5 ns at ss on
+  placement estimates, judged at each buffer's worst load pin. R12's worst
+  clock pin is 0.4878 ns (`clk_leaf_300/A`), and A1-12's the same. The B
+  stepping's last build, E16, keeps R11's trees, whose axi_clk branch drove
+  its taps to 0.612 ns at ss in a clean build of e8ccb0d, and its clock
+  pins were not measured against 0.6 ns: by that reasoning it is likely
+  over.
+* The antenna-buffer stage (`flow/route_antenna.tcl`) judges the routed
+  database read back, as the sign-off does: on R12 the routing session's
+  own last check named `net7812`, and the same check on the database read
+  back named `_33386_` alone. Its route stopped twice on DRT-1231 at flops'
+  reset pins that it had not touched; routing those reset nets again cost
+  removal slack (-0.01 ns at five endpoints on extracted parasitics), so the
+  repair stage added six hold buffers and routed every net again (2,588 s).
+  The buffer is a cell made for the antenna rule alone, as in the B
+  stepping. The stage repeats the B stepping's lock of the placed cells
+  and its check of the report around the buffers (`flow/eco_route.tcl`,
+  about ten lines); moving them into `flow/antenna_buffers.tcl` would
+  change the stage's inputs and route R12 again, so they were left.
+* The A1 route's incremental global route is allowed to end over capacity
+  (`-allow_congestion`): on R12, round 0's 86 rerouted nets left one met2
+  gcell edge over, which stopped the route (GRT-0232) where A1-11's had not.
+  The detailed router, the marker rounds and the end rule check judge what
+  that leaves.
 * The standard-cell count is 59,377 against the planned 38,000. No legal N
   (6 to 12) comes near it with the synthesis settings that meet timing, so N
   is 6 and the plan's size is corrected to the measured one.
@@ -378,6 +424,7 @@ clustering of each gate.
   the whole runs the check read the RTL a second time, optimised, late in
   the run, and in the runs alone it did not; what decides that is not
   known, and the project has no own check of the netlist against the RTL.
+  R12's whole run, the first on its build, passed it 7 of 7.
 * A1-9's `lvs` short between `a1_level_tap_4` and `a1_peak_5` came, as
   far as the record shows, from the route's marker rounds: a round held
   every earlier net FIXED and routed again only the kept nets beside a
@@ -450,13 +497,13 @@ sign-off and is needed for the tests.
 | `make test` | the test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the formal proofs of the surviving mutants, and the flow through placement with its checks and `signoff run --early` |
 | `make synth` | ORFS synthesis into `build/orfs` |
 | `make place` | the project's OpenROAD stages from floorplan to detailed placement, each saving a database in `build/kutno_uwd` |
-| `make cts`, `make route` | the clock trees and repair, then global and detailed routing, repair on extracted parasitics, and fill |
+| `make cts`, `make route` | the clock trees and repair, then global and detailed routing, antenna buffers for a net that the diode rounds leave over the ratio, repair on extracted parasitics, and fill |
 | `make gds`, `make handoff` | the GDS, and the hand-off views (database, GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, insertion-delay table) in `build/handoff/kutno_uwd` |
-| `make eco`, `make handoff-eco`, `make eco-compare`, `make eco-measure` | the B-stepping ECO on the routed base into `build/kutno_uwd-eco`, its touch-up on the sign-off's extraction into `build/kutno_uwd-eco/final`, its views in `build/handoff/kutno_uwd-eco`, the frozen-design comparison, and the own checks on its final database (clock insertion and skew, scan shift, four-state reset run) |
+| `make eco`, `make handoff-eco`, `make eco-compare`, `make eco-measure` | the B-stepping ECO on the routed base into `build/kutno_uwd-eco`, its touch-up on the sign-off's extraction into `build/kutno_uwd-eco/final`, its views in `build/handoff/kutno_uwd-eco`, the frozen-design comparison, and the own checks on its final database (clock insertion and skew, transitions against the SDC's limits on the sign-off's extraction, scan shift, four-state reset run) |
 | `make a1`, `make a1-compare`, `make handoff-a1`, `make a1-measure`, `make a1-signoff` | the A1 stepping: QUEUE_PEAK mapped onto spares and its touched nets routed into `build/kutno_uwd-a1/final`, the metal-only comparison with the A stepping, its views, its own checks and its whole sign-off |
 | `make a1-source`, `make a1-synth` | the QUEUE_PEAK patch (`eco/queue_peak.patch`) applied to a copy in `build/kutno_uwd-a1/src`, and its synthesis |
 | `make signoff` | everything from a clean checkout to GDS for all three revisions, the hand-off views, the own checks and the whole sign-off runs of `kutno_uwd`, `kutno_uwd-eco` and `kutno_uwd-a1` with `--record`; four targets run at a time after the GDS, the two ECOs side by side, the whole sign-off runs one after another |
-| `make measure`, `make gate-checks` | the own checks on the final database: utilization, clock insertion and skew, hold-buffer share, scan shift through every chain, four-state reset run |
+| `make measure`, `make gate-checks` | the own checks on the final database: utilization, clock insertion and skew, hold-buffer share, transitions against the SDC's limits (the clock-path limit included) on the sign-off's extraction, scan shift through every chain, four-state reset run |
 | `make report`, `make image`, `make routed-image` | placed timing at ss_100C_1v60 and the layout pictures |
 | `python3 model/gen_cases.py --carriers 6` | regenerates the bench's cases in `tests/cases` |
 
