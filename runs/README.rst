@@ -527,14 +527,24 @@ again for the tree; the sign-off figures of the routed design are in
      - as E14
    * - R12
      - the RTL of 4585285 with the flow of 7cc54ff: tree stage splitting a buffer over its level's slew limit, antenna-buffer stage; ``make place``, ``make gds``, ``make handoff``, ``make measure``, ``make gate-checks`` from an empty build folder on a new machine
-     - GDS; ``axi_clk_branch_0`` split in the tree stage; one antenna net buffered (two DRT-1231 retries); repair stage hold -0.01 ns at 5 endpoints, 6 hold buffers and every net routed again; own checks pass, the transition check with every clock pin at most 0.4878 ns against 0.6 ns (``runs/r12_layout.rst``)
-     - +0.471 (hand-off views, ss)
+     - GDS; ``axi_clk_branch_0`` split in the tree stage; one antenna net buffered (two DRT-1231 retries); repair stage hold -0.01 ns at 5 endpoints, 6 hold buffers and every net routed again; own checks pass, the transition check with every clock pin at most 0.4878 ns against 0.6 ns; first whole sign-off SIGNOFF PASS (30 passed, 71 min) (``runs/r12_layout.rst``)
+     - +0.471 (sign-off, ss)
      - 0.000
      - within the clk figure
-     - +0.03 (repair stage, after its route)
+     - +0.027 (sign-off, ff)
      - 0
      - 0 router violations, 0 antenna nets
      - 0.705 (``scripts/utilization.tcl``)
+   * - A1-12
+     - A1 stepping on R12: mapping of 6214701 (the clear_seen flop found through a hold buffer), route of 3393dd3 (global route allowed over capacity)
+     - route clean in four rounds (2,355 s; two DRT-1231 retries, 5 spare diodes); end check 0 new markers; ``make a1-compare`` passes (168 nets with new wires, all listed); own checks pass, the transition check with every clock pin at most 0.4878 ns; whole sign-off stopped unfinished after 72 min, no verdict
+     - +0.020 (hand-off views, ss)
+     - 0.000
+     - within the clk figure
+     - +0.277 (hand-off views, ss)
+     - 0
+     - 0 router markers, 0 antenna nets; 0 new markers by the router's stand-alone check
+     - no cell added or moved; 86 spares used
 
 Records
 -------

@@ -178,3 +178,9 @@ Run A1-12
        sign-off's extraction of A1: 0 pins over, worst clock pin
        0.4878 ns, in func and shift; 8 of 8 chains shift; 9 of 9 control
        outputs known; queue path +0.0199 ns (A +0.5114 ns)
+   * - whole sign-off
+     - ``make a1-signoff`` (``-j 8 --record``) at 3393dd3, started at
+       21:16 UTC after R12's; stopped unfinished at 22:28 UTC, at the
+       session's landing point, with ``lock``, ``design``, ``size``,
+       ``structure``, ``frozen`` (6 of 6) and ``crossings`` (3 of 3,
+       3,698 s) passed and no other check reported; no verdict

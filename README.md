@@ -28,8 +28,11 @@ sign-off's extraction, by the project's own transition check, since the
 sign-off's `electrical` check does not judge clock pins against that limit
 (see Open items). The A1 stepping on it is run A1-12: routed clean, compared metal-only
 with R12, and its own checks pass, the transition check among them (worst
-clock pin 0.4878 ns); its whole sign-off has not ended at this commit, so
-A1-12 is not signed off.
+clock pin 0.4878 ns). Its whole sign-off (`make a1-signoff`, with
+`--record`) was stopped unfinished after 72 minutes, at the session's
+landing point, with `lock`, `design`, `size`, `structure`, `frozen` (6 of
+6) and `crossings` (3 of 3) passed and no other check reported, so A1-12 is
+not signed off.
 
 The runs before R12 are of the flow before 7cc54ff, whose tree stage left
 the axi_clk branch buffer unjudged. A clean build of e8ccb0d, whose RTL and
@@ -262,7 +265,7 @@ Release 1.0 stays buildable from commit 1274ebd.
 | A1 stepping on R11 | level bit 1 built on three spares (b717a11); 86 spares, 140 nets touched; routed in two rounds (2,693 s), 3 spare diodes; end check 0 new markers; `make a1-compare` passes (141 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.560 / 0.309 ns; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.005 / +0.256 ns at ss; queue path +0.0052 ns (A +0.4718 ns); first whole sign-off with `--record` (16,094 s, beside two other runs): `SIGNOFF FAIL kutno_uwd-a1: 29 passed; failed: rtl` (213 RTL registers without a partner: R11's merged ones and `queue_peak` on spare flops), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6, `lvs` 11 of 11, `slack` 42 of 42: setup +0.005 / +3.115 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns); `rtl` alone on the same build passed 7 of 7; second whole sign-off on the same build and files, with `--record` (14,526 s): `SIGNOFF PASS kutno_uwd-a1: 30 passed`, the same figures (`runs/a1_11_signoff_excerpts.txt`) | A1-11, b717a11 on R11 (`runs/r11_layout.rst`); first sign-off at 1c060c4, second at 04b1bf5 with the two `rtl` rows out of `signoff/pending` |
 | B stepping on R11 | ECO stage on R11 (E11, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E12, with the clock nets' wiring kept: routed to 0 violations and 0 antenna nets, ECO database saved after 5,223 s; the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open (`clk_root_0_net`, `clk_center_0_net` to `clk_center_3_net` and 2 more), whose kept wiring the router had changed (454 to 574 um on `clk_root_0_net`); touch-up, comparison, own checks and sign-off not run. E13, with the kept clock wiring held FIXED (91c3406): the first route stalled at 44 markers, met1 shorts between new or resized cells' nets and 22 kept clock leaf nets, and was stopped; with the clock nets over changed cells routed again (b6e1f2e, 253 of 914), the second reached 0 violations after 1 h 27 min and stopped in the antenna repair (ANT-0016 on a held clock net, whose flag was not ROUTED); the third (f93891a) reached 0 violations in about 64 min, and its antenna rounds (30, 4, 1 nets) left one signal net, `_03695_`, at a met1 side ratio of 680 against 400, so no database was written. E14, with a `buf_8` for a signal net still over the ratio after three rounds (6e37dea): 0 violations and 0 antenna nets, then six held clock nets (`axi_clk_root_net` and five leaves) without wiring in the database, which one more detailed route did not route; their held wiring copied back drew 43 router markers against other nets (shorts), so the stage now stops on any net without wiring (5bfc2ae), and keeps the held nets' flag FIXED for detailed routes; E15 with that lost the same six. E16, with the held wiring copied before each global-router step and attached again after it (693f116): round 1's global repair destroyed the six nets' wire and the copies were attached again, and the route ended with 0 violations, 0 antenna nets and every net wired (8,804 s); the touch-up cleared 21 pins over 1.0 ns (29 cells) and routed again (6,093 s); GDS written; `make eco-compare` passes (490 cells added, 1,081 resized, 532 of 69,048 moved, 0.770%; clock trees unchanged); hand-off views func +0.525 / +0.264 ns at ss; `make eco-measure`: clk 2.809 ns insertion, 0.495 ns skew, axi_clk 2.538 / 0.298 ns, gap 0.086 ns at ss, 8 of 8 chains, 9 of 9 control outputs known after reset; first whole sign-off with `--record` (7,565 s): `SIGNOFF FAIL kutno_uwd-eco: 29 passed; failed: rtl` (205 merged RTL registers without a partner, 415 next states and 96 macro inputs differing through them), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6 against R11's final netlist, `lvs` 11 of 11, `slack` 42 of 42: setup +0.525 / +3.153 / +4.375 ns, hold +0.264 / +0.072 / +0.013 ns with 60 ps; worst data transition 0.904 ns; 140.9 mW); second whole sign-off on the same build and files, with `--record` (6,797 s): the same verdict, the same 205 registers and the same figures; the two `rtl` items then listed in `signoff/pending` as `tool:` rows (`runs/e16_signoff_excerpts.txt`) | E11 to E16 on R11 (`runs/r11_layout.rst`); both sign-off runs at 28ba42f, with no `rtl` row in `signoff/pending` |
 | A stepping with the clock-path limit met | tree stage splits a buffer over its level's slew limit (`axi_clk_branch_0`); antenna-buffer stage (one net, two DRT-1231 retries); repair stage's hold miss (-0.01 ns, five endpoints) sent every net to a new route; GDS from an empty build folder; own checks pass (47.95%; clk 2.826 / 0.504 ns, axi_clk 2.659 / 0.434 ns at ss, gap 0.180 ns; 23 hold buffers, 0.03%; 8 of 8 chains; 9 of 9 outputs; transition check: 0 of 16,232 clock pins over 0.6 ns, worst 0.4878 ns, in func and shift); hand-off func +0.471 / +0.276 ns at ss; whole sign-off with `--record` (71 min): `SIGNOFF PASS kutno_uwd: 30 passed`, setup +0.471 / +3.165 / +4.383 ns, hold +0.276 / +0.085 / +0.027 ns (func ss / tt / ff), 140.5 mW (estimate) (`runs/r12_signoff_excerpts.txt`) | R12, RTL of 4585285, flow of 7cc54ff (`runs/r12_layout.rst`) |
-| A1 stepping on R12 | mapping as A1-11's (86 spares, 140 nets touched, five repeaters), the clear_seen flop found through a hold buffer (6214701); routed clean in four rounds (2,355 s; two DRT-1231 retries, one met2 gcell edge over at global route allowed, 5 spare diodes); end check 0 new markers; `make a1-compare` passes (168 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.839 / 0.517 ns, axi_clk 2.661 / 0.432 ns at ss, gap 0.179 ns; 8 of 8 chains; 9 of 9 outputs; transition check: 0 clock pins over 0.6 ns, worst 0.4878 ns, in func and shift); hand-off func +0.020 / +0.277 ns at ss; queue path +0.0199 ns (A +0.5114 ns); whole sign-off not ended at this commit | A1-12, 3393dd3 on R12 (`runs/r12_layout.rst`) |
+| A1 stepping on R12 | mapping as A1-11's (86 spares, 140 nets touched, five repeaters), the clear_seen flop found through a hold buffer (6214701); routed clean in four rounds (2,355 s; two DRT-1231 retries, one met2 gcell edge over at global route allowed, 5 spare diodes); end check 0 new markers; `make a1-compare` passes (168 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.839 / 0.517 ns, axi_clk 2.661 / 0.432 ns at ss, gap 0.179 ns; 8 of 8 chains; 9 of 9 outputs; transition check: 0 clock pins over 0.6 ns, worst 0.4878 ns, in func and shift); hand-off func +0.020 / +0.277 ns at ss; queue path +0.0199 ns (A +0.5114 ns); whole sign-off with `--record` stopped unfinished after 72 min (`lock`, `design`, `size`, `structure`, `frozen` 6 of 6 and `crossings` 3 of 3 passed; no verdict) | A1-12, 3393dd3 on R12 (`runs/r12_layout.rst`) |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
