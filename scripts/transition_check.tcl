@@ -11,7 +11,6 @@
 
 source flow/setup.tcl
 source scripts/check_database.tcl
-set check "transition check"
 set mode func
 if {[info exists ::env(CHECK_MODE)]} {
     set mode $::env(CHECK_MODE)
@@ -66,7 +65,7 @@ foreach {corner extraction} $corners {
 }
 puts "timing $database with $::env(SPEF) parasitics under $sdc"
 
-# The clock network's pins: every pin that a clock reaches before a register's clock pin
+# The clock networks' pins: every pin on a clock's path, the registers' clock pins included
 set clock_pins [dict create]
 foreach pin [get_pins -hierarchical *] {
     if {[sta::is_clock $pin]} {
@@ -112,31 +111,28 @@ foreach item [lsort -real -decreasing -index 2 $over] {
 }
 
 # Every clock-network pin against the clock-path limit, at the worse of the two corners
-set worst_pin ""
-set worst 0.0
-set clock_over {}
 set clock_slews {}
 foreach pin_name [dict keys $clock_pins] {
-    set slew [get_property [get_pins $pin_name] slew_max]
-    lappend clock_slews [list $pin_name $slew]
-    if {$slew > $worst} {
-        set worst $slew
-        set worst_pin $pin_name
-    }
-    if {$slew > $clock_limit} {
-        lappend clock_over [list $pin_name $slew]
-    }
+    lappend clock_slews [list $pin_name [get_property [get_pins $pin_name] slew_max]]
 }
+set clock_slews [lsort -real -decreasing -index 1 $clock_slews]
+lassign [lindex $clock_slews 0] worst_pin worst
 if {$worst_pin eq ""} {
     puts "FAIL no clock network found"
     incr failures
+    set worst 0.0
 }
-foreach item [lsort -real -decreasing -index 1 $clock_over] {
+set clock_over {}
+foreach item $clock_slews {
     lassign $item pin_name slew
+    if {$slew <= $clock_limit} {
+        break
+    }
+    lappend clock_over $item
     puts [format "FAIL clock pin %s: %.4f ns, over the clock-path limit of %s ns" $pin_name $slew $clock_limit]
     incr failures
 }
-foreach item [lrange [lsort -real -decreasing -index 1 $clock_slews] 0 4] {
+foreach item [lrange $clock_slews 0 4] {
     puts [format "clock pin %s: %.4f ns" {*}$item]
 }
 puts [format "clock networks: %d pins over the clock-path limit of %s ns; worst %.4f ns at %s" \
