@@ -657,4 +657,6 @@ Records
 * ``r12_layout.rst``: run R12, the A stepping rebuilt with clock trees
   under the SDC's 0.6 ns clock-path limit, the transition check that reads
   that limit, the antenna-buffer stage, the stages and the own checks, and
-  run A1-12 on it; ``r12_routed.png`` is R12's final database.
+  run A1-12 on it; ``r12_routed.png`` is R12's final database and
+  ``a1_12_routed.png`` A1-12's (a metal-only change, so it shows the same
+  cells).

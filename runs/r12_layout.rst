@@ -141,7 +141,8 @@ path of each mode and the worst IR points.
 Run A1-12
 ---------
 
-``make a1`` on R12, then ``make a1-compare handoff-a1 a1-measure``.
+``make a1`` on R12, then ``make a1-compare handoff-a1 a1-measure``;
+``a1_12_routed.png`` is its final database (``scripts/layout_image.py``).
 
 .. list-table::
    :header-rows: 1
