@@ -223,6 +223,7 @@ measure: $(STAGES)/6_final.odb $(HANDOFF)/kutno_uwd/kutno_uwd_ff_n40C_1v95.lib $
 	    $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -30 $(LOGS)/clock_report.log; exit 1; }
 	tail -1 $(LOGS)/clock_report.log
 	$(call transition_check,kutno_uwd,$(STAGES)/6_final.odb,$(ECO_PARASITICS)/,constraints/kutno_uwd_func.sdc,constraints/kutno_uwd_shift.sdc)
+	CHECK_DB=$(STAGES)/6_final.odb openroad -python -exit scripts/wide_wire_spacing.py 2>&1 | tee $(LOGS)/kutno_uwd_wide_wire_spacing.log | grep "^FAIL\|^wide wire"
 	IMAGE_DB=$(STAGES)/6_final.odb IMAGE_PNG=$(STAGES)/reports/clock_tree.png ARRIVALS=$(STAGES)/reports/arrivals.csv \
 	    openroad -python -exit scripts/clock_image.py > $(LOGS)/clock_image.log 2>&1 || { tail -20 $(LOGS)/clock_image.log; exit 1; }
 

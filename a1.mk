@@ -113,6 +113,7 @@ a1-measure: $(A1_DB) $(HANDOFF)/kutno_uwd-a1/kutno_uwd_ff_n40C_1v95.lib $(HANDOF
 	    $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/a1_clock_report.log 2>&1 || { tail -30 $(LOGS)/a1_clock_report.log; exit 1; }
 	tail -1 $(LOGS)/a1_clock_report.log
 	$(call transition_check,kutno_uwd-a1,$(A1_DB),$(A1_PARASITICS)/,constraints/kutno_uwd_func.sdc,constraints/kutno_uwd_shift.sdc)
+	CHECK_DB=$(A1_DB) openroad -python -exit scripts/wide_wire_spacing.py 2>&1 | tee $(LOGS)/kutno_uwd-a1_wide_wire_spacing.log | grep "^FAIL\|^wide wire"
 	python3 scripts/scan_shift.py --design $(A1_DB) --chains $(STAGES)/scan_chains.txt --work $(BUILD)/gate/a1_scan_shift
 	python3 scripts/x_check.py --design $(A1_DB) --work $(BUILD)/gate/a1_x_check
 	@for rev in kutno_uwd kutno_uwd-a1; do \

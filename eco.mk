@@ -30,7 +30,40 @@ define eco_route
 	openroad -python -exit flow/a1_wires.py release $(1)_routed_held.odb $(3)/6_final.odb $(3)/kutno_uwd.def $(3)/kutno_uwd.v \
 	    > $(LOGS)/$(2)_release.log 2>&1 || { tail -20 $(LOGS)/$(2)_release.log; exit 1; }
 	tail -2 $(LOGS)/$(2)_release.log
+	$(MAKE) --no-print-directory eco-spacing SPACING_DIR=$(3) SPACING_NAME=$(2)
 endef
+
+# Spacing to the wide wires of the held trunks
+# The router does not keep a layer's spacing to the wide segments of a held trunk, nor report it
+# (run E17's touch-up: outq_ack 0.23 um from clk_center_2_net on met3). After each route the check
+# reads the released database; the nets that it names are routed again clear of the shapes
+# (flow/eco_spacing.tcl), and the check runs again. The stamps of the two routes do not list these
+# two files, so a change to them alone reruns no route.
+SPACING_DIR ?= $(ECO_FINAL)
+SPACING_NAME ?= eco_touchup
+SPACING_CHECK = CHECK_DB=$(SPACING_DIR)/6_final.odb openroad -python -exit scripts/wide_wire_spacing.py
+.PHONY: eco-spacing
+eco-spacing:
+	@mkdir -p $(LOGS)
+	@if $(SPACING_CHECK) > $(LOGS)/$(SPACING_NAME)_spacing_check.log 2>&1; then \
+	    tail -1 $(LOGS)/$(SPACING_NAME)_spacing_check.log; exit 0; \
+	fi; \
+	grep -q "^FAIL  " $(LOGS)/$(SPACING_NAME)_spacing_check.log || { tail -5 $(LOGS)/$(SPACING_NAME)_spacing_check.log; exit 1; }; \
+	grep "^FAIL  " $(LOGS)/$(SPACING_NAME)_spacing_check.log; \
+	grep "^FAIL  " $(LOGS)/$(SPACING_NAME)_spacing_check.log | awk '{print $$3}' | sort -u > $(ECO_STAGES)/$(SPACING_NAME)_spacing_nets.txt; \
+	openroad -python -exit flow/a1_wires.py hold $(SPACING_DIR)/6_final.odb $(ECO_STAGES)/$(SPACING_NAME)_spacing_held.odb \
+	    $(ECO_STAGES)/$(SPACING_NAME)_spacing_nets.txt > $(LOGS)/$(SPACING_NAME)_spacing_hold.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(SPACING_NAME)_spacing_hold.log; exit 1; }; \
+	ECO_SPACING_IN=$(ECO_STAGES)/$(SPACING_NAME)_spacing_held.odb ECO_SPACING_REPORT=$(LOGS)/$(SPACING_NAME)_spacing_check.log \
+	ECO_SPACING_OUT=$(ECO_STAGES)/$(SPACING_NAME)_spacing_routed_held.odb ECO_SPACING_NAME=$(SPACING_NAME) \
+	    $(OPENROAD) flow/eco_spacing.tcl > $(LOGS)/$(SPACING_NAME)_spacing.log 2>&1 || { tail -20 $(LOGS)/$(SPACING_NAME)_spacing.log; exit 1; }; \
+	grep -E "^(obstruction|spacing route)" $(LOGS)/$(SPACING_NAME)_spacing.log; \
+	openroad -python -exit flow/a1_wires.py release $(ECO_STAGES)/$(SPACING_NAME)_spacing_routed_held.odb $(SPACING_DIR)/6_final.odb \
+	    $(SPACING_DIR)/kutno_uwd.def $(SPACING_DIR)/kutno_uwd.v > $(LOGS)/$(SPACING_NAME)_spacing_release.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(SPACING_NAME)_spacing_release.log; exit 1; }; \
+	tail -2 $(LOGS)/$(SPACING_NAME)_spacing_release.log; \
+	$(SPACING_CHECK) > $(LOGS)/$(SPACING_NAME)_spacing_check_after.log 2>&1 || { grep "^FAIL\|fail" $(LOGS)/$(SPACING_NAME)_spacing_check_after.log; exit 1; }; \
+	tail -1 $(LOGS)/$(SPACING_NAME)_spacing_check_after.log
 
 $(STAMPS)/eco.sum: flow/eco.tcl flow/setup.tcl constraints/kutno_uwd_func_eco.sdc $(VIEWS) $(STAGES)/6_final.odb $(ECO_SPEF) $(ECO_ROUTE)
 $(ECO_ROUTED): $(STAMPS)/eco.sum
@@ -100,6 +133,7 @@ eco-measure: $(ECO_DB) $(HANDOFF)/kutno_uwd-eco/kutno_uwd_ff_n40C_1v95.lib $(ECO
 	    $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/eco_clock_report.log 2>&1 || { tail -30 $(LOGS)/eco_clock_report.log; exit 1; }
 	tail -1 $(LOGS)/eco_clock_report.log
 	$(call transition_check,kutno_uwd-eco,$(ECO_DB),$(ECO_FINAL_PARASITICS)/,constraints/kutno_uwd_func_eco.sdc,constraints/kutno_uwd_shift_eco.sdc)
+	CHECK_DB=$(ECO_DB) openroad -python -exit scripts/wide_wire_spacing.py 2>&1 | tee $(LOGS)/kutno_uwd-eco_wide_wire_spacing.log | grep "^FAIL\|^wide wire"
 	python3 scripts/scan_shift.py --design $(ECO_DB) --chains $(STAGES)/scan_chains.txt --work $(BUILD)/gate/eco_scan_shift
 	python3 scripts/x_check.py --design $(ECO_DB) --work $(BUILD)/gate/eco_x_check
 
