@@ -537,14 +537,34 @@ again for the tree; the sign-off figures of the routed design are in
      - 0.705 (``scripts/utilization.tcl``)
    * - A1-12
      - A1 stepping on R12: mapping of 6214701 (the clear_seen flop found through a hold buffer), route of 3393dd3 (global route allowed over capacity)
-     - route clean in four rounds (2,355 s; two DRT-1231 retries, 5 spare diodes); end check 0 new markers; ``make a1-compare`` passes (168 nets with new wires, all listed); own checks pass, the transition check with every clock pin at most 0.4878 ns; whole sign-off stopped unfinished after 72 min, no verdict
-     - +0.020 (hand-off views, ss)
+     - route clean in four rounds (2,355 s; two DRT-1231 retries, 5 spare diodes); end check 0 new markers; ``make a1-compare`` passes (168 nets with new wires, all listed); own checks pass, the transition check with every clock pin at most 0.4878 ns; first whole sign-off stopped unfinished after 72 min; second whole sign-off at 8a44d69 SIGNOFF PASS (30 passed, 3 h 3 min) (``runs/r12_layout.rst``)
+     - +0.020 (sign-off, ss)
      - 0.000
      - within the clk figure
-     - +0.277 (hand-off views, ss)
+     - +0.026 (sign-off, ff)
      - 0
      - 0 router markers, 0 antenna nets; 0 new markers by the router's stand-alone check
      - no cell added or moved; 86 spares used
+   * - E17
+     - B stepping on R12: ``make eco`` at 8a44d69
+     - final database and GDS; ECO 318 cells added, 1,056 resized; route 4,299 s; touch-up cleared 2 pins over 1.0 ns and routed again (4,623 s); ``make eco-compare`` and ``make eco-measure`` pass (worst clock pin 0.4821 ns); whole sign-off SIGNOFF FAIL (28 passed; failed: routing, drc), both on one met3 pair, ``outq_ack`` 0.23 um from the held trunk ``clk_center_2_net`` (``runs/r12_layout.rst``)
+     - +0.477 (sign-off, func, ss)
+     - 0.000
+     - within the clk figure
+     - +0.006 (sign-off, func, ff, 60 ps uncertainty)
+     - 0
+     - 0 router violations, 0 antenna nets; 1 ``m3.2`` marker in the kit deck
+     - 0.713 (``compare_frozen.py``'s cell area)
+   * - E18
+     - E17's final database with the spacing stage of 4b2176f (``make eco-spacing``)
+     - ``outq_ack`` routed again clear of the trunk (428 s, 0 markers, 0 antenna nets); the spacing check passes; ``make eco``, ``make eco-compare``, ``make handoff-eco``, ``make eco-measure`` pass with E17's figures; whole sign-off not ended at this commit
+     - +0.478 (hand-off views, ss)
+     - 0.000
+     - within the clk figure
+     - +0.242 (hand-off views, ss)
+     - 0
+     - 0 router markers, 0 antenna nets; spacing check pass
+     - as E17
 
 Records
 -------
@@ -657,6 +677,9 @@ Records
 * ``r12_layout.rst``: run R12, the A stepping rebuilt with clock trees
   under the SDC's 0.6 ns clock-path limit, the transition check that reads
   that limit, the antenna-buffer stage, the stages and the own checks, and
-  run A1-12 on it; ``r12_routed.png`` is R12's final database and
-  ``a1_12_routed.png`` A1-12's (a metal-only change, so it shows the same
-  cells).
+  runs A1-12, E17 and E18 on it, with the B stepping's spacing stage;
+  ``r12_routed.png`` is R12's final database, ``a1_12_routed.png``
+  A1-12's (a metal-only change, so it shows the same cells) and
+  ``e17_routed.png`` E17's; ``a1_12_signoff_excerpts.txt`` and
+  ``e17_signoff_excerpts.txt`` hold the worst paths and IR points of
+  A1-12's and E17's whole sign-offs.

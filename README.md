@@ -20,40 +20,31 @@ clock-tree buffers in black.
 
 ## Status
 
-**The A stepping of the head's RTL and flow is signed off: run R12's whole
-sign-off ended with `SIGNOFF PASS kutno_uwd: 30 passed`.** Its clock trees
-meet the SDC's 0.6 ns limit on clock paths (the specification's limit for
-clock nets) in both modes: the worst clock pin reads 0.4878 ns at ss on the
-sign-off's extraction, by the project's own transition check, since the
-sign-off's `electrical` check does not judge clock pins against that limit
-(see Open items). The A1 stepping on it is run A1-12: routed clean, compared metal-only
-with R12, and its own checks pass, the transition check among them (worst
-clock pin 0.4878 ns). Its whole sign-off (`make a1-signoff`, with
-`--record`) was stopped unfinished after 72 minutes, at the session's
-landing point, with `lock`, `design`, `size`, `structure`, `frozen` (6 of
-6) and `crossings` (3 of 3) passed and no other check reported, so A1-12 is
-not signed off.
+Each revision is built from the RTL of 4585285 by the head's flow. The A
+and A1 steppings are signed off by their whole sign-off runs with
+`--record`; the B stepping is not yet:
 
-The runs before R12 are of the flow before 7cc54ff, whose tree stage left
-the axi_clk branch buffer unjudged. A clean build of e8ccb0d, whose RTL and
-flow are R11's and A1-11's, read four clock pins over 0.6 ns at ss in both
-modes in each stepping (worst `axi_clk_tap_2/A`, 0.612 ns in A and
-0.613 ns in A1), so R11 and A1-11, whose whole sign-offs passed, do not meet
-the specification, and their figures are no longer this table's.
+| revision | layout | whole sign-off |
+|---|---|---|
+| A stepping, `kutno_uwd` | run R12 (`runs/r12_layout.rst`) | `SIGNOFF PASS kutno_uwd: 30 passed`, `make full-signoff` at 7cc54ff (71 min) |
+| A1 stepping, `kutno_uwd-a1` | run A1-12, metal-only on R12 (`runs/r12_layout.rst`) | `SIGNOFF PASS kutno_uwd-a1: 30 passed`, `make a1-signoff` at 8a44d69 (3 h 3 min) |
+| B stepping, `kutno_uwd-eco` | run E18: E17, the ECO and touch-up on R12, with its spacing stage (`runs/r12_layout.rst`) | not signed off: E17's whole run at 8a44d69 ended `SIGNOFF FAIL kutno_uwd-eco: 28 passed; failed: routing, drc` (one met3 pair); E18, E17 with that net routed again, had not ended its whole run at this commit |
 
-The B stepping's last build is run E16, the ECO on R11, and it is not
-signed off: its two whole sign-off runs on the same build and files each
-ended with `SIGNOFF FAIL kutno_uwd-eco: 29 passed; failed: rtl`. Both found
-the same 205 RTL registers that synthesis merged with equal ones without a
-partner, and every other check passed, `frozen` and `equiv` among them:
-`equiv` proves E16's netlist equal to R11's final netlist, and the `rtl`
-check alone passed 7 of 7 on both netlists on that build. The two failing
-`rtl` items stand in `signoff/pending` as rows whose reason starts with
-`tool:` (see Open items). E16 keeps R11's clock trees, so by reasoning its
-clock pins are over 0.6 ns too; they were not measured. A B stepping on R12
-has not been built: `make eco` at the head builds it. Release 1.1 is not
-released: no `--release` run and no one-command clean `make signoff` of the
-three revisions has been made at this RTL.
+The clock trees of all three meet the SDC's 0.6 ns limit on clock paths,
+the specification's limit for clock nets, at ss and ff in both modes: the
+worst clock pin reads 0.4878 ns in R12 and A1-12 and 0.4821 ns in E17 and E18 on
+the sign-off's extraction, by the project's own transition check, since
+the sign-off's `electrical` check does not judge clock pins against that
+limit (see Open items). No clock pin is over, so no
+`NAME:electrical:slew/MODE/ss_100C_1v60` miss is listed.
+
+Release 1.1 is not released: no `--release` run and no one-command clean
+`make signoff` of the three revisions has been made at this RTL. The
+layouts before R12 (R11, A1-11 and E16 among them) came from the tree
+stage before 7cc54ff, which left the axi_clk branch buffer unjudged: in a
+clean build of e8ccb0d R11's and A1-11's clock pins read up to 0.612 and
+0.613 ns at ss, and E16 keeps R11's trees (Release 1.1 below). None of
+them is delivered.
 
 The RTL is that of 4585285. Three faults found after run R9 are mended in
 the RTL of every revision, the QUEUE_PEAK patch's copy included: a
@@ -111,36 +102,67 @@ final database is pictured in `runs/r12_routed.png`. The own checks' rows
 come from `make measure` and `make gate-checks` on R12's final database, at
 the flow of 7cc54ff (the transition check's own recipe at 3393dd3).
 
-The B stepping's last build is run E16: `make eco` at 693f116 on R11
-rebuilt on a new machine, whose final database and GDS the table measures.
-E16 is not built from the head's flow, which builds the B stepping on R12.
-The sign-off figures are those of its whole sign-off runs (`make
-eco-signoff` at 28ba42f, with `--record`); the own checks' rows come from
-`make eco-compare` and `make eco-measure` on its final database.
+The A1 stepping is run A1-12: `make a1` on R12 (the mapping of 6214701 and
+the route of 3393dd3, unchanged at the head), then `make a1-compare`,
+`make handoff-a1` and `make a1-measure`, whose figures the own checks' rows
+give. The sign-off rows come from its whole sign-off (`make a1-signoff` at
+8a44d69, with `--record`). The outline, macros and cells are R12's, so the
+A table's outline, utilization and size rows hold for it.
+
+| A1-stepping target | specification | measured | status | run, commit |
+|---|---|---|---|---|
+| metal-only change | cells and base layers kept | 0 cells added, removed, moved, turned or resized of 443,505; 168 nets with new wires, all listed; 2 spare tie nets removed; supply wiring unchanged; `frozen` 6 of 6 with `base_layers` | met | `make a1-compare`, A1-12, 3393dd3; sign-off run of A1-12, 8a44d69 |
+| QUEUE_PEAK and the rest of the function | bench | 16 of 16 on the patched RTL (`quiet,queue_peak` among them); 24 of 24 gate-level runs | met | sign-off run of A1-12, 8a44d69 |
+| coverage (lines / branches); mutants caught (all / control) | 90% / 90%; 26 of 30 / 14 of 20 | 99.87% / 99.39%; the tool's figures: 29 of 30 (25 surviving) and 19 of 20 (108 surviving), one other of each proved equivalent by the tool; 25 and 108 are proved equivalent by `make mutant-proofs` | met | sign-off run of A1-12, 8a44d69 |
+| equivalence | proved | `equiv` 6 of 6 against the patched netlist; `rtl` 7 of 7 against the patched RTL, 18 of 14,466 registers' next states resting on 64 random runs of 20,000 cycles | met | sign-off run of A1-12, 8a44d69 |
+| setup slack, func (ss / tt / ff) | met | +0.020 / +3.164 / +4.383 ns; worst `pop_count[1]` to `skid_data[0][20]` (see Open items) | met | sign-off run of A1-12, 8a44d69 |
+| hold slack, func (ss / tt / ff) | met | +0.277 / +0.085 / +0.026 ns | met | sign-off run of A1-12, 8a44d69 |
+| setup / hold slack, shift (ss / tt / ff) | met | +22.836 / +23.633 / +23.836 ns; +0.277 / +0.085 / +0.026 ns | met | sign-off run of A1-12, 8a44d69 |
+| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.839 ns, 0.517 ns | met | `scripts/clock_report.tcl` on A1-12's hand-off SPEF, 3393dd3 |
+| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.661 ns, 0.432 ns; 0.179 ns | met | `scripts/clock_report.tcl`, A1-12, 3393dd3 |
+| clock-pin slew at typical | at most 150 ps | 120.13 ps worst; `clocks` 16 of 16 | met | sign-off run of A1-12, 8a44d69 |
+| clock nets, ss and ff (func and shift) | 0.6 ns | 0 of 16,232 clock-network pins over; worst 0.4878 ns at `clk_leaf_300/A` | met | `scripts/transition_check.tcl` on the sign-off's extraction of A1-12, 3393dd3 |
+| data slew and capacitance | Liberty and 1.5 ns | worst 1.442 ns (`ANTENNA_4021/DIODE`, ss); `electrical` 19 of 19 | met | sign-off run of A1-12, 8a44d69 |
+| power, IR drop (estimates) | none; at most 3% per rail | 140.5 mW; 0.098% VPWR, 0.120% VGND | met | sign-off run of A1-12, 8a44d69 |
+| DRC (kit deck), routing, LVS, antenna, power grid | clean, connected | clean (`drc` 3 of 3, `routing` 6 of 6, `lvs` 11 of 11, `antenna`), `grid` 7 of 7 | met | sign-off run of A1-12, 8a44d69 |
+| scan chains | 8, balanced, shift clean | all 8 shift through (R12's chains) | met | `scripts/scan_shift.py`, A1-12, 3393dd3 |
+| control outputs after reset | known | 9 of 9 known in a four-state run | met | `scripts/x_check.py`, A1-12, 3393dd3 |
+
+A1-12's worst paths and IR points are in `runs/a1_12_signoff_excerpts.txt`,
+and its final database is pictured in `runs/a1_12_routed.png`.
+
+The B stepping is run E18: run E17, `make eco` at 8a44d69 on R12, with
+the spacing stage of 4b2176f run on its final database (`make
+eco-spacing`), which routed one net, `outq_ack`, again. `make
+eco-compare`, `make handoff-eco` and `make eco-measure` on E18 give the own
+checks' rows, whose figures equal E17's. The sign-off rows come from E17's
+whole sign-off, `signoff run signoff/kutno_uwd-eco.toml -j 8 --record`
+(the command of `make eco-signoff`) at 8a44d69, but for the routing row.
 
 | B-stepping target | specification | measured | status | run, commit |
 |---|---|---|---|---|
-| frozen design | outline, pins, tree, flops kept; at most 2% moved | all kept (clock trees: 914 nets, 0 changed); 532 of 69,048 cells moved (0.770%); 490 cells added, 1,081 resized; `frozen` 6 of 6 | met | `make eco-compare`, E16, 693f116; sign-off runs of E16, 28ba42f |
-| equivalence to the frozen netlist | proved | `equiv` 6 of 6 against the base's final netlist | met | sign-off runs of E16, 28ba42f |
-| equivalence, RTL registers | proved | `rtl` failed 4 of 6 in both whole runs: 205 merged RTL registers without a partner, and 415 next states and 96 macro inputs differing through them; alone on the same build it passed 7 of 7 (2,230 s), as did R11's netlist (1,665 s); `equiv` proves the netlist equal to R11's | open: `tool:` rows in `signoff/pending` | sign-off runs of E16 and `--only rtl` runs, 28ba42f |
-| setup, func (ss / tt / ff) | met | +0.525 / +3.153 / +4.375 ns | met | sign-off runs of E16, 28ba42f |
-| hold with 60 ps uncertainty, func (ss / tt / ff) | met | +0.264 / +0.072 / +0.013 ns | met | sign-off runs of E16, 28ba42f |
-| setup / hold, shift (ss / tt / ff) | met | +22.765 / +23.612 / +23.823 ns; +0.264 / +0.072 / +0.013 ns | met | sign-off runs of E16, 28ba42f |
-| data transition | at most 1.0 ns | worst 0.904 ns at ss; `electrical` 19 of 19 | met | sign-off runs of E16, 28ba42f |
-| clock-pin slew at typical | at most 150 ps | `clocks` 16 of 16; 118.7 ps worst | met | sign-off runs of E16, 28ba42f |
-| clock nets, ss | 0.6 ns | not measured (the transition check came after E16); E16 keeps R11's trees, whose axi_clk taps read up to 0.612 ns in a clean build of e8ccb0d | open: likely over | none |
-| routing, DRC, LVS, antenna, power grid | clean, connected | clean (`routing` 6 of 6, `drc` 3 of 3, `lvs` 11 of 11, `antenna`), `grid` 7 of 7 | met | sign-off runs of E16, 28ba42f |
-| IR drop, power (estimates) | at most 3% per rail; none | 0.098% VPWR, 0.120% VGND; 140.9 mW | met | sign-off runs of E16, 28ba42f |
-| hold buffers | at most 8% of cell area | 17 cells, 170.2 um2 (20.0 um2 added by the ECO), 0.02% | met | `scripts/compare_frozen.py`, E16, 693f116 |
-| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.809 ns, 0.495 ns | met | `scripts/clock_report.tcl` on E16's hand-off SPEF, 693f116 |
-| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.538 ns, 0.298 ns; 0.086 ns | met | `scripts/clock_report.tcl`, E16, 693f116 |
-| scan chains | 8, balanced, shift clean | all 8 shift through (the ECO moves no flop and restitches no chain, so the chains are R11's: 1,780 or 1,781 flops, one lockup latch) | met | `scripts/scan_shift.py`, E16, 693f116 |
-| control outputs after reset | known | 9 of 9 known in a four-state run | met | `scripts/x_check.py`, E16, 693f116 |
-| bench, gate-level, coverage, mutants | as the base | 16 of 16; 24 of 24; 99.87% / 99.39%; 28 of 30 in the first run (13 and 25 surviving) and 29 of 30 in the second (13), 19 of 20 in both (108); each survivor is proved equivalent by `make mutant-proofs` | met | sign-off runs of E16, 28ba42f |
+| frozen design | outline, pins, tree, flops kept; at most 2% moved | all kept (clock trees: 915 nets, 913 cells, 14,406 sinks, 0 changed; 14,428 flops, latches and clock gates, 0 moved or resized); 525 of 69,147 cells moved (0.759%); 389 cells added, 1,074 resized, 0 removed; `frozen` 6 of 6 | met | `make eco-compare`, E17 and E18, 4b2176f; sign-off run of E17, 8a44d69 |
+| equivalence to the frozen netlist | proved | `equiv` 6 of 6 against the base's final netlist | met | sign-off run of E17, 8a44d69 |
+| equivalence, RTL registers | proved | `rtl` 7 of 7, 18 of 14,458 registers' next states resting on 64 random runs of 20,000 cycles | met | sign-off run of E17, 8a44d69 |
+| setup, func (ss / tt / ff) | met | +0.477 / +3.216 / +4.408 ns | met | sign-off run of E17, 8a44d69 |
+| hold with 60 ps uncertainty, func (ss / tt / ff) | met | +0.242 / +0.067 / +0.006 ns | met | sign-off run of E17, 8a44d69 |
+| setup / hold, shift (ss / tt / ff) | met | +22.861 / +23.576 / +23.800 ns; +0.242 / +0.067 / +0.006 ns | met | sign-off run of E17, 8a44d69 |
+| data transition | at most 1.0 ns | worst 0.979 ns at ss (`_63677_/Y`); `electrical` 19 of 19; the transition check: 0 pins over at ss and ff | met | sign-off run of E17, 8a44d69; `scripts/transition_check.tcl`, E17 |
+| clock-pin slew at typical | at most 150 ps | 118.74 ps worst; `clocks` 16 of 16 | met | sign-off run of E17, 8a44d69 |
+| routing, DRC (kit deck) | clean | E17: `routing` 5 of 6 and `drc` 3 of 4, both on one met3 pair, `outq_ack` 0.23 um from the held trunk `clk_center_2_net` (spacing 0.3 um); E18, with `outq_ack` routed again: the spacing check passes, and its whole sign-off had not ended at this commit | open: E17 fails; E18 not judged yet | sign-off run of E17, 8a44d69; none for E18 yet |
+| LVS, antenna, power grid | clean, connected | `lvs` 11 of 11, `antenna`, `grid` 7 of 7 | met | sign-off run of E17, 8a44d69 |
+| IR drop, power (estimates) | at most 3% per rail; none | 0.098% VPWR, 0.120% VGND; 140.8 mW | met | sign-off run of E17, 8a44d69 |
+| bench, gate-level, coverage, mutants | as the base | 16 of 16; 24 of 24; 99.87% / 99.39%; the tool's figures 30 of 30 (one other proved equivalent, one set aside) and 19 of 20 (108 surviving, proved equivalent by `make mutant-proofs`) | met | sign-off run of E17, 8a44d69 |
+| clock nets, ss and ff (func and shift) | 0.6 ns | 0 of 16,232 clock-network pins over; worst 0.4821 ns at `clk_leaf_164/A` | met | `scripts/transition_check.tcl` on the sign-off's extraction of E17 and of E18, 4b2176f |
+| hold buffers | at most 8% of cell area | 27 cells, 270.3 um2 (40.0 um2 added by the ECO), 0.04% | met | `scripts/compare_frozen.py`, E18, 4b2176f |
+| clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.826 ns, 0.505 ns | met | `scripts/clock_report.tcl` on E18's hand-off SPEF, 4b2176f |
+| axi_clk insertion, skew (ss); gap between the clocks' means | at most 3.5 ns, 0.6 ns; 0.6 ns | 2.665 ns, 0.443 ns; 0.178 ns | met | `scripts/clock_report.tcl`, E18, 4b2176f |
+| scan chains | 8, balanced, shift clean | all 8 shift through (the ECO moves no flop and restitches no chain, so the chains are R12's: 1,780 or 1,781 flops, one lockup latch) | met | `scripts/scan_shift.py`, E18, 4b2176f |
+| control outputs after reset | known | 9 of 9 known in a four-state run | met | `scripts/x_check.py`, E18, 4b2176f |
 
-The B stepping's worst paths and IR points are in
-`runs/e16_signoff_excerpts.txt`, and its final database is pictured in
-`runs/e16_routed.png`. Release 1.0's B stepping and its figures are under
+E17's worst paths and IR points are in `runs/e17_signoff_excerpts.txt`,
+and its final database is pictured in `runs/e17_routed.png` (E18 differs
+by one net's wire). Release 1.0's B stepping and its figures are under
 Release 1.0 below.
 
 ## Release 1.0
@@ -265,7 +287,8 @@ Release 1.0 stays buildable from commit 1274ebd.
 | A1 stepping on R11 | level bit 1 built on three spares (b717a11); 86 spares, 140 nets touched; routed in two rounds (2,693 s), 3 spare diodes; end check 0 new markers; `make a1-compare` passes (141 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.808 / 0.490 ns, axi_clk 2.560 / 0.309 ns; 8 of 8 chains; 9 of 9 outputs); hand-off func +0.005 / +0.256 ns at ss; queue path +0.0052 ns (A +0.4718 ns); first whole sign-off with `--record` (16,094 s, beside two other runs): `SIGNOFF FAIL kutno_uwd-a1: 29 passed; failed: rtl` (213 RTL registers without a partner: R11's merged ones and `queue_peak` on spare flops), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6, `lvs` 11 of 11, `slack` 42 of 42: setup +0.005 / +3.115 / +4.356 ns, hold +0.256 / +0.084 / +0.025 ns); `rtl` alone on the same build passed 7 of 7; second whole sign-off on the same build and files, with `--record` (14,526 s): `SIGNOFF PASS kutno_uwd-a1: 30 passed`, the same figures (`runs/a1_11_signoff_excerpts.txt`) | A1-11, b717a11 on R11 (`runs/r11_layout.rst`); first sign-off at 1c060c4, second at 04b1bf5 with the two `rtl` rows out of `signoff/pending` |
 | B stepping on R11 | ECO stage on R11 (E11, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E12, with the clock nets' wiring kept: routed to 0 violations and 0 antenna nets, ECO database saved after 5,223 s; the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open (`clk_root_0_net`, `clk_center_0_net` to `clk_center_3_net` and 2 more), whose kept wiring the router had changed (454 to 574 um on `clk_root_0_net`); touch-up, comparison, own checks and sign-off not run. E13, with the kept clock wiring held FIXED (91c3406): the first route stalled at 44 markers, met1 shorts between new or resized cells' nets and 22 kept clock leaf nets, and was stopped; with the clock nets over changed cells routed again (b6e1f2e, 253 of 914), the second reached 0 violations after 1 h 27 min and stopped in the antenna repair (ANT-0016 on a held clock net, whose flag was not ROUTED); the third (f93891a) reached 0 violations in about 64 min, and its antenna rounds (30, 4, 1 nets) left one signal net, `_03695_`, at a met1 side ratio of 680 against 400, so no database was written. E14, with a `buf_8` for a signal net still over the ratio after three rounds (6e37dea): 0 violations and 0 antenna nets, then six held clock nets (`axi_clk_root_net` and five leaves) without wiring in the database, which one more detailed route did not route; their held wiring copied back drew 43 router markers against other nets (shorts), so the stage now stops on any net without wiring (5bfc2ae), and keeps the held nets' flag FIXED for detailed routes; E15 with that lost the same six. E16, with the held wiring copied before each global-router step and attached again after it (693f116): round 1's global repair destroyed the six nets' wire and the copies were attached again, and the route ended with 0 violations, 0 antenna nets and every net wired (8,804 s); the touch-up cleared 21 pins over 1.0 ns (29 cells) and routed again (6,093 s); GDS written; `make eco-compare` passes (490 cells added, 1,081 resized, 532 of 69,048 moved, 0.770%; clock trees unchanged); hand-off views func +0.525 / +0.264 ns at ss; `make eco-measure`: clk 2.809 ns insertion, 0.495 ns skew, axi_clk 2.538 / 0.298 ns, gap 0.086 ns at ss, 8 of 8 chains, 9 of 9 control outputs known after reset; first whole sign-off with `--record` (7,565 s): `SIGNOFF FAIL kutno_uwd-eco: 29 passed; failed: rtl` (205 merged RTL registers without a partner, 415 next states and 96 macro inputs differing through them), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6 against R11's final netlist, `lvs` 11 of 11, `slack` 42 of 42: setup +0.525 / +3.153 / +4.375 ns, hold +0.264 / +0.072 / +0.013 ns with 60 ps; worst data transition 0.904 ns; 140.9 mW); second whole sign-off on the same build and files, with `--record` (6,797 s): the same verdict, the same 205 registers and the same figures; the two `rtl` items then listed in `signoff/pending` as `tool:` rows (`runs/e16_signoff_excerpts.txt`) | E11 to E16 on R11 (`runs/r11_layout.rst`); both sign-off runs at 28ba42f, with no `rtl` row in `signoff/pending` |
 | A stepping with the clock-path limit met | tree stage splits a buffer over its level's slew limit (`axi_clk_branch_0`); antenna-buffer stage (one net, two DRT-1231 retries); repair stage's hold miss (-0.01 ns, five endpoints) sent every net to a new route; GDS from an empty build folder; own checks pass (47.95%; clk 2.826 / 0.504 ns, axi_clk 2.659 / 0.434 ns at ss, gap 0.180 ns; 23 hold buffers, 0.03%; 8 of 8 chains; 9 of 9 outputs; transition check: 0 of 16,232 clock pins over 0.6 ns, worst 0.4878 ns, in func and shift); hand-off func +0.471 / +0.276 ns at ss; whole sign-off with `--record` (71 min): `SIGNOFF PASS kutno_uwd: 30 passed`, setup +0.471 / +3.165 / +4.383 ns, hold +0.276 / +0.085 / +0.027 ns (func ss / tt / ff), 140.5 mW (estimate) (`runs/r12_signoff_excerpts.txt`) | R12, RTL of 4585285, flow of 7cc54ff (`runs/r12_layout.rst`) |
-| A1 stepping on R12 | mapping as A1-11's (86 spares, 140 nets touched, five repeaters), the clear_seen flop found through a hold buffer (6214701); routed clean in four rounds (2,355 s; two DRT-1231 retries, one met2 gcell edge over at global route allowed, 5 spare diodes); end check 0 new markers; `make a1-compare` passes (168 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.839 / 0.517 ns, axi_clk 2.661 / 0.432 ns at ss, gap 0.179 ns; 8 of 8 chains; 9 of 9 outputs; transition check: 0 clock pins over 0.6 ns, worst 0.4878 ns, in func and shift); hand-off func +0.020 / +0.277 ns at ss; queue path +0.0199 ns (A +0.5114 ns); whole sign-off with `--record` stopped unfinished after 72 min (`lock`, `design`, `size`, `structure`, `frozen` 6 of 6 and `crossings` 3 of 3 passed; no verdict) | A1-12, 3393dd3 on R12 (`runs/r12_layout.rst`) |
+| A1 stepping on R12 | mapping as A1-11's (86 spares, 140 nets touched, five repeaters), the clear_seen flop found through a hold buffer (6214701); routed clean in four rounds (2,355 s; two DRT-1231 retries, one met2 gcell edge over at global route allowed, 5 spare diodes); end check 0 new markers; `make a1-compare` passes (168 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.839 / 0.517 ns, axi_clk 2.661 / 0.432 ns at ss, gap 0.179 ns; 8 of 8 chains; 9 of 9 outputs; transition check: 0 clock pins over 0.6 ns, worst 0.4878 ns, in func and shift); hand-off func +0.020 / +0.277 ns at ss; queue path +0.0199 ns (A +0.5114 ns); first whole sign-off with `--record` stopped unfinished after 72 min (`lock`, `design`, `size`, `structure`, `frozen` 6 of 6 and `crossings` 3 of 3 passed; no verdict); second whole sign-off with `--record` (3 h 3 min, beside the B stepping's ECO and sign-off): `SIGNOFF PASS kutno_uwd-a1: 30 passed`, setup +0.020 / +3.164 / +4.383 ns, hold +0.277 / +0.085 / +0.026 ns, `rtl` 7 of 7 (`runs/a1_12_signoff_excerpts.txt`) | A1-12, 3393dd3 on R12 (`runs/r12_layout.rst`); second sign-off at 8a44d69 |
+| B stepping on R12 | E17: ECO stage (318 cells added, 1,056 resized, 517 moved at most 21.8 um; 0 pins over 1.0 ns after repair), route 4,299 s, touch-up (2 pins over 1.0 ns cleared, 21 cells) and its route 4,623 s; `make eco-compare` passes (389 cells added, 1,074 resized, 525 of 69,147 moved, 0.759%; clock trees unchanged); own checks pass (clk 2.826 / 0.505 ns, axi_clk 2.665 / 0.443 ns, transition check 0 clock pins over 0.6 ns, worst 0.4821 ns, 0 data pins over 1.0 ns); whole sign-off with `--record` (74 min): `SIGNOFF FAIL kutno_uwd-eco: 28 passed; failed: routing, drc`, one met3 pair, `outq_ack` 0.23 um from the held trunk `clk_center_2_net`, which the router had not reported; `rtl` 7 of 7. E18: E17's final database after the new spacing stage (`outq_ack` routed again clear of the trunk, 428 s); its whole sign-off had not ended at this commit | E17, 8a44d69 on R12; E18, 4b2176f (`runs/r12_layout.rst`) |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
@@ -305,12 +328,10 @@ clustering of each gate.
   extraction at both corners and in both modes, and `make measure`, `make
   a1-measure` and `make eco-measure` run it; it stands in for the sign-off
   there. The tree stage holds its buffer levels to 0.5 ns at ss on
-  placement estimates, judged at each buffer's worst load pin. R12's worst
-  clock pin is 0.4878 ns (`clk_leaf_300/A`), and A1-12's the same. The B
-  stepping's last build, E16, keeps R11's trees, whose axi_clk branch drove
-  its taps to 0.612 ns at ss in a clean build of e8ccb0d, and its clock
-  pins were not measured against 0.6 ns: by that reasoning it is likely
-  over.
+  placement estimates, judged at each buffer's worst load pin. The worst
+  clock pin is 0.4878 ns (`clk_leaf_300/A`) in R12 and A1-12, and
+  0.4821 ns (`clk_leaf_164/A`) in the B stepping, whose routes wire the
+  clock nets again.
 * The antenna-buffer stage (`flow/route_antenna.tcl`) judges the routed
   database read back, as the sign-off does: on R12 the routing session's
   own last check named `net7812`, and the same check on the database read
@@ -351,13 +372,15 @@ clustering of each gate.
   AXI read of a queue word). The second rests on the SRAM model finding the
   queue macro by an instance name that contains `outq`, and the first does
   not judge the first three edges of a core reset (`runs/mutants.rst`).
-* A1-11's worst setup path at ss, `pop_count[1]` to `skid_data[1][9]`, has
-  +0.0052 ns in its whole sign-off (the same on the hand-off views), against
-  +0.472 ns in R11's A stepping: the level tap on level bit 6 (`_31904_`)
-  slows its xor2 by 0.26 ns and the buffer after it by 0.14 ns. The mapping
-  takes the nearest free spare for each tap and has no isolation buffer at
-  the level bits' drivers. It is met, with no margin
-  (`runs/a1_11_signoff_excerpts.txt`).
+* A1-12's worst setup path at ss, `pop_count[1]` to `skid_data[0][20]`,
+  has +0.020 ns in its whole sign-off, against +0.471 ns for R12's worst
+  path: the xor2 `_74272_` on it drives a net that gains a level tap's
+  input and wire in A1 (15.3 fF against 3.7 fF in R12), and reads
+  0.624 ns against 0.298 ns, and the buffer after it 0.646 ns against
+  0.429 ns (`runs/a1_12_signoff_excerpts.txt`, `runs/r12_signoff_excerpts.txt`,
+  whose worst path runs through the same two cells). The mapping takes the
+  nearest free spare for each tap and has no isolation buffer at the level
+  bits' drivers. It is met, with 20 ps of margin.
 * The global-route stage delays a reset pin whose removal slack is under
   0.16 ns, a figure taken from R10 alone (0.12 ns lost from the estimate to
   extraction); R11 had no such pin. A slew repair after the antenna rounds,
@@ -421,13 +444,13 @@ clustering of each gate.
   passed. E16's two whole runs, on the same build and files, both failed
   it with the same 205 registers, and the check alone on the same build
   passed 7 of 7, as did R11's netlist alone on this build; `equiv` in the
-  same whole runs proves E16's netlist equal to R11's. The rows
-  `kutno_uwd-eco:rtl:registers` and `kutno_uwd-eco:rtl:macros` in
-  `signoff/pending` start with `tool:`, and those runs alone stand in. In
-  the whole runs the check read the RTL a second time, optimised, late in
-  the run, and in the runs alone it did not; what decides that is not
-  known, and the project has no own check of the netlist against the RTL.
-  R12's whole run, the first on its build, passed it 7 of 7.
+  same whole runs proves E16's netlist equal to R11's. In the failing
+  whole runs the check read the RTL a second time, optimised, late in the
+  run, and in the runs alone it did not; what decides that is not known,
+  and the project has no own check of the netlist against the RTL. On
+  R12's RTL and flow it passed 7 of 7 in every whole run: R12's, A1-12's
+  and E17's, each the first on its build, so the two `tool:` rows that E16
+  left in `signoff/pending` are removed.
 * A1-9's `lvs` short between `a1_level_tap_4` and `a1_peak_5` came, as
   far as the record shows, from the route's marker rounds: a round held
   every earlier net FIXED and routed again only the kept nets beside a
@@ -473,7 +496,24 @@ clustering of each gate.
   session would remove both and has not been done.
 * A whole sign-off run's Python process holds up to 20 GB: two at once ran a
   47 GB machine out of memory once. `make signoff` runs them one after the
-  other through a lock.
+  other through a lock. A1-12's and E17's whole runs ran side by side
+  for 75 minutes on this machine, E17's started by hand without the lock,
+  with at most 34 GB in use.
+* The router does not keep a layer's spacing to the wide segments of a
+  held trunk (E17: `outq_ack` 0.23 um from `clk_center_2_net` on met3), and
+  neither it nor its stand-alone rule check reports the pair; why is not
+  known. `scripts/wide_wire_spacing.py` stands in after each route of the
+  B stepping and in the three measure targets. It leaves via pads out and
+  applies the layer's minimum spacing, not the wider spacing of segments
+  3 um wide or more. `flow/eco_spacing.tcl` repeats the pin reconnection of
+  `flow/a1_route.tcl`'s `mark_for_route` (duplicates D2, about ten lines),
+  as `flow/route_antenna.tcl` does, and the stamps of the B stepping's two
+  routes do not list the check or the stage, since listing them would
+  route E17 again: a change to either alone reruns nothing. E18 is E17's
+  final database after the stage, run by `make eco-spacing` (the step that
+  `make eco` now runs after each route), not one `make eco` from the
+  start. The A1 route holds the trunks FIXED too, and A1-12 passes the
+  check.
 * CI: the CI run of df174dd passed in 26 minutes, and `.ci/run` in a clean
   clone of 1274ebd with an empty HOME passed in 23 min 44 s on this machine,
   against the 20 minutes that CI aims at; global placement took 13 minutes
@@ -502,11 +542,11 @@ sign-off and is needed for the tests.
 | `make place` | the project's OpenROAD stages from floorplan to detailed placement, each saving a database in `build/kutno_uwd` |
 | `make cts`, `make route` | the clock trees and repair, then global and detailed routing, antenna buffers for a net that the diode rounds leave over the ratio, repair on extracted parasitics, and fill |
 | `make gds`, `make handoff` | the GDS, and the hand-off views (database, GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, insertion-delay table) in `build/handoff/kutno_uwd` |
-| `make eco`, `make handoff-eco`, `make eco-compare`, `make eco-measure` | the B-stepping ECO on the routed base into `build/kutno_uwd-eco`, its touch-up on the sign-off's extraction into `build/kutno_uwd-eco/final`, its views in `build/handoff/kutno_uwd-eco`, the frozen-design comparison, and the own checks on its final database (clock insertion and skew, transitions against the SDC's limits on the sign-off's extraction, scan shift, four-state reset run) |
+| `make eco`, `make handoff-eco`, `make eco-compare`, `make eco-measure` | the B-stepping ECO on the routed base into `build/kutno_uwd-eco`, its touch-up on the sign-off's extraction into `build/kutno_uwd-eco/final`, a spacing stage after each route for nets too close to a held trunk's wide wires, its views in `build/handoff/kutno_uwd-eco`, the frozen-design comparison, and the own checks on its final database (clock insertion and skew, transitions against the SDC's limits on the sign-off's extraction, spacing to the trunks' wide wires, scan shift, four-state reset run) |
 | `make a1`, `make a1-compare`, `make handoff-a1`, `make a1-measure`, `make a1-signoff` | the A1 stepping: QUEUE_PEAK mapped onto spares and its touched nets routed into `build/kutno_uwd-a1/final`, the metal-only comparison with the A stepping, its views, its own checks and its whole sign-off |
 | `make a1-source`, `make a1-synth` | the QUEUE_PEAK patch (`eco/queue_peak.patch`) applied to a copy in `build/kutno_uwd-a1/src`, and its synthesis |
 | `make signoff` | everything from a clean checkout to GDS for all three revisions, the hand-off views, the own checks and the whole sign-off runs of `kutno_uwd`, `kutno_uwd-eco` and `kutno_uwd-a1` with `--record`; four targets run at a time after the GDS, the two ECOs side by side, the whole sign-off runs one after another |
-| `make measure`, `make gate-checks` | the own checks on the final database: utilization, clock insertion and skew, hold-buffer share, transitions against the SDC's limits (the clock-path limit included) on the sign-off's extraction, scan shift through every chain, four-state reset run |
+| `make measure`, `make gate-checks` | the own checks on the final database: utilization, clock insertion and skew, hold-buffer share, transitions against the SDC's limits (the clock-path limit included) on the sign-off's extraction, spacing to the trunks' wide wires, scan shift through every chain, four-state reset run |
 | `make report`, `make image`, `make routed-image` | placed timing at ss_100C_1v60 and the layout pictures |
 | `python3 model/gen_cases.py --carriers 6` | regenerates the bench's cases in `tests/cases` |
 
