@@ -557,13 +557,13 @@ again for the tree; the sign-off figures of the routed design are in
      - 0.713 (``compare_frozen.py``'s cell area)
    * - E18
      - E17's final database with the spacing stage of 4b2176f (``make eco-spacing``)
-     - ``outq_ack`` routed again clear of the trunk (428 s, 0 markers, 0 antenna nets); the spacing check passes; ``make eco``, ``make eco-compare``, ``make handoff-eco``, ``make eco-measure`` pass with E17's figures; whole sign-off not ended at this commit
-     - +0.478 (hand-off views, ss)
+     - ``outq_ack`` routed again clear of the trunk (428 s, 0 markers, 0 antenna nets); the spacing check passes; ``make eco``, ``make eco-compare``, ``make handoff-eco``, ``make eco-measure`` pass with E17's figures; whole sign-off SIGNOFF FAIL (29 passed; failed: rtl, the run-dependent failure, on a netlist byte-identical to E17's, which passed it), ``routing`` 6 of 6 and ``drc`` 3 of 3
+     - +0.478 (sign-off, func, ss)
      - 0.000
      - within the clk figure
-     - +0.242 (hand-off views, ss)
+     - +0.006 (sign-off, func, ff, 60 ps uncertainty)
      - 0
-     - 0 router markers, 0 antenna nets; spacing check pass
+     - 0 router markers, 0 antenna nets; spacing check pass; kit deck clean
      - as E17
 
 Records
@@ -682,4 +682,5 @@ Records
   A1-12's (a metal-only change, so it shows the same cells) and
   ``e17_routed.png`` E17's; ``a1_12_signoff_excerpts.txt`` and
   ``e17_signoff_excerpts.txt`` hold the worst paths and IR points of
-  A1-12's and E17's whole sign-offs.
+  A1-12's and E17's whole sign-offs, and ``e18_signoff_excerpts.txt``
+  E18's.

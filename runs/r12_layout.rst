@@ -345,5 +345,18 @@ eco-measure``.
        control outputs
    * - whole sign-off
      - 
-     - ``make eco-signoff`` at 4b2176f, started at 03:53 UTC, had not ended
-       at this commit
+     - ``make eco-signoff`` (``-j 8 --record``) at 4b2176f, started at
+       03:53 UTC, alone on the machine; ended after 92 min with ``SIGNOFF
+       FAIL kutno_uwd-eco (not signed off): 29 passed; failed: rtl``.
+       ``routing`` 6 of 6 and ``drc`` 3 of 3 passed, so the pair is
+       mended. ``rtl`` failed 4 of 6 as in E16's whole runs: 205 RTL
+       registers that synthesis merged with equal ones found no partner
+       (``u_hist3.wdata_q[31]``, ``u_intake.clear_seen`` and 203 more), and
+       415 next states and 96 macro inputs differ through them; E18's
+       netlist is byte-identical to E17's, which passed ``rtl`` 7 of 7 in
+       E17's whole run, and ``equiv`` 6 of 6 proves it equal to R12's. The
+       two items stand in ``signoff/pending`` as ``tool:`` rows again. The
+       other figures equal E17's: setup +0.478 / +3.216 / +4.408 ns, hold
+       +0.242 / +0.067 / +0.006 ns with 60 ps (func ss / tt / ff); worst
+       data transition 0.979 ns; mutants 30 of 30 and 19 of 20 by the
+       tool's count (``e18_signoff_excerpts.txt``)

@@ -39,11 +39,11 @@ kutno_uwd-eco,core_area_um2,5.14761e+06
 kutno_uwd-eco,die_area_um2,5.24872e+06
 kutno_uwd-eco,excepted_endpoints,8
 kutno_uwd-eco,exceptions,5
-kutno_uwd-eco,hold_slack_ns,0.005826
+kutno_uwd-eco,hold_slack_ns,0.00584
 kutno_uwd-eco,max_delays_ns,5
 kutno_uwd-eco,period_ns,12.5
 kutno_uwd-eco,power_mw,140.803
-kutno_uwd-eco,setup_slack_ns,0.477275
+kutno_uwd-eco,setup_slack_ns,0.477687
 kutno_uwd-eco,synth_cells,62729
 kutno_uwd-eco,timed_endpoints,66907
 kutno_uwd-eco,wire_length_um,2.73731e+06

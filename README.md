@@ -28,7 +28,7 @@ and A1 steppings are signed off by their whole sign-off runs with
 |---|---|---|
 | A stepping, `kutno_uwd` | run R12 (`runs/r12_layout.rst`) | `SIGNOFF PASS kutno_uwd: 30 passed`, `make full-signoff` at 7cc54ff (71 min) |
 | A1 stepping, `kutno_uwd-a1` | run A1-12, metal-only on R12 (`runs/r12_layout.rst`) | `SIGNOFF PASS kutno_uwd-a1: 30 passed`, `make a1-signoff` at 8a44d69 (3 h 3 min) |
-| B stepping, `kutno_uwd-eco` | run E18: E17, the ECO and touch-up on R12, with its spacing stage (`runs/r12_layout.rst`) | not signed off: E17's whole run at 8a44d69 ended `SIGNOFF FAIL kutno_uwd-eco: 28 passed; failed: routing, drc` (one met3 pair); E18, E17 with that net routed again, had not ended its whole run at this commit |
+| B stepping, `kutno_uwd-eco` | run E18: E17, the ECO and touch-up on R12, with its spacing stage (`runs/r12_layout.rst`) | not signed off: E18's whole run, `make eco-signoff` at 4b2176f (92 min), ended `SIGNOFF FAIL kutno_uwd-eco: 29 passed; failed: rtl`, the run-dependent `rtl` failure (see Open items), whose two items stand in `signoff/pending` as `tool:` rows; E17's whole run at 8a44d69 passed `rtl` on a byte-identical netlist and failed `routing` and `drc` on one met3 pair, which E18 mends |
 
 The clock trees of all three meet the SDC's 0.6 ns limit on clock paths,
 the specification's limit for clock nets, at ss and ff in both modes: the
@@ -135,24 +135,26 @@ The B stepping is run E18: run E17, `make eco` at 8a44d69 on R12, with
 the spacing stage of 4b2176f run on its final database (`make
 eco-spacing`), which routed one net, `outq_ack`, again. `make
 eco-compare`, `make handoff-eco` and `make eco-measure` on E18 give the own
-checks' rows, whose figures equal E17's. The sign-off rows come from E17's
-whole sign-off, `signoff run signoff/kutno_uwd-eco.toml -j 8 --record`
-(the command of `make eco-signoff`) at 8a44d69, but for the routing row.
+checks' rows, whose figures equal E17's. The sign-off rows come from E18's
+whole sign-off (`make eco-signoff` at 4b2176f, with `--record`), whose
+figures equal those of E17's whole sign-off (`signoff run
+signoff/kutno_uwd-eco.toml -j 8 --record`, the command of `make
+eco-signoff`, at 8a44d69) but for the `rtl`, `routing` and `drc` rows.
 
 | B-stepping target | specification | measured | status | run, commit |
 |---|---|---|---|---|
-| frozen design | outline, pins, tree, flops kept; at most 2% moved | all kept (clock trees: 915 nets, 913 cells, 14,406 sinks, 0 changed; 14,428 flops, latches and clock gates, 0 moved or resized); 525 of 69,147 cells moved (0.759%); 389 cells added, 1,074 resized, 0 removed; `frozen` 6 of 6 | met | `make eco-compare`, E17 and E18, 4b2176f; sign-off run of E17, 8a44d69 |
-| equivalence to the frozen netlist | proved | `equiv` 6 of 6 against the base's final netlist | met | sign-off run of E17, 8a44d69 |
-| equivalence, RTL registers | proved | `rtl` 7 of 7, 18 of 14,458 registers' next states resting on 64 random runs of 20,000 cycles | met | sign-off run of E17, 8a44d69 |
-| setup, func (ss / tt / ff) | met | +0.477 / +3.216 / +4.408 ns | met | sign-off run of E17, 8a44d69 |
-| hold with 60 ps uncertainty, func (ss / tt / ff) | met | +0.242 / +0.067 / +0.006 ns | met | sign-off run of E17, 8a44d69 |
-| setup / hold, shift (ss / tt / ff) | met | +22.861 / +23.576 / +23.800 ns; +0.242 / +0.067 / +0.006 ns | met | sign-off run of E17, 8a44d69 |
-| data transition | at most 1.0 ns | worst 0.979 ns at ss (`_63677_/Y`); `electrical` 19 of 19; the transition check: 0 pins over at ss and ff | met | sign-off run of E17, 8a44d69; `scripts/transition_check.tcl`, E17 |
-| clock-pin slew at typical | at most 150 ps | 118.74 ps worst; `clocks` 16 of 16 | met | sign-off run of E17, 8a44d69 |
-| routing, DRC (kit deck) | clean | E17: `routing` 5 of 6 and `drc` 3 of 4, both on one met3 pair, `outq_ack` 0.23 um from the held trunk `clk_center_2_net` (spacing 0.3 um); E18, with `outq_ack` routed again: the spacing check passes, and its whole sign-off had not ended at this commit | open: E17 fails; E18 not judged yet | sign-off run of E17, 8a44d69; none for E18 yet |
-| LVS, antenna, power grid | clean, connected | `lvs` 11 of 11, `antenna`, `grid` 7 of 7 | met | sign-off run of E17, 8a44d69 |
-| IR drop, power (estimates) | at most 3% per rail; none | 0.098% VPWR, 0.120% VGND; 140.8 mW | met | sign-off run of E17, 8a44d69 |
-| bench, gate-level, coverage, mutants | as the base | 16 of 16; 24 of 24; 99.87% / 99.39%; the tool's figures 30 of 30 (one other proved equivalent, one set aside) and 19 of 20 (108 surviving, proved equivalent by `make mutant-proofs`) | met | sign-off run of E17, 8a44d69 |
+| frozen design | outline, pins, tree, flops kept; at most 2% moved | all kept (clock trees: 915 nets, 913 cells, 14,406 sinks, 0 changed; 14,428 flops, latches and clock gates, 0 moved or resized); 525 of 69,147 cells moved (0.759%); 389 cells added, 1,074 resized, 0 removed; `frozen` 6 of 6 | met | `make eco-compare`, E17 and E18, 4b2176f; sign-off run of E18, 4b2176f |
+| equivalence to the frozen netlist | proved | `equiv` 6 of 6 against the base's final netlist | met | sign-off run of E18, 4b2176f |
+| equivalence, RTL registers | proved | E18: `rtl` 4 of 6, 205 merged RTL registers without a partner, and 415 next states and 96 macro inputs differing through them; E17, on a byte-identical netlist: `rtl` 7 of 7, 18 of 14,458 registers' next states resting on 64 random runs of 20,000 cycles; `equiv` proves the netlist equal to R12's | open: `tool:` rows in `signoff/pending` | sign-off runs of E18, 4b2176f, and E17, 8a44d69 |
+| setup, func (ss / tt / ff) | met | +0.478 / +3.216 / +4.408 ns | met | sign-off run of E18, 4b2176f |
+| hold with 60 ps uncertainty, func (ss / tt / ff) | met | +0.242 / +0.067 / +0.006 ns | met | sign-off run of E18, 4b2176f |
+| setup / hold, shift (ss / tt / ff) | met | +22.861 / +23.576 / +23.800 ns; +0.242 / +0.067 / +0.006 ns | met | sign-off run of E18, 4b2176f |
+| data transition | at most 1.0 ns | worst 0.979 ns at ss (`_63677_/Y`); `electrical` 19 of 19; the transition check: 0 pins over at ss and ff | met | sign-off run of E18, 4b2176f; `scripts/transition_check.tcl`, E18, 4b2176f |
+| clock-pin slew at typical | at most 150 ps | 118.74 ps worst; `clocks` 16 of 16 | met | sign-off run of E18, 4b2176f |
+| routing, DRC (kit deck) | clean | E17: `routing` 5 of 6 and `drc` 3 of 4, both on one met3 pair, `outq_ack` 0.23 um from the held trunk `clk_center_2_net` (spacing 0.3 um); E18, with `outq_ack` routed again: `routing` 6 of 6 (0 of 62,916 signal nets open), `drc` 3 of 3; the spacing check passes | met | sign-off runs of E18, 4b2176f, and E17, 8a44d69 |
+| LVS, antenna, power grid | clean, connected | `lvs` 11 of 11, `antenna`, `grid` 7 of 7 | met | sign-off run of E18, 4b2176f |
+| IR drop, power (estimates) | at most 3% per rail; none | 0.098% VPWR, 0.120% VGND; 140.8 mW | met | sign-off run of E18, 4b2176f |
+| bench, gate-level, coverage, mutants | as the base | 16 of 16; 24 of 24; 99.87% / 99.39%; the tool's figures 30 of 30 (one other proved equivalent, one set aside) and 19 of 20 (108 surviving, proved equivalent by `make mutant-proofs`) | met | sign-off run of E18, 4b2176f |
 | clock nets, ss and ff (func and shift) | 0.6 ns | 0 of 16,232 clock-network pins over; worst 0.4821 ns at `clk_leaf_164/A` | met | `scripts/transition_check.tcl` on the sign-off's extraction of E17 and of E18, 4b2176f |
 | hold buffers | at most 8% of cell area | 27 cells, 270.3 um2 (40.0 um2 added by the ECO), 0.04% | met | `scripts/compare_frozen.py`, E18, 4b2176f |
 | clk insertion, skew (ss) | at most 3.5 ns, 0.6 ns | 2.826 ns, 0.505 ns | met | `scripts/clock_report.tcl` on E18's hand-off SPEF, 4b2176f |
@@ -160,9 +162,9 @@ whole sign-off, `signoff run signoff/kutno_uwd-eco.toml -j 8 --record`
 | scan chains | 8, balanced, shift clean | all 8 shift through (the ECO moves no flop and restitches no chain, so the chains are R12's: 1,780 or 1,781 flops, one lockup latch) | met | `scripts/scan_shift.py`, E18, 4b2176f |
 | control outputs after reset | known | 9 of 9 known in a four-state run | met | `scripts/x_check.py`, E18, 4b2176f |
 
-E17's worst paths and IR points are in `runs/e17_signoff_excerpts.txt`,
-and its final database is pictured in `runs/e17_routed.png` (E18 differs
-by one net's wire). Release 1.0's B stepping and its figures are under
+E18's worst paths and IR points are in `runs/e18_signoff_excerpts.txt`
+(E17's in `runs/e17_signoff_excerpts.txt`), and E17's final database is
+pictured in `runs/e17_routed.png` (E18 differs by one net's wire). Release 1.0's B stepping and its figures are under
 Release 1.0 below.
 
 ## Release 1.0
@@ -288,7 +290,7 @@ Release 1.0 stays buildable from commit 1274ebd.
 | B stepping on R11 | ECO stage on R11 (E11, `flow/eco.tcl` of b717a11), flow's figures on the sign-off extraction of R11: base setup +0.429 ns, hold +0.005 ns under the 60 ps uncertainty, 2,277 slew misses at the 1.0 ns limit; after repair 0 slew misses, setup +0.471 ns, hold +0.014 ns; 315 cells added, 1,059 resized, 523 moved at most 23.3 um; every signal net routed again, 0 router violations; then the antenna repair stopped on ODB-0373 (a diode for the don't-touch clock net `clk_tap_5_net`), no database saved. E12, with the clock nets' wiring kept: routed to 0 violations and 0 antenna nets, ECO database saved after 5,223 s; the sign-off's extraction of it failed on 7 clock trunk nets read as unrouted or open (`clk_root_0_net`, `clk_center_0_net` to `clk_center_3_net` and 2 more), whose kept wiring the router had changed (454 to 574 um on `clk_root_0_net`); touch-up, comparison, own checks and sign-off not run. E13, with the kept clock wiring held FIXED (91c3406): the first route stalled at 44 markers, met1 shorts between new or resized cells' nets and 22 kept clock leaf nets, and was stopped; with the clock nets over changed cells routed again (b6e1f2e, 253 of 914), the second reached 0 violations after 1 h 27 min and stopped in the antenna repair (ANT-0016 on a held clock net, whose flag was not ROUTED); the third (f93891a) reached 0 violations in about 64 min, and its antenna rounds (30, 4, 1 nets) left one signal net, `_03695_`, at a met1 side ratio of 680 against 400, so no database was written. E14, with a `buf_8` for a signal net still over the ratio after three rounds (6e37dea): 0 violations and 0 antenna nets, then six held clock nets (`axi_clk_root_net` and five leaves) without wiring in the database, which one more detailed route did not route; their held wiring copied back drew 43 router markers against other nets (shorts), so the stage now stops on any net without wiring (5bfc2ae), and keeps the held nets' flag FIXED for detailed routes; E15 with that lost the same six. E16, with the held wiring copied before each global-router step and attached again after it (693f116): round 1's global repair destroyed the six nets' wire and the copies were attached again, and the route ended with 0 violations, 0 antenna nets and every net wired (8,804 s); the touch-up cleared 21 pins over 1.0 ns (29 cells) and routed again (6,093 s); GDS written; `make eco-compare` passes (490 cells added, 1,081 resized, 532 of 69,048 moved, 0.770%; clock trees unchanged); hand-off views func +0.525 / +0.264 ns at ss; `make eco-measure`: clk 2.809 ns insertion, 0.495 ns skew, axi_clk 2.538 / 0.298 ns, gap 0.086 ns at ss, 8 of 8 chains, 9 of 9 control outputs known after reset; first whole sign-off with `--record` (7,565 s): `SIGNOFF FAIL kutno_uwd-eco: 29 passed; failed: rtl` (205 merged RTL registers without a partner, 415 next states and 96 macro inputs differing through them), every other check passed (`frozen` 6 of 6, `equiv` 6 of 6 against R11's final netlist, `lvs` 11 of 11, `slack` 42 of 42: setup +0.525 / +3.153 / +4.375 ns, hold +0.264 / +0.072 / +0.013 ns with 60 ps; worst data transition 0.904 ns; 140.9 mW); second whole sign-off on the same build and files, with `--record` (6,797 s): the same verdict, the same 205 registers and the same figures; the two `rtl` items then listed in `signoff/pending` as `tool:` rows (`runs/e16_signoff_excerpts.txt`) | E11 to E16 on R11 (`runs/r11_layout.rst`); both sign-off runs at 28ba42f, with no `rtl` row in `signoff/pending` |
 | A stepping with the clock-path limit met | tree stage splits a buffer over its level's slew limit (`axi_clk_branch_0`); antenna-buffer stage (one net, two DRT-1231 retries); repair stage's hold miss (-0.01 ns, five endpoints) sent every net to a new route; GDS from an empty build folder; own checks pass (47.95%; clk 2.826 / 0.504 ns, axi_clk 2.659 / 0.434 ns at ss, gap 0.180 ns; 23 hold buffers, 0.03%; 8 of 8 chains; 9 of 9 outputs; transition check: 0 of 16,232 clock pins over 0.6 ns, worst 0.4878 ns, in func and shift); hand-off func +0.471 / +0.276 ns at ss; whole sign-off with `--record` (71 min): `SIGNOFF PASS kutno_uwd: 30 passed`, setup +0.471 / +3.165 / +4.383 ns, hold +0.276 / +0.085 / +0.027 ns (func ss / tt / ff), 140.5 mW (estimate) (`runs/r12_signoff_excerpts.txt`) | R12, RTL of 4585285, flow of 7cc54ff (`runs/r12_layout.rst`) |
 | A1 stepping on R12 | mapping as A1-11's (86 spares, 140 nets touched, five repeaters), the clear_seen flop found through a hold buffer (6214701); routed clean in four rounds (2,355 s; two DRT-1231 retries, one met2 gcell edge over at global route allowed, 5 spare diodes); end check 0 new markers; `make a1-compare` passes (168 nets with new wires, all listed; 0 cells added, removed, moved or resized); own checks pass (47.95%; clk 2.839 / 0.517 ns, axi_clk 2.661 / 0.432 ns at ss, gap 0.179 ns; 8 of 8 chains; 9 of 9 outputs; transition check: 0 clock pins over 0.6 ns, worst 0.4878 ns, in func and shift); hand-off func +0.020 / +0.277 ns at ss; queue path +0.0199 ns (A +0.5114 ns); first whole sign-off with `--record` stopped unfinished after 72 min (`lock`, `design`, `size`, `structure`, `frozen` 6 of 6 and `crossings` 3 of 3 passed; no verdict); second whole sign-off with `--record` (3 h 3 min, beside the B stepping's ECO and sign-off): `SIGNOFF PASS kutno_uwd-a1: 30 passed`, setup +0.020 / +3.164 / +4.383 ns, hold +0.277 / +0.085 / +0.026 ns, `rtl` 7 of 7 (`runs/a1_12_signoff_excerpts.txt`) | A1-12, 3393dd3 on R12 (`runs/r12_layout.rst`); second sign-off at 8a44d69 |
-| B stepping on R12 | E17: ECO stage (318 cells added, 1,056 resized, 517 moved at most 21.8 um; 0 pins over 1.0 ns after repair), route 4,299 s, touch-up (2 pins over 1.0 ns cleared, 21 cells) and its route 4,623 s; `make eco-compare` passes (389 cells added, 1,074 resized, 525 of 69,147 moved, 0.759%; clock trees unchanged); own checks pass (clk 2.826 / 0.505 ns, axi_clk 2.665 / 0.443 ns, transition check 0 clock pins over 0.6 ns, worst 0.4821 ns, 0 data pins over 1.0 ns); whole sign-off with `--record` (74 min): `SIGNOFF FAIL kutno_uwd-eco: 28 passed; failed: routing, drc`, one met3 pair, `outq_ack` 0.23 um from the held trunk `clk_center_2_net`, which the router had not reported; `rtl` 7 of 7. E18: E17's final database after the new spacing stage (`outq_ack` routed again clear of the trunk, 428 s); its whole sign-off had not ended at this commit | E17, 8a44d69 on R12; E18, 4b2176f (`runs/r12_layout.rst`) |
+| B stepping on R12 | E17: ECO stage (318 cells added, 1,056 resized, 517 moved at most 21.8 um; 0 pins over 1.0 ns after repair), route 4,299 s, touch-up (2 pins over 1.0 ns cleared, 21 cells) and its route 4,623 s; `make eco-compare` passes (389 cells added, 1,074 resized, 525 of 69,147 moved, 0.759%; clock trees unchanged); own checks pass (clk 2.826 / 0.505 ns, axi_clk 2.665 / 0.443 ns, transition check 0 clock pins over 0.6 ns, worst 0.4821 ns, 0 data pins over 1.0 ns); whole sign-off with `--record` (74 min): `SIGNOFF FAIL kutno_uwd-eco: 28 passed; failed: routing, drc`, one met3 pair, `outq_ack` 0.23 um from the held trunk `clk_center_2_net`, which the router had not reported; `rtl` 7 of 7. E18: E17's final database after the new spacing stage (`outq_ack` routed again clear of the trunk, 428 s); own checks as E17's; whole sign-off with `--record` (92 min): `SIGNOFF FAIL kutno_uwd-eco: 29 passed; failed: rtl` (the same 205 merged RTL registers without a partner as in E16's runs, on a netlist byte-identical to E17's, which passed), `routing` 6 of 6 and `drc` 3 of 3; the two `rtl` items listed again in `signoff/pending` as `tool:` rows (`runs/e18_signoff_excerpts.txt`) | E17, 8a44d69 on R12; E18, 4b2176f (`runs/r12_layout.rst`) |
 
 The skew figure over both trees together (0.623 ns in R7, 0.629 ns in R6)
 is not bounded by the 0.6 ns limit, which applies to each clock over its
@@ -448,9 +450,13 @@ clustering of each gate.
   whole runs the check read the RTL a second time, optimised, late in the
   run, and in the runs alone it did not; what decides that is not known,
   and the project has no own check of the netlist against the RTL. On
-  R12's RTL and flow it passed 7 of 7 in every whole run: R12's, A1-12's
-  and E17's, each the first on its build, so the two `tool:` rows that E16
-  left in `signoff/pending` are removed.
+  R12's RTL and flow it passed 7 of 7 in the whole runs of R12, A1-12 and
+  E17, and failed in E18's in the same way, with the same 205 registers,
+  on a netlist byte-identical to E17's (E18 differs from E17 by one
+  net's wire). The rows `kutno_uwd-eco:rtl:registers` and
+  `kutno_uwd-eco:rtl:macros` in `signoff/pending` start with `tool:`, and
+  E17's whole run stands in; with them a whole run of the B stepping ends
+  with SIGNOFF OPEN at best, unless `rtl` passes.
 * A1-9's `lvs` short between `a1_level_tap_4` and `a1_peak_5` came, as
   far as the record shows, from the route's marker rounds: a round held
   every earlier net FIXED and routed again only the kept nets beside a
