@@ -680,7 +680,8 @@ Records
   runs A1-12, E17 and E18 on it, with the B stepping's spacing stage;
   ``r12_routed.png`` is R12's final database, ``a1_12_routed.png``
   A1-12's (a metal-only change, so it shows the same cells) and
-  ``e17_routed.png`` E17's; ``a1_12_signoff_excerpts.txt`` and
+  ``e17_routed.png`` E17's (E18's picture, made the same way, is
+  byte-identical to it); ``a1_12_signoff_excerpts.txt`` and
   ``e17_signoff_excerpts.txt`` hold the worst paths and IR points of
   A1-12's and E17's whole sign-offs, and ``e18_signoff_excerpts.txt``
   E18's.

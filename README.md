@@ -164,7 +164,8 @@ eco-signoff`, at 8a44d69) but for the `rtl`, `routing` and `drc` rows.
 
 E18's worst paths and IR points are in `runs/e18_signoff_excerpts.txt`
 (E17's in `runs/e17_signoff_excerpts.txt`), and E17's final database is
-pictured in `runs/e17_routed.png` (E18 differs by one net's wire). Release 1.0's B stepping and its figures are under
+pictured in `runs/e17_routed.png`; `scripts/layout_image.py` on E18's final
+database, which differs by one net's wire, draws a byte-identical picture. Release 1.0's B stepping and its figures are under
 Release 1.0 below.
 
 ## Release 1.0
